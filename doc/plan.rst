@@ -1,0 +1,222 @@
+Petrel-MRC design specification
+===============================
+
+Petrel-MRC combines up to four rereads of a sector that failed to decode into one cleaner read for the LDPC detector.
+Each read is 35,840 six-bit channel samples.
+For every read the engine cancels adjacent-track interference with a two-track FIR (five taps per neighbour), adapts the taps by LMS against a reference built from the own track's tentative decisions, weights the read by its servo offset and sums the four reads.
+The block runs on the core clock ``clk`` at 800 MHz, with the capture front end on the channel clock ``ch_clk`` at 750 MHz.
+It is built in ASAP7 as eight hardened copies of one slice (``mrc_slice``) under a top (``petrel_mrc``).
+
+The ports, packets and register-level behaviour are in the interface specification (doc/interface.rst).
+This note fixes the arithmetic, the memory map, the pipeline, the internal buses, clocks, resets, floorplan, power and scan.
+The Python reference model in ``model/`` follows this note bit for bit.
+
+Sizes
+-----
+
+``POSITIONS`` (P) is a package constant in ``mrc_pkg``.
+We build at P = 5, the planned value, and the slice and model are written for 4 to 6.
+
+============================  ==========================================
+item                          value
+============================  ==========================================
+slices                        8, slice s owns positions 4480s to 4480s+4479
+reads                         4, read r = 0..3
+groups per pass               G = ceil(4480 / P): 1,120, 896 or 747
+lanes in the last group       4480 - (G-1)P: P, P or 4
+taps                          40 per slice, index t = 10r + 5n + (k+2)
+============================  ==========================================
+
+In the tap index, n is 0 for the left neighbour and 1 for the right, and k = -2..2 is the offset of the neighbour decision from the position being cleaned.
+
+Arithmetic
+----------
+
+All values are two's complement unless noted. ``>>>`` is an arithmetic shift (rounds toward minus infinity) and ``sat_N`` clamps to the N-bit signed range.
+
+Decisions are bits. A 1 is +1 and a 0 is -1.
+A position outside the sector (-2, -1, 35,840 and 35,841) reads as 0, so its tap and reference terms vanish.
+
+For read r at sector position p, with x the 6-bit sample, dL, dR and d0 the left, right and own decisions, and taps in units of 2^-8 sample steps:
+
+================  ======================================================================  ===========
+value             definition                                                              width
+================  ======================================================================  ===========
+tap               a[r][n][k]                                                              14, 8 fraction bits
+cancel            c = sum over k of a[r][0][k] dL(p+k) + a[r][1][k] dR(p+k)               19
+cleaned           y = 256 x - c                                                           19
+reference         ref = 6 d0(p-1) + 12 d0(p) + 6 d0(p+1)                                  6
+error             e = sat_10((y - 256 ref) >>> 4)                                         10, 4 fraction bits
+gradient          g[r][n][k] = sum over the group's valid lanes of e(p) d_n(p+k)           13
+update            a = sat_14(a + (g >>> step))                                            14
+short sample      z = sat_8(y >>> 6)                                                      8, 2 fraction bits
+output            o = sat_8((sum over r of w_r z_r + 128) >>> 8)                          8, 2 fraction bits
+================  ======================================================================  ===========
+
+Ten taps at full scale reach plus or minus 81,920, and 256 x adds at most 8,192, so the 19-bit cancel and cleaned values never overflow and need no saturation.
+The error, short sample and output saturate.
+
+A read that is not in the pass's read mask is taken as all-zero samples, its taps are not updated, and its weight is 0.
+The step is 0 to 15 and comes with the adaptation command.
+
+LMS loop
+--------
+
+An adaptation pass runs the groups of each slice in order, one group a cycle, with no bubble.
+Group m is cancelled with taps that include the updates of groups 0 to m-3 of the same pass and no later ones.
+The pipeline stages F2 (window), C (cancel and error), G (gradient) and U (update) give exactly this: group m's update is written at the end of its U cycle and first used by the C stage of group m+3.
+The model applies the delay in the same way.
+
+Each slice adapts on its own 4,480 positions with its own copy of the 40 taps.
+After the pass the taps are averaged across slices, ``avg = (sum over the 8 slices + 4) >>> 3``, and the average is loaded into every slice.
+Every slice therefore starts each pass with equal taps.
+
+The final pass uses the taps as they stand, does not update them, and produces the weighted output.
+
+Offset weights
+--------------
+
+The weights follow the four servo offsets o_r (8-bit signed) of the reads in the combine command's read mask.
+Each read gets a quality q_r = 128 - min(abs(o_r), 127), which is 1 to 128, or 0 outside the mask.
+Then w_r = floor(256 q_r / Q) with Q the sum of the qualities.
+The remainder 256 minus the sum of the w_r is added to the largest w_r, the lowest read index winning a tie.
+The weights are 9 bits and always sum to exactly 256, so one read alone gets 256 and three equal reads get 86, 85 and 85.
+The top computes them by a sequential divide when the combine command starts.
+
+Memory map
+----------
+
+A 64-bit sample word packs ten samples in bits 59:0, sample 0 in bits 5:0. Bits 63:60 are zero.
+Sector word W of read r (W = 0..3583) belongs to slice s = floor(W / 448) as slice word w = W mod 448.
+It is stored in sample bank (w + r) mod 7 at address 64r + floor(w / 7).
+The four reads of one word index are then in four different banks and can be read in the same cycle.
+Addresses 64r + 64 and above of read r's range are never used.
+
+The decision bank (bank 7) holds three regions of 71 words: own track from address 0, left neighbour from 72 and right neighbour from 144.
+Region word j of slice s holds the 64 positions from 4480s - 2 + 64j, position 4480s - 2 + 64j + b in bit b.
+The controller sends a track as 560 words, word i holding positions 64i to 64i+63 in bit order.
+Since 4480 is a multiple of 64, region word j of slice s is ``{ctl[70s+j][61:0], ctl[70s+j-1][63:62]}``.
+The loader keeps the top two bits of the previous word as a carry, cleared at the start of each track, and writes each controller word i as region word i mod 70 of slice floor(i / 70).
+Word i = 70t with t > 0 is also region word 70 of slice t-1 (the halo), written by a second bus write.
+After word 559 the loader writes ``{62'b0, carry}`` as word 70 of slice 7.
+
+Pass schedule in a slice
+------------------------
+
+Group g covers local positions gP to gP+P-1; lanes at 4480 and above are invalid (the last group at P = 6).
+A group needs the samples of its P positions for each read, decisions of both neighbours at gP-2 to gP+P+1 and own decisions at gP-1 to gP+P.
+Local position q of read r is sample q mod 10 of slice word floor(q / 10).
+A group spans at most two words, and a new word index is needed at most once a cycle (at P = 6), so the slice fetches the four reads' next word in one access of four banks per cycle ahead of use.
+The decision bank is read one region word at a time, round robin over the three tracks, ahead of use.
+An invalid lane reads no bank word past 447, adds nothing to a gradient and sends no result.
+
+Stages:
+
+======  =================================================================================
+stage   work
+======  =================================================================================
+F0      bank addresses and enables registered
+F1      bank read into registers at the macro pins
+F2      window select: P samples of each read, P+4 decisions of each neighbour, P+2 own
+C       cancellation, cleaned samples and errors
+G       gradients of the 40 taps (adaptation) or short samples (final pass)
+U       tap update (adaptation)
+W1, W2  weight products, sum, rounding and saturation (final pass)
+======  =================================================================================
+
+Internal buses
+--------------
+
+Three buses join the west region, the slices and the east region, each with one register stage (a hop) in every channel.
+The channels are numbered 0 to 8 from the west: channel 0 lies between the west region and slice 0, channel k+1 east of slice k, and channel 8 beside the east region.
+Slice k takes its inputs from the registers of channel k and drives its outputs into channel k+1.
+Every slice port is registered inside the slice.
+
+Broadcast bus ``bc`` (west to east, 82 bits):
+
+=========  =====  ==============================================================
+field      bits   use
+=========  =====  ==============================================================
+valid      1
+op         3      0 write, 1 tap load, 2 pass start, 3 tap read
+slice      3      write: target slice. Tap read: the slice to read
+bank       3      write: 0 to 6 sample banks, 7 decision bank
+addr       8      write: bank address. Tap load: tap index
+data       64     write: word. Tap load: tap in 13:0. Tap read: bit 0 reads all slices. Pass start: see below
+=========  =====  ==============================================================
+
+Pass start data: bit 0 final pass, bits 7:4 read mask, bits 11:8 step, and the weights w0 to w3 in bits 20:12, 29:21, 38:30 and 47:39.
+
+Result bus ``res`` (west to east): valid, kind (0 result, 1 tap sum), busy, lane mask (P bits) and 8P data bits.
+A result beat carries one group's outputs, lane l in bits 8l+7:8l.
+A tap-sum beat carries the running sum (17 bits) in data 16:0 and the tap index in 22:17.
+Busy is the OR of the slices' busy flags, built hop by hop.
+
+Return bus ``rt`` (east to west, 29 bits): valid, kind (0 credit, 1 tap load, 2 tap value, 3 done), slice (3), index (6) and data (17).
+A credit lets slice ``slice`` send one final-pass group. A tap load sets tap ``index`` in every slice as it passes.
+Tap values and done are for the west end alone.
+
+Slice ports:
+
+===============================  =====  ==============================================
+port                             dir    use
+===============================  =====  ==============================================
+clk, rst_n                       in     rst_n is a synchronous reset from the hop chain
+slice_id[2:0]                    in     tied at the top
+bc_valid .. bc_data              in     broadcast bus from channel k
+rt_valid, rt_kind, rt_slice,     in     return bus from channel k+1
+rt_index, rt_data
+res_valid, res_busy, res_mask,   out    results and busy into channel k+1
+res_data
+tap_valid, tap_data[13:0]        out    taps for the hop adder in channel k+1
+scan_en, scan_in[3:0]            in
+scan_out[3:0]                    out
+===============================  =====  ==============================================
+
+Tap read
+~~~~~~~~
+
+A tap read streams the 40 taps in index order, one a cycle.
+Slice k presents tap i on ``tap_*`` exactly TAP_READ_LATENCY + i cycles after the tap-read op is in its input register (TAP_READ_LATENCY = 2); a slice not selected drives tap_valid high with data 0 at the same times.
+The west end puts tap-sum beat i, with a zero sum, into channel 0 exactly TAP_READ_LATENCY + 1 + i cycles after it put the tap-read op there, so beat i is in channel k's register while slice k presents tap i.
+Channel k+1 adds slice k's tap to the beat, so beat i leaves channel 8 with the sum over the selected slices.
+The hop asserts that a tap-sum beat and ``tap_valid`` always come together.
+The east end turns each sum into a tap load (reading all slices: the average) or a tap value (one slice: the raw tap) on ``rt``.
+
+Output gather and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the final pass each slice sends a group only against a credit tagged with its number.
+The east end sends slice 0's G credits, two idle credit cycles, slice 1's, and so on, never more credits in flight than its FIFO has free entries.
+Because slice k+1 is one hop nearer the east on both ``rt`` and ``res``, its round trip is two cycles shorter than slice k's.
+The two idle cycles keep slice k+1's first beat behind slice k's last, so a hop never sees a local and a through result in one cycle, which each hop asserts.
+The FIFO holds the longest round trip (slice 0's) plus two beats, and a width converter takes P samples a beat (fewer in a partial beat) and gives four a cycle on ``det_*``.
+
+Pass completion
+~~~~~~~~~~~~~~~
+
+Each slice raises busy from the cycle it takes a pass start until its last tap update (adaptation) or last result (final pass).
+Because a slice's busy flag and the pass start travel the same number of hops, all slices' busy flags reach the east end in the same cycles.
+The east end sends ``done`` on ``rt`` when busy falls after an adaptation pass, and after the sector's last output sample leaves on ``det_*`` in the final pass.
+
+Clocks
+------
+
+``clk`` is the core clock (1.25 ns) for everything but capture, and ``ch_clk`` (1.3333 ns) clocks the capture front end.
+They are asynchronous. The only crossings are the capture FIFO's Gray pointers, its reset handshake and the capture controls, each through ``mrc_sync``, and each reset through ``mrc_reset_sync``.
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
+
+Resets
+------
+
+``rst_n`` (core) and ``ch_rst_n`` (channel) are asserted asynchronously and released through ``mrc_reset_sync``.
+Every other flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+The core reset travels with one register per channel, so slice k leaves reset k+1 cycles after the west region.
+``test_mode`` bypasses the reset synchronizers.
+
+Capture FIFO reset handshake.
+Both Gray pointers leave every reset at zero and equal.
+A reset of either side starts a handshake: the side in reset stops, the other side sees this through ``mrc_sync``, stops, clears its own pointers and acknowledges; the side in reset then clears its pointers and, once its reset has ended, releases; the other side waits two cycles more so that its pointer synchronizer has settled, and resumes.
+A pointer changes by more than one Gray step only while the other side is stopped and ignores it, so the single-step rule holds at every sampled instant.
+A capture in progress when either reset is seen ends with an error event, and no word written before the reset reaches a bank after it.
