@@ -220,3 +220,49 @@ Both Gray pointers leave every reset at zero and equal.
 A reset of either side starts a handshake: the side in reset stops, the other side sees this through ``mrc_sync``, stops, clears its own pointers and acknowledges; the side in reset then clears its pointers and, once its reset has ended, releases; the other side waits two cycles more so that its pointer synchronizer has settled, and resumes.
 A pointer changes by more than one Gray step only while the other side is stopped and ignores it, so the single-step rule holds at every sampled instant.
 A capture in progress when either reset is seen ends with an error event, and no word written before the reset reaches a bank after it.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and runs on a wide-rule trunk to the middle of the block.
+From there a balanced tree with equal wire length and equal buffer count on every branch reaches the eight slice clock pins, the channels and both end regions, with its buffers in the channels.
+A trunk tapped in turn from the west would spread the slice pins by about 400 ps at SS and would not track across corners.
+The skew target is 100 ps over every core-clock register and macro clock pin of both levels, measured flat: about 40 ps inside a slice, 30 ps between slice clock pins, and the top's own registers balanced to the slices' insertion delay.
+The banks stay on the slice's balanced tree, and hold repair pads their address, data and control inputs with delay cells in the pin channels.
+``ch_clk`` enters on the north edge and stays in the capture region.
+
+Port budgets count from the mean clock arrival at the block's registers.
+The SoC's tree balances that arrival with its neighbours', so the insertion delay does not eat into the 680 ps controller budgets.
+The timing abstract gives the insertion delay for integration.
+
+Floorplan
+---------
+
+The outline is about six times as wide as it is tall, about 920 x 148 um at the first plan: a west region of about 40 um for capture, parser, loader, weights and the reset root, eight slices of about 96 x 140 um in one row with 12 um channels between them, and an east region of about 20 um for the output FIFO and width converter.
+Data flows west to east, from the channel pins at the north-west corner to the detector pins at the south-east corner.
+Channel samples and ``ch_clk`` enter on the west third of the north edge, the detector output leaves on the east third of the south edge, and the controller streams, core clock, resets and test ports use the west edge.
+
+Inside a slice, four macros sit in the north half and four in the south half, each half as two facing pairs (a mirrored macro with its pins east beside an unmirrored one with its pins west) around a 12 um pin channel.
+The pin channels hold the read registers, window word registers, first select stage and the banks' hold buffers.
+The datapath fills the band between the halves, about 54 um tall, which must stay near 65% density before the tree.
+Slice inputs are on the west edge and outputs on the east edge, on M4.
+
+The slice utilization of the specification is standard-cell area, taps included, over the slice core less the macros' footprints, and is set to 52% at the outline's resize.
+Sign-off's utilisation_pct counts the macros too, so it reads higher; both figures are reported.
+
+Power and layers
+----------------
+
+Slices route M1 to M5, with M1/M2 rails, M3 and M5 straps and power pins on M5.
+The top routes signals up to M7, over the slices on M6 and M7, and carries power on M8 and M9, fed from flip-chip bumps modelled as sources on the M9 straps at a 50 um pitch per rail.
+The static IR drop budget of 2.5% per rail is split 0.6% inside a slice and 1.9% from the bumps to the slice pins and the top's own cells, at an estimated 2 mW for each SRAM.
+
+Scan
+----
+
+Full scan: every functional flop is a scan flop with a synchronous reset.
+Only the reset synchronizers and the FIFO pointer synchronizers are non-scan.
+Each slice has four chains (slice k owns chains 4k to 4k+3), and the top has chains 32 to 35, chain 32 on ``ch_clk`` alone.
+No chain exceeds 1,500 flops and none ends on a synchronizer's first stage.
+Chains are stitched by location after the first global placement.
+Every clock gate takes ``scan_en`` as its test enable.

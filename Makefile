@@ -1,0 +1,38 @@
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+export TMPDIR ?= /tmp
+
+.PHONY: all lock model-test cases bench bench-slice mutants early check-floorplan ci signoff clean
+
+all: place-slice place-top
+
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/sim.mk
+
+# MODEL
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# SIGN-OFF GROUPS USED WHILE WORKING
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run signoff/petrel_mrc.toml --only lock,design,bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/mrc_slice.toml --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run signoff/petrel_mrc.toml --only mutants
+
+clean:
+	rm -rf build/mrc_slice build/petrel_mrc build/tech build/signoff
+
+# LANDING CHECKS
+ci:
+	bash tests/ci.sh

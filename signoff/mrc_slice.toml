@@ -1,0 +1,54 @@
+include = "signoff/mrc_slice.limits.toml"
+design = "designs/mrc_slice.json"
+
+[files]
+synth = "build/mrc_slice/synth/mrc_slice.v"
+def = "build/mrc_slice/final/mrc_slice.def"
+gds = "build/mrc_slice/final/mrc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# SLICE PORT BUDGETS
+# Inputs come from hop registers in the channel west of the slice, and outputs go to
+# hop registers in the channel east of it; doc/plan.rst derives the split.
+[[timing.port]]
+name = ["bc_*", "rt_*", "rst_n", "slice_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["res_*", "tap_*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
