@@ -48,13 +48,15 @@ cleaned           y = 256 x - c                                                 
 reference         ref = 6 d0(p-1) + 12 d0(p) + 6 d0(p+1)                                  6
 error             e = sat_10((y - 256 ref) >>> 4)                                         10, 4 fraction bits
 gradient          g[r][n][k] = sum over the group's valid lanes of e(p) d_n(p+k)           13
-update            a = sat_14(a + (g >>> step))                                            14
+update            a = sat_14(a + ((g + h) >>> step)), h = 2^(step-1) or 0 at step 0       14
 short sample      z = sat_8(y >>> 6)                                                      8, 2 fraction bits
-output            o = sat_8((sum over r of w_r z_r + 128) >>> 8)                          8, 2 fraction bits
+output            o = (sum over r of w_r z_r + 128) >>> 8                                 8, 2 fraction bits
 ================  ======================================================================  ===========
 
-Ten taps at full scale reach plus or minus 81,920, and 256 x adds at most 8,192, so the 19-bit cancel and cleaned values never overflow and need no saturation.
-The error, short sample and output saturate.
+Ten taps at full scale reach +81,910 and -81,920, and 256 x adds at most 8,192, so the 19-bit cancel and cleaned values never overflow and need no saturation.
+The error and the short sample saturate.
+The output needs no clamp, because the weights sum to 256 and a short sample lies in -128..127.
+The update rounds to nearest: a plain arithmetic shift would bias every update half an LSB low and leave the taps short of the coupling they track (about nine times the combined error of the workload case in the model).
 
 A read that is not in the pass's read mask is taken as all-zero samples, its taps are not updated, and its weight is 0.
 The step is 0 to 15 and comes with the adaptation command.
@@ -79,7 +81,7 @@ Offset weights
 The weights follow the four servo offsets o_r (8-bit signed) of the reads in the combine command's read mask.
 Each read gets a quality q_r = 128 - min(abs(o_r), 127), which is 1 to 128, or 0 outside the mask.
 Then w_r = floor(256 q_r / Q) with Q the sum of the qualities.
-The remainder 256 minus the sum of the w_r is added to the largest w_r, the lowest read index winning a tie.
+The remainder 256 minus the sum of the w_r is added to the largest of these floored w_r, the lowest read index winning a tie.
 The weights are 9 bits and always sum to exactly 256, so one read alone gets 256 and three equal reads get 86, 85 and 85.
 The top computes them by a sequential divide when the combine command starts.
 
