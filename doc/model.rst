@@ -43,7 +43,7 @@ call                                                                      result
 The read mask is a 4-bit integer and the offsets are four signed integers.
 A dict passed as ``stats`` to ``adapt_pass`` gets counts of saturated errors and tap updates.
 
-A full workload (three passes and the final pass at P = 5) takes about 0.25 s, and ``make_cases.py`` writes every case in under a second.
+A full workload (three passes and the final pass at P = 4) takes about 0.25 s, and ``make_cases.py`` writes every case in under a second.
 
 Group trace
 -----------
@@ -133,21 +133,22 @@ Scenarios
 ---------
 
 ``make_cases.py`` writes one folder for every entry in ``model/scenarios.json``, with the workload first because others start from its taps.
-The run that wrote the committed cases (P = 5, seed 11) printed these counts of saturated errors, tap updates and short samples, summed over reads, slices and passes:
+The run that wrote the committed cases (P = 4, seed 11) printed these counts of saturated errors, tap updates and short samples, summed over reads, slices and passes:
 
-==============  ====  ======  ====  ==========  ======  ======  =======  ======  ===============
-name            mask  passes  step  initial     output  errors  updates  short   note
-==============  ====  ======  ====  ==========  ======  ======  =======  ======  ===============
-workload        15    3       7     zero        full    0       0        0
-one_read        1     0       7     workload    check                    0       weight 256
-two_reads       3     0       7     workload    check                    0
-three_equal     7     0       7     workload    check                    0       86, 85, 85
-three_unequal   14    0       7     workload    check                    0
-full_scale      15    1       3     full_scale  full    4,102   0        132     neighbours +1
-edges           15    0       7     large       full                     96,229
-reload          15    1       7     large       check   68,530  0        36,508  alternate first
-tap_saturation  15    1       2     full_scale  check   4,344   150      0
-==============  ====  ======  ====  ==========  ======  ======  =======  ======  ===============
+================  ====  ======  ====  ==========  ======  ======  =======  =======  ===============
+name              mask  passes  step  initial     output  errors  updates  short    note
+================  ====  ======  ====  ==========  ======  ======  =======  =======  ===============
+workload          15    3       7     zero        full    0       0        0
+one_read          1     0       7     workload    check                    0        weight 256
+two_reads         3     0       7     workload    check                    0
+three_equal       7     0       7     workload    check                    0        86, 85, 85
+three_unequal     14    0       7     workload    check                    0
+full_scale        15    1       3     full_scale  full    4,013   0        244      neighbours +1
+edges             15    0       7     large       full                     96,229
+reload            15    1       7     large       check   68,492  0        36,509   alternate first
+tap_saturation    15    1       2     full_scale  check   4,286   150      0
+full_scale_final  15    0       3     full_scale  check                    143,360  neighbours +1
+================  ====  ======  ====  ==========  ======  ======  =======  =======  ===============
 
 The full_scale pass pulls the taps in to small values within a few dozen groups, so its final pass runs with ordinary taps and the full-scale cancel is exercised only in the first groups of the pass.
 The tap_saturation scenario (full-scale taps, channel decisions, step 2, one pass) saturates taps: the generator counts 150 tap saturations in it.
@@ -155,20 +156,20 @@ The tap_saturation scenario (full-scale taps, channel decisions, step 2, one pas
 Quality figure
 --------------
 
-``python3 model/make_cases.py`` at P = 5 with channel seed 11 and offsets -20, 6, 31 and -44 prints the mean squared error against the ideal samples, in sample steps squared, after the workload scenario's three passes:
+``python3 model/make_cases.py`` at P = 4 with channel seed 11 and offsets -20, 6, 31 and -44 prints the mean squared error against the ideal samples, in sample steps squared, after the workload scenario's three passes:
 
 =================  ======  =======
 read               raw     cleaned
 =================  ======  =======
-0 (offset -20)     15.657  1.804
-1 (offset 6)       15.135  1.685
-2 (offset 31)      16.143  2.000
-3 (offset -44)     17.667  2.298
+0 (offset -20)     15.657  1.806
+1 (offset 6)       15.135  1.684
+2 (offset 31)      16.143  2.001
+3 (offset -44)     17.667  2.300
 =================  ======  =======
 
-The best single read is read 1 (15.135 raw, 1.685 cleaned), and the combined output gives 0.741, less than half the best cleaned read and a twentieth of the best raw one.
+The best single read is read 1 (15.135 raw, 1.684 cleaned), and the combined output gives 0.742, less than half the best cleaned read and a twentieth of the best raw one.
 Cleaned samples are z / 4 and the output is o / 4, in the units of the ideal samples.
-With ``--positions 4`` the combined figure is 0.742 and with ``--positions 6`` it is 0.741.
+With ``--positions 5`` and ``--positions 6`` the combined figure is 0.741.
 
 Self-checks
 -----------

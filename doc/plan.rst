@@ -15,7 +15,9 @@ Sizes
 -----
 
 ``POSITIONS`` (P) is a package constant in ``mrc_pkg``.
-We build at P = 5, the planned value, and the slice and model are written for 4 to 6.
+We build at P = 4, and the slice and model are written for 4 to 6.
+The first synthesis of the slice gave 27,052 cells at P = 4 and 30,675 at P = 5 against the planned 26,000, so P = 4 comes nearest the planned size (runs/, first synthesis).
+A pass then takes 1,120 groups.
 
 ============================  ==========================================
 item                          value

@@ -2,7 +2,7 @@
 package mrc_pkg;
 
   // SIZING
-  localparam int POSITIONS = 5;                    // positions per slice per cycle, 4 to 6
+  localparam int POSITIONS = 4;                    // positions per slice per cycle, 4 to 6
   localparam int SLICES = 8;
   localparam int READS = 4;
   localparam int SAMPLE_BANKS = 7;
@@ -66,7 +66,7 @@ package mrc_pkg;
 
   // SLICE TIMING
   localparam int TAP_READ_LATENCY = 2;               // op in the slice's input register to tap 0 on tap_*
-  localparam int RESULT_LATENCY = 10;                // credit in the slice's input register to its result on res_*
+  localparam int RESULT_LATENCY = 7;                 // credit in the slice's input register to its result on res_*
 
   // CONTROLLER PACKETS
   localparam logic [7:0] OP_SET_OFFSETS = 8'h01;

@@ -1,0 +1,20 @@
+// One 256 x 64 single-port SRAM bank of a slice.
+module mrc_bank (
+  input  logic        clk,
+  input  logic        enable,     // ce_in, low whenever the bank is idle
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data   // valid the cycle after a read
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
