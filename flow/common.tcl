@@ -1,0 +1,419 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/settings/common.tcl
+set design $::env(DESIGN)
+source $root/flow/settings/$design.tcl
+set build [file join $root build $design]
+set views [file join $root build mrc_slice views]
+
+# INPUTS
+# The make include names the netlist, the constraints and the technology
+# set-up's folder.
+set netlist $::env(PNR_NETLIST)
+set sdc_file $::env(PNR_SDC)
+
+# TECHNOLOGY SET-UP
+# The technology set-up lists the LEF and Liberty files, the cell lists, the
+# layer limits and the per-layer RC of each level.
+set tech_dir [file normalize $::env(PNR_TECH)]
+
+proc tech_file {name} {
+  global tech_dir
+  set path [file join $tech_dir $name]
+  if {![file exists $path]} {
+    error "technology set-up file missing: $path"
+  }
+  return $path
+}
+
+proc tech_list {name} {
+  set channel [open [tech_file $name]]
+  set items [split [string trim [read $channel]] \n]
+  close $channel
+  return $items
+}
+
+proc read_lefs {} {
+  global kit design views
+  foreach lef [tech_list lef.txt] {
+    read_lef $lef
+  }
+  read_lef $kit(sram_lef)
+  if {$design eq "petrel_mrc"} {
+    read_lef $views/mrc_slice.lef
+  }
+}
+
+proc read_libraries {corner} {
+  global kit design views
+  foreach lib [tech_list liberty_$corner.txt] {
+    read_liberty $lib
+  }
+  read_liberty $kit(sram_lib)
+  if {$design eq "petrel_mrc"} {
+    read_liberty $views/mrc_slice_$corner.lib
+  }
+}
+
+proc load_tech {} {
+  global design
+  source [tech_file cells.tcl]
+  source [tech_file layers_$design.tcl]
+  source [tech_file rc_$design.tcl]
+  set_dont_use $tech::dont_use_layout
+}
+
+# CONSTRAINTS
+# Every object query in the SDC must match something, so the queries are
+# wrapped while it is read and each empty one is listed.
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc read_constraints {file} {
+  global sdc_queries
+  set ::sdc_unmatched {}
+  foreach query $sdc_queries {
+    rename ::$query ::pnr_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set result [uplevel 1 [list ::pnr_QUERY {*}$args]]
+      if {[llength $result] == 0} {
+        lappend ::sdc_unmatched "QUERY $args"
+      }
+      return $result
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $sdc_queries {
+    rename ::$query {}
+    rename ::pnr_$query ::$query
+  }
+  if {$failed} {
+    error "read_sdc $file: $message"
+  }
+  foreach line $::sdc_unmatched {
+    puts "PNR: constraint matches nothing: $line"
+  }
+  if {[llength $::sdc_unmatched] > 0} {
+    error "[llength $::sdc_unmatched] constraint queries in $file match nothing"
+  }
+}
+
+# STAGES
+proc stage_dir {stage} {
+  global build
+  set dir [file join $build $stage]
+  file mkdir $dir
+  return $dir
+}
+
+proc open_stage {stage} {
+  global build design sdc_file
+  read_libraries slow
+  read_db [file join $build $stage $design.odb]
+  read_constraints $sdc_file
+  load_tech
+}
+
+proc save_stage {stage} {
+  global design
+  set dir [stage_dir $stage]
+  write_db $dir/$design.odb
+  write_def $dir/$design.def
+}
+
+# CHECKS
+proc macros {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
+# Legal macros: placed and fixed, inside the core, on the manufacturing grid,
+# and clear of each other.
+proc check_macros {} {
+  global kit
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [expr {round($kit(manufacturing_grid) * $dbu)}]
+  set core [$block getCoreArea]
+  set faults {}
+  set placed [macros]
+  foreach inst $placed {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+  }
+  for {set i 0} {$i < [llength $placed]} {incr i} {
+    set a [[lindex $placed $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $placed]} {incr j} {
+      set b [[lindex $placed $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $placed $i] getName] overlaps [[lindex $placed $j] getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "PNR: illegal macro: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro faults"
+  }
+  puts "PNR: [llength $placed] macros legal"
+}
+
+# Every supply pin of every instance on a supply net, and with the grid
+# (legal cells only) every pin reached by metal
+proc check_supplies {{grid 1}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 20} {
+          puts "PNR: unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open unconnected supply pins"
+  }
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
+  }
+  puts "PNR: every supply pin connected"
+}
+
+proc check_endpoints {file} {
+  check_setup -verbose -unconstrained_endpoints > $file
+  set text [read [set channel [open $file]]]
+  close $channel
+  if {[string trim $text] eq ""} {
+    puts "PNR: every endpoint constrained"
+    return
+  }
+  puts $text
+  if {[regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count]} {
+    error "$count unconstrained endpoints"
+  }
+  error "check_setup reported what this flow cannot read, see $file"
+}
+
+# TIMING
+proc report_timing_summary {file} {
+  set channel [open $file w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set ends [find_timing_paths -path_delay max -path_group $name \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30]
+    set wns 0.0
+    set tns 0.0
+    set count 0
+    foreach path $ends {
+      set slack [$path slack]
+      if {$slack < $wns} {
+        set wns $slack
+      }
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr count
+      }
+    }
+    set line [format "clock %-8s wns %9.1f ps  tns %11.1f ps  failing %d of %d" \
+      $name [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $count [llength $ends]]
+    puts "PNR: $line"
+    puts $channel $line
+  }
+  close $channel
+}
+
+# SCAN
+# Flops inside the synchronizer wrappers stay out of the chains. Their
+# instance paths come from the RTL, and the netlist keeps them as the prefix
+# of each register's name.
+proc wrapper_paths {files top modules} {
+  set bodies {}
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all {//[^\n]*} $text {} text
+    regsub -all {/\*.*?\*/} $text {} text
+    regsub -all {\mendmodule\M} $text \x01 text
+    foreach chunk [split $text \x01] {
+      if {[regexp {\mmodule\s+(\w+)} $chunk -> name]} {
+        dict set bodies $name $chunk
+      }
+    }
+  }
+  set parameters {(?:#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\))?}
+  set paths {}
+  set stack [list [list $top ""]]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] module prefix
+    set stack [lrange $stack 0 end-1]
+    if {![dict exists $bodies $module]} {
+      continue
+    }
+    foreach {- type inst} [regexp -all -inline "\\m(\\w+)\\s*$parameters\\s*(\\w+)\\s*\\(" [dict get $bodies $module]] {
+      if {$type in $modules} {
+        lappend paths $prefix$inst
+      } elseif {[dict exists $bodies $type]} {
+        lappend stack [list $type $prefix$inst.]
+      }
+    }
+  }
+  return $paths
+}
+
+proc non_scan_flops {} {
+  global scan root design
+  set paths [wrapper_paths [glob $root/rtl/*.sv] $design $scan(non_scan_modules)]
+  set keep {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^S?DFF?} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    foreach path $paths {
+      if {[string first $path/ $name] == 0 || [string first $path. $name] == 0} {
+        dict set keep $name $path
+        break
+      }
+    }
+  }
+  puts "PNR: scan: [llength $paths] synchronizer instances, [dict size $keep] flops in them"
+  return $keep
+}
+
+# Buffers between the scan enable port and the flops, by level
+proc report_scan_enable {} {
+  global scan
+  set net [[[ord::get_db_block] findBTerm $scan(enable_port)] getNet]
+  set level 0
+  set nets [list $net]
+  set widest 0
+  set buffers 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          incr buffers
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+    incr level
+  }
+  puts "PNR: scan enable tree: $buffers buffers in [expr {$level - 1}] levels, largest fanout $widest"
+  return $widest
+}
+
+# Standard cells and taps over the core less the macros, and as sign-off
+# counts it, with the macros
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master isCore]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set free [expr {$core_area - $macros}]
+  set line [format "utilization %.1f %% (cells %.1f um2 over %.1f um2 free), with macros %.1f %%" \
+    [expr {100 * $cells / $free}] $cells $free [expr {100 * ($cells + $macros) / $core_area}]]
+  puts "PNR: $line"
+  return $line
+}
+
+# Slack per clock, the five worst paths of each and the failing registers
+proc report_timing_files {dir} {
+  report_timing_summary $dir/timing.rpt
+  file delete $dir/paths.rpt
+  foreach clock [all_clocks] {
+    report_checks -path_delay max -path_group [get_name $clock] -group_path_count 5 \
+      -endpoint_path_count 1 -fields {capacitance slew fanout} -digits 1 >> $dir/paths.rpt
+  }
+  report_failing_paths -format tsv -max_count 200 -file $dir/failing.tsv
+}
+
+# Setup slack per clock against the trial targets in the settings
+proc check_targets {file} {
+  global place
+  set channel [open $file]
+  set missed 0
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^clock (\S+)\s+wns\s+(\S+) ps} $line -> clock wns]} {
+      continue
+    }
+    if {![info exists place(wns_target,$clock)]} {
+      continue
+    }
+    if {$wns < $place(wns_target,$clock)} {
+      puts "PNR: $clock misses its trial target: wns $wns ps against $place(wns_target,$clock) ps"
+      incr missed
+    }
+  }
+  close $channel
+  return $missed
+}
+
+# Share of each threshold voltage among the standard cells
+proc report_vt {} {
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+      continue
+    }
+    dict incr counts $vt
+    incr total
+  }
+  set parts {}
+  foreach vt [lsort [dict keys $counts]] {
+    lappend parts [format "%s %.1f %%" $vt [expr {100.0 * [dict get $counts $vt] / $total}]]
+  }
+  puts "PNR: threshold voltages of $total cells: [join $parts {, }]"
+}

@@ -1,0 +1,54 @@
+# FLOORPLAN
+# Four banks, two 12 um pin channels and the keep-outs of the two backs that
+# meet in the middle give the width (92.88 um). The height is set by the
+# utilization target from the placed cell area.
+set floorplan(sites) 1720
+set floorplan(rows) 592                   ;# 159.84 um, a multiple of 2.16 um so that the north banks' pins sit on M4 tracks
+set floorplan(pin_channel) 12.0
+set floorplan(halo) 1.0
+set floorplan(row_min_width) 5.0
+set floorplan(utilization) 52.0
+set floorplan(utilization_band) 3.0
+
+# Bank to slot: half, then column from the west. Even columns are mirrored
+# (pins east), odd ones are not (pins west), so each pair faces its channel.
+set floorplan(bank_slots) {
+  0 {north 0}  1 {north 1}  2 {north 2}  3 {north 3}
+  4 {south 0}  5 {south 1}  6 {south 2}  7 {south 3}
+}
+set floorplan(bank_pattern) {u_bank_([0-9]+)}
+
+# Ports on M4 along the band between the macro halves
+set floorplan(pin_layers) {M4 M5}          ;# across the west and east edges, and along the others
+set floorplan(input_edge) left
+set floorplan(output_edge) right
+set floorplan(top_layer) M5
+
+# POWER
+set power(pin_layer) M5
+set power(rail_width) 0.018
+set power(m3_width) 0.09
+set power(m3_pitch) 10.8
+set power(m3_offset) 2.7
+set power(m5_width) 0.12
+set power(m5_spacing) 0.072
+set power(m5_pitch) 5.4
+set power(m5_offset) 3.08           ;# keeps every strap 0.8 um clear of the bank edges
+
+# SCAN
+set scan(chains) {clk 4}
+set scan(first_chain) 0
+set scan(max_length) 1500
+set scan(column_width) 8.0
+set scan(enable_buffer) BUFx4_ASAP7_75t_R
+set scan(enable_port) scan_en
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(non_scan_modules) {mrc_sync mrc_reset_sync}
+
+# PLACEMENT
+set place(density) 0.65
+set place(max_displacement) 20
+set place(max_fanout) 24
+set place(setup_margin) 0
+set place(wns_target,clk) -62               ;# trial targets after placement, ps

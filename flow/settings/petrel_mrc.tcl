@@ -1,0 +1,70 @@
+# FLOORPLAN
+# West region, nine 12 um channels around eight slices in one row, east region.
+# The outline follows from the slice's LEF and these widths.
+set floorplan(west) 40.0
+set floorplan(channel) 12.0
+set floorplan(east) 20.0
+set floorplan(margin) 4.0                  ;# above and below the slice row
+set floorplan(halo) 1.0
+set floorplan(row_min_width) 5.0
+set floorplan(slice_pattern) {u_slice_([0-9]+)}
+set floorplan(hop_pattern) {u_hop_%d}
+set floorplan(east_instances) {u_east u_output_reset_sync}
+set floorplan(slices) 8
+set floorplan(pin_grid) 0.048              ;# M4 and M5 pitch, so slice pins and straps meet the top's tracks
+
+# Ports by edge: channel on the west third of the north edge, detector on the
+# east third of the south edge, the rest on the west edge
+set floorplan(north_ports) {ch_clk ch_rst_n ch_sample* ch_valid ch_sector*}
+set floorplan(south_ports) {det_data* det_valid det_ready}
+set floorplan(west_ports) {clk rst_n s_axis_* m_axis_* scan_en test_mode scan_in* scan_out*}
+set floorplan(pin_layers) {M4 M7}          ;# west edge, north and south edges
+set floorplan(top_layer) M7
+
+# POWER
+# M1/M2 rails and M5 straps where cells stand, M6 and M7 across the die, M8
+# and M9 from the bumps. M9 straps of each rail are 50 um apart.
+set power(pin_layer) M9
+set power(rail_width) 0.018
+set power(m5_width) 0.12
+set power(m5_spacing) 0.072
+set power(m5_pitch) 5.4
+set power(m5_offset) 0.3
+set power(m6_width) 0.288
+set power(m6_spacing) 0.096
+set power(m6_pitch) 10.8
+set power(m6_offset) 3.0            ;# keeps the straps off the slices' top and bottom edges
+set power(m7_width) 0.544
+set power(m7_spacing) 0.128
+set power(m7_pitch) 21.6
+set power(m7_offset) 4.0
+set power(m8_width) 1.6
+set power(m8_spacing) 1.6
+set power(m8_pitch) 25.0
+set power(m8_offset) 6.0
+set power(m9_width) 1.6
+set power(m9_spacing) 23.4                 ;# VSS half a pitch after VDD
+set power(m9_pitch) 50.0
+set power(m9_offset) 10.0
+set power(m6_m7_cut_pitch) 0.078
+set power(m8_m9_cut_pitch) 0.114
+
+# SCAN
+# Chains 32 to 35 are the top's own, 32 on the channel clock alone.
+set scan(chains) {ch_clk 1 clk 3}
+set scan(first_chain) 32
+set scan(max_length) 1500
+set scan(column_width) 12.0
+set scan(enable_buffer) BUFx4_ASAP7_75t_R
+set scan(enable_port) scan_en
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(non_scan_modules) {mrc_sync mrc_reset_sync}
+
+# PLACEMENT
+set place(density) 0.60
+set place(max_displacement) 20
+set place(max_fanout) 24
+set place(setup_margin) 0
+set place(wns_target,clk) -62               ;# trial targets after placement, ps
+set place(wns_target,ch_clk) -67

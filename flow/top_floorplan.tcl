@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads(short)
+
+read_lefs
+read_libraries slow
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_file
+
+proc snap {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+# SLICES
+set slices {}
+foreach inst [macros] {
+  if {[regexp "^$floorplan(slice_pattern)\$" [$inst getName] -> index]} {
+    dict set slices $index $inst
+  }
+}
+if {[dict size $slices] != $floorplan(slices)} {
+  error "found [dict size $slices] slices, planned $floorplan(slices)"
+}
+set master [[dict get $slices 0] getMaster]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set slice_width [expr {double([$master getWidth]) / $dbu}]
+set slice_height [expr {double([$master getHeight]) / $dbu}]
+
+# OUTLINE
+# Slices sit on the M4/M5 track grid so that their pins and supply straps meet
+# the top's tracks. A slice and a channel together are a whole number of grid
+# steps, so every channel is exactly as wide as planned.
+set grid $floorplan(pin_grid)
+set first_x [snap [expr {$floorplan(west) + $floorplan(channel)}] $grid]
+set pitch [expr {$slice_width + $floorplan(channel)}]
+if {abs($pitch / $grid - round($pitch / $grid)) > 1e-6} {
+  error "slice pitch $pitch um is off the $grid um grid"
+}
+set last_x [expr {$first_x + ($floorplan(slices) - 1) * $pitch}]
+set width [snap [expr {$last_x + $slice_width + $floorplan(channel) + $floorplan(east)}] $kit(site_width)]
+set height [snap [expr {$slice_height + 2 * $floorplan(margin)}] $kit(row_height)]
+set slice_y [expr {floor(($height - $slice_height) / 2 / $grid) * $grid}]
+
+# The core leaves one row free at the bottom and top edges: rails on the die
+# edge get no vias to the straps.
+initialize_floorplan -site $kit(site) -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $kit(row_height) $width [expr {$height - $kit(row_height)}]]
+source $kit(tracks)
+load_tech
+
+dict for {index inst} $slices {
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {$first_x + $index * $pitch}] $slice_y] -orientation R0
+}
+check_macros
+
+# REGIONS
+# Synthesis keeps the instance path in register names only, so a region takes
+# the registers of the named instances and then the logic of their fan-in
+# cones. Logic that feeds two regions joins neither.
+set block [ord::get_db_block]
+set claimed {}
+
+proc fan_in {registers} {
+  set cone {}
+  set stack $registers
+  while {[llength $stack] > 0} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if {[$master isSequential] || [$master isBlock] || [dict exists $cone $cell]} {
+          continue
+        }
+        dict set cone $cell 1
+        lappend stack $cell
+      }
+    }
+  }
+  dict keys $cone
+}
+
+proc hold_cells {name left right prefixes {ports {}}} {
+  global block dbu height claimed
+  set registers {}
+  foreach pattern $ports {
+    foreach port [get_ports $pattern] {
+      set net [[sta::sta_to_db_port $port] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend registers [$iterm getInst]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    foreach prefix $prefixes {
+      if {[string first $prefix/ $cell] == 0 || [string first $prefix. $cell] == 0} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no cells of $prefixes"
+  }
+  foreach inst [concat $registers [fan_in $registers]] {
+    dict lappend claimed $inst $name
+  }
+  dict set ::regions $name [list $left $right]
+}
+
+proc make_regions {} {
+  global block dbu height claimed
+  set members {}
+  dict for {inst names} $claimed {
+    if {[llength [lsort -unique $names]] == 1} {
+      dict lappend members [lindex $names 0] $inst
+    }
+  }
+  dict for {name box} $::regions {
+    lassign $box left right
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] 0 \
+      [expr {round($right * $dbu)}] [expr {round($height * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict get $members $name] {
+      $group addInst $inst
+    }
+    puts [format "PNR: %s: %d cells, x %.3f to %.3f um" $name \
+      [llength [dict get $members $name]] $left $right]
+  }
+}
+
+# Channel 0 lies between the west region and slice 0, channel k+1 east of
+# slice k, and each hop stays in its channel.
+for {set channel 0} {$channel <= $floorplan(slices)} {incr channel} {
+  set right [expr {$first_x + $channel * $pitch}]
+  set hop [format $floorplan(hop_pattern) $channel]
+  hold_cells $hop [expr {$right - $floorplan(channel)}] $right [list $hop]
+}
+
+# The output FIFO, width converter and the detector port's own reset
+# synchronizer stand in the east region, with the logic that drives the
+# detector ports.
+hold_cells east [expr {$last_x + $slice_width + $floorplan(channel)}] $width \
+  $floorplan(east_instances) [lsearch -all -inline -not $floorplan(south_ports) det_ready]
+make_regions
+
+# ROWS AND TAPS
+tapcell -tapcell_master $tech::tap_cell -endcap_master $tech::tap_cell \
+  -distance $tech::tap_distance \
+  -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo) \
+  -row_min_width $floorplan(row_min_width)
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+
+set third [expr {$width / 3}]
+set_io_pin_constraint -pin_names [port_names $floorplan(north_ports)] -region top:0-$third
+set_io_pin_constraint -pin_names [port_names $floorplan(south_ports)] -region bottom:[expr {$width - $third}]-$width
+set_io_pin_constraint -pin_names [port_names $floorplan(west_ports)] -region left:*
+place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $floorplan(pin_layers) 1] \
+  -exclude right:* -corner_avoidance 2
+
+puts [format "PNR: outline %.3f x %.3f um, slices at x %.3f + k %.3f, y %.3f" \
+  $width $height $first_x $pitch $slice_y]
+report_design_area
+save_stage floorplan
