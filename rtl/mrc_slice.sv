@@ -444,19 +444,20 @@ module mrc_slice
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) !(bank_write && busy))
+  // Each check is off until the reset is known low, so the hop-delayed reset does not trip it at power-on.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bank_write && busy))
     else $error("bank write during a pass");
 
-  assert property (@(posedge clk) disable iff (reset) !(pass_start && busy))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pass_start && busy))
     else $error("pass start while a pass runs");
 
-  assert property (@(posedge clk) disable iff (reset) !credit || (busy && pass_final && primed))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !credit || (busy && pass_final && primed))
     else $error("credit outside a primed final pass");
 
-  assert property (@(posedge clk) disable iff (reset) !(tap_read_start && (busy || tap_valid)))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tap_read_start && (busy || tap_valid)))
     else $error("tap read during a pass or a tap read");
 
-  assert property (@(posedge clk) disable iff (reset) !(bc_tap_load && rt_tap_load))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bc_tap_load && rt_tap_load))
     else $error("tap loads from both buses in one cycle");
 
 endmodule

@@ -1,0 +1,231 @@
+Verification
+============
+
+The top-level testbench ``petrel_mrc_tb`` (``tb/petrel_mrc_tb.sv``) checks ``petrel_mrc`` at its ports.
+It was written from the interface specification, the design specification and the reference model's case files before the RTL was read, and it judges the design only by what those documents state.
+Every run is self-checking. It ends with ``BENCH PASS``, or stops at the first mismatch with a ``BENCH FAIL`` line that names the run, the check, the position or tap, the expected value and the value seen.
+
+The bench follows the sign-off rules for a top-level bench.
+It instantiates the design once as ``dut``, overrides no parameter, makes no hierarchical reference, uses no DPI and writes no file.
+It reads the cases under ``tests/cases`` with ``$readmemh``, and a short or missing case file stops the run.
+Each run has a watchdog of 120 to 200 us of simulated time.
+
+Structure
+---------
+
+``clk`` runs at the ``+period_ns`` that sign-off adds (1.25 ns).
+``ch_clk`` runs at 1.333 ns (0.667 ns high, 0.666 ns low) from a random start phase, so the two clocks drift through every phase within a run.
+Random choices come from a private xorshift generator seeded from ``+seed`` and the run name, so a run repeats exactly in any simulator.
+
+Inputs of the core domain change on the falling edge of ``clk``, and handshakes are sampled on the rising edge.
+Under Verilator's timing mode a non-blocking write made by a process resumed on a rising edge is already seen by the design's flops on that same edge, so stimulus driven there would race the design.
+Driving on the falling edge is safe under both Verilator and the four-state simulator.
+Channel beats are driven by an ``always`` block on ``ch_clk``.
+
+Verilator expands a task at every call, and with the procedures written as nested tasks the generated code took minutes to compile.
+The procedures therefore run in a few server processes that the runs post requests to, and each run is a process of its own.
+The bench builds with the RTL in about 40 s on four threads.
+Forked branches are joined by counting finished branches (``join_count``) and waiting for the count, not by ``fork ... join``.
+Sign-off's build splits the large run processes into several C++ functions, and Verilator 5.046 then loses the join's shared state and the code does not compile.
+
+==========================  =====================================================================================
+process                     work
+==========================  =====================================================================================
+channel driver              idle beats, or one read's sector from ``channel/read{r}.hex`` with its sync mark in a
+                            chosen lane, invalid beats (with junk marks) between valid ones, a pause, an early mark
+command sender              one packet at a time on ``s_axis``, with optional random gaps in ``tvalid``
+response monitor            splits ``m_axis`` into responses (with the ten READ_TAPS data words) and events
+response and event checks   take the next response or event, check kind, code and spare bits, time out
+detector check              compares each ``det_data`` beat taken with the model as it arrives
+port rules                  handshake stability, outputs low in reset, no unknown values after reset
+job server                  STATUS, READ_TAPS, LOAD_TAPS, LOAD_DECISIONS, CAPTURE, capture end, ADAPT, COMBINE end
+run processes               one per run, started by ``+test``
+==========================  =====================================================================================
+
+The bench keeps its own copy of the flags (valid reads, loaded tracks, capture armed or active, pass running) and of the taps every slice must hold.
+It updates them from the commands it sends, the responses and events it receives and the resets it applies.
+
+Checks
+------
+
+=====================================  ===========================================================================
+item                                   check
+=====================================  ===========================================================================
+detector output                        every beat against ``output.hex``, or the first and last 16 beats against
+                                       ``check.hex``; the check sum of all 8,960 beats; exactly 8,960 beats per
+                                       COMBINE; the COMBINE response after the last beat; no beat outside a pass
+taps                                   READ_TAPS of all eight slices after each averaging against
+                                       ``taps_pass{n}.hex``; READ_TAPS elsewhere against the taps last loaded
+responses and events                   kind, code, read index, tlast on the last word, every spare bit zero; one
+                                       response per packet, in order; the pass-end event before the ADAPT response;
+                                       the capture end before the ABORT response
+flags                                  every STATUS response against the bench's copy of the flags
+capture end                            OK with 3,584 words; EARLY_MARK, ABORTED and CHANNEL_RESET with no more
+                                       words than the samples before the cut can fill
+handshakes                             ``m_axis`` word and ``det_data`` held until taken; no unknown handshake
+                                       output, ``m_axis`` word or valid ``det_data`` after the power-on reset
+resets                                 ``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` low at every rising
+                                       edge while ``rst_n`` is low; a STATUS offered from the first cycle after
+                                       ``rst_n`` rises is taken within 50 cycles and comes back alone with clear
+                                       flags; taps read as zero after a core reset
+output time                            8,960 beats in at most 9,050 cycles with ``det_ready`` high (workload)
+=====================================  ===========================================================================
+
+The bench expects nothing that the specification leaves open.
+Where it is open, the bench chooses inputs that give the same result either way:
+
+- The data word that carries an early ``tlast``, or lacks the expected one, repeats the taps already held, because the specification does not say whether that word is written.
+- Capture ends other than OK are checked against an upper bound of words, because the specification does not say whether words in flight are written.
+- Unknown opcodes are taken from 0x00 to 0x3F. The response kind is 0x80 ORed with the opcode, and opcodes from 0x40 up would give 0xC0 and 0xC1, the event kinds.
+- The pass-end event is expected with code OK.
+- A core reset during a capture is expected to end it without an event, since the reset clears the response queue and the flags. The code table lists ``rst_n`` under CHANNEL_RESET, which we read as the channel side's view.
+
+Runs
+----
+
+Sign-off runs each line below from the project's root, with ``+period_ns=1.25`` added.
+Every run starts with both resets asserted together for 32 cycles of each clock and released in a random order, with a STATUS offered from the first cycle after ``rst_n`` rises.
+Decision tracks are always loaded with ``tvalid`` held high.
+In every run but ``late_reset`` at least one load runs while a capture writes, so the capture takes the write bus first and ``s_axis_tready`` throttles the load (a load then takes about 930 cycles for 561 words).
+Outside ``workload``, header bits that no field uses carry random data, and LOAD_TAPS words have random gaps.
+
+================================  =========================================================================  ==============
+run                               what it checks                                                             covers
+================================  =========================================================================  ==============
+``+test=workload``                Four captures with the three tracks loaded during the first, three ADAPT   R2, R12
+                                  passes with READ_TAPS of every slice after each averaging, then the
+                                  final pass with ``det_ready`` high against every sample. Prints the
+                                  figures.
+``+test=det_ready``               The ``edges`` final pass (large taps) three times, with ``det_ready``      R1, R4, R13
+                                  held low for 1,000 cycles after ``det_valid`` rises, toggled every cycle
+                                  and random (70% high), every sample against the model. The sector's ends
+                                  again with the workload's final taps and no adaptation, because the large
+                                  taps saturate the output there. Then full-scale taps with both
+                                  neighbours all +1, in a final pass (``full_scale_final``) and in an
+                                  adaptation pass with a final pass (``full_scale``), and the
+                                  ``tap_saturation`` case.
+``+test=reads``                   The alternate decisions and then the channel decisions loaded into every   R7, R11
+                                  track back to back during a capture, an ADAPT pass and the final pass of
+                                  ``reload`` (first and last 16 beats), then one, two and three reads at
+                                  equal and unequal offsets (``one_read``, ``two_reads``, ``three_equal``,
+                                  ``three_unequal``).
+``+test=packets``                 Every NOT_READY case, unknown opcodes in packets of one to four words,     S3, response
+                                  LOAD_TAPS cut short and one word long (the taps written are read back),    codes
+                                  STATUS and CAPTURE with a late tlast, decision track 3, decision loads
+                                  cut short and one word long (track not marked), eight STATUS commands
+                                  behind a held ``m_axis_tready``, every command while a capture is armed,
+                                  while it is active, and while a final pass and an adaptation pass run
+                                  (refused loads are shown to have written nothing). Then ABORT of an
+                                  armed capture and of a reread whose ``ch_valid`` stopped mid-sector (the
+                                  rest of it, arriving later, is dropped), a sync mark in mid-capture that
+                                  ends it with EARLY_MARK and starts nothing, and a clean reread combined
+                                  with read 0 (``two_reads``).
+``+test=resets``                  ``ch_rst_n`` alone with a capture armed, with a capture active and a       reset rules
+                                  decision load in flight (the load completes), and during a final pass
+                                  (the output is unaffected). Then ``rst_n`` alone in mid-output of a final
+                                  pass and in mid-capture with a decision load in flight. Every reset is at
+                                  the minimum length, with valid beats carrying sync marks from the first
+                                  channel cycle after a channel reset (dropped). A clean capture and
+                                  combine follow.
+``+test=late_reset +seed=1``      ``ch_rst_n`` in the odd channel cycles of the sector's last three words    R10
+                                  (sector beats 8,953, 8,955, 8,957 and 8,959 with the mark in lane 0), each
+                                  at a random point of the cycle. The next CAPTURE, of another read, is
+                                  offered in the first cycle after ``ch_rst_n`` rises, and reads 0 to 2 are
+                                  combined at the end.
+``+test=both_resets +seed=2``     Both resets together at their minimum length, asserted and released in a   S2, R10
+                                  random order within a few cycles, from a random point of a capture with a
+                                  decision load in flight. Then the late channel reset in the even cycles
+                                  (beats 8,952 to 8,958).
+================================  =========================================================================  ==============
+
+Together the two late-reset runs put the channel reset in each of the eight channel cycles of the last three words (samples 35,810 to 35,839).
+A reset before a beat is sampled must end the capture with CHANNEL_RESET.
+The next capture, of another read and armed as soon as the reset ends, must give exactly the model's output, so no word from before the reset reaches a bank after it.
+
+Figures
+-------
+
+The ``workload`` run prints the figures that sign-off reads.
+``pass_cycles`` counts from the cycle in which the ADAPT header is taken on ``s_axis`` to the cycle in which the pass-end event is taken on ``m_axis`` (the longest of the three passes).
+``output_cycles`` counts the cycles from the first to the last detector beat, both included, with ``det_ready`` held high.
+
+=================  ==========  ========================================  ==================================
+figure             value       limit                                     run
+=================  ==========  ========================================  ==================================
+``pass_cycles``    1,158       1,158 x 4 / 4,480 = 1.034, at most 1.05   ``workload``, POSITIONS = 4
+``positions``      4           from ``mrc_pkg``
+``output_cycles``  8,960       at most 9,050                             ``workload``, POSITIONS = 4
+=================  ==========  ========================================  ==================================
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with the RTL and runs every line.
+For our own runs we build with Verilator directly in ``build/bench/``:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 -Wno-fatal --Mdir build/bench/obj \
+       -f build/bench/files.f --top-module petrel_mrc_tb
+   ./build/bench/obj/Vpetrel_mrc_tb +test=workload +period_ns=1.25
+
+``files.f`` lists ``rtl/mrc_pkg.sv``, the other RTL files, models of the kit's clock gate and SRAM, and ``tb/petrel_mrc_tb.sv``.
+The kit's SRAM model ORs a write into the old word, and the bench rewrites bank words (repeated captures and decision loads), so local runs need a model with a plain write, as sign-off uses.
+We keep such models in the build folder only.
+``+trace`` prints every word taken on ``s_axis`` and ``m_axis``.
+The four-state simulator runs the same files through ``make bench-four-state TEST=NAME`` (tools/sim.mk).
+
+The cases must be generated at the package's POSITIONS, because the adapted taps and the outputs that follow from them depend on it.
+With stale cases the adaptation checks fail at the first READ_TAPS.
+
+Results
+-------
+
+All seven runs pass on the RTL at POSITIONS = 4, under Verilator and under the four-state simulator.
+Under the four-state simulator the slices' own assertions also report errors in the first eight cycles after power-on, before the hop-delayed core reset has reached each slice; the bench's checks all pass.
+
+===============================  ===========  ===================
+run                              clk cycles   time, Verilator (s)
+===============================  ===========  ===================
+``workload``                     53,152       1.8 to 3.1
+``det_ready``                    122,781      4.2 to 5.0
+``reads``                        89,801       3.1 to 5.5
+``packets``                      60,342       2.2 to 2.5
+``resets``                       53,719       2.0 to 4.0
+``late_reset +seed=1``           87,849       3.6 to 4.7
+``both_resets +seed=2``          92,424       3.7 to 5.0
+total                            560,068      22 to 29
+===============================  ===========  ===================
+
+The times are for the runs one after another on the shared 15-core machine while other builds ran, at load averages of 4 to 5.
+The captures set the length: a read is 8,960 channel beats, about 9,600 core cycles, and every run captures its own reads.
+
+Each check was seen to fail on a bad input.
+We built private copies of the RTL with one fault each and ran the runs that should catch it:
+
+===========================================================  =====================  ==========================================
+fault put in                                                 run                    first failure
+===========================================================  =====================  ==========================================
+slice 7 region word 70 written as zero (R11)                 ``reads``              READ_TAPS after the ``reload`` pass
+tap clock gate not enabled by tap loads (R2)                 ``workload``           READ_TAPS after pass 1
+canceller sum of 17 bits instead of 19 (R4)                  ``det_ready``          ``edges`` output, sample 74
+no mask at positions 35,840 and 35,841 (R13)                 ``det_ready``          output sample 35,838 (workload taps)
+no idle credit cycles at a slice change (R1)                 ``det_ready``          the RTL's hop assertion, run stopped
+core-side FIFO pointers not cleared by the reset handshake   ``late_reset``,        output sample 0 of the read captured
+(R10)                                                        ``both_resets``        after the reset
+``s_axis_tready`` not gated by the core reset                ``resets``,            ``s_axis_tready`` high while ``rst_n`` low
+                                                             ``both_resets``
+CAPTURE refused with NOT_READY instead of BUSY               ``packets``            CAPTURE with a capture armed
+ABORT ending a capture with CHANNEL_RESET                    ``packets``            ABORT of an armed capture
+===========================================================  =====================  ==========================================
+
+The FIFO fault is caught only because the late-reset runs arm the next capture in the first cycle after the reset.
+Armed later, the core side has drained the stale entries by then and the capture comes out right.
+
+Not checked
+-----------
+
+- The capture FIFO's high-water mark and the bank address of each word (design review R12) are inside the design. The bench sees them only through the output, which would show a word that is lost or misplaced.
+- The single-step rule of the FIFO's Gray pointers is inside the design. The bench checks its effect: no word from before a reset reaches a bank after it.
+- The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its channel resets; only the late-reset runs arm a capture there.
+- Gate-level runs are made by sign-off, not by us.

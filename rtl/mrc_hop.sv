@@ -1,0 +1,115 @@
+// One channel stage of the broadcast, result and return buses and the core reset.
+module mrc_hop
+  import mrc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n_in,
+  output logic                  reset_n_out,
+
+  // BROADCAST, WEST TO EAST
+  input  logic [BC_W-1:0]       bc_in,
+  output logic [BC_W-1:0]       bc_out,
+
+  // RESULTS, WEST TO EAST
+  input  logic                  res_in_valid,
+  input  logic                  res_in_kind,
+  input  logic                  res_in_busy,
+  input  logic [POSITIONS-1:0]  res_in_mask,
+  input  logic [RES_DATA_W-1:0] res_in_data,
+  input  logic                  local_valid,
+  input  logic                  local_busy,
+  input  logic [POSITIONS-1:0]  local_mask,
+  input  logic [RES_DATA_W-1:0] local_data,
+  input  logic                  tap_valid,
+  input  logic [TAP_W-1:0]      tap_data,
+  output logic                  res_out_valid,
+  output logic                  res_out_kind,
+  output logic                  res_out_busy,
+  output logic [POSITIONS-1:0]  res_out_mask,
+  output logic [RES_DATA_W-1:0] res_out_data,
+
+  // RETURN, EAST TO WEST
+  input  logic [RT_W-1:0]       rt_in,
+  output logic [RT_W-1:0]       rt_out
+);
+
+  logic                  tap_sum_beat;
+  logic [TAP_SUM_W-1:0]  tap_sum;
+  logic [RES_DATA_W-1:0] through_data;
+
+  // RESET CHAIN
+  always_ff @(posedge clk) begin
+    reset_n_out <= reset_n_in;
+  end
+
+  // BROADCAST
+  always_ff @(posedge clk) begin
+    if (!reset_n_in) begin
+      bc_out[BC_W-1] <= 1'b0;
+    end else begin
+      bc_out[BC_W-1] <= bc_in[BC_W-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bc_out[BC_W-2:0] <= bc_in[BC_W-2:0];
+  end
+
+  // TAP SUM ADDER
+  assign tap_sum_beat = res_in_valid && (res_in_kind == RES_TAP_SUM);
+  assign tap_sum = res_in_data[TAP_SUM_W-1:0] + {{(TAP_SUM_W - TAP_W){tap_data[TAP_W-1]}}, tap_data};
+
+  always_comb begin
+    through_data = res_in_data;
+    if (tap_sum_beat) begin
+      through_data[TAP_SUM_W-1:0] = tap_sum;
+    end
+  end
+
+  // RESULT MERGE
+  always_ff @(posedge clk) begin
+    if (!reset_n_in) begin
+      res_out_valid <= 1'b0;
+      res_out_busy <= 1'b0;
+    end else begin
+      res_out_valid <= res_in_valid || local_valid;
+      res_out_busy <= res_in_busy || local_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_valid) begin
+      res_out_kind <= RES_RESULT;
+      res_out_mask <= local_mask;
+      res_out_data <= local_data;
+    end else begin
+      res_out_kind <= res_in_kind;
+      res_out_mask <= res_in_mask;
+      res_out_data <= through_data;
+    end
+  end
+
+  // RETURN
+  always_ff @(posedge clk) begin
+    if (!reset_n_in) begin
+      rt_out[RT_W-1] <= 1'b0;
+    end else begin
+      rt_out[RT_W-1] <= rt_in[RT_W-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rt_out[RT_W-2:0] <= rt_in[RT_W-2:0];
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (reset_n_in) begin
+      assert (!(local_valid && res_in_valid))
+        else $error("local and through result in one cycle");
+      assert (tap_valid == tap_sum_beat)
+        else $error("tap-sum beat without its tap");
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+// Two-word input buffer for s_axis with a registered ready.
+module mrc_input_buffer (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        fifo_running,    // capture FIFO handshake over
+
+  // STREAM IN
+  input  logic [63:0] in_data,
+  input  logic        in_last,
+  input  logic        in_valid,
+  input  logic        in_enable,       // the gated ready seen on the port
+  output logic        in_ready,
+
+  // HEAD WORD
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  output logic        head_last,
+  input  logic        head_pop
+);
+
+  localparam int OPEN_DELAY = 12;      // the reset's way through the nine hops, with margin
+
+  logic [63:0] data [2];
+  logic        last [2];
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        push;
+  logic        open;
+  logic [3:0]  open_count;
+
+  // OPENING AFTER RESET
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      open_count <= 4'(OPEN_DELAY);
+    end else if (open_count != 4'd0) begin
+      open_count <= open_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      open <= 1'b0;
+    end else if (open_count == 4'd0 && fifo_running) begin
+      open <= 1'b1;
+    end
+  end
+
+  // STORAGE
+  assign push = in_valid && in_enable;
+  assign count_next = count + {1'b0, push} - {1'b0, head_pop};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= 2'd0;
+      in_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      in_ready <= open && (count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      if (count == 2'd2) begin
+        data[0] <= data[1];
+        last[0] <= last[1];
+      end else begin
+        data[0] <= in_data;
+        last[0] <= in_last;
+      end
+      if (push) begin
+        data[1] <= in_data;
+        last[1] <= in_last;
+      end
+    end else if (push) begin
+      if (count == 2'd0) begin
+        data[0] <= in_data;
+        last[0] <= in_last;
+      end else begin
+        data[1] <= in_data;
+        last[1] <= in_last;
+      end
+    end
+  end
+
+  assign head_valid = (count != 2'd0);
+  assign head_data = data[0];
+  assign head_last = last[0];
+
+endmodule
