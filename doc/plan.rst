@@ -270,3 +270,16 @@ Each slice has four chains (slice k owns chains 4k to 4k+3), and the top has cha
 No chain exceeds 1,500 flops and none ends on a synchronizer's first stage.
 Chains are stitched by location after the first global placement.
 Every clock gate takes ``scan_en`` as its test enable.
+
+Slice port budgets
+------------------
+
+Every slice input comes from a hop register in the channel beside the slice, through about 15 um of M4, into the slice's input flop, and every output flop drives the next channel's hop register the same way.
+The slice's budgets follow from that hop:
+
+- Input, late: the hop register's clock-to-output (103 ps, SS, RVT) plus 40 ps of hop-to-slice clock skew, less 12 ps that the SDC's BUFx2 driver already counts, is about 131 ps, so 0.14 ns.
+- Input, early: the hop register's fastest clock-to-output (33 ps, FF, LVT) less 20 ps of skew and 5 ps for the driver stays above zero, so 0.0 ns.
+- Output, late: the hop register's setup (40 ps), the wire (1 ps) and 40 ps of skew make 81 ps, so 0.09 ns.
+- Output, early: the hop register's hold (3 ps) and 20 ps of skew, so -0.025 ns.
+
+The rest of the period is the slice's own, so each port needs only its flop and a buffer inside the slice.

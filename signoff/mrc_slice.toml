@@ -19,16 +19,16 @@ name = "fakeram_256x64"
 
 # SLICE PORT BUDGETS
 # Inputs come from hop registers in the channel west of the slice, and outputs go to
-# hop registers in the channel east of it; doc/plan.rst derives the split.
+# hop registers in the channel east of it (derived in the design specification, Slice port budgets).
 [[timing.port]]
 name = ["bc_*", "rt_*", "rst_n", "slice_id*"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.14]
 
 [[timing.port]]
 name = ["res_*", "tap_*"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+output_ns = [-0.025, 0.09]
 
 [[timing.port]]
 name = ["scan_*"]
