@@ -91,7 +91,7 @@ A response or event is one word, except a successful READ_TAPS, which adds ten w
 =======  ==========================================================================
 bits     field
 =======  ==========================================================================
-63:56    kind: 0x80 ORed with the opcode for a response, 0xC0 capture end, 0xC1 pass end
+63:56    kind: 0x80 ORed with the opcode's bits 5:0 for a response, 0xC0 capture end, 0xC1 pass end
 55:48    code
 43:40    valid reads (read r captured with code OK and not re-armed or aborted since)
 46:44    loaded tracks (bit 0 own, 1 left, 2 right)
@@ -102,6 +102,7 @@ bits     field
 =======  ==========================================================================
 
 Other bits are zero. After a READ_TAPS response with code OK, ten words follow in the LOAD_TAPS layout, each tap sign-extended to 16 bits.
+The flags show the state after the response or event has taken effect: a CAPTURE response shows the capture armed, ADAPT and COMBINE responses show no pass running, and the pass-end event, whose code is always OK, shows the pass still running.
 
 =====  ==============  =====================================================================
 code   name            meaning
@@ -129,6 +130,8 @@ A track is unmarked when its load starts.
 
 CAPTURE arms capture of read r and clears that read's valid bit; the response is sent once the capture is armed.
 When the capture ends, a capture-end event follows, with code OK after the 3,584th word is in the banks, and the read becomes valid only then.
+A capture that ends with an error drops the words still in the FIFO, and its event gives the words that reached the banks.
+Samples of a partial word at an early mark are dropped.
 
 ABORT ends an armed or active capture. The channel side drops the rest of the read, the FIFO is emptied, the capture-end event (code ABORTED) is sent, and then the ABORT response.
 With no capture armed, the response is sent at once.
@@ -167,7 +170,8 @@ Sample and decision writes never happen while a pass runs.
 
 A packet whose tlast comes before its last word is cut there, or whose last word lacks tlast, gets LENGTH.
 A one-word command with LENGTH is not carried out, and the words up to tlast are dropped.
-A LOAD_TAPS or LOAD_DECISIONS with LENGTH keeps the words written before the error, and its track is not marked loaded.
+A LOAD_TAPS or LOAD_DECISIONS with LENGTH keeps the data words before the error and drops the word that carries the early tlast, or the last word that lacks it, and its track is not marked loaded.
+A command that is refused (BUSY, NOT_READY, BAD_ARGUMENT) drops its whole packet, whatever its length, and gets that code rather than LENGTH.
 A packet with an unknown opcode is dropped up to its tlast and gets BAD_OPCODE.
 
 Responses wait in a queue of four entries when ``m_axis_tready`` is low; the parser holds ``s_axis_tready`` low rather than lose one.

@@ -52,6 +52,12 @@ module mrc_capture
   logic                  early;
   logic                  finish;
 
+  logic                  pack_restart;      // decode stage output: a new capture
+  logic [BEAT_BITS-1:0]  pack_samples;      // decode stage output: taken samples from lane 0 up
+  logic [2:0]            pack_count;
+  logic                  pack_marker;
+  logic [3:0]            pack_tag;
+
   logic [HELD_BITS-1:0]  held_bits;
   logic [3:0]            held_count;
   logic [BEAT_BITS-1:0]  aligned;
@@ -131,7 +137,7 @@ module mrc_capture
     end
   end
 
-  // PACKING
+  // DECODE STAGE
   assign aligned = beat_samples >> (SAMPLE_W * take_offset);
 
   always_comb begin
@@ -140,15 +146,31 @@ module mrc_capture
     end
   end
 
+  always_ff @(posedge ch_clk) begin
+    if (!fifo_running) begin
+      pack_restart <= 1'b1;
+      pack_count <= 3'd0;
+      pack_marker <= 1'b0;
+    end else begin
+      pack_restart <= arm_edge || abort_edge;
+      pack_count <= take_count;
+      pack_marker <= abort_edge || early;
+    end
+  end
+
+  always_ff @(posedge ch_clk) begin
+    pack_samples <= aligned & take_mask;
+    pack_tag <= abort_edge ? TAG_ABORT_DONE : TAG_EARLY_MARK;
+  end
+
+  // PACKING STAGE
   assign merged = {{(MERGE_BITS - HELD_BITS){1'b0}}, held_bits}
-                | ({{(MERGE_BITS - BEAT_BITS){1'b0}}, aligned & take_mask} << (SAMPLE_W * held_count));
-  assign total = held_count + {1'b0, take_count};
+                | ({{(MERGE_BITS - BEAT_BITS){1'b0}}, pack_samples} << (SAMPLE_W * held_count));
+  assign total = held_count + {1'b0, pack_count};
   assign word_ready = (total >= 4'(WORD_SAMPLES));
 
   always_ff @(posedge ch_clk) begin
-    if (!fifo_running || abort_edge) begin
-      held_count <= 4'd0;
-    end else if (arm_edge) begin
+    if (pack_restart) begin
       held_count <= 4'd0;
     end else if (word_ready) begin
       held_count <= total - 4'(WORD_SAMPLES);
@@ -157,9 +179,9 @@ module mrc_capture
     end
   end
 
-  // Unused slots stay zero from the arming on, so the merge is a plain OR
+  // Unused slots stay zero from the restart on, so the merge is a plain OR
   always_ff @(posedge ch_clk) begin
-    if (arm_edge) begin
+    if (pack_restart) begin
       held_bits <= '0;
     end else if (word_ready) begin
       held_bits <= {{(HELD_BITS - (MERGE_BITS - WORD_BITS)){1'b0}}, merged[MERGE_BITS-1:WORD_BITS]};
@@ -169,7 +191,7 @@ module mrc_capture
   end
 
   always_ff @(posedge ch_clk) begin
-    if (!fifo_running) begin
+    if (!fifo_running || pack_restart) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= word_ready;
@@ -205,13 +227,11 @@ module mrc_capture
     end
   end
 
-  // END MARKERS
+  // END MARKERS, AFTER THE LAST WORD OF THE SAME BEAT
   always_ff @(posedge ch_clk) begin
     if (!fifo_running) begin
       marker_pending <= 1'b0;
-    end else if (abort_edge) begin
-      marker_pending <= 1'b1;
-    end else if (early) begin
+    end else if (pack_marker) begin
       marker_pending <= 1'b1;
     end else if (fifo_write && !word_valid) begin
       marker_pending <= 1'b0;
@@ -219,10 +239,8 @@ module mrc_capture
   end
 
   always_ff @(posedge ch_clk) begin
-    if (abort_edge) begin
-      marker_tag <= TAG_ABORT_DONE;
-    end else if (early) begin
-      marker_tag <= TAG_EARLY_MARK;
+    if (pack_marker) begin
+      marker_tag <= pack_tag;
     end
   end
 

@@ -64,7 +64,9 @@ module mrc_east
   logic                   fifo_write;
   logic                   fifo_read;
   logic [2:0]             beat_count;
+  logic                   head_valid;
   logic [ENTRY_W-1:0]     head;
+  logic                   beat_pop;
 
   logic                   det_sent;
   logic [13:0]            beats_left;
@@ -225,15 +227,32 @@ module mrc_east
     end
   end
 
-  assign head = fifo[read_pointer];
+  // An output register after the FIFO keeps the array's read mux out of the converter's pop decision
+  assign fifo_read = (fifo_count != '0) && (!head_valid || beat_pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else if (fifo_read) begin
+      head_valid <= 1'b1;
+    end else if (beat_pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      head <= fifo[read_pointer];
+    end
+  end
 
   mrc_width_converter u_width_converter (
     .clk        (clk),
     .reset_n    (reset_n),
-    .beat_valid (fifo_count != '0),
+    .beat_valid (head_valid),
     .beat_count (head[ENTRY_W-1 -: 3]),
     .beat_data  (head[RES_DATA_W-1:0]),
-    .beat_pop   (fifo_read),
+    .beat_pop   (beat_pop),
     .det_data   (det_data),
     .det_valid  (det_valid),
     .det_ready  (det_ready),

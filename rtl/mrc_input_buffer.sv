@@ -24,6 +24,8 @@ module mrc_input_buffer (
   logic        last [2];
   logic [1:0]  count;
   logic [1:0]  count_next;
+  logic        write_pointer;
+  logic        read_pointer;
   logic        push;
   logic        open;
   logic [3:0]  open_count;
@@ -59,32 +61,30 @@ module mrc_input_buffer (
     end
   end
 
+  // A free slot takes the port's word in every cycle, so tvalid reaches only the pointers
   always_ff @(posedge clk) begin
-    if (head_pop) begin
-      if (count == 2'd2) begin
-        data[0] <= data[1];
-        last[0] <= last[1];
-      end else begin
-        data[0] <= in_data;
-        last[0] <= in_last;
-      end
+    if (count != 2'd2) begin
+      data[write_pointer] <= in_data;
+      last[write_pointer] <= in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
       if (push) begin
-        data[1] <= in_data;
-        last[1] <= in_last;
+        write_pointer <= !write_pointer;
       end
-    end else if (push) begin
-      if (count == 2'd0) begin
-        data[0] <= in_data;
-        last[0] <= in_last;
-      end else begin
-        data[1] <= in_data;
-        last[1] <= in_last;
+      if (head_pop) begin
+        read_pointer <= !read_pointer;
       end
     end
   end
 
   assign head_valid = (count != 2'd0);
-  assign head_data = data[0];
-  assign head_last = last[0];
+  assign head_data = data[read_pointer];
+  assign head_last = last[read_pointer];
 
 endmodule

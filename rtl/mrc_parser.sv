@@ -361,8 +361,9 @@ module mrc_parser
   assign loader_track = head_data[1:0];
 
   // RESPONSE
+  // Only the low six opcode bits go into the kind, so an unknown opcode never reads as an event kind.
   assign response_valid = (state == RESPOND);
-  assign response_kind = KIND_RESPONSE | opcode;
+  assign response_kind = KIND_RESPONSE | {2'b00, opcode[5:0]};
   assign response_code = code;
 
 endmodule

@@ -45,18 +45,19 @@ module mrc_response_queue
   input  logic             out_ready
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 3;          // and the output register, four in all
   localparam int TAP_WORDS = TAPS / 4;
 
   logic [63:0]      entry [ENTRIES];
   logic             entry_taps [ENTRIES];
   logic [2:0]       count;
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
   logic             room;
   logic             enqueue;
   logic             dequeue;
   logic [63:0]      word_in;
   logic             taps_in;
-  logic [1:0]       write_index;
 
   logic [TAP_W-1:0] tap [TAPS];
   logic             claimed;
@@ -64,6 +65,10 @@ module mrc_response_queue
   logic [3:0]       tap_word;
   logic             tap_word_sent;
   logic [63:0]      tap_data;
+  logic             next_valid;
+  logic [63:0]      next_data;
+  logic             next_last;
+  logic             out_free;
 
   // ARBITRATION
   assign room = (count != 3'(ENTRIES));
@@ -94,37 +99,39 @@ module mrc_response_queue
     end
   end
 
-  // QUEUE, HEAD IN ENTRY 0
-  assign dequeue = !streaming && (count != 3'd0) && out_ready;
-  assign write_index = dequeue ? 2'(count - 3'd1) : count[1:0];
+  // QUEUE BEHIND THE OUTPUT REGISTER
+  assign dequeue = !streaming && (count != 3'd0) && out_free;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
     end else begin
       count <= count + {2'd0, enqueue} - {2'd0, dequeue};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (enqueue && 2'(i) == write_index) begin
-        entry[i] <= word_in;
-        entry_taps[i] <= taps_in;
-      end else if (dequeue && i < ENTRIES - 1) begin
-        entry[i] <= entry[i+1];
-        entry_taps[i] <= entry_taps[i+1];
+      if (enqueue) begin
+        write_pointer <= (write_pointer == 2'(ENTRIES - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (dequeue) begin
+        read_pointer <= (read_pointer == 2'(ENTRIES - 1)) ? 2'd0 : read_pointer + 2'd1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      entry[write_pointer] <= word_in;
+      entry_taps[write_pointer] <= taps_in;
+    end
+  end
+
   // TAP WORDS AFTER A READ_TAPS RESPONSE
-  assign tap_word_sent = streaming && out_ready;
+  assign tap_word_sent = streaming && out_free;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       streaming <= 1'b0;
-    end else if (dequeue && entry_taps[0]) begin
+    end else if (dequeue && entry_taps[read_pointer]) begin
       streaming <= 1'b1;
     end else if (tap_word_sent && tap_word == 4'(TAP_WORDS - 1)) begin
       streaming <= 1'b0;
@@ -151,26 +158,49 @@ module mrc_response_queue
 
   assign tap_buffer_free = !claimed;
 
-  // Taps arrive in index order and leave four at a time, so the buffer only shifts
+  // Taps arrive in index order, so the buffer only shifts in
   always_ff @(posedge clk) begin
-    for (int i = 0; i < TAPS; i++) begin
-      if (tap_in_valid) begin
-        tap[i] <= (i == TAPS - 1) ? tap_in : tap[(i + 1) % TAPS];
-      end else if (tap_word_sent) begin
-        tap[i] <= (i < TAPS - 4) ? tap[(i + 4) % TAPS] : '0;
+    if (tap_in_valid) begin
+      for (int i = 0; i < TAPS - 1; i++) begin
+        tap[i] <= tap[i+1];
       end
+      tap[TAPS-1] <= tap_in;
     end
   end
 
   always_comb begin
-    for (int field = 0; field < 4; field++) begin
-      tap_data[field*16 +: 16] = {{(16 - TAP_W){tap[field][TAP_W-1]}}, tap[field]};
+    tap_data = '0;
+    for (int word = 0; word < TAP_WORDS; word++) begin
+      if (tap_word == 4'(word)) begin
+        for (int field = 0; field < 4; field++) begin
+          tap_data[field*16 +: 16] = {{(16 - TAP_W){tap[4*word+field][TAP_W-1]}}, tap[4*word+field]};
+        end
+      end
     end
   end
 
-  // M_AXIS
-  assign out_valid = streaming || (count != 3'd0);
-  assign out_data = streaming ? tap_data : entry[0];
-  assign out_last = streaming ? (tap_word == 4'(TAP_WORDS - 1)) : !entry_taps[0];
+  // OUTPUT REGISTER: the port's late ready only steers its load
+  assign next_valid = streaming || (count != 3'd0);
+  assign next_data = streaming ? tap_data : entry[read_pointer];
+  assign next_last = streaming ? (tap_word == 4'(TAP_WORDS - 1)) : !entry_taps[read_pointer];
+  assign out_free = !out_valid || out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_data <= '0;
+      out_last <= 1'b0;
+    end else if (out_free && next_valid) begin
+      out_data <= next_data;
+      out_last <= next_last;
+    end
+  end
 
 endmodule
