@@ -1,5 +1,6 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
+MUTANT_CORES ?= 12
 export TMPDIR ?= /tmp
 
 .PHONY: all lock model-test cases bench bench-slice mutants early check-floorplan ci signoff clean
@@ -22,13 +23,13 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run signoff/petrel_mrc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/petrel_mrc.toml --only lock,design,bench --out build/signoff/bench_top
 
 bench-slice:
-	$(SIGNOFF) run signoff/mrc_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/mrc_slice.toml --only lock,design,bench --out build/signoff/bench_slice
 
 mutants:
-	$(SIGNOFF) run signoff/petrel_mrc.toml --only mutants
+	$(SIGNOFF) run signoff/petrel_mrc.toml --only mutants,coverage -j $(MUTANT_CORES) --out build/signoff/mutants
 
 clean:
 	rm -rf build/mrc_slice build/petrel_mrc build/tech build/signoff

@@ -24,23 +24,19 @@ step() {
   fi
 }
 
-verdict() {
-  # signoff exits 0 on PASS, OPEN and PARTIAL, and 1 on FAIL
-  local log=build/ci/$1.log
-  tail -n 1 "$log"
-}
-
 step lock make lock
 step model make model-test
 step bench make bench
 step bench_slice make bench-slice
+step mutants make mutants
 step synth_slice make synth-slice
-step place_slice make gpl-slice
-step eqcheck_slice make eqcheck-slice
+step place_slice make global-place-slice
+step equivalence_slice make equivalence-slice-scan SLICE_SCAN_NETLIST=build/mrc_slice/scan_stitch/mrc_slice.v
 step early_slice make early-slice
 step synth_top make synth-top
 step early_top make early-top
 step floorplan_check make check-floorplan
+step floorplan_check_fails make check-floorplan-fails
 
 echo
 if [ -n "$failures" ]; then
