@@ -431,6 +431,68 @@ def check_slice(checker):
             checker.fail(f"pins: {name} on {pin['layer']}, planned {layer}")
 
 
+def slice_chain_pipelines(checker, slices, channels):
+    # Each slice chain runs from its west port through one plain flop in every
+    # channel up to the slice, and back from the slice's east edge through one
+    # in every channel down to channel 0.
+    layout, scan = checker.layout, checker.settings["scan"]
+    components = layout["components"]
+    drivers, loads = {}, {}
+    for net, terms in layout["nets"].items():
+        if net.endswith(" layers"):
+            continue
+        for term in terms:
+            loads.setdefault(net, []).append(term)
+            drivers[term] = net
+
+    def channel_of(name):
+        component = components[name]
+        x0, _, x1, _ = box(component, checker.master(component))
+        found = [index for index, (left, right) in enumerate(channels)
+                 if left - 1e-6 <= x0 and x1 <= right + 1e-6]
+        return found[0] if found else None
+
+    def walk(net, end):
+        # Flops met on the way from net to the pin end, through buffers
+        stages = []
+        for _ in range(200):
+            nexts = []
+            for owner, pin in loads.get(net, []):
+                if (owner, pin) == end:
+                    return stages
+                master = components.get(owner, {}).get("master", "")
+                if pin == "A" and re.match(r"(BUF|HB)", master):
+                    nexts.append(drivers.get((owner, "Y")))
+                elif pin == "D" and master.startswith("DFF"):
+                    stages.append(owner)
+                    nexts.append(drivers.get((owner, "QN")))
+            if len(nexts) != 1 or nexts[0] is None:
+                return None
+            net = nexts[0]
+        return None
+
+    total = 0
+    for index, name, component in slices:
+        pins = sorted(int(pin.split("[")[1][:-1]) for pin in checker.master(component)["pins"]
+                      if pin.startswith(scan["in_port"] + "["))
+        for pin in pins:
+            chain = index * len(pins) + pin
+            cases = [("in", drivers.get(("PIN", f"{scan['in_port']}[{chain}]")),
+                      (name, f"{scan['in_port']}[{pin}]"), list(range(index + 1))),
+                     ("out", drivers.get((name, f"{scan['out_port']}[{pin}]")),
+                      ("PIN", f"{scan['out_port']}[{chain}]"), list(range(index + 1, -1, -1)))]
+            for way, net, end, planned in cases:
+                stages = walk(net, end) if net else None
+                if stages is None:
+                    checker.fail(f"scan: chain {chain} does not reach {end[0]}/{end[1]} through plain flops")
+                    continue
+                found = [channel_of(stage) for stage in stages]
+                if found != planned:
+                    checker.fail(f"scan: chain {chain} {way}: stages in channels {found}, planned {planned}")
+                total += len(stages)
+    checker.note(f"scan: {total} pipeline flops on the slices' chains")
+
+
 def check_top(checker):
     layout, settings = checker.layout, checker.settings
     floorplan = settings["floorplan"]
@@ -470,6 +532,8 @@ def check_top(checker):
                 x0, _, x1, _ = box(component, checker.master(component))
                 if x0 < left - 1e-6 or x1 > right + 1e-6:
                     checker.fail(f"hops: {name} lies outside channel {index}")
+
+        slice_chain_pipelines(checker, slices, channels)
 
     # Ports by edge, side third and layer
     across, along = tcl_list(floorplan["pin_layers"])

@@ -112,6 +112,26 @@ proc open_stage {stage} {
   load_tech
 }
 
+# Slow and fast together, for repair around the clock tree. With the tree
+# marked built, the SDC's port budgets count from the registers' mean arrival.
+proc open_stage_corners {stage corners {tree_built 1}} {
+  global build design sdc_file kit
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [tech_list liberty_$corner.txt] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $kit(sram_lib)
+  }
+  read_db [file join $build $stage $design.odb]
+  load_tech
+  set ::clock_tree_built $tree_built
+  read_constraints $sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 proc save_stage {stage} {
   global design
   set dir [stage_dir $stage]
@@ -416,4 +436,53 @@ proc report_vt {} {
     lappend parts [format "%s %.1f %%" $vt [expr {100.0 * [dict get $counts $vt] / $total}]]
   }
   puts "PNR: threshold voltages of $total cells: [join $parts {, }]"
+}
+
+# Setup and hold per clock and corner, once the tree is built
+proc report_corner_summary {file} {
+  set channel [open $file w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -path_delay $delay -path_group $name -scenes $corner \
+          -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30]
+        set wns 1e30
+        set tns 0.0
+        set count 0
+        foreach path $ends {
+          set slack [sta::time_sta_ui [$path slack]]
+          set wns [expr {min($wns, $slack)}]
+          if {$slack < 0} {
+            set tns [expr {$tns + $slack}]
+            incr count
+          }
+        }
+        set line [format "%-5s %-7s %-5s worst %8.1f ps  tns %10.1f ps  failing %d of %d" \
+          $corner $name $check $wns $tns $count [llength $ends]]
+        puts "PNR: $line"
+        puts $channel $line
+      }
+    }
+  }
+  close $channel
+}
+
+# Clock arrival at register and bank clock pins, per corner
+proc report_clock_arrivals {file {macro_clock clk}} {
+  set channel [open $file w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    with_output_to_variable text {report_clock_latency -scenes $corner -digits 1}
+    puts $channel "corner $corner\n$text"
+    foreach inst [macros] {
+      set iterm [$inst findITerm $macro_clock]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        with_output_to_variable text {report_arrival -scene $corner -digits 1 [sta::db_to_sta_pin $iterm]}
+        puts $channel "[$inst getName]/$macro_clock $corner: [string trim $text]"
+      }
+    }
+  }
+  close $channel
 }

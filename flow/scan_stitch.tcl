@@ -199,6 +199,167 @@ dict for {clock count} $scan(chains) {
   }
   incr chain $count
 }
+
+# SLICE CHAIN PIPELINES
+# A slice's scan pins would otherwise reach the west edge in one stage, up to
+# 900 um for slice 7 against a 500 ps port budget. Each channel that such a
+# chain crosses gets one plain flop on clk in its hop region, so no stage is
+# longer than a slice and a channel. The flops count into the chain lengths.
+proc channel_centre {channel} {
+  global floorplan
+  set region [[ord::get_db_block] findRegion [format $floorplan(hop_pattern) $channel]]
+  if {$region eq "NULL"} {
+    error "no region for channel $channel"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc add_stage {name channel y input clock {output NULL}} {
+  global floorplan scan
+  set block [ord::get_db_block]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan(pipeline_cell)] $name]
+  set x [expr {[channel_centre $channel] - [[$flop getMaster] getWidth] / 2}]
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  [$block findGroup [format $floorplan(hop_pattern) $channel]] addInst $flop
+  [$flop findITerm CLK] connect $clock
+  [$flop findITerm D] connect $input
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${name}_q]
+  }
+  [$flop findITerm QN] connect $output
+  return $output
+}
+
+# Timing-driven placement buffered each of these nets along its whole length.
+# The buffers go, and the stages hang on the port's own net.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc port_net_before {net} {
+  set removed 0
+  while {[llength [$net getBTerms]] == 0} {
+    set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] {}]
+    set buffer [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1 || ![is_buffer $buffer]} {
+      error "[$net getName] is not a buffered port net"
+    }
+    set next [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $next
+    incr removed
+  }
+  return [list $net $removed]
+}
+
+proc port_net_after {net} {
+  set removed 0
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [$net getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![is_buffer $buffer]} {
+      error "[$net getName] is not a buffered port net"
+    }
+    set next [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $next
+    incr removed
+  }
+  return [list $net $removed]
+}
+
+proc slice_chain_lengths {file} {
+  if {![file exists $file]} {
+    error "no slice chain report $file"
+  }
+  set lengths {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^chain\s+(\d+)\s+clock\s+\S+\s+flops\s+(\d+)} $line -> index flops]} {
+      dict set lengths $index $flops
+    }
+  }
+  close $channel
+  return $lengths
+}
+
+# Scan inputs take a stage in channels 0 to k on the way east to slice k, and
+# scan outputs one in channels k+1 down to 0 on the way back west.
+if {[info exists scan(pipeline_cell)]} {
+  set slice_lengths [slice_chain_lengths $root/$scan(slice_chains)]
+  set slice_chains [dict size $slice_lengths]
+  set stages {}
+  set buffers_removed 0
+  foreach inst [macros] {
+    if {![regexp "^$floorplan(slice_pattern)\$" [$inst getName] -> slice]} {
+      continue
+    }
+    set clock [[$inst findITerm clk] getNet]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp "^($scan(in_port)|$scan(out_port))\\\[(\\d+)\\\]\$" $pin -> kind index]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x y
+      if {!$found} {
+        error "no shape for [$inst getName]/$pin"
+      }
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$kind eq $scan(in_port)} {
+        lassign [port_net_before $net] net removed
+      } else {
+        lassign [port_net_after $net] net removed
+      }
+      incr buffers_removed $removed
+      set label "[$inst getName]_${kind}_$index"
+      set channels {}
+      if {$kind eq $scan(in_port)} {
+        for {set channel 0} {$channel <= $slice} {incr channel} {
+          set net [add_stage ${label}_stage_$channel $channel $y $net $clock]
+          lappend channels $channel
+        }
+        $iterm connect $net
+        dict set stages $slice $index in [llength $channels]
+      } else {
+        set input [odb::dbNet_create $block ${label}_slice]
+        $iterm connect $input
+        for {set channel [expr {$slice + 1}]} {$channel > 0} {incr channel -1} {
+          set input [add_stage ${label}_stage_$channel $channel $y $input $clock]
+          lappend channels $channel
+        }
+        add_stage ${label}_stage_0 0 $y $input $clock $net
+        lappend channels 0
+        dict set stages $slice $index out [llength $channels]
+      }
+    }
+  }
+
+  set pipeline_flops 0
+  foreach slice [lsort -integer [dict keys $stages]] {
+    foreach index [lsort -integer [dict keys [dict get $stages $slice]]] {
+      set in [dict get $stages $slice $index in]
+      set out [dict get $stages $slice $index out]
+      set flops [dict get $slice_lengths $index]
+      set length [expr {$flops + $in + $out}]
+      incr pipeline_flops [expr {$in + $out}]
+      set line [format "chain %2d  slice %d  flops %5d  pipeline in %d out %d  length %5d" \
+        [expr {$slice * $slice_chains + $index}] $slice $flops $in $out $length]
+      puts "PNR: scan: $line"
+      puts $report $line
+      if {$length > $scan(max_length)} {
+        error "chain [expr {$slice * $slice_chains + $index}] holds $length flops, more than $scan(max_length)"
+      }
+    }
+  }
+  puts "PNR: scan: $pipeline_flops pipeline flops on the slices' chains, $buffers_removed buffers removed"
+  puts $report "pipeline flops $pipeline_flops"
+}
 close $report
 
 # SCAN ENABLE TREE

@@ -3,7 +3,7 @@
 # meet in the middle give the width (92.88 um). The height is set by the
 # utilization target from the placed cell area.
 set floorplan(sites) 1720
-set floorplan(rows) 592                   ;# 159.84 um, a multiple of 2.16 um so that the north banks' pins sit on M4 tracks
+set floorplan(rows) 552                   ;# 149.04 um, a multiple of 2.16 um so that the north banks' pins sit on M4 tracks
 set floorplan(pin_channel) 12.0
 set floorplan(halo) 1.0
 set floorplan(row_min_width) 5.0
@@ -52,3 +52,16 @@ set place(max_displacement) 20
 set place(max_fanout) 24
 set place(setup_margin) 0
 set place(wns_target,clk) -62               ;# trial targets after placement, ps
+
+# CLOCK TREE
+set cts(corners) {slow fast}
+set cts(sram_clock_pin) clk
+set cts(max_skew) 40
+set cts(max_slew) 50
+set cts(cluster_diameter) 30
+set cts(setup_margin) 15                     ;# ps kept for routing
+set cts(hold_margin) 10                      ;# ps, covers the top's flat timing
+
+# ROUTING
+set route(setup_margin) 10                   ;# ps kept for detailed routing
+set route(hold_margin) 10

@@ -60,11 +60,15 @@ set scan(enable_port) scan_en
 set scan(in_port) scan_in
 set scan(out_port) scan_out
 set scan(non_scan_modules) {mrc_sync mrc_reset_sync}
+set scan(pipeline_cell) DFFHQNx1_ASAP7_75t_R
+set scan(slice_chains) build/mrc_slice/scan_stitch/chains.rpt
 
 # PLACEMENT
 set place(density) 0.60
 set place(max_displacement) 20
 set place(max_fanout) 24
+set place(upper_layers) M6-M7
+set place(upper_layer_paths) {{rst_n det_valid}}   ;# about 900 um under a 750 ps bound
 set place(setup_margin) 0
 set place(wns_target,clk) -62               ;# trial targets after placement, ps
 set place(wns_target,ch_clk) -67
