@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["rt_data[14]", "rt_data[15]", "rt_data[16]"]
+reason = "the return bus carries 17-bit tap sums to the west end, and a slice loads only the 14-bit averaged taps from it"
