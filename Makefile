@@ -10,6 +10,7 @@ all: place-slice place-top
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/checks.mk
 
 # MODEL
 model-test:
