@@ -1,0 +1,196 @@
+.PHONY: scan-netlist-slice scan-netlist-top scan-shift-slice scan-shift-top scan-shift-slice-fails \
+        scan-shift-top-fails reset-x reset-x-rtl reset-x-slice reset-x-fails check-cells check-cells-fails \
+        correlation correlation-slice correlation-top correlation-fails
+
+CHECKS := build/checks
+CHECK_ROUTER ?= laypnr
+CHECK_SIMULATOR ?= poppy
+CHECK_PYTHON ?= $(or $(PYTHON),python3)
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 300
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_CELL_MODELS := $(addprefix $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+    OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+CHECK_SRAM_MODEL := tb/models/fakeram_256x64.v
+
+# LATEST STAGES
+# Each check reads the last stage of each level that has a database, and names it.
+CHECK_STAGES := final route global_route cts place scan_stitch
+check_latest = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard build/$(1)/$(stage)/$(1).odb),$(stage))))
+CHECK_SLICE_STAGE ?= $(call check_latest,mrc_slice)
+CHECK_TOP_STAGE ?= $(call check_latest,petrel_mrc)
+
+# check_sim NAME, LOG, PASS WORD, ARGUMENTS
+# Passes on exit 0 with the pass line in the log alone; a time-out, a crash or a missing line fails.
+define check_sim
+	@start=$$(date +%s); timeout $(CHECK_TIMEOUT) $(CHECK_SIMULATOR) sim --threads $(CHECK_THREADS) $(4) > $(2) 2>&1; \
+	status=$$?; grep -v ': warning: ' $(2) | tail -n 60; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -eq 124 ]; then echo "$(1): time-out after $(CHECK_TIMEOUT) s"; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(3) PASS' $(2); then echo "$(1): FAIL, see $(2)"; exit 1; fi
+endef
+
+# check_sim_fails NAME, LOG, EXPECTED LINE, ARGUMENTS
+# The bad input must make the simulation fail for the expected reason, not time out or crash.
+define check_sim_fails
+	@timeout $(CHECK_TIMEOUT) $(CHECK_SIMULATOR) sim --threads $(CHECK_THREADS) $(4) > $(2) 2>&1; status=$$?; \
+	grep -E 'FAIL|ERROR' $(2) | head -n 12; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '$(3)' $(2); then echo "$(1): failed as it must"; \
+	else echo "$(1): the bad input was not caught (exit $$status), see $(2)"; exit 1; fi
+endef
+
+# SCAN SHIFT
+# check_netlist NAME, LEVEL, STAGE, FOLDER
+# The kit's models are RVT alone. LVT and SLVT cells have the same function, so the copy that is
+# simulated names each cell by its RVT twin.
+define check_netlist
+	@test -n "$(3)" || { echo "$(1): no database in build/$(2)"; exit 1; }
+	@mkdir -p $(4)
+	@echo "$(1): $(2) at stage $(3)"
+	@CHECK_ODB=build/$(2)/$(3)/$(2).odb CHECK_NETLIST=$(4)/layout.v \
+	  $(CHECK_ROUTER) -no_init -exit -log $(4)/netlist.log tests/scan/write_netlist.tcl > /dev/null \
+	  || { tail -5 $(4)/netlist.log; echo "$(1): cannot write the netlist of build/$(2)/$(3)"; exit 1; }
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(4)/layout.v > $(4)/netlist.v
+endef
+
+CHECK_SCAN_SLICE := $(CHECKS)/scan_slice
+CHECK_SCAN_TOP := $(CHECKS)/scan_top
+
+scan-netlist-slice:
+	$(call check_netlist,scan-netlist-slice,mrc_slice,$(CHECK_SLICE_STAGE),$(CHECK_SCAN_SLICE))
+	$(CHECK_PYTHON) tests/scan/trace_chains.py build/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def \
+	  --report build/mrc_slice/scan_stitch/chains.rpt --out $(CHECK_SCAN_SLICE)/chains.dat --order $(CHECK_SCAN_SLICE)/order.txt
+
+scan-netlist-top: scan-netlist-slice
+	$(call check_netlist,scan-netlist-top,petrel_mrc,$(CHECK_TOP_STAGE),$(CHECK_SCAN_TOP))
+	$(CHECK_PYTHON) tests/scan/trace_chains.py build/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def \
+	  --report build/petrel_mrc/scan_stitch/chains.rpt --block mrc_slice=$(CHECK_SCAN_SLICE)/chains.dat \
+	  --out $(CHECK_SCAN_TOP)/chains.dat --order $(CHECK_SCAN_TOP)/order.txt
+
+CHECK_SCAN_SLICE_FILES = tests/scan/scan_shift_tb.sv $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL)
+CHECK_SCAN_TOP_FILES = -DPETREL_MRC tests/scan/scan_shift_tb.sv $(CHECK_SCAN_SLICE)/netlist.v $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL)
+
+scan-shift-slice: scan-netlist-slice
+	$(call check_sim,scan-shift-slice,$(CHECK_SCAN_SLICE)/sim.log,SCAN,--top scan_shift_tb \
+	  +chains=$(CHECK_SCAN_SLICE)/chains.dat $(CHECK_SCAN_SLICE)/netlist.v $(CHECK_SCAN_SLICE_FILES))
+
+scan-shift-top: scan-netlist-top
+	$(call check_sim,scan-shift-top,$(CHECK_SCAN_TOP)/sim.log,SCAN,--top scan_shift_tb \
+	  +chains=$(CHECK_SCAN_TOP)/chains.dat $(CHECK_SCAN_TOP)/netlist.v $(CHECK_SCAN_TOP_FILES))
+
+# Copies of the netlist with two links of chain 1 swapped, which shortens it by 300 flops, and with
+# chain 2 cut at flop 500.
+scan-shift-slice-fails: scan-netlist-slice
+	$(CHECK_PYTHON) tests/scan/break_chain.py $(CHECK_SCAN_SLICE)/netlist.v $(CHECK_SCAN_SLICE)/swapped.v \
+	  --order $(CHECK_SCAN_SLICE)/order.txt --swap 1:100 1:400
+	$(call check_sim_fails,scan-shift-slice-fails,$(CHECK_SCAN_SLICE)/swapped.log,^chain  1: FAIL,--top scan_shift_tb \
+	  +chains=$(CHECK_SCAN_SLICE)/chains.dat $(CHECK_SCAN_SLICE)/swapped.v $(CHECK_SCAN_SLICE_FILES))
+	$(CHECK_PYTHON) tests/scan/break_chain.py $(CHECK_SCAN_SLICE)/netlist.v $(CHECK_SCAN_SLICE)/cut.v \
+	  --order $(CHECK_SCAN_SLICE)/order.txt --cut 2:500
+	$(call check_sim_fails,scan-shift-slice-fails,$(CHECK_SCAN_SLICE)/cut.log,^chain  2: FAIL,--top scan_shift_tb \
+	  +chains=$(CHECK_SCAN_SLICE)/chains.dat $(CHECK_SCAN_SLICE)/cut.v $(CHECK_SCAN_SLICE_FILES))
+
+# A copy of the top netlist whose chains 12 and 13 change tails at their third pipeline flop.
+scan-shift-top-fails: scan-netlist-top
+	$(CHECK_PYTHON) tests/scan/break_chain.py $(CHECK_SCAN_TOP)/netlist.v $(CHECK_SCAN_TOP)/swapped.v \
+	  --order $(CHECK_SCAN_TOP)/order.txt --swap 12:2 13:2
+	$(call check_sim_fails,scan-shift-top-fails,$(CHECK_SCAN_TOP)/swapped.log,^chain 13: FAIL,--top scan_shift_tb \
+	  +chains=$(CHECK_SCAN_TOP)/chains.dat $(CHECK_SCAN_TOP)/swapped.v $(CHECK_SCAN_TOP_FILES))
+
+# RESETS FROM ALL-X
+# The RTL's clock gate instantiates the kit's ICG, whose model is in the sequential file.
+CHECK_RESET := $(CHECKS)/reset_x
+CHECK_RESET_FILES = tests/reset/reset_x_tb.sv $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_SRAM_MODEL)
+
+reset-x: reset-x-rtl reset-x-slice
+
+$(CHECK_RESET)/files.f: design.json
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+reset-x-rtl: $(CHECK_RESET)/files.f
+	$(call check_sim,reset-x-rtl,$(CHECK_RESET)/rtl.log,RESET-X,--top reset_x_tb -f $(CHECK_RESET)/files.f $(CHECK_RESET_FILES))
+
+reset-x-slice: scan-netlist-slice
+	$(call check_sim,reset-x-slice,$(CHECK_RESET)/slice.log,RESET-X,--top reset_x_slice_tb tests/reset/reset_x_slice_tb.sv \
+	  $(CHECK_SCAN_SLICE)/netlist.v $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL))
+
+# A copy of the response queue whose tap-streaming flag keeps its value through reset.
+reset-x-fails: $(CHECK_RESET)/files.f
+	@mkdir -p $(CHECK_RESET)/fails
+	sed '0,/streaming <= 1.b0;/s//streaming <= streaming;/' rtl/mrc_response_queue.sv > $(CHECK_RESET)/fails/mrc_response_queue.sv
+	@! cmp -s rtl/mrc_response_queue.sv $(CHECK_RESET)/fails/mrc_response_queue.sv || { echo "reset-x-fails: the copy changed nothing"; exit 1; }
+	sed 's|^rtl/mrc_response_queue.sv$$|$(CHECK_RESET)/fails/mrc_response_queue.sv|' $(CHECK_RESET)/files.f > $(CHECK_RESET)/fails/files.f
+	@! cmp -s $(CHECK_RESET)/files.f $(CHECK_RESET)/fails/files.f || { echo "reset-x-fails: the file list names no response queue"; exit 1; }
+	$(call check_sim_fails,reset-x-fails,$(CHECK_RESET)/fails/rtl.log,control output unknown: .*m_axis_tvalid x,--top reset_x_tb \
+	  -f $(CHECK_RESET)/fails/files.f $(CHECK_RESET_FILES))
+
+# CELLS AND CHANNELS
+check-cells:
+	@test -n "$(CHECK_SLICE_STAGE)" -a -n "$(CHECK_TOP_STAGE)" || { echo "check-cells: a level has no database"; exit 1; }
+	@echo "check-cells: mrc_slice at stage $(CHECK_SLICE_STAGE), petrel_mrc at stage $(CHECK_TOP_STAGE)"
+	@mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) flow/check_cells.py --slice build/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def \
+	  --top build/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def --out $(CHECKS)/cells.txt
+
+# Copies with every RVT cell of the slice made SLVT and slice 4 moved 0.5 um east.
+check-cells-fails:
+	@mkdir -p $(CHECKS)/cells_fails
+	sed -E '/TAPCELL/!s/(_ASAP7_75t_)R \+/\1SL +/' build/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def > $(CHECKS)/cells_fails/mrc_slice.def
+	awk '$$2 == "u_slice_4" && $$3 == "mrc_slice" { $$7 = $$7 + 500 } 1' build/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def \
+	  > $(CHECKS)/cells_fails/petrel_mrc.def
+	@$(CHECK_PYTHON) flow/check_cells.py --slice $(CHECKS)/cells_fails/mrc_slice.def --top $(CHECKS)/cells_fails/petrel_mrc.def \
+	  > $(CHECKS)/cells_fails/cells.txt; status=$$?; cat $(CHECKS)/cells_fails/cells.txt; \
+	  test $$status -eq 1 && grep -q "FAIL mrc_slice: SLVT" $(CHECKS)/cells_fails/cells.txt \
+	  && grep -q "FAIL petrel_mrc: channel between u_slice_3 and u_slice_4 is 12.500 um" $(CHECKS)/cells_fails/cells.txt \
+	  && echo "check-cells-fails: failed as it must" || { echo "check-cells-fails: the bad input was not caught"; exit 1; }
+
+# CORRELATION
+# Both figures need the routed level and a whole sign-off run of its final layout.
+CHECK_SIGNOFF_SLICE ?= $(firstword $(wildcard build/signoff/mrc_slice/report.json build/pnr2/signoff_full/report.json) \
+    build/signoff/mrc_slice/report.json)
+CHECK_SIGNOFF_TOP ?= build/signoff/petrel_mrc/report.json
+
+# check_parasitics NAME, LEVEL, FOLDER
+define check_parasitics
+	@test -f build/$(2)/route/$(2).odb || { mkdir -p $(CHECKS); \
+	  echo "FAIL $(2) is not routed (latest stage $(or $(call check_latest,$(2)),none)), so neither figure can be made" \
+	  | tee $(CHECKS)/correlation_$(2).txt; exit 1; }
+	@mkdir -p $(3)
+	@for step in estimate extract; do \
+	  DESIGN=$(2) PNR_NETLIST=build/$(2)/synth/$(2).v PNR_SDC=constraints/$(2).sdc PNR_TECH=build/tech \
+	  CORRELATION_DIR=$(3) CORRELATION_STEP=$$step \
+	    $(CHECK_ROUTER) -no_init -exit -log $(3)/$$step.log flow/correlation.tcl > /dev/null \
+	    || { tail -5 $(3)/$$step.log; echo "$(1): $$step failed, see $(3)/$$step.log"; exit 1; }; \
+	done
+endef
+
+# check_correlation LEVEL, FOLDER, SIGN-OFF REPORT, OUTPUT, MORE ARGUMENTS
+check_correlation = $(CHECK_PYTHON) flow/correlation.py $(1) --estimate $(2)/estimate.spef --extracted $(2)/extracted.spef \
+  --signoff-spef $(dir $(3))parasitics/SS.spef --routed build/$(1)/route/$(1).def \
+  --signoff $(3) --signoff-layout build/$(1)/final/$(1).def --out $(4) $(5)
+
+correlation: correlation-slice correlation-top
+
+correlation-slice:
+	$(call check_parasitics,correlation-slice,mrc_slice,$(CHECKS)/correlation_mrc_slice)
+	$(call check_correlation,mrc_slice,$(CHECKS)/correlation_mrc_slice,$(CHECK_SIGNOFF_SLICE),$(CHECKS)/correlation_mrc_slice.txt)
+
+correlation-top:
+	$(call check_parasitics,correlation-top,petrel_mrc,$(CHECKS)/correlation_petrel_mrc)
+	$(call check_correlation,petrel_mrc,$(CHECKS)/correlation_petrel_mrc,$(CHECK_SIGNOFF_TOP),$(CHECKS)/correlation_petrel_mrc.txt)
+
+# The slice's stage reports with the clock tree stage's worst setup slack set to -60 ps.
+CHECK_CORRELATION_FAILS := $(CHECKS)/correlation_fails
+
+correlation-fails:
+	$(call check_parasitics,correlation-fails,mrc_slice,$(CHECKS)/correlation_mrc_slice)
+	@mkdir -p $(addprefix $(CHECK_CORRELATION_FAILS)/,place cts global_route route)
+	@cp build/mrc_slice/place/paths.rpt $(CHECK_CORRELATION_FAILS)/place/
+	@for stage in cts global_route route; do cp build/mrc_slice/$$stage/timing.rpt $(CHECK_CORRELATION_FAILS)/$$stage/; done
+	sed -i -E 's/^(slow +clk +setup worst +)[-0-9.]+ ps/\1-60.0 ps/' $(CHECK_CORRELATION_FAILS)/cts/timing.rpt
+	@! cmp -s build/mrc_slice/cts/timing.rpt $(CHECK_CORRELATION_FAILS)/cts/timing.rpt || { echo "correlation-fails: the copy changed nothing"; exit 1; }
+	@$(call check_correlation,mrc_slice,$(CHECKS)/correlation_mrc_slice,$(CHECK_SIGNOFF_SLICE),$(CHECK_CORRELATION_FAILS)/correlation.txt,--stages $(CHECK_CORRELATION_FAILS)) \
+	  > /dev/null; status=$$?; grep -E "cts|FAIL" $(CHECK_CORRELATION_FAILS)/correlation.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL stage slack: cts is -" $(CHECK_CORRELATION_FAILS)/correlation.txt \
+	  && echo "correlation-fails: failed as it must" || { echo "correlation-fails: the bad input was not caught"; exit 1; }
