@@ -24,22 +24,22 @@ R4     Ten full-scale 14-bit taps sum to plus or minus 81,910,    high      19-b
        which wraps a 16-bit adder and flips the error's sign.                reduced (error, short sample, output).
 R5     At 96 x 132 um the datapath band between the macro rows    high      Read and window registers and the first select stage in the   first placed slice (runs/)
        would be 78% to 87% full before the clock tree.                       pin channels; band near 65%; slice about 96 x 140 um.
-R6     A clock trunk tapped in turn from the west spreads slice   high      Wide-rule trunk to the block's middle, then a balanced tree   top clock tree run (not built yet)
+R6     A clock trunk tapped in turn from the west spreads slice   high      Wide-rule trunk to the block's middle, then a balanced tree   top clock tree run (runs/)
        clock pins by about 420 ps at SS.                                     to slices, channels and end regions.
 R7     One read alone needs weight 256, and three equal reads     medium    9-bit weights summing to exactly 256; remainder to the        bench ``reads``; model tests
        give 3 x 85 = 255 with 8-bit weights.                                 largest weight, lowest read index on a tie.
-R8     Clocking the banks 60 ps early breaks the 100 ps skew      medium    Banks on the balanced tree; hold met by delay cells at the    slice clock tree run (not built yet)
+R8     Clocking the banks 60 ps early breaks the 100 ps skew      medium    Banks on the balanced tree; hold met by delay cells at the    slice clock tree run (runs/)
        budget and shrinks to 33 ps at FF.                                    bank inputs in the pin channels.
 R9     The plan's utilization and sign-off's utilisation_pct      medium    The specification's slice utilization is standard cells over  floorplan check script; first placed
        differ by about 20 points.                                            the core less the macros; both figures are reported.          slice (runs/)
-R10    A channel reset that clears the Gray write pointer in one  medium    Pointers are cleared in a handshake and change by more than   bench ``channel_reset``
+R10    A channel reset that clears the Gray write pointer in one  medium    Pointers are cleared in a handshake and change by more than   bench ``late_reset``, ``both_resets``
        step can be captured as a wrong pointer, so stale words               one Gray step only while the other side is stopped.
        reach the banks.
-R11    Slice 7's region word 70 is never written, and a stale     medium    The loader clears its carry at each track start and writes    bench ``reload``; model tests
+R11    Slice 7's region word 70 is never written, and a stale     medium    The loader clears its carry at each track start and writes    bench ``reads``; model tests 
        carry shifts one track's last bits into the next.                     the zero-padded carry as slice 7's word 70.
 R12    Capture is 0.4 words per channel cycle, not 0.3, and has   low       Capture writes go ahead of decision writes, and decision      bench ``workload`` (decisions loaded
        no back-pressure.                                                     loads are throttled through ``s_axis_tready``.               during captures)
-R13    A one-bit decision cannot read as 0 at positions -2, -1,   low       Out-of-sector positions are masked in F2, in the model too.   bench ``edges``
+R13    A one-bit decision cannot read as 0 at positions -2, -1,   low       Out-of-sector positions are masked in F2, in the model too.   bench ``det_ready``
        35,840 and 35,841.
 =====  =========================================================  ========  ============================================================  ==========================================
 
@@ -56,7 +56,7 @@ S1     With the clock's insertion delay counted against it, the   medium    Port
 S2     No reset initializes the capture FIFO's write pointer,     high      Both sides clear their pointers to zero in a reset            bench ``both_resets`` (random start)
        so in silicon the read side can see a full FIFO of                    handshake, and resume only after the other side's pointer
        garbage after power-up.                                               has settled.
-S3     A truncated reread either blocks the engine or is spliced  high      A sync mark before the last sample ends the capture with      bench ``abort``
+S3     A truncated reread either blocks the engine or is spliced  high      A sync mark before the last sample ends the capture with      bench ``packets``
        with the next read.                                                   EARLY_MARK; ABORT ends an armed or active capture and
                                                                              empties the FIFO.
 =====  =========================================================  ========  ============================================================  ==========================================

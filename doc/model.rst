@@ -148,6 +148,12 @@ edges             15    0       7     large       full                     96,22
 reload            15    1       7     large       check   68,492  0        36,509   alternate first
 tap_saturation    15    1       2     full_scale  check   4,286   150      0
 full_scale_final  15    0       3     full_scale  check                    143,360  neighbours +1
+weight_bits_1     15    0       7     workload    check                    0        85, 63, 13, 95
+weight_bits_2     13    0       7     workload    check                    0        43, 0, 52, 161
+weight_bits_3     7     0       7     workload    check                    0        65, 2, 189, 0
+read1_alone       2     0       7     workload    check                    0        weight 256
+read2_alone       4     0       7     workload    check                    0        weight 256
+read3_alone       8     0       7     workload    check                    0        weight 256
 ================  ====  ======  ====  ==========  ======  ======  =======  =======  ===============
 
 The full_scale pass pulls the taps in to small values within a few dozen groups, so its final pass runs with ordinary taps and the full-scale cancel is exercised only in the first groups of the pass.

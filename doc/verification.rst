@@ -8,7 +8,7 @@ Every run is self-checking. It ends with ``BENCH PASS``, or stops at the first m
 The bench follows the sign-off rules for a top-level bench.
 It instantiates the design once as ``dut``, overrides no parameter, makes no hierarchical reference, uses no DPI and writes no file.
 It reads the cases under ``tests/cases`` with ``$readmemh``, and a short or missing case file stops the run.
-Each run has a watchdog of 120 to 200 us of simulated time.
+Each run has a watchdog of 120 to 250 us of simulated time.
 
 Structure
 ---------
@@ -33,7 +33,8 @@ process                     work
 ==========================  =====================================================================================
 channel driver              idle beats, or one read's sector from ``channel/read{r}.hex`` with its sync mark in a
                             chosen lane, invalid beats (with junk marks) between valid ones, a pause, an early mark
-command sender              one packet at a time on ``s_axis``, with optional random gaps in ``tvalid``
+command sender              one packet at a time on ``s_axis``, with optional random gaps in ``tvalid``, and a
+                            random one-word command header on the bus whenever ``tvalid`` is low
 response monitor            splits ``m_axis`` into responses (with the ten READ_TAPS data words) and events
 response and event checks   take the next response or event, check kind, code and spare bits, time out
 detector check              compares each ``det_data`` beat taken with the model as it arrives
@@ -53,12 +54,14 @@ item                                   check
 =====================================  ===========================================================================
 detector output                        every beat against ``output.hex``, or the first and last 16 beats against
                                        ``check.hex``; the check sum of all 8,960 beats; exactly 8,960 beats per
-                                       COMBINE; the COMBINE response after the last beat; no beat outside a pass
+                                       COMBINE; the COMBINE response after the last beat; ``det_valid`` low at
+                                       every rising edge outside a pass
 taps                                   READ_TAPS of all eight slices after each averaging against
                                        ``taps_pass{n}.hex``; READ_TAPS elsewhere against the taps last loaded
 responses and events                   kind, code, read index, tlast on the last word, every spare bit zero; one
-                                       response per packet, in order; the pass-end event before the ADAPT response;
-                                       the capture end before the ABORT response
+                                       response per packet, in order, and none for words dropped or offered with
+                                       ``tvalid`` low; the pass-end event before the ADAPT response; the capture
+                                       end before the ABORT response
 flags                                  every STATUS response against the bench's copy of the flags
 capture end                            OK with 3,584 words; EARLY_MARK, ABORTED and CHANNEL_RESET with no more
                                        words than the samples before the cut can fill
@@ -67,17 +70,15 @@ handshakes                             ``m_axis`` word and ``det_data`` held unt
 resets                                 ``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` low at every rising
                                        edge while ``rst_n`` is low; a STATUS offered from the first cycle after
                                        ``rst_n`` rises is taken within 50 cycles and comes back alone with clear
-                                       flags; taps read as zero after a core reset
+                                       flags; taps read as zero after a core reset; no beat after a core reset
+                                       that cut a pass with a beat waiting
 output time                            8,960 beats in at most 9,050 cycles with ``det_ready`` high (workload)
 =====================================  ===========================================================================
 
 The bench expects nothing that the specification leaves open.
 Where it is open, the bench chooses inputs that give the same result either way:
 
-- The data word that carries an early ``tlast``, or lacks the expected one, repeats the taps already held, because the specification does not say whether that word is written.
-- Capture ends other than OK are checked against an upper bound of words, because the specification does not say whether words in flight are written.
-- Unknown opcodes are taken from 0x00 to 0x3F. The response kind is 0x80 ORed with the opcode, and opcodes from 0x40 up would give 0xC0 and 0xC1, the event kinds.
-- The pass-end event is expected with code OK.
+- Capture ends other than OK are checked against an upper bound of words, because the specification does not say which of the words in flight reach the banks.
 - A core reset during a capture is expected to end it without an event, since the reset clears the response queue and the flags. The code table lists ``rst_n`` under CHANNEL_RESET, which we read as the channel side's view.
 
 Runs
@@ -88,6 +89,7 @@ Every run starts with both resets asserted together for 32 cycles of each clock 
 Decision tracks are always loaded with ``tvalid`` held high.
 In every run but ``late_reset`` at least one load runs while a capture writes, so the capture takes the write bus first and ``s_axis_tready`` throttles the load (a load then takes about 930 cycles for 561 words).
 Outside ``workload``, header bits that no field uses carry random data, and LOAD_TAPS words have random gaps.
+While ``tvalid`` is low, the bus shows a random one-word command header there, READ_TAPS with tlast in half of the cases.
 
 ================================  =========================================================================  ==============
 run                               what it checks                                                             covers
@@ -108,30 +110,36 @@ run                               what it checks                                
                                   track back to back during a capture, an ADAPT pass and the final pass of
                                   ``reload`` (first and last 16 beats), then one, two and three reads at
                                   equal and unequal offsets (``one_read``, ``two_reads``, ``three_equal``,
-                                  ``three_unequal``).
-``+test=packets``                 Every NOT_READY case, unknown opcodes in packets of one to four words,     S3, response
-                                  LOAD_TAPS cut short and one word long (the taps written are read back),    codes
-                                  STATUS and CAPTURE with a late tlast, decision track 3, decision loads
-                                  cut short and one word long (track not marked), eight STATUS commands
-                                  behind a held ``m_axis_tready``, every command while a capture is armed,
-                                  while it is active, and while a final pass and an adaptation pass run
-                                  (refused loads are shown to have written nothing). Then ABORT of an
-                                  armed capture and of a reread whose ``ch_valid`` stopped mid-sector (the
-                                  rest of it, arriving later, is dropped), a sync mark in mid-capture that
-                                  ends it with EARLY_MARK and starts nothing, and a clean reread combined
-                                  with read 0 (``two_reads``).
+                                  ``three_unequal``). Then six final passes whose weights together set
+                                  every bit of every read's weight (``weight_bits_1`` to
+                                  ``weight_bits_3``, ``read1_alone`` to ``read3_alone``).
+``+test=packets``                 Every NOT_READY case, unknown opcodes from 0x00 to 0xFF in packets of      S3, response
+                                  one to four words and one whose last word is a READ_TAPS header,           codes
+                                  LOAD_TAPS cut short and one word long (the taps written are read back,
+                                  and the word at the error is new taps, which must not be written),
+                                  STATUS, CAPTURE and READ_TAPS with a late tlast, decision track 3,
+                                  decision loads cut short and one word long (track not marked), eight
+                                  STATUS commands behind a held ``m_axis_tready``, every command while a
+                                  capture is armed, while it is active, and while a final pass and an
+                                  adaptation pass run (refused loads are shown to have written nothing).
+                                  Then ABORT of an armed capture and of a reread whose ``ch_valid``
+                                  stopped mid-sector (the rest of it, arriving later, is dropped), a sync
+                                  mark in mid-capture that ends it with EARLY_MARK and starts nothing, and
+                                  a clean reread combined with read 0 (``two_reads``).
 ``+test=resets``                  ``ch_rst_n`` alone with a capture armed, with a capture active and a       reset rules
                                   decision load in flight (the load completes), and during a final pass
                                   (the output is unaffected). Then ``rst_n`` alone in mid-output of a final
                                   pass and in mid-capture with a decision load in flight. Every reset is at
                                   the minimum length, with valid beats carrying sync marks from the first
                                   channel cycle after a channel reset (dropped). A clean capture and
-                                  combine follow.
+                                  combine follow. Last, ``rst_n`` in mid-output with a beat held by
+                                  ``det_ready`` low, which stays low until 48 cycles after the STATUS that
+                                  follows the reset.
 ``+test=late_reset +seed=1``      ``ch_rst_n`` in the odd channel cycles of the sector's last three words    R10
-                                  (sector beats 8,953, 8,955, 8,957 and 8,959 with the mark in lane 0), each
-                                  at a random point of the cycle. The next CAPTURE, of another read, is
-                                  offered in the first cycle after ``ch_rst_n`` rises, and reads 0 to 2 are
-                                  combined at the end.
+                                  (sector beats 8,953, 8,955, 8,957 and 8,959 with the mark in lane 0),
+                                  each at a random point of the cycle. The next CAPTURE, of another read,
+                                  is offered in the first cycle after ``ch_rst_n`` rises, and reads 0 to 2
+                                  are combined at the end.
 ``+test=both_resets +seed=2``     Both resets together at their minimum length, asserted and released in a   S2, R10
                                   random order within a few cycles, from a random point of a capture with a
                                   decision load in flight. Then the late channel reset in the even cycles
@@ -141,6 +149,10 @@ run                               what it checks                                
 Together the two late-reset runs put the channel reset in each of the eight channel cycles of the last three words (samples 35,810 to 35,839).
 A reset before a beat is sampled must end the capture with CHANNEL_RESET.
 The next capture, of another read and armed as soon as the reset ends, must give exactly the model's output, so no word from before the reset reaches a bank after it.
+
+The weight scenarios of ``reads`` avoid splits such as 255 and 1.
+With one read nearly alone, the fraction of the weighted sum stays near one half, and an error in a low product bit then never changes the rounded output.
+We chose the offsets with the model so that, over the final passes of ``reads`` at the workload's taps, inverting one bit of one read's short sample in the product of any one weight bit changes at least three outputs in every lane of every slice.
 
 Figures
 -------
@@ -152,7 +164,7 @@ The ``workload`` run prints the figures that sign-off reads.
 =================  ==========  ========================================  ==================================
 figure             value       limit                                     run
 =================  ==========  ========================================  ==================================
-``pass_cycles``    1,158       1,158 x 4 / 4,480 = 1.034, at most 1.05   ``workload``, POSITIONS = 4
+``pass_cycles``    1,159       1,159 x 4 / 4,480 = 1.035, at most 1.05   ``workload``, POSITIONS = 4
 ``positions``      4           from ``mrc_pkg``
 ``output_cycles``  8,960       at most 9,050                             ``workload``, POSITIONS = 4
 =================  ==========  ========================================  ==================================
@@ -182,22 +194,23 @@ Results
 -------
 
 All seven runs pass on the RTL at POSITIONS = 4, under Verilator and under the four-state simulator.
-Under the four-state simulator the slices' own assertions also report errors in the first eight cycles after power-on, before the hop-delayed core reset has reached each slice; the bench's checks all pass.
+The four-state runs of the current RTL report no assertion errors.
 
 ===============================  ===========  ===================
 run                              clk cycles   time, Verilator (s)
 ===============================  ===========  ===================
-``workload``                     53,152       1.8 to 3.1
-``det_ready``                    122,781      4.2 to 5.0
-``reads``                        89,801       3.1 to 5.5
-``packets``                      60,342       2.2 to 2.5
-``resets``                       53,719       2.0 to 4.0
-``late_reset +seed=1``           87,849       3.6 to 4.7
-``both_resets +seed=2``          92,424       3.7 to 5.0
-total                            560,068      22 to 29
+``workload``                     53,199       1.9 to 2.2
+``det_ready``                    122,871      4.2 to 5.8
+``reads``                        148,463      5.1 to 6.8
+``packets``                      62,668       2.4 to 2.8
+``resets``                       56,558       2.0 to 2.6
+``late_reset +seed=1``           87,871       3.4 to 4.0
+``both_resets +seed=2``          92,687       3.5 to 4.0
+total                            624,317      22.6 to 28.1
 ===============================  ===========  ===================
 
-The times are for the runs one after another on the shared 15-core machine while other builds ran, at load averages of 4 to 5.
+The lower times are from sign-off's bench run (``rtl_simulation_s`` 22.6 at a load average of about 2), the upper ones from our runs one after another on the shared 15-core machine at a load average of about 4.
+The six weight scenarios of ``reads`` add about 58,000 cycles.
 The captures set the length: a read is 8,960 channel beats, about 9,600 core cycles, and every run captures its own reads.
 
 Each check was seen to fail on a bad input.
@@ -217,10 +230,26 @@ core-side FIFO pointers not cleared by the reset handshake   ``late_reset``,    
                                                              ``both_resets``
 CAPTURE refused with NOT_READY instead of BUSY               ``packets``            CAPTURE with a capture armed
 ABORT ending a capture with CHANNEL_RESET                    ``packets``            ABORT of an armed capture
+last LOAD_TAPS word written although it lacks tlast          ``packets``            READ_TAPS after a long LOAD_TAPS, tap 36
+response kind from all eight opcode bits                     ``packets``            opcode 0x41, read as a pass-end event
+``s_axis`` words taken with ``tvalid`` low                   ``packets``,           a second STATUS response after the
+                                                             ``workload``           power-on reset
+width converter's ``det_valid`` and skid flag not cleared    ``resets``             ``det_valid`` high with no pass, after the
+by the core reset (sign-off mutant 0)                                               reset with a beat held
+tap read started by a READ_TAPS header at the head of the    ``packets``            READ_TAPS response after an unknown opcode
+input buffer in any parser state (sign-off mutant 5)                                whose last word is a READ_TAPS header
+bit 2 of read 0's short sample inverted in the product of    ``reads``              ``weight_bits_2``, output sample 26 (every
+weight bit 3, lane 2 of every slice                                                 sample checked)
+the same in slice 3 alone (sign-off mutant 22)               ``reads``              ``weight_bits_2``, check sum
 ===========================================================  =====================  ==========================================
 
 The FIFO fault is caught only because the late-reset runs arm the next capture in the first cycle after the reset.
 Armed later, the core side has drained the stale entries by then and the capture comes out right.
+
+The last four rows answer mutants 0, 5 and 22 of sign-off's mutant check, which an earlier version of the bench missed.
+The first three faults were put into private copies of the current RTL, and mutant 22 was run in the mutant check's own build.
+In slice 3 alone the weight fault shows only in the check sum, because ``weight_bits_2`` compares the first and last 16 beats directly.
+With the bench as described here, sign-off's mutant check on the current RTL catches 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic.
 
 Not checked
 -----------
@@ -229,3 +258,10 @@ Not checked
 - The single-step rule of the FIFO's Gray pointers is inside the design. The bench checks its effect: no word from before a reset reaches a bank after it.
 - The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its channel resets; only the late-reset runs arm a capture there.
 - Gate-level runs are made by sign-off, not by us.
+- Mutants 12 and 29 of sign-off's mutant check cannot be caught at the ports, and no test is given for them.
+  Mutant 12 makes the east end take any broadcast with data bit 0 set as a final-pass start.
+  The east end's final-pass flag only qualifies the done sent after the 8,960th beat, beats leave only in a final pass, and every pass start reloads the beat count, so the ports never differ.
+  Mutant 29 lets ``ch_rst_n`` reach the capture FIFO's handshake one ``ch_clk`` cycle late.
+  The beat sampled at the first edge of the reset is still dropped before the FIFO, but one more word whose samples all arrived before ``ch_rst_n`` fell is written.
+  In ``late_reset`` the capture cut before sector beat 8,955 then ends with 3,581 words instead of 3,580, against a bound of 3,582.
+  The interface specification bounds the words of a cut capture only from above, so the bench cannot tell the two apart.

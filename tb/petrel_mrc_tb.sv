@@ -360,6 +360,8 @@ module petrel_mrc_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (watch_ports && rst_n === 1'b1 && det_valid === 1'b1 && !det_expect)
+      fail($sformatf("det_valid high with no final pass running (det_data %08h)", det_data));
     if (watch_ports && rst_n === 1'b1 && det_valid === 1'b1 && det_ready === 1'b1) begin
       if (!det_expect) fail($sformatf("det beat %08h with no final pass running", det_data));
       if (det_count >= BEATS) fail($sformatf("det beat %0d beyond the sector", det_count));
@@ -525,6 +527,20 @@ module petrel_mrc_tb;
     return {opcode, (fields & used) | (junk & ~used)};
   endfunction
 
+  // An idle bus shows a one-word command with tvalid low, READ_TAPS with tlast in half of the cases. The
+  // design must take nothing from it.
+  function automatic void idle_bus();
+    s_axis_tvalid = 1'b0;
+    if (!junk_headers) return;
+    if (chance(500)) begin
+      s_axis_tdata = header(OP_READ_TAPS, 56'(random_64()));
+      s_axis_tlast = 1'b1;
+    end else begin
+      s_axis_tdata = header(8'(1 + random_below(9)), 56'(random_64()));
+      s_axis_tlast = chance(800);
+    end
+  endfunction
+
   // One server process drives s_axis, so the sending code is built once. A request is abandoned when a core
   // reset starts.
   logic [63:0] send_words [$];
@@ -544,7 +560,7 @@ module petrel_mrc_tb;
         if (i > 0) @(negedge clk);
         if (send_gap > 0)
           while (chance(send_gap)) begin
-            s_axis_tvalid = 1'b0;
+            idle_bus();
             @(negedge clk);
           end
         s_axis_tdata = send_words[i];
@@ -559,7 +575,7 @@ module petrel_mrc_tb;
       @(negedge clk);
       at_negedge = 1'b1;
       if (send_posted == send_done) begin
-        if (core_epoch == send_epoch) s_axis_tvalid = 1'b0;
+        if (core_epoch == send_epoch) idle_bus();
         at_negedge = 1'b0;
       end
     end
@@ -1057,6 +1073,8 @@ module petrel_mrc_tb;
     clear_flags();
   endtask
 
+  bit hold_det_ready = 1'b0;                           // det_ready stays low through the release
+
   // A STATUS is offered from the first cycle after rst_n rises and must come back alone, with clear flags.
   task automatic core_reset_off();
     packet_t packet;
@@ -1068,8 +1086,10 @@ module petrel_mrc_tb;
     s_axis_tvalid = 1'b1;
     m_pattern = M_HIGH;
     m_axis_tready = 1'b1;
-    det_pattern = DET_HIGH;
-    det_ready = 1'b1;
+    if (!hold_det_ready) begin
+      det_pattern = DET_HIGH;
+      det_ready = 1'b1;
+    end
     do @(posedge clk); while (s_axis_tready !== 1'b1 && cycle < released + RESET_SETTLE + 2);
     if (s_axis_tready !== 1'b1)
       fail($sformatf("s_axis_tready still low %0d cycles after rst_n rose", RESET_SETTLE + 2));
@@ -1213,19 +1233,25 @@ module petrel_mrc_tb;
       0: return "one_read";
       1: return "two_reads";
       2: return "three_equal";
-      default: return "three_unequal";
+      3: return "three_unequal";
+      4: return "weight_bits_1";
+      5: return "weight_bits_2";
+      6: return "weight_bits_3";
+      7: return "read1_alone";
+      8: return "read2_alone";
+      default: return "read3_alone";
     endcase
   endfunction
 
   // Every track loaded twice back to back, alternate decisions first, then one to four reads at equal and
-  // unequal offsets.
+  // unequal offsets, and weights that between them set every weight bit of every read.
   task automatic run_reads();
     longint unsigned pass_cycles;
     longint unsigned output_cycles;
     load_scenario("reload");
     capture_with_tracks(scenario_mask, scenario_tracks);
     run_scenario(DET_MOSTLY, pass_cycles, output_cycles);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 10; i++) begin
       load_scenario(reads_scenario(i));
       run_scenario(i % 2 == 0 ? DET_HIGH : DET_MOSTLY, pass_cycles, output_cycles);
     end
@@ -1299,7 +1325,7 @@ module petrel_mrc_tb;
   // Malformed packets, a held response queue and every command while a capture or a pass runs.
   task automatic run_packets();
     logic [63:0] words [$];
-    logic [7:0] opcodes [4];
+    logic [7:0] opcodes [8];
     longint unsigned output_cycles;
     packet_t packet;
     packet_t pass_end;
@@ -1317,25 +1343,30 @@ module petrel_mrc_tb;
     check_slice_taps(3, "READ_TAPS after reset");
 
     // UNKNOWN OPCODES
-    // Opcodes from 0x40 up are left out: ORed with 0x80 they could read as event kinds.
-    opcodes = '{8'h00, 8'h0a, 8'h1f, 8'h3f};
-    for (int i = 0; i < 4; i++) begin
+    // A response kind takes the opcode's bits 5:0, so 0x41 and 0xC0 answer as 0x81 and 0x80.
+    opcodes = '{8'h00, 8'h0a, 8'h1f, 8'h3f, 8'h41, 8'h7e, 8'hc0, 8'hff};
+    for (int i = 0; i < 8; i++) begin
       words.delete();
       words.push_back({opcodes[i], 56'(random_64())});
-      for (int w = 0; w < i; w++) words.push_back({OP_STATUS, 56'h0});
+      for (int w = 0; w < i % 4; w++) words.push_back({OP_STATUS, 56'h0});
       send_packet(words);
-      expect_response(opcodes[i], CODE_BAD_OPCODE, $sformatf("opcode %02h in a %0d-word packet", opcodes[i], i + 1),
-                      packet);
+      expect_response({2'b00, opcodes[i][5:0]}, CODE_BAD_OPCODE,
+                      $sformatf("opcode %02h in a %0d-word packet", opcodes[i], i % 4 + 1), packet);
     end
+    // A dropped packet that ends in a READ_TAPS header must not start a tap read.
+    words.delete();
+    words.push_back({8'h2a, 56'(random_64())});
+    words.push_back(header(OP_READ_TAPS, 56'(random_64())));
+    send_packet(words);
+    expect_response(8'h2a, CODE_BAD_OPCODE, "opcode 2a with a READ_TAPS header as its last word", packet);
+    expect_quiet("after an unknown opcode with a READ_TAPS header inside", 100);
     check_status("STATUS after unknown opcodes");
 
     // LENGTH ERRORS
-    // The word with the early tlast, or the one that lacks it, repeats the taps already held: whether that word
-    // is written is left open.
+    // The word with the early tlast, or the last one that lacks it, carries new taps and must not be written.
     words.delete();
     words.push_back(header(OP_LOAD_TAPS, '0));
-    for (int i = 0; i < 3; i++) words.push_back(tap_word(i));
-    words.push_back(64'h0);
+    for (int i = 0; i < 4; i++) words.push_back(tap_word(i));
     send_packet(words);
     expect_response(OP_LOAD_TAPS, CODE_LENGTH, "LOAD_TAPS cut after four data words", packet);
     for (int i = 0; i < 12; i++) taps_now[i] = taps_initial[i][15:0];
@@ -1344,8 +1375,7 @@ module petrel_mrc_tb;
 
     words.delete();
     words.push_back(header(OP_LOAD_TAPS, '0));
-    for (int i = 0; i < 9; i++) words.push_back(tap_word(i));
-    words.push_back({taps_now[39], taps_now[38], taps_now[37], taps_now[36]});
+    for (int i = 0; i < 10; i++) words.push_back(tap_word(i));
     words.push_back(header(OP_STATUS, '0));
     send_packet(words);
     expect_response(OP_LOAD_TAPS, CODE_LENGTH, "LOAD_TAPS with tlast one word late", packet);
@@ -1360,8 +1390,12 @@ module petrel_mrc_tb;
     repeat (2) words.push_back(header(OP_CAPTURE, 2));
     send_packet(words);
     expect_response(OP_CAPTURE, CODE_LENGTH, "CAPTURE with tlast one word late", packet);
-    expect_quiet("after a CAPTURE with LENGTH", 100);
-    check_status("STATUS after a CAPTURE with LENGTH");
+    words.delete();
+    repeat (2) words.push_back(header(OP_READ_TAPS, 56'(random_below(8))));
+    send_packet(words);
+    expect_response(OP_READ_TAPS, CODE_LENGTH, "READ_TAPS with tlast one word late", packet);
+    expect_quiet("after CAPTURE and READ_TAPS with LENGTH", 100);
+    check_status("STATUS after CAPTURE and READ_TAPS with LENGTH");
 
     // DECISION LOAD ERRORS
     words.delete();
@@ -1557,6 +1591,24 @@ module petrel_mrc_tb;
 
     capture_with_tracks(4'b0001, 0);
     run_scenario(DET_HIGH, pass_cycles, output_cycles);
+
+    // CORE RESET WITH A DET BEAT WAITING
+    // det_ready stays low from before the reset until well after the ports open, so a beat left over from the
+    // cut pass would show as det_valid.
+    start_combine(scenario_mask, DET_MOSTLY);
+    beat = 100 + random_below(2000);
+    while (det_count < beat) @(posedge clk);
+    det_pattern = DET_LOW;
+    for (int i = 0; i < 1000 && (det_valid !== 1'b1 || det_ready !== 1'b0); i++) @(posedge clk);
+    if (det_valid !== 1'b1) fail("no det beat waiting 1000 cycles into a held final pass");
+    wait_cycles(random_below(20));
+    hold_det_ready = 1'b1;
+    core_reset();
+    wait_cycles(RESET_SETTLE);
+    hold_det_ready = 1'b0;
+    det_pattern = DET_HIGH;
+    expect_quiet("after a core reset with a det beat waiting", 200);
+    check_status("STATUS after a core reset with a det beat waiting");
   endtask
 
   // ch_rst_n in the channel cycles of the sector's last three words (beats 8952 to 8959 with the mark in lane 0):
@@ -1690,7 +1742,8 @@ module petrel_mrc_tb;
 
     case (test_name)
       "workload": watchdog_us = 120;
-      "det_ready", "reads", "late_reset", "both_resets": watchdog_us = 200;
+      "det_ready", "late_reset", "both_resets": watchdog_us = 200;
+      "reads": watchdog_us = 250;
       default: watchdog_us = 150;
     endcase
     fork
