@@ -115,13 +115,16 @@ proc open_stage {stage} {
 # Slow and fast together, for repair around the clock tree. With the tree
 # marked built, the SDC's port budgets count from the registers' mean arrival.
 proc open_stage_corners {stage corners {tree_built 1}} {
-  global build design sdc_file kit
+  global build design sdc_file kit views
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [tech_list liberty_$corner.txt] {
       read_liberty -corner $corner $lib
     }
     read_liberty -corner $corner $kit(sram_lib)
+    if {$design eq "petrel_mrc"} {
+      read_liberty -corner $corner $views/mrc_slice_$corner.lib
+    }
   }
   read_db [file join $build $stage $design.odb]
   load_tech

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads(short)
 
-open_stage_corners cts $cts(corners)
+# A level may put a stage between the tree and global routing.
+open_stage_corners [expr {[info exists route(from)] ? $route(from) : "cts"}] $cts(corners)
 set block [ord::get_db_block]
 set reports [stage_dir global_route]
 
@@ -11,9 +12,21 @@ global_route -verbose -congestion_report_file $reports/congestion.rpt
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
 report_corner_summary $reports/timing_before_repair.rpt
+
+# Delay cells are kept for hold. Taken as buffers for slew or setup they leave
+# slow edges, on the scan enable above all, whose net is constant in the
+# functional mode and so never timed here. The slew pass after hold repair
+# keeps a margin for extraction.
+set_dont_use $tech::hold_cells
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap
+unset_dont_use $tech::hold_cells
 repair_timing -hold -hold_margin $route(hold_margin)
+if {[info exists route(slew_margin)]} {
+  set_dont_use $tech::hold_cells
+  repair_design -slew_margin $route(slew_margin) -case_ports
+  unset_dont_use $tech::hold_cells
+}
 detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
 global_connect

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -14,6 +16,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--gds", action="append", default=[])
+    parser.add_argument("--macro", action="append", default=[], metavar="NAME=GDS",
+                        help="a hardened block's own GDS, which brings its cells and vias")
     parser.add_argument("--allow-empty", default="", help="cells that may stay without a layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -34,11 +38,37 @@ def main():
 
     # The cells drawn from LEF are emptied and take the kit's layouts instead.
     # Vias that the DEF reader made stay.
+    drawn = set()
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            drawn.add(cell.name)
     for path in args.gds:
         layout.read(path)
+
+    # A block's GDS holds the kit's cells too, which are left to the kit's own
+    # files, and vias of its own DEF, which may share a name with the top's and
+    # so take the block's name as a prefix.
+    for spec in args.macro:
+        name, path = spec.split("=", 1)
+        if name not in drawn:
+            sys.exit(f"merge_gds: {name} is not a cell of {args.def_file}")
+        block = db.Layout()
+        block.read(path)
+        block_top = block.cell(name)
+        if block_top is None:
+            sys.exit(f"merge_gds: no cell {name} in {path}")
+        for index in list(block_top.called_cells()):
+            cell = block.cell(index)
+            if cell.name in drawn:
+                cell.clear()
+            else:
+                cell.name = f"{name}_{cell.name}"
+        with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.out))) as folder:
+            staged = os.path.join(folder, f"{name}.gds")
+            block.write(staged)
+            layout.read(staged)
+        print(f"merge_gds: {name} from {path}, {len(list(block_top.called_cells()))} cells below it")
 
     merged = db.Layout()
     merged.dbu = layout.dbu

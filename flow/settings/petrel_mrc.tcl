@@ -72,3 +72,37 @@ set place(upper_layer_paths) {{rst_n det_valid}}   ;# about 900 um under a 750 p
 set place(setup_margin) 0
 set place(wns_target,clk) -62               ;# trial targets after placement, ps
 set place(wns_target,ch_clk) -67
+
+# CLOCK TREE
+# The trunk, its branches and the pads are placed by the script, the register
+# groups' trees by the tree builder.
+set cts(corners) {slow fast}
+set cts(trunk_buffer) BUFx16f_ASAP7_75t_L
+set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(branch_buffer) BUFx8_ASAP7_75t_L
+set cts(branch_levels) 4                     ;# the middle channel to channel 0 or 8
+set cts(layers) M6-M7
+set cts(pad_buffer) BUFx4_ASAP7_75t_L
+set cts(max_pads) 16
+set cts(slice_insertion) {slow 191 fast 116} ;# ps, slice clock pin to the mean of its registers, flat timing
+set cts(max_skew) 30
+set cts(max_slew) 50
+set cts(cluster_diameter) 30
+set cts(setup_margin) 15                     ;# ps kept for routing
+set cts(hold_margin) 5                       ;# ps. Port inputs pay it three times over in setup at SS.
+
+# HOLD IN SCAN SHIFT
+set hold(stage) hold_shift
+set hold(margin) 5                           ;# ps
+set hold(delay_cell) HB4xp67_ASAP7_75t_R
+set hold(max_rounds) 6
+
+# ROUTING
+set route(from) hold_shift
+set route(setup_margin) 10                   ;# ps kept for detailed routing
+set route(hold_margin) 5
+set route(slew_margin) 10                    ;# percent of the slew limits
+
+# FLAT TIMING
+set flat(max_skew) 100                       ;# ps, core clock over the registers and banks of both levels
+set flat(spef_corners) {slow SS fast FF}

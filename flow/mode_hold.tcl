@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads(short)
+
+# HOLD IN A SECOND MODE
+# The stages repair against the functional constraints. Paths that only
+# another mode times, such as a reset through the test-mode bypass in scan
+# shift, get their hold repair here, from that mode's SDC in a session of its
+# own.
+open_stage_corners cts $cts(corners)
+set block [ord::get_db_block]
+set reports [stage_dir $hold(stage)]
+
+estimate_parasitics -placement
+report_corner_summary $reports/timing_before.rpt
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold(margin)
+
+# ENDS THAT REPAIR LEAVES
+# Hold repair can leave a few ends short. Each gets a delay cell ahead of its
+# pin, a round at a time.
+set added 0
+for {set round 0} {$round < $hold(max_rounds)} {incr round} {
+  set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [sta::time_ui_sta $hold(margin)]]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach path $short {
+    insert_buffer -buffer_cell $hold(delay_cell) -load_pins [$path pin] -buffer_name hold_end -net_name hold_end
+    incr added
+  }
+  detailed_placement -max_displacement $place(max_displacement)
+  estimate_parasitics -placement
+}
+puts "PNR: $hold(stage): [llength $short] ends short after $added delay cells at single pins"
+
+# The later stages repair the functional mode alone, which may find these
+# cells needless and size them down, so they are kept as they are.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "PNR: $hold(stage): hold repair added $kept cells, kept under dont_touch"
+detailed_placement -max_displacement $place(max_displacement)
+check_placement -verbose
+global_connect
+check_supplies 0
+
+estimate_parasitics -placement
+report_corner_summary $reports/timing.rpt
+save_stage $hold(stage)
