@@ -13,7 +13,7 @@ PNR_TECH_FILES = $(wildcard $(PNR_TECH)/*.tcl $(PNR_TECH)/*.txt)
 PNR_RTL = $(wildcard rtl/*.sv)
 
 .PHONY: floorplan-slice global-place-slice place-slice abstract-slice cts-slice global-route-slice route-slice final-slice views-slice \
-        floorplan-top global-place-top place-top \
+        floorplan-top global-place-top place-top cts-top global-route-top route-top final-top flat-timing flat-timing-fails \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails \
         check-floorplan-fails-top picture-slice picture-top early-slice early-top pnr-force
 
@@ -112,6 +112,90 @@ $(eval $(call pnr_stage,petrel_mrc,place,flow/detail_place.tcl,build/petrel_mrc/
 floorplan-top: build/petrel_mrc/scan_swap/petrel_mrc.odb
 global-place-top: build/petrel_mrc/scan_stitch/petrel_mrc.odb
 place-top: build/petrel_mrc/place/petrel_mrc.odb
+
+# TOP TO GDS
+# From the tree on, the top is timed at the slow and fast corners together.
+PNR_TOP_CORNER_VIEWS = $(PNR_TOP_VIEWS) $(PNR_VIEWS)/mrc_slice_fast.lib
+$(eval $(call pnr_stage,petrel_mrc,cts,flow/top_clock_tree.tcl,build/petrel_mrc/place/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+# Scan shift times paths that the functional constraints leave out, so its
+# hold is repaired in a stage of its own.
+TOP_SHIFT_SDC ?= constraints/petrel_mrc_shift.sdc
+$(eval $(call pnr_stage,petrel_mrc,hold_shift,flow/mode_hold.tcl,build/petrel_mrc/cts/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SHIFT_SDC)))
+
+$(eval $(call pnr_stage,petrel_mrc,global_route,flow/global_route.tcl,build/petrel_mrc/hold_shift/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+$(eval $(call pnr_stage,petrel_mrc,route,flow/detail_route.tcl,build/petrel_mrc/global_route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+$(eval $(call pnr_stage,petrel_mrc,final,flow/final.tcl,build/petrel_mrc/route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+cts-top: build/petrel_mrc/cts/petrel_mrc.odb
+global-route-top: build/petrel_mrc/global_route/petrel_mrc.odb
+route-top: build/petrel_mrc/route/petrel_mrc.odb
+
+# The slice's own GDS brings its cells and wires; the kit's files fill in the
+# standard cells of both levels.
+TOP_FINAL = build/petrel_mrc/final
+SLICE_GDS = build/mrc_slice/final/mrc_slice.gds
+
+$(TOP_FINAL)/petrel_mrc.gds: $(TOP_FINAL)/petrel_mrc.odb flow/merge_gds.py $(SLICE_GDS)
+	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def $(TOP_FINAL)/petrel_mrc.def \
+	  --top petrel_mrc $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef) \
+	  $(addprefix --gds ,$(PNR_CELL_GDS)) --macro mrc_slice=$(SLICE_GDS) --allow-empty '(mrc_slice_)?fakeram_256x64' --out $@
+
+$(TOP_FINAL)/power_sources.toml: $(TOP_FINAL)/petrel_mrc.odb flow/power_sources.py
+	$(PNR_PYTHON) flow/power_sources.py --def $(TOP_FINAL)/petrel_mrc.def --out $@
+
+final-top: $(TOP_FINAL)/petrel_mrc.gds $(TOP_FINAL)/power_sources.toml
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics: sign-off's where a whole run left
+# them, else extracted here from the final databases.
+FLAT_DIR = build/petrel_mrc/flat
+FLAT_SIGNOFF_TOP ?=
+FLAT_SIGNOFF_SLICE ?=
+FLAT_TOP_NETLIST ?= $(if $(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TOP)/layout/final.v,$(FLAT_DIR)/petrel_mrc.v)
+FLAT_TOP_SPEF ?= $(if $(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TOP)/parasitics/%c.spef,$(FLAT_DIR)/petrel_mrc.spef)
+FLAT_SLICE_NETLIST ?= $(if $(FLAT_SIGNOFF_SLICE),$(FLAT_SIGNOFF_SLICE)/layout/final.v,$(FLAT_DIR)/mrc_slice.v)
+FLAT_SLICE_SPEF ?= $(if $(FLAT_SIGNOFF_SLICE),$(FLAT_SIGNOFF_SLICE)/parasitics/%c.spef,$(FLAT_DIR)/mrc_slice.spef)
+
+$(FLAT_DIR)/petrel_mrc.v $(FLAT_DIR)/petrel_mrc.spef &: $(TOP_FINAL)/petrel_mrc.odb flow/extract.tcl
+	@mkdir -p $(FLAT_DIR)
+	DESIGN=petrel_mrc PNR_NETLIST=$(TOP_NETLIST) PNR_SDC=$(TOP_SDC) PNR_TECH=$(PNR_TECH) PNR_OUT=$(FLAT_DIR) \
+	  $(PNR_ROUTER) -no_init -exit -log $(FLAT_DIR)/extract_petrel_mrc.log flow/extract.tcl > /dev/null
+
+# The slice's DEF, which has no rule here, stands for its final database.
+$(FLAT_DIR)/mrc_slice.v $(FLAT_DIR)/mrc_slice.spef &: build/mrc_slice/final/mrc_slice.def flow/extract.tcl
+	@mkdir -p $(FLAT_DIR)
+	DESIGN=mrc_slice PNR_NETLIST=$(SLICE_NETLIST) PNR_SDC=$(SLICE_SDC) PNR_TECH=$(PNR_TECH) PNR_OUT=$(FLAT_DIR) \
+	  $(PNR_ROUTER) -no_init -exit -log $(FLAT_DIR)/extract_mrc_slice.log flow/extract.tcl > /dev/null
+
+FLAT_INPUTS = $(subst %c,SS,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF))
+
+# flat_run MODE, SDC, LOG: one session a mode, since an SDC with reference pins
+# cannot be read twice in one.
+define flat_run
+DESIGN=petrel_mrc PNR_NETLIST=$(TOP_NETLIST) PNR_SDC=$(2) PNR_TECH=$(PNR_TECH) FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$(1) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(2) \
+  $(PNR_ROUTER) -no_init -exit -log $(3) flow/flat_timing.tcl > /dev/null
+endef
+
+flat-timing: $(FLAT_INPUTS) flow/flat_timing.tcl
+	@status=0; \
+	$(call flat_run,func,$(TOP_SDC),$(FLAT_DIR)/flat_func.log) || status=1; \
+	grep '^FLAT:' $(FLAT_DIR)/flat_func.log; \
+	$(call flat_run,shift,$(TOP_SHIFT_SDC),$(FLAT_DIR)/flat_shift.log) || status=1; \
+	grep '^FLAT:' $(FLAT_DIR)/flat_shift.log; \
+	exit $$status
+
+# The check must fail when the core clock's period is cut to 1000 ps.
+flat-timing-fails: $(FLAT_INPUTS) flow/flat_timing.tcl
+	@sed 's/-period 1250 /-period 1000 /' $(TOP_SDC) > $(FLAT_DIR)/period_cut.sdc
+	@cmp -s $(TOP_SDC) $(FLAT_DIR)/period_cut.sdc && { echo "flat-timing-fails: the case changed nothing"; exit 1; } || true
+	@$(call flat_run,func,$(FLAT_DIR)/period_cut.sdc,$(FLAT_DIR)/period_cut.log); status=$$?; \
+	grep '^FLAT:' $(FLAT_DIR)/period_cut.log; \
+	test $$status -eq 1 && grep -q '^FLAT: func  slow  setup .* FAIL$$' $(FLAT_DIR)/period_cut.log
 
 # CHECKS AND PICTURES
 check-floorplan: check-floorplan-slice check-floorplan-top
