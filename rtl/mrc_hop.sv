@@ -103,8 +103,15 @@ module mrc_hop
   end
 
   // CHECKS
+  // The checks start after the first reset, because a random start state can break them before reset has acted.
+  bit checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n_in) begin
+    if (!reset_n_in) checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && reset_n_in) begin
       assert (!(local_valid && res_in_valid))
         else $error("local and through result in one cycle");
       assert (tap_valid == tap_sum_beat)

@@ -444,20 +444,27 @@ module mrc_slice
   );
 
   // ASSERTIONS
-  // Each check is off until the reset is known low, so the hop-delayed reset does not trip it at power-on.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bank_write && busy))
+  // The checks start after the first reset and stay off while the reset is high or unknown, because a random
+  // start state and the hop-delayed reset can break them before reset has acted.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(bank_write && busy))
     else $error("bank write during a pass");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pass_start && busy))
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(pass_start && busy))
     else $error("pass start while a pass runs");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !credit || (busy && pass_final && primed))
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !credit || (busy && pass_final && primed))
     else $error("credit outside a primed final pass");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tap_read_start && (busy || tap_valid)))
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(tap_read_start && (busy || tap_valid)))
     else $error("tap read during a pass or a tap read");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bc_tap_load && rt_tap_load))
+  assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(bc_tap_load && rt_tap_load))
     else $error("tap loads from both buses in one cycle");
 
 endmodule
