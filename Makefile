@@ -38,3 +38,17 @@ clean:
 # LANDING CHECKS
 ci:
 	bash tests/ci.sh
+
+# FULL SIGN-OFF
+# Every level from the RTL to GDS, then the sign-off command on the slice (whose
+# pass the top's levels check needs) and on the top, then the project's own checks.
+# Each step runs even if an earlier one failed, and the make fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) final-slice views-slice final-top || status=1; \
+	$(SIGNOFF) run signoff/mrc_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/petrel_mrc.toml || status=1; \
+	for check in flat-timing scan-shift-slice scan-shift-top reset-x check-cells correlation-slice correlation-top; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

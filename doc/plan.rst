@@ -283,3 +283,24 @@ The slice's budgets follow from that hop:
 - Output, early: the hop register's hold (3 ps) and 20 ps of skew, so -0.025 ns.
 
 The rest of the period is the slice's own, so each port needs only its flop and a buffer inside the slice.
+
+Stage margins
+-------------
+
+Each stage repairs setup against a margin that shrinks as the wiring becomes known, so the slack it reports, less its margin, should land within 40 ps of sign-off's.
+The settings files of the flow hold the values.
+
+=================  ================================  =================================
+stage              setup margin                      hold margin
+=================  ================================  =================================
+synthesis          5% extra late derate (about 60    none
+                   ps on a full-period path)
+placement          0 ps, ideal clocks                none
+clock tree         15 ps                             10 ps slice, 5 ps top
+global route       10 ps                             10 ps slice, 5 ps top
+detailed route     0 ps (no repair)                  none
+=================  ================================  =================================
+
+Placement keeps no extra margin because its ideal clocks already leave out the skew and the wire of the clock tree.
+The clock-tree and global-route margins cover the detour and the coupling that only detailed routing shows.
+The slice keeps 10 ps of hold margin because flat timing at the top sees block hold 4 to 6 ps worse than the slice alone.

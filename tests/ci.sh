@@ -35,7 +35,7 @@ step equivalence_slice make equivalence-slice-scan SLICE_SCAN_NETLIST=build/mrc_
 step early_slice make early-slice
 step synth_top make synth-top
 step early_top make early-top
-step floorplan_check make check-floorplan
+step floorplan_check make check-floorplan-slice
 step floorplan_check_fails make check-floorplan-fails
 
 echo

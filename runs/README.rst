@@ -1,0 +1,26 @@
+Runs
+====
+
+One line for each run that decided something; the records beside this table give the paths, the diagnosis and the figures before and after.
+Timing is at SS with 5% OCV, hold at FF; the SRAM view is typical only, so the timing figures are estimates.
+
+======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
+run                                     stage reached    WNS (ps)    TNS (ps)    hold (ps)   overflow     DRC    cells       area (um2)
+======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
+slice, first synthesis, P = 5           synthesis        -126.2      -           -           -            -      30,675      -
+slice, first synthesis, P = 4           synthesis        -106.6      -           -           -            -      27,052      -
+slice, synthesis with margin            synthesis        +0.1 est.   -           -           -            -      26,662      -
+slice, first placement, P = 5           placement        0           0           -           -            -      -           14,845
+top, first placement                    placement        -160.0      -1,702.5    -           -            -      -           143,168
+top, scan pipeline and reset layers     placement        +119.2      0           -           -            -      -           143,168
+slice, to GDS                           sign-off         +37.0       0           +9.7        0            0      30,019      13,843
+top, to GDS                             sign-off         +32.5       0           +4.6        0            0      15,627 syn  143,168
+======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
+
+Records:
+
+- 01_first_synthesis.rst: cell counts and the choice of four positions a cycle
+- 02_first_placement.rst: both levels placed, and the scan ports across the top
+- 03_slice_to_gds.rst: the slice's clock tree, routing and first sign-off
+- 04_wire_capacitance_correlation.rst: why the capacitance estimate misses, and a trial set-up
+- 05_top_to_gds.rst: the top's clock distribution, routing, flat timing and first sign-off
