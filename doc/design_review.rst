@@ -49,8 +49,8 @@ Second review
 =====  =========================================================  ========  ============================================================  ==========================================
 case   failing case                                               severity  fix                                                           covered by
 =====  =========================================================  ========  ============================================================  ==========================================
-S1     With the clock's insertion delay counted against it, the   medium    Port budgets count from the mean clock arrival at the         top timing with port budgets (not built
-       680 ps output budget leaves about 60 ps for the path.                 block's registers, which the SoC's tree balances; the         yet)
+S1     With the clock's insertion delay counted against it, the   medium    Port budgets count from the mean clock arrival at the         top sign-off slack, port budgets
+       680 ps output budget leaves about 60 ps for the path.                 block's registers, which the SoC's tree balances; the
                                                                              integration notes give the insertion delay. The west output
                                                                              registers are placed at their pins.
 S2     No reset initializes the capture FIFO's write pointer,     high      Both sides clear their pointers to zero in a reset            bench ``both_resets`` (random start)
