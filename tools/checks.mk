@@ -194,3 +194,8 @@ correlation-fails:
 	  > /dev/null; status=$$?; grep -E "cts|FAIL" $(CHECK_CORRELATION_FAILS)/correlation.txt; \
 	  test $$status -eq 1 && grep -q "^FAIL stage slack: cts is -" $(CHECK_CORRELATION_FAILS)/correlation.txt \
 	  && echo "correlation-fails: failed as it must" || { echo "correlation-fails: the bad input was not caught"; exit 1; }
+
+# The landing checks prove the netlist of the last stage they place equal to the RTL.
+build/mrc_slice/scan_stitch/mrc_slice.v: build/mrc_slice/scan_stitch/mrc_slice.odb
+	CHECK_ODB=$< CHECK_NETLIST=$@ $(CHECK_ROUTER) -no_init -exit -log build/mrc_slice/scan_stitch/netlist.log \
+	  tests/scan/write_netlist.tcl > /dev/null
