@@ -35,3 +35,18 @@ The whole sign-off run of the slice took 27.5 minutes and ended in SIGNOFF FAIL 
 The unread bits are the return bus's sum bits, which only the west end needs; they are now listed with that reason.
 The port budgets in the configuration were placeholders and now follow the hop derivation (0.14 ns in, 0.09 ns out).
 The other 24 checks passed, among them placement, grid, routing, DRC, LVS, IR drop (0.24% against the slice's 0.6%), clocks (latency 189 ps, skew 18 ps, clock slew 35 ps), electrical, equivalence, RTL, coverage (99.3% of lines, 99.0% of branches) and mutants (93.3%, control 95%).
+
+Second whole run.
+With the unread bits listed, the port budgets from the hop derivation and the cases in place, the same layout passed every check and its figures were recorded in runs/signoff.csv (excerpt in runs/excerpts/mrc_slice_signoff.txt):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS mrc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+This layout was built from the slice netlist of the synthesis script before it gained high effort and its 5% derate margin.
+Rebuilt from the current netlist of the same RTL, detailed routing leaves 1,028 markers at the mouth of the south-west pin channel (x 10 to 30 um, y 30 to 50 um), where 235 OA332 cells of the window select and the read-sample registers crowd around 17 global-route edges that are short of tracks.
+Routability-driven placement and dropping the extra slew pass of global route changed nothing there; the item stays open.
