@@ -36,6 +36,14 @@ if {[info exists place(upper_layer_paths)]} {
 # their endpoints are checked after stitching.
 global_placement -timing_driven -density $place(density)
 
+# Detailed placement takes a partial blockage as a hard one, so the floorplan's
+# go once they have steered the global placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 estimate_parasitics -placement
 report_design_area
 save_stage global_place

@@ -47,6 +47,26 @@ dict for {index slot} $floorplan(bank_slots) {
 }
 check_macros
 
+# CHANNEL BLOCKAGES
+# Each bank pair's pin channel carries some 270 bank nets to the band between
+# the halves. A partial blockage over it keeps the placer's density there low
+# enough to leave tracks for them.
+if {[info exists floorplan(channel_density)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach column {0 2} {
+    set x0 [expr {[lindex $column_x $column] + $kit(sram_width)}]
+    set x1 [lindex $column_x [expr {$column + 1}]]
+    foreach {y0 y1} [list 0.0 [expr {$kit(sram_height) + $floorplan(channel_reach)}] \
+                         [expr {$height - $kit(sram_height) - $floorplan(channel_reach)}] $height] {
+      set blockage [odb::dbBlockage_create $block \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      $blockage setMaxDensity $floorplan(channel_density)
+    }
+  }
+}
+
 # ROWS AND TAPS
 # Rows keep the halo clear of every macro, and slivers narrower than a pin
 # channel's rows are dropped rather than left without a tap.

@@ -9,6 +9,8 @@ set floorplan(halo) 1.0
 set floorplan(row_min_width) 5.0
 set floorplan(utilization) 52.0
 set floorplan(utilization_band) 3.0
+set floorplan(channel_density) 35.0        ;# percent, the placer's ceiling in the bank pin channels
+set floorplan(channel_reach) 4.0           ;# um, how far that ceiling reaches into the band
 
 # Bank to slot: half, then column from the west. Even columns are mirrored
 # (pins east), odd ones are not (pins west), so each pair faces its channel.
