@@ -269,6 +269,8 @@ Only the reset synchronizers and the FIFO pointer synchronizers are non-scan.
 Each slice has four chains (slice k owns chains 4k to 4k+3), and the top has chains 32 to 35, chain 32 on ``ch_clk`` alone.
 No chain exceeds 1,500 flops and none ends on a synchronizer's first stage.
 Chains are stitched by location after the first global placement.
+A slice's chains reach the top's scan ports through plain flops in the hops, one in each channel from 0 to k on the way in and from k+1 down to 0 on the way out, so no scan stage is longer than a slice and a channel.
+These 320 flops are in the RTL (``mrc_hop``) and count into the chain lengths.
 Every clock gate takes ``scan_en`` as its test enable.
 
 Slice port budgets

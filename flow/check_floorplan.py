@@ -453,7 +453,7 @@ def slice_chain_pipelines(checker, slices, channels):
         return found[0] if found else None
 
     def walk(net, end):
-        # Flops met on the way from net to the pin end, through buffers
+        # Flops met on the way from net to the pin end, through buffers and inverters
         stages = []
         for _ in range(200):
             nexts = []
@@ -461,11 +461,12 @@ def slice_chain_pipelines(checker, slices, channels):
                 if (owner, pin) == end:
                     return stages
                 master = components.get(owner, {}).get("master", "")
-                if pin == "A" and re.match(r"(BUF|HB)", master):
+                if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master):
                     nexts.append(drivers.get((owner, "Y")))
                 elif pin == "D" and master.startswith("DFF"):
                     stages.append(owner)
-                    nexts.append(drivers.get((owner, "QN")))
+                    output = "QN" if (owner, "QN") in drivers else "Q"
+                    nexts.append(drivers.get((owner, output)))
             if len(nexts) != 1 or nexts[0] is None:
                 return None
             net = nexts[0]

@@ -2,7 +2,15 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/settings/common.tcl
 set design $::env(DESIGN)
 source $root/flow/settings/$design.tcl
+
+# A trial run can keep its stages apart and change settings on top.
 set build [file join $root build $design]
+if {[info exists ::env(PNR_BUILD)]} {
+  set build [file normalize $::env(PNR_BUILD)]
+}
+if {[info exists ::env(PNR_TRIAL)]} {
+  source $::env(PNR_TRIAL)
+}
 set views [file join $root build mrc_slice views]
 
 # INPUTS
@@ -313,11 +321,17 @@ proc non_scan_flops {} {
   global scan root design
   set paths [wrapper_paths [glob $root/rtl/*.sv] $design $scan(non_scan_modules)]
   set keep {}
+  set registers 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^S?DFF?} [[$inst getMaster] getName]]} {
       continue
     }
     set name [$inst getName]
+    if {[info exists scan(non_scan_registers)] && [regexp $scan(non_scan_registers) $name]} {
+      dict set keep $name register
+      incr registers
+      continue
+    }
     foreach path $paths {
       if {[string first $path/ $name] == 0 || [string first $path. $name] == 0} {
         dict set keep $name $path
@@ -325,7 +339,7 @@ proc non_scan_flops {} {
       }
     }
   }
-  puts "PNR: scan: [llength $paths] synchronizer instances, [dict size $keep] flops in them"
+  puts "PNR: scan: [llength $paths] synchronizer instances, [expr {[dict size $keep] - $registers}] flops in them, $registers plain flops by name"
   return $keep
 }
 

@@ -201,76 +201,61 @@ dict for {clock count} $scan(chains) {
 }
 
 # SLICE CHAIN PIPELINES
-# A slice's scan pins would otherwise reach the west edge in one stage, up to
-# 900 um for slice 7 against a 500 ps port budget. Each channel that such a
-# chain crosses gets one plain flop on clk in its hop region, so no stage is
-# longer than a slice and a channel. The flops count into the chain lengths.
-proc channel_centre {channel} {
-  global floorplan
-  set region [[ord::get_db_block] findRegion [format $floorplan(hop_pattern) $channel]]
-  if {$region eq "NULL"} {
-    error "no region for channel $channel"
-  }
-  set box [lindex [$region getBoundaries] 0]
-  expr {([$box xMin] + [$box xMax]) / 2}
+# The hops' RTL gives slice k's chains a plain flop in each channel from 0 to k
+# on the way in and from k + 1 to 0 on the way out. They are counted here by
+# tracing from each slice scan pin to its port, and they count into the chain
+# lengths.
+proc is_repeater {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 
-proc add_stage {name channel y input clock {output NULL}} {
-  global floorplan scan
-  set block [ord::get_db_block]
-  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan(pipeline_cell)] $name]
-  set x [expr {[channel_centre $channel] - [[$flop getMaster] getWidth] / 2}]
-  $flop setLocation $x $y
-  $flop setPlacementStatus PLACED
-  [$block findGroup [format $floorplan(hop_pattern) $channel]] addInst $flop
-  [$flop findITerm CLK] connect $clock
-  [$flop findITerm D] connect $input
-  if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block ${name}_q]
-  }
-  [$flop findITerm QN] connect $output
-  return $output
+proc is_flop {inst} {
+  regexp {^DFF} [[$inst getMaster] getName]
 }
 
-# Timing-driven placement buffered each of these nets along its whole length.
-# The buffers go, and the stages hang on the port's own net.
-proc is_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
-proc port_net_before {net} {
-  set removed 0
+proc stages_before {iterm} {
+  set stages 0
+  set net [$iterm getNet]
   while {[llength [$net getBTerms]] == 0} {
-    set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {
-      expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] {}]
-    set buffer [lindex $drivers 0]
-    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1 || ![is_buffer $buffer]} {
-      error "[$net getName] is not a buffered port net"
+    set drivers [lsearch -all -inline -not [lmap driver [$net getITerms] {
+      expr {[$driver isOutputSignal] ? [$driver getInst] : ""}}] {}]
+    if {[llength $drivers] != 1} {
+      error "[$net getName] has [llength $drivers] drivers on the way to a scan port"
     }
-    set next [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $next
-    incr removed
+    set driver [lindex $drivers 0]
+    if {[is_flop $driver]} {
+      incr stages
+      set net [[$driver findITerm D] getNet]
+    } elseif {[is_repeater $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "[$driver getName] ([[$driver getMaster] getName]) sits between a scan port and [[$iterm getInst] getName]"
+    }
   }
-  return [list $net $removed]
+  return $stages
 }
 
-proc port_net_after {net} {
-  set removed 0
+proc stages_after {iterm} {
+  set stages 0
+  set net [$iterm getNet]
   while {[llength [$net getBTerms]] == 0} {
-    set loads [$net getITerms]
-    set buffer [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![is_buffer $buffer]} {
-      error "[$net getName] is not a buffered port net"
+    set loads [lsearch -all -inline -not [lmap load [$net getITerms] {
+      expr {[$load isInputSignal] ? [$load getInst] : ""}}] {}]
+    if {[llength $loads] != 1} {
+      error "[$net getName] has [llength $loads] loads on the way to a scan port"
     }
-    set next [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $next
-    incr removed
+    set load [lindex $loads 0]
+    if {[is_flop $load]} {
+      incr stages
+      set output [expr {[$load findITerm QN] ne "NULL" ? "QN" : "Q"}]
+      set net [[$load findITerm $output] getNet]
+    } elseif {[is_repeater $load]} {
+      set net [[$load findITerm Y] getNet]
+    } else {
+      error "[$load getName] ([[$load getMaster] getName]) sits between [[$iterm getInst] getName] and a scan port"
+    }
   }
-  return [list $net $removed]
+  return $stages
 }
 
 proc slice_chain_lengths {file} {
@@ -288,54 +273,30 @@ proc slice_chain_lengths {file} {
   return $lengths
 }
 
-# Scan inputs take a stage in channels 0 to k on the way east to slice k, and
-# scan outputs one in channels k+1 down to 0 on the way back west.
-if {[info exists scan(pipeline_cell)]} {
+if {[info exists scan(slice_chains)]} {
   set slice_lengths [slice_chain_lengths $root/$scan(slice_chains)]
   set slice_chains [dict size $slice_lengths]
   set stages {}
-  set buffers_removed 0
   foreach inst [macros] {
     if {![regexp "^$floorplan(slice_pattern)\$" [$inst getName] -> slice]} {
       continue
     }
-    set clock [[$inst findITerm clk] getNet]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![regexp "^($scan(in_port)|$scan(out_port))\\\[(\\d+)\\\]\$" $pin -> kind index]} {
         continue
       }
-      lassign [$iterm getAvgXY] found pin_x y
-      if {!$found} {
-        error "no shape for [$inst getName]/$pin"
-      }
-      set net [$iterm getNet]
-      $iterm disconnect
       if {$kind eq $scan(in_port)} {
-        lassign [port_net_before $net] net removed
+        set found [stages_before $iterm]
+        set planned [expr {$slice + 1}]
+        dict set stages $slice $index in $found
       } else {
-        lassign [port_net_after $net] net removed
+        set found [stages_after $iterm]
+        set planned [expr {$slice + 2}]
+        dict set stages $slice $index out $found
       }
-      incr buffers_removed $removed
-      set label "[$inst getName]_${kind}_$index"
-      set channels {}
-      if {$kind eq $scan(in_port)} {
-        for {set channel 0} {$channel <= $slice} {incr channel} {
-          set net [add_stage ${label}_stage_$channel $channel $y $net $clock]
-          lappend channels $channel
-        }
-        $iterm connect $net
-        dict set stages $slice $index in [llength $channels]
-      } else {
-        set input [odb::dbNet_create $block ${label}_slice]
-        $iterm connect $input
-        for {set channel [expr {$slice + 1}]} {$channel > 0} {incr channel -1} {
-          set input [add_stage ${label}_stage_$channel $channel $y $input $clock]
-          lappend channels $channel
-        }
-        add_stage ${label}_stage_0 0 $y $input $clock $net
-        lappend channels 0
-        dict set stages $slice $index out [llength $channels]
+      if {$found != $planned} {
+        error "[$inst getName]/$pin has $found channel flops to its port, planned $planned"
       }
     }
   }
@@ -357,7 +318,7 @@ if {[info exists scan(pipeline_cell)]} {
       }
     }
   }
-  puts "PNR: scan: $pipeline_flops pipeline flops on the slices' chains, $buffers_removed buffers removed"
+  puts "PNR: scan: $pipeline_flops pipeline flops on the slices' chains"
   puts $report "pipeline flops $pipeline_flops"
 }
 close $report

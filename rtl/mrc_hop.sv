@@ -1,6 +1,9 @@
 // One channel stage of the broadcast, result and return buses and the core reset.
 module mrc_hop
   import mrc_pkg::*;
+#(
+  parameter int CHANNEL = 0                     // 0 west of slice 0, k + 1 east of slice k
+)
 (
   input  logic                  clk,
   input  logic                  reset_n_in,
@@ -30,7 +33,13 @@ module mrc_hop
 
   // RETURN, EAST TO WEST
   input  logic [RT_W-1:0]       rt_in,
-  output logic [RT_W-1:0]       rt_out
+  output logic [RT_W-1:0]       rt_out,
+
+  // SLICE SCAN CHAINS, EAST IN AND WEST OUT
+  input  logic [SCAN_LANES-1:0] scan_east_in,
+  output logic [SCAN_LANES-1:0] scan_east_out,
+  input  logic [SCAN_LANES-1:0] scan_west_in,
+  output logic [SCAN_LANES-1:0] scan_west_out
 );
 
   logic                  tap_sum_beat;
@@ -100,6 +109,23 @@ module mrc_hop
 
   always_ff @(posedge clk) begin
     rt_out[RT_W-2:0] <= rt_in[RT_W-2:0];
+  end
+
+  // SCAN PIPELINE
+  // Slice k's chains take one plain flop in each channel from 0 to k on the way in and from k + 1
+  // to 0 on the way out, so no scan stage is longer than a slice and a channel. Lanes of slices
+  // that the chain does not cross here pass through, and synthesis drops them.
+  logic [SCAN_LANES-1:0] scan_east_stage;
+  logic [SCAN_LANES-1:0] scan_west_stage;
+
+  always_ff @(posedge clk) begin
+    scan_east_stage <= scan_east_in;
+    scan_west_stage <= scan_west_in;
+  end
+
+  for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : scan_lane
+    assign scan_east_out[lane] = (lane / SLICE_CHAINS >= CHANNEL) ? scan_east_stage[lane] : scan_east_in[lane];
+    assign scan_west_out[lane] = (lane / SLICE_CHAINS + 1 >= CHANNEL) ? scan_west_stage[lane] : scan_west_in[lane];
   end
 
   // CHECKS

@@ -5,6 +5,8 @@ package mrc_pkg;
   localparam int POSITIONS = 4;                    // positions per slice per cycle, 4 to 6
   localparam int SLICES = 8;
   localparam int READS = 4;
+  localparam int SLICE_CHAINS = 4;                  // scan chains in each slice
+  localparam int SCAN_LANES = SLICES * SLICE_CHAINS;
   localparam int SAMPLE_BANKS = 7;
   localparam int SLICE_POSITIONS = 4480;
   localparam int SECTOR_POSITIONS = SLICES * SLICE_POSITIONS;

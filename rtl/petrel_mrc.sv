@@ -155,6 +155,12 @@ module petrel_mrc
   logic [RES_DATA_W-1:0] slice_res_data [SLICES];
   logic                  slice_tap_valid [SLICES];
   logic [TAP_W-1:0]      slice_tap_data [SLICES];
+  logic [SLICE_CHAINS-1:0] slice_scan_out [SLICES];
+
+  // SLICE SCAN PIPELINES
+  logic [SCAN_LANES-1:0] scan_east [SLICES+2];      // k enters channel k, k + 1 leaves it
+  logic [SCAN_LANES-1:0] scan_west [SLICES+1];      // leaves channel k
+  logic [SCAN_LANES-1:0] scan_west_in [SLICES+1];   // enters channel k
 
   // EAST
   logic                  east_rt_valid;
@@ -424,7 +430,7 @@ module petrel_mrc
   assign res_mask_chain[0] = '0;
 
   // CHANNEL 0, BETWEEN THE WEST REGION AND SLICE 0
-  mrc_hop u_hop_0 (
+  mrc_hop #(.CHANNEL(0)) u_hop_0 (
     .clk           (clk),
     .reset_n_in    (reset_chain[0]),
     .reset_n_out   (reset_chain[1]),
@@ -447,7 +453,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[1]),
     .res_out_data  (res_data_chain[1]),
     .rt_in         (rt_chain[1]),
-    .rt_out        (rt_chain[0])
+    .rt_out        (rt_chain[0]),
+    .scan_east_in  (scan_east[0]),
+    .scan_east_out (scan_east[1]),
+    .scan_west_in  (scan_west_in[0]),
+    .scan_west_out (scan_west[0])
   );
 
   // SLICES AND THE CHANNELS EAST OF THEM
@@ -473,11 +483,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[0]),
     .tap_data  (slice_tap_data[0]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[3:0]),
-    .scan_out  (scan_out[3:0])
+    .scan_in   (scan_east[1][0 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[0])
   );
 
-  mrc_hop u_hop_1 (
+  mrc_hop #(.CHANNEL(1)) u_hop_1 (
     .clk           (clk),
     .reset_n_in    (reset_chain[1]),
     .reset_n_out   (reset_chain[2]),
@@ -500,7 +510,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[2]),
     .res_out_data  (res_data_chain[2]),
     .rt_in         (rt_chain[2]),
-    .rt_out        (rt_chain[1])
+    .rt_out        (rt_chain[1]),
+    .scan_east_in  (scan_east[1]),
+    .scan_east_out (scan_east[2]),
+    .scan_west_in  (scan_west_in[1]),
+    .scan_west_out (scan_west[1])
   );
 
   mrc_slice u_slice_1 (
@@ -525,11 +539,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[1]),
     .tap_data  (slice_tap_data[1]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[7:4]),
-    .scan_out  (scan_out[7:4])
+    .scan_in   (scan_east[2][4 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[1])
   );
 
-  mrc_hop u_hop_2 (
+  mrc_hop #(.CHANNEL(2)) u_hop_2 (
     .clk           (clk),
     .reset_n_in    (reset_chain[2]),
     .reset_n_out   (reset_chain[3]),
@@ -552,7 +566,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[3]),
     .res_out_data  (res_data_chain[3]),
     .rt_in         (rt_chain[3]),
-    .rt_out        (rt_chain[2])
+    .rt_out        (rt_chain[2]),
+    .scan_east_in  (scan_east[2]),
+    .scan_east_out (scan_east[3]),
+    .scan_west_in  (scan_west_in[2]),
+    .scan_west_out (scan_west[2])
   );
 
   mrc_slice u_slice_2 (
@@ -577,11 +595,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[2]),
     .tap_data  (slice_tap_data[2]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[11:8]),
-    .scan_out  (scan_out[11:8])
+    .scan_in   (scan_east[3][8 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[2])
   );
 
-  mrc_hop u_hop_3 (
+  mrc_hop #(.CHANNEL(3)) u_hop_3 (
     .clk           (clk),
     .reset_n_in    (reset_chain[3]),
     .reset_n_out   (reset_chain[4]),
@@ -604,7 +622,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[4]),
     .res_out_data  (res_data_chain[4]),
     .rt_in         (rt_chain[4]),
-    .rt_out        (rt_chain[3])
+    .rt_out        (rt_chain[3]),
+    .scan_east_in  (scan_east[3]),
+    .scan_east_out (scan_east[4]),
+    .scan_west_in  (scan_west_in[3]),
+    .scan_west_out (scan_west[3])
   );
 
   mrc_slice u_slice_3 (
@@ -629,11 +651,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[3]),
     .tap_data  (slice_tap_data[3]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[15:12]),
-    .scan_out  (scan_out[15:12])
+    .scan_in   (scan_east[4][12 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[3])
   );
 
-  mrc_hop u_hop_4 (
+  mrc_hop #(.CHANNEL(4)) u_hop_4 (
     .clk           (clk),
     .reset_n_in    (reset_chain[4]),
     .reset_n_out   (reset_chain[5]),
@@ -656,7 +678,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[5]),
     .res_out_data  (res_data_chain[5]),
     .rt_in         (rt_chain[5]),
-    .rt_out        (rt_chain[4])
+    .rt_out        (rt_chain[4]),
+    .scan_east_in  (scan_east[4]),
+    .scan_east_out (scan_east[5]),
+    .scan_west_in  (scan_west_in[4]),
+    .scan_west_out (scan_west[4])
   );
 
   mrc_slice u_slice_4 (
@@ -681,11 +707,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[4]),
     .tap_data  (slice_tap_data[4]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[19:16]),
-    .scan_out  (scan_out[19:16])
+    .scan_in   (scan_east[5][16 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[4])
   );
 
-  mrc_hop u_hop_5 (
+  mrc_hop #(.CHANNEL(5)) u_hop_5 (
     .clk           (clk),
     .reset_n_in    (reset_chain[5]),
     .reset_n_out   (reset_chain[6]),
@@ -708,7 +734,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[6]),
     .res_out_data  (res_data_chain[6]),
     .rt_in         (rt_chain[6]),
-    .rt_out        (rt_chain[5])
+    .rt_out        (rt_chain[5]),
+    .scan_east_in  (scan_east[5]),
+    .scan_east_out (scan_east[6]),
+    .scan_west_in  (scan_west_in[5]),
+    .scan_west_out (scan_west[5])
   );
 
   mrc_slice u_slice_5 (
@@ -733,11 +763,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[5]),
     .tap_data  (slice_tap_data[5]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[23:20]),
-    .scan_out  (scan_out[23:20])
+    .scan_in   (scan_east[6][20 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[5])
   );
 
-  mrc_hop u_hop_6 (
+  mrc_hop #(.CHANNEL(6)) u_hop_6 (
     .clk           (clk),
     .reset_n_in    (reset_chain[6]),
     .reset_n_out   (reset_chain[7]),
@@ -760,7 +790,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[7]),
     .res_out_data  (res_data_chain[7]),
     .rt_in         (rt_chain[7]),
-    .rt_out        (rt_chain[6])
+    .rt_out        (rt_chain[6]),
+    .scan_east_in  (scan_east[6]),
+    .scan_east_out (scan_east[7]),
+    .scan_west_in  (scan_west_in[6]),
+    .scan_west_out (scan_west[6])
   );
 
   mrc_slice u_slice_6 (
@@ -785,11 +819,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[6]),
     .tap_data  (slice_tap_data[6]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[27:24]),
-    .scan_out  (scan_out[27:24])
+    .scan_in   (scan_east[7][24 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[6])
   );
 
-  mrc_hop u_hop_7 (
+  mrc_hop #(.CHANNEL(7)) u_hop_7 (
     .clk           (clk),
     .reset_n_in    (reset_chain[7]),
     .reset_n_out   (reset_chain[8]),
@@ -812,7 +846,11 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[8]),
     .res_out_data  (res_data_chain[8]),
     .rt_in         (rt_chain[8]),
-    .rt_out        (rt_chain[7])
+    .rt_out        (rt_chain[7]),
+    .scan_east_in  (scan_east[7]),
+    .scan_east_out (scan_east[8]),
+    .scan_west_in  (scan_west_in[7]),
+    .scan_west_out (scan_west[7])
   );
 
   mrc_slice u_slice_7 (
@@ -837,11 +875,11 @@ module petrel_mrc
     .tap_valid (slice_tap_valid[7]),
     .tap_data  (slice_tap_data[7]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[31:28]),
-    .scan_out  (scan_out[31:28])
+    .scan_in   (scan_east[8][28 +: SLICE_CHAINS]),
+    .scan_out  (slice_scan_out[7])
   );
 
-  mrc_hop u_hop_8 (
+  mrc_hop #(.CHANNEL(8)) u_hop_8 (
     .clk           (clk),
     .reset_n_in    (reset_chain[8]),
     .reset_n_out   (reset_chain[9]),
@@ -864,8 +902,30 @@ module petrel_mrc
     .res_out_mask  (res_mask_chain[9]),
     .res_out_data  (res_data_chain[9]),
     .rt_in         (rt_chain[9]),
-    .rt_out        (rt_chain[8])
+    .rt_out        (rt_chain[8]),
+    .scan_east_in  (scan_east[8]),
+    .scan_east_out (scan_east[9]),
+    .scan_west_in  (scan_west_in[8]),
+    .scan_west_out (scan_west[8])
   );
+
+  // SLICE SCAN PIPELINES
+  // Slice k's chains join the westward lanes in channel k + 1.
+  assign scan_east[0] = scan_in[SCAN_LANES-1:0];
+
+  for (genvar channel = 0; channel <= SLICES; channel++) begin : scan_merge
+    for (genvar slice = 0; slice < SLICES; slice++) begin : lanes
+      if (slice + 1 == channel) begin : joins
+        assign scan_west_in[channel][slice*SLICE_CHAINS +: SLICE_CHAINS] = slice_scan_out[slice];
+      end else if (slice + 1 > channel) begin : passes
+        assign scan_west_in[channel][slice*SLICE_CHAINS +: SLICE_CHAINS] = scan_west[channel+1][slice*SLICE_CHAINS +: SLICE_CHAINS];
+      end else begin : unused
+        assign scan_west_in[channel][slice*SLICE_CHAINS +: SLICE_CHAINS] = '0;
+      end
+    end
+  end
+
+  assign scan_out[SCAN_LANES-1:0] = scan_west[0];
 
   // The top's own chains are stitched in the layout flow
   assign scan_out[35:32] = 4'd0;

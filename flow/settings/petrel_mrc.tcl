@@ -60,7 +60,7 @@ set scan(enable_port) scan_en
 set scan(in_port) scan_in
 set scan(out_port) scan_out
 set scan(non_scan_modules) {mrc_sync mrc_reset_sync}
-set scan(pipeline_cell) DFFHQNx1_ASAP7_75t_R
+set scan(non_scan_registers) {scan_(east|west)_stage}   ;# the slice chains' channel flops
 set scan(slice_chains) build/mrc_slice/scan_stitch/chains.rpt
 
 # PLACEMENT
