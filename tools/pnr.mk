@@ -226,7 +226,7 @@ check-floorplan-fails: build/mrc_slice/place/mrc_slice.odb
 # The check must fail on a placed top whose pipeline flop of chain 12 has left
 # channel 2.
 check-floorplan-fails-top: build/petrel_mrc/place/petrel_mrc.odb
-	@sed 's/^\(    - u_slice_3_scan_in_0_stage_2 [A-Za-z0-9_]* + PLACED ( \)[0-9]* /\10 /' \
+	@sed 's/^\(    - u_hop_2\.scan_east_stage\\\[12\\\]\$$_DFF_P_ [A-Za-z0-9_]* + PLACED ( \)[0-9]* /\10 /' \
 	  build/petrel_mrc/place/petrel_mrc.def > build/petrel_mrc/place/stage_moved.def
 	@cmp -s build/petrel_mrc/place/petrel_mrc.def build/petrel_mrc/place/stage_moved.def \
 	  && { echo "check-floorplan-fails-top: the case changed nothing"; exit 1; } || true
