@@ -113,7 +113,7 @@ def routed_lengths(path):
     return lengths, clocks
 
 
-# The placement estimate leaves out clock nets and nets held constant in the
+# The estimate leaves out clock nets and nets held constant in the
 # functional mode (the scan enable tree), so only nets with an estimate count.
 def wire_figure(estimate, extracted, lengths, clocks, min_length, band):
     long_nets = [name for name, length in lengths.items() if length > min_length and name not in clocks]
@@ -204,7 +204,7 @@ def signoff_wns(report, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["mrc_slice", "petrel_mrc"])
-    parser.add_argument("--estimate", required=True, help="SPEF of the placement estimate")
+    parser.add_argument("--estimate", required=True, help="SPEF of the global-route estimate")
     parser.add_argument("--extracted", required=True, help="SPEF of the router's extraction of the routed layout")
     parser.add_argument("--signoff-spef", help="sign-off's SPEF of the same layout, judged in place of --extracted")
     parser.add_argument("--routed", required=True, help="DEF of the routed layout, for net lengths")
@@ -237,7 +237,7 @@ def main():
     try:
         lengths, clocks = routed_lengths(args.routed)
         estimate = read_spef(args.estimate)
-        lines.append(f"{level}: placement estimate of wire capacitance ({args.estimate}) against extraction, "
+        lines.append(f"{level}: global-route estimate of wire capacitance ({args.estimate}) against extraction, "
                      f"signal nets over {args.min_length:g} um as routed in {args.routed}")
         for path, judged in references:
             figure = wire_figure(estimate, read_spef(path), lengths, clocks, args.min_length, args.band / 100.0)

@@ -5,10 +5,12 @@ file mkdir $out
 
 switch $::env(CORRELATION_STEP) {
   estimate {
-    # Placement estimate on the placed and buffered netlist that routing takes,
-    # with the flow's layer and wire RC
+    # Global-route estimate on the netlist that detailed routing takes, with
+    # the flow's RC set-up. The stage's routes are not kept in its database,
+    # so they are built again from it.
     open_stage global_route
-    estimate_parasitics -placement -spef_file $out/estimate.spef
+    global_route
+    estimate_parasitics -global_routing -spef_file $out/estimate.spef
   }
   extract {
     read_db [file join $build route $design.odb]

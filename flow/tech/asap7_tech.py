@@ -283,6 +283,7 @@ def main():
             rule_r, rule_c = layer["rule"]
             rc[layer["name"]] = (rule_r, rule_c * scale, "rules")
     vias = {name: value["resistance"] for name, value in kit_rc.items() if name.startswith("V")}
+    rules = os.path.join(platform, "rcx_patterns.rules")
     for level, plan in LEVELS.items():
         lines = []
         for name in names:
@@ -292,6 +293,12 @@ def main():
             lines.append(f"set_layer_rc -via {name} -resistance {vias[name]:.5E}")
         lines.append(f"set_wire_rc -signal -layers {tcl_list(plan['signal'])}")
         lines.append(f"set_wire_rc -clock -layers {tcl_list(plan['clock_layers'])}")
+        lines += [
+            "",
+            "# The rules must come last, because set_layer_rc and set_wire_rc end estimates by rules. With them",
+            "# an estimate prices each wire by its likely neighbours, which a fixed capacitance per length cannot.",
+            f"set_extraction_rules_file {rules}",
+        ]
         header = [
             "# M1 to M7 and the vias are the kit's correlated values. M8 and M9 are missing there, so they take",
             f"# the extraction rules' resistance and min-pitch capacitance scaled by {scale:.3f}, the median of the",
@@ -434,6 +441,7 @@ def main():
         f"synthesis bars {len(dont_use_synthesis)}, layout bars {len(dont_use_layout)}",
         f"clock buffers {len(lists['clock_buffers'])}, clock inverters {len(lists['clock_inverters'])}, hold cells {len(lists['hold_cells'])}",
         f"M8 and M9 from the rules, capacitance scaled by {scale:.3f}",
+        "estimates follow the kit's extraction rules",
     ]
     write(os.path.join(args.out, "summary.txt"), "\n".join(summary) + "\n")
     print("\n".join(summary))
