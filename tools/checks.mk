@@ -147,8 +147,7 @@ check-cells-fails:
 
 # CORRELATION
 # Both figures need the routed level and a whole sign-off run of its final layout.
-CHECK_SIGNOFF_SLICE ?= $(firstword $(wildcard build/signoff/mrc_slice/report.json build/pnr2/signoff_full/report.json) \
-    build/signoff/mrc_slice/report.json)
+CHECK_SIGNOFF_SLICE ?= build/signoff/mrc_slice/report.json
 CHECK_SIGNOFF_TOP ?= build/signoff/petrel_mrc/report.json
 
 # check_parasitics NAME, LEVEL, FOLDER
