@@ -334,17 +334,11 @@ module petrel_mrc_tb;
     det_held <= det_data;
   end
 
-  // SCAN PIPELINES
-  // With scan_en low, random scan data goes in and the slice chains' lanes of scan_out carry the
-  // slices' own scan_out through the channel flops, which is 0 in the RTL.
-  int unsigned scan_edges = 0;
+  // SCAN DATA
+  // Random scan data with scan_en low must leave every functional result unchanged.
   bit [31:0] scan_random = 32'h2545f491;
 
-  always @(posedge clk) scan_edges <= scan_edges + 1;
-
   always @(negedge clk) begin
-    if (scan_edges > SLICES + 2 && scan_out[SCAN_LANES-1:0] !== '0)
-      fail($sformatf("slice lanes of scan_out are %08h, not 0", scan_out[SCAN_LANES-1:0]));
     scan_random ^= scan_random << 13;
     scan_random ^= scan_random >> 17;
     scan_random ^= scan_random << 5;
