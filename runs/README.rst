@@ -15,6 +15,8 @@ top, first placement                    placement        -160.0      -1,702.5   
 top, scan pipeline and reset layers     placement        +119.2      0           -           -            -      -           143,168
 slice, to GDS                           sign-off         +37.0       0           +9.7        0            0      30,019      13,843
 top, to GDS                             sign-off         +32.5       0           +4.6        0            0      15,627 syn  143,168
+slice, pin-channel density cap         sign-off         +48.6       0           +8.6        0            0      29,340      13,843
+top, channel flops in the RTL           sign-off         +62.1       0           +8.6        0            0      15,899 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -24,3 +26,4 @@ Records:
 - 03_slice_to_gds.rst: the slice's clock tree, routing and first sign-off
 - 04_wire_capacitance_correlation.rst: why the capacitance estimate misses, and a trial set-up
 - 05_top_to_gds.rst: the top's clock distribution, routing, flat timing and first sign-off
+- 06_rebuild_and_freeze.rst: both levels rebuilt from the current RTL, the slice's pin-channel density cap, the channel flops in the RTL, estimates with the extraction rules, and the RTL freeze
