@@ -247,7 +247,8 @@ Data flows west to east, from the channel pins at the north-west corner to the d
 Channel samples and ``ch_clk`` enter on the west third of the north edge, the detector output leaves on the east third of the south edge, and the controller streams, core clock, resets and test ports use the west edge.
 
 Inside a slice, four macros sit in the north half and four in the south half, each half as two facing pairs (a mirrored macro with its pins east beside an unmirrored one with its pins west) around a 12 um pin channel.
-The pin channels hold the read registers, window word registers, first select stage and the banks' hold buffers.
+The pin channels hold the cells nearest the bank pins (read registers, some window word registers and the banks' hold buffers).
+The placer's density in each channel, and 4 um into the band, is capped at 35%, because each channel also carries some 270 bank nets to the band and filled to 50 to 67% it left detailed routing short of tracks at the channel mouth.
 The datapath fills the band between the halves, about 54 um tall, which must stay near 65% density before the tree.
 Slice inputs are on the west edge and outputs on the east edge, on M4.
 

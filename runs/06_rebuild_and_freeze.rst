@@ -10,6 +10,7 @@ Rebuilt from the current netlist, detailed routing stopped with 1,028 markers at
 Each pin channel carries some 270 bank nets to the band between the macro halves, and the placer had filled the channel to 50 to 67% with the cells that serve them.
 A partial placement blockage over each channel, reaching 4 um into the band, now caps the placer's density there.
 Detailed placement takes such a blockage as a hard one, so the blockages are removed once global placement is done.
+With the cap, the placed slice holds 65.9% cell area in the band between the macro halves and 21.3% in the pin channels, so the band stays near the 65% that design-review fault R5 asked for, while the channels carry the bank nets rather than the first select stage.
 
 =================================  ===============  =============  ===========  ============
 slice trial (platform RC values)   tightest spot    die over 100%  DRT markers  route setup
