@@ -30,9 +30,9 @@ The SoC's clock tree must therefore balance its own registers to that arrival, n
 ================================================  ==========  ==========
 clk insertion, routed and extracted (top to gds)  SS          FF
 ================================================  ==========  ==========
-clk pin to slice clock pins                       448-465 ps  281-293 ps
-clk pin to registers, mean                        640 ps      398 ps
-flat skew over every register and SRAM clock pin  62 ps       46 ps
+clk pin to slice clock pins, late with derates    479-492 ps  300-311 ps
+clk pin to registers, mean                        673 ps      426 ps
+flat skew over every register and SRAM clock pin  66 ps       42 ps
 ================================================  ==========  ==========
 
 ``ch_clk`` drives only the capture region in the north-west corner and is asynchronous to ``clk``.
