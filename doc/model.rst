@@ -43,7 +43,7 @@ call                                                                      result
 The read mask is a 4-bit integer and the offsets are four signed integers.
 A dict passed as ``stats`` to ``adapt_pass`` gets counts of saturated errors and tap updates.
 
-A full workload (three passes and the final pass at P = 4) takes about 0.25 s, and ``make_cases.py`` writes every case in under a second.
+A full workload (three passes and the final pass at P = 4) takes about 0.25 s, and ``make_cases.py`` writes every case in about a second.
 
 Group trace
 -----------
@@ -120,12 +120,13 @@ Taps are 16-bit two's complement.
 The check sum starts at 0 and, for each of the 8,960 beats in order, is rotated left by one bit in 32 bits and XORed with the beat.
 The bank image holds the channel reads and decisions, and lines never written (decision bank addresses 71, 143 and 215 up) are 0.
 
-The initial taps are one of four sets:
+The initial taps are one of five sets:
 
 - ``zero``: all 0.
 - ``workload``: the taps after the workload scenario's last pass.
 - ``full_scale``: reads 0 and 1 all +8191, reads 2 and 3 all -8192.
 - ``large``: tap t is (4000 + 100t) with a positive sign for even t and negative for odd t, so 4000, -4100, 4200 up to -7900.
+- ``large_negated``: the ``large`` set with every sign inverted, so -4000, 4100, -4200 up to 7900.
 
 ``tests/cases/README.rst`` records the seeds, P and the numpy version of the run.
 
@@ -135,29 +136,37 @@ Scenarios
 ``make_cases.py`` writes one folder for every entry in ``model/scenarios.json``, with the workload first because others start from its taps.
 The run that wrote the committed cases (P = 4, seed 11) printed these counts of saturated errors, tap updates and short samples, summed over reads, slices and passes:
 
-================  ====  ======  ====  ==========  ======  ======  =======  =======  ===============
-name              mask  passes  step  initial     output  errors  updates  short    note
-================  ====  ======  ====  ==========  ======  ======  =======  =======  ===============
-workload          15    3       7     zero        full    0       0        0
-one_read          1     0       7     workload    check                    0        weight 256
-two_reads         3     0       7     workload    check                    0
-three_equal       7     0       7     workload    check                    0        86, 85, 85
-three_unequal     14    0       7     workload    check                    0
-full_scale        15    1       3     full_scale  full    4,013   0        244      neighbours +1
-edges             15    0       7     large       full                     96,229
-reload            15    1       7     large       check   68,492  0        36,509   alternate first
-tap_saturation    15    1       2     full_scale  check   4,286   150      0
-full_scale_final  15    0       3     full_scale  check                    143,360  neighbours +1
-weight_bits_1     15    0       7     workload    check                    0        85, 63, 13, 95
-weight_bits_2     13    0       7     workload    check                    0        43, 0, 52, 161
-weight_bits_3     7     0       7     workload    check                    0        65, 2, 189, 0
-read1_alone       2     0       7     workload    check                    0        weight 256
-read2_alone       4     0       7     workload    check                    0        weight 256
-read3_alone       8     0       7     workload    check                    0        weight 256
-================  ====  ======  ====  ==========  ======  ======  =======  =======  ===============
+=================  ====  ======  ====  =============  ======  =======  =======  =======  ===============
+name               mask  passes  step  initial        output  errors   updates  short    note
+=================  ====  ======  ====  =============  ======  =======  =======  =======  ===============
+workload           15    3       7     zero           full    0        0        0
+one_read           1     0       7     workload       check                     0        weight 256
+two_reads          3     0       7     workload       check                     0
+three_equal        7     0       7     workload       check                     0        86, 85, 85
+three_unequal      14    0       7     workload       check                     0
+full_scale         15    1       3     full_scale     full    4,013    0        244      neighbours +1
+edges              15    0       7     large          full                      96,229
+reload             15    1       7     large          check   68,492   0        36,509   alternate first
+tap_saturation     15    1       2     full_scale     check   4,286    150      0
+full_scale_final   15    0       3     full_scale     check                     143,360  neighbours +1
+step_zero          15    1       0     large          check   138,533  3,879    143,360  neighbours +1
+step_zero_negated  15    1       0     large_negated  check   138,111  4,026    102,115  neighbours +1
+weight_bits_1      15    0       7     workload       check                     0        85, 63, 13, 95
+weight_bits_2      13    0       7     workload       check                     0        43, 0, 52, 161
+weight_bits_3      7     0       7     workload       check                     0        65, 2, 189, 0
+read1_alone        2     0       7     workload       check                     0        weight 256
+read2_alone        4     0       7     workload       check                     0        weight 256
+read3_alone        8     0       7     workload       check                     0        weight 256
+=================  ====  ======  ====  =============  ======  =======  =======  =======  ===============
 
 The full_scale pass pulls the taps in to small values within a few dozen groups, so its final pass runs with ordinary taps and the full-scale cancel is exercised only in the first groups of the pass.
 The tap_saturation scenario (full-scale taps, channel decisions, step 2, one pass) saturates taps: the generator counts 150 tap saturations in it.
+
+The step_zero and step_zero_negated scenarios adapt at step 0 with both neighbours all +1.
+The ten taps of a read then get the same gradient in every group and move together, so the large taps run into the limits.
+In step_zero every slice saturates each even tap at the maximum and each odd tap at the minimum, and step_zero_negated does the reverse.
+Their final passes saturate most short samples, so the adapted taps are their main result.
+The vectorized pass gives the group trace's taps at step 0 in slices 0, 3 and 7 of both scenarios, a check we ran once and did not add to the self-checks, which use step 5.
 
 Quality figure
 --------------

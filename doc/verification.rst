@@ -104,8 +104,11 @@ run                               what it checks                                
                                   again with the workload's final taps and no adaptation, because the large
                                   taps saturate the output there. Then full-scale taps with both
                                   neighbours all +1, in a final pass (``full_scale_final``) and in an
-                                  adaptation pass with a final pass (``full_scale``), and the
-                                  ``tap_saturation`` case.
+                                  adaptation pass with a final pass (``full_scale``). With the neighbours
+                                  still +1, an adaptation pass at step 0 from the large taps
+                                  (``step_zero``) and from the large taps negated
+                                  (``step_zero_negated``), which between them saturate every tap at both
+                                  limits. Last the ``tap_saturation`` case.
 ``+test=reads``                   The alternate decisions and then the channel decisions loaded into every   R7, R11
                                   track back to back during a capture, an ADAPT pass and the final pass of
                                   ``reload`` (first and last 16 beats), then one, two and three reads at
@@ -154,6 +157,12 @@ The weight scenarios of ``reads`` avoid splits such as 255 and 1.
 With one read nearly alone, the fraction of the weighted sum stays near one half, and an error in a low product bit then never changes the rounded output.
 We chose the offsets with the model so that, over the final passes of ``reads`` at the workload's taps, inverting one bit of one read's short sample in the product of any one weight bit changes at least three outputs in every lane of every slice.
 
+The step-zero scenarios test the tap update where it has no shift and no rounding term, and the tap limits.
+With both neighbours all +1, the ten taps of a read see the same decisions and get the same gradient in every group, so they move together from the values loaded.
+From the large taps every slice saturates the even taps at +8,191 and the odd taps at -8,192, and the negated set swaps the two, so every tap meets both limits in one of the two passes.
+We ran the model with 120 faults put into every slice: each tap's saturated value one LSB off at either limit, and each tap's update one LSB high at step 0.
+Each of them changes the averaged taps that READ_TAPS reads back after one of the two passes.
+
 Figures
 -------
 
@@ -195,22 +204,23 @@ Results
 
 All seven runs pass on the RTL at POSITIONS = 4, under Verilator and under the four-state simulator.
 The four-state runs of the current RTL report no assertion errors.
+After the step-zero scenarios were added, ``det_ready`` was run again under both simulators and the other six runs under Verilator.
 
 ===============================  ===========  ===================
 run                              clk cycles   time, Verilator (s)
 ===============================  ===========  ===================
-``workload``                     53,199       1.9 to 2.2
-``det_ready``                    122,871      4.2 to 5.8
-``reads``                        148,463      5.1 to 6.8
-``packets``                      62,668       2.4 to 2.8
-``resets``                       56,558       2.0 to 2.6
-``late_reset +seed=1``           87,871       3.4 to 4.0
-``both_resets +seed=2``          92,687       3.5 to 4.0
-total                            624,317      22.6 to 28.1
+``workload``                     53,199       2.1 to 2.4
+``det_ready``                    146,036      5.5 to 8.2
+``reads``                        148,463      6.1 to 6.2
+``packets``                      62,668       2.7 to 3.1
+``resets``                       56,558       2.7 to 3.5
+``late_reset +seed=1``           87,871       3.6 to 3.8
+``both_resets +seed=2``          92,687       4.1 to 4.9
+total                            647,482      26.9 to 32.0
 ===============================  ===========  ===================
 
-The lower times are from sign-off's bench run (``rtl_simulation_s`` 22.6 at a load average of about 2), the upper ones from our runs one after another on the shared 15-core machine at a load average of about 4.
-The six weight scenarios of ``reads`` add about 58,000 cycles.
+The times are from sign-off's bench runs of the top (``rtl_simulation_s`` 26.5) and of the slice (31.8), each on four cores of the shared 15-core machine at a load average of 13 to 16.
+The six weight scenarios of ``reads`` add about 58,000 cycles, and the two step-zero scenarios of ``det_ready`` add 23,165.
 The captures set the length: a read is 8,960 channel beats, about 9,600 core cycles, and every run captures its own reads.
 
 Each check was seen to fail on a bad input.
@@ -235,21 +245,30 @@ response kind from all eight opcode bits                     ``packets``        
 ``s_axis`` words taken with ``tvalid`` low                   ``packets``,           a second STATUS response after the
                                                              ``workload``           power-on reset
 width converter's ``det_valid`` and skid flag not cleared    ``resets``             ``det_valid`` high with no pass, after the
-by the core reset (sign-off mutant 0)                                               reset with a beat held
+by the core reset (top mutant 0)                                                    reset with a beat held
 tap read started by a READ_TAPS header at the head of the    ``packets``            READ_TAPS response after an unknown opcode
-input buffer in any parser state (sign-off mutant 5)                                whose last word is a READ_TAPS header
+input buffer in any parser state (top mutant 5)                                     whose last word is a READ_TAPS header
 bit 2 of read 0's short sample inverted in the product of    ``reads``              ``weight_bits_2``, output sample 26 (every
 weight bit 3, lane 2 of every slice                                                 sample checked)
-the same in slice 3 alone (sign-off mutant 22)               ``reads``              ``weight_bits_2``, check sum
+the same in slice 3 alone (top mutant 22)                    ``reads``              ``weight_bits_2``, check sum
+tap 16 saturated at -8,191 instead of -8,192 (slice mutant   ``det_ready``          READ_TAPS after ``step_zero_negated``,
+6)                                                                                  slice 0, tap 10
+tap 32 updated one LSB high at step 0 (slice mutant 28)      ``det_ready``          READ_TAPS after ``step_zero``, slice 0,
+                                                                                    tap 30
 ===========================================================  =====================  ==========================================
 
 The FIFO fault is caught only because the late-reset runs arm the next capture in the first cycle after the reset.
 Armed later, the core side has drained the stale entries by then and the capture comes out right.
 
-The last four rows answer mutants 0, 5 and 22 of sign-off's mutant check, which an earlier version of the bench missed.
-The first three faults were put into private copies of the current RTL, and mutant 22 was run in the mutant check's own build.
+The last six rows answer mutants that earlier versions of the bench missed: mutants 0, 5 and 22 of sign-off's mutant check of the top, and mutants 6 and 28 of its check of the slice.
+The faults of the top's mutants 0 and 5 and the weight fault in every slice were put into private copies of the current RTL.
+The top's mutant 22 and the slice's mutants 6 and 28 were run in a copy of the mutant check's own build, in which the fault is in every slice.
 In slice 3 alone the weight fault shows only in the check sum, because ``weight_bits_2`` compares the first and last 16 beats directly.
-With the bench as described here, sign-off's mutant check on the current RTL catches 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic.
+READ_TAPS stops at the first tap that differs, and the step-zero faults reach the lower taps of the same read, because a tap one LSB off changes the errors and so the later updates of the read's other taps.
+
+Sign-off's mutant check of the top caught 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic, with the bench as it was before the step-zero scenarios. We have not run it since.
+Its check of the slice caught 28 of 30 and 19 of 20 with that bench, and missed mutants 6, 28 and 101.
+With the step-zero scenarios it catches 30 of 30 and 19 of 20 (``--only mutants``), and mutant 101 is the one left (see below).
 
 Not checked
 -----------
@@ -258,10 +277,18 @@ Not checked
 - The single-step rule of the FIFO's Gray pointers is inside the design. The bench checks its effect: no word from before a reset reaches a bank after it.
 - The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its channel resets; only the late-reset runs arm a capture there.
 - Gate-level runs are made by sign-off, not by us.
-- Mutants 12 and 29 of sign-off's mutant check cannot be caught at the ports, and no test is given for them.
+- Mutants 12 and 29 of sign-off's mutant check of the top cannot be caught at the ports, and no test is given for them.
   Mutant 12 makes the east end take any broadcast with data bit 0 set as a final-pass start.
   The east end's final-pass flag only qualifies the done sent after the 8,960th beat, beats leave only in a final pass, and every pass start reloads the beat count, so the ports never differ.
   Mutant 29 lets ``ch_rst_n`` reach the capture FIFO's handshake one ``ch_clk`` cycle late.
   The beat sampled at the first edge of the reset is still dropped before the FIFO, but one more word whose samples all arrived before ``ch_rst_n`` fell is written.
   In ``late_reset`` the capture cut before sector beat 8,955 then ends with 3,581 words instead of 3,580, against a bound of 3,582.
   The interface specification bounds the words of a cut capture only from above, so the bench cannot tell the two apart.
+- Mutant 101 of sign-off's mutant check of the slice cannot be caught at the ports, and no test is given for it.
+  It inverts bit 0 of the decision read counter's track (``u_fetch.read_track``) in every cycle that holds the counter, that is, with no decision read, no pass start and no refill.
+  Although the mutant is described at the track's wrap compare, the input it changes is the hold input of the counter's multiplexer.
+  Every burst of decision reads starts with a pass start or a refill, and both clear the track, so in every decision read the track, the decision bank address and the landing track are those of the correct design.
+  The track differs only while the decision bank is not enabled, and the bank ignores its address then.
+  A private copy of the RTL with the fault and a shadow of the correct track passed all seven runs, with the two tracks equal in every decision read of every slice and different in 26,000 to 73,000 idle cycles of each slice in each run.
+  The same shadow check stopped the ``workload`` run in the first pass on a copy with the fault put into the wrap compare instead.
+  Sign-off's equivalence proof does not remove the mutant. Its log reports the two netlists different in frame 1, which fits the address pins of the idle decision bank, a macro that the proof cannot look into.

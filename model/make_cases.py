@@ -52,6 +52,8 @@ def initial_taps(name, workload_taps):
         return full_scale_taps()
     if name == "large":
         return large_taps()
+    if name == "large_negated":
+        return -large_taps()
     raise ValueError("unknown taps %r" % name)
 
 

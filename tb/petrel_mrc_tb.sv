@@ -1207,7 +1207,8 @@ module petrel_mrc_tb;
   endtask
 
   // Final passes against the model with det_ready held low, toggling and random (large taps, so positions at the
-  // sector's ends carry large terms), then full-scale taps with all neighbour decisions +1, and tap saturation.
+  // sector's ends carry large terms), then full-scale taps with all neighbour decisions +1, adaptation at step 0
+  // and tap saturation.
   task automatic run_det_ready();
     longint unsigned pass_cycles;
     longint unsigned output_cycles;
@@ -1232,6 +1233,15 @@ module petrel_mrc_tb;
     run_scenario(DET_HIGH, pass_cycles, output_cycles);
     load_scenario("full_scale");
     run_scenario(DET_HIGH, pass_cycles, output_cycles);
+
+    // STEP 0
+    // With both neighbours all +1 the ten taps of a read get the same gradient and move together, so
+    // the large taps run into the limits. Every slice saturates the even taps at the maximum and the
+    // odd taps at the minimum, and the negated set swaps the two.
+    load_scenario("step_zero");
+    run_scenario(DET_HIGH, pass_cycles, output_cycles);
+    load_scenario("step_zero_negated");
+    run_scenario(DET_MOSTLY, pass_cycles, output_cycles);
 
     load_scenario("tap_saturation");
     load_track(0, 1);
@@ -1753,8 +1763,8 @@ module petrel_mrc_tb;
 
     case (test_name)
       "workload": watchdog_us = 120;
-      "det_ready", "late_reset", "both_resets": watchdog_us = 200;
-      "reads": watchdog_us = 250;
+      "late_reset", "both_resets": watchdog_us = 200;
+      "det_ready", "reads": watchdog_us = 250;
       default: watchdog_us = 150;
     endcase
     fork
