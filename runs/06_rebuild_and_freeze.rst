@@ -45,6 +45,8 @@ The margin went back to zero; the rebuilt top matched the earlier DEF bit for bi
 
 Sign-off.
 The slice passed every check (SIGNOFF PASS, 27 checks) after one bench fix: the first whole run failed gatesim, power and ir because the bench also required the slice lanes of ``scan_out`` to stay 0, which holds for the RTL but not for the routed slice, whose chain ends there.
+Its mutant check caught 28 of 30 and 19 of 20 in control logic; two step-0 adaptation scenarios were then added to the bench (doc/verification.rst), and the next whole runs of both levels, on the same layouts, caught 30 of 30 in the slice with figures unchanged.
+Control mutant 101 flips the decision fetch's track counter only while the decision bank is idle, so no port shows it, and it is listed in doc/verification.rst.
 
 The top's whole run ended in SIGNOFF OPEN with 27 checks passed, equivalence, RTL, gatesim, levels, DRC and LVS among them, and power and IR open on the locked SRAM power limit (signoff/pending).
 Setup slack is +62.1 ps at SS and hold slack +8.6 ps at FF; the top's mutants are caught at 28 of 30 and 20 of 20 in control logic, with the two survivors listed in doc/verification.rst.
