@@ -62,7 +62,8 @@ Setup slack is +62.1 ps at SS and hold slack +8.6 ps at FF; the top's mutants ar
 Own checks on the routed levels: flat timing meets SS setup (+30.7 ps) and FF hold (+8.8 ps) in the functional mode and FF hold (+8.1 ps) in shift, with 66.0 ps of flat core-clock skew; SLVT is 5.9% of the block's 264,850 cells; all 36 chains shift; the four-state reset check passes.
 
 The top's stage-slack correlation misses at two stages.
-The placement stage, with ideal clocks, reads 51.0 ps better than sign-off, and the clock-tree stage, on placement estimates with the extraction rules, 70.2 ps worse; global route (-14.1 ps) and routing (-0.9 ps) are in the band.
+The placement stage, with ideal clocks, reads 51.0 ps better than sign-off, and the clock-tree stage 70.2 ps worse; global route (-14.1 ps) and routing (-0.9 ps) are in the band.
+The tree stage's figure is not an estimate error: on the global routes the same netlist reads -9.8 ps before repair, and repair there gains 68 ps on paths that the tree stage's repair, on placement estimates, left short of its margin.
 The slice's stages are all within 35.8 ps.
 
 RTL freeze.
