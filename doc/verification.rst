@@ -86,7 +86,7 @@ Runs
 
 Sign-off runs each line below from the project's root, with ``+period_ns=1.25`` added.
 Every run starts with both resets asserted together for 32 cycles of each clock and released in a random order, with a STATUS offered from the first cycle after ``rst_n`` rises.
-Decision tracks are always loaded with ``tvalid`` held high.
+Decision tracks are loaded with ``tvalid`` held high, except one load of ``packets`` that has random gaps.
 In every run but ``late_reset`` at least one load runs while a capture writes, so the capture takes the write bus first and ``s_axis_tready`` throttles the load (a load then takes about 930 cycles for 561 words).
 Outside ``workload``, header bits that no field uses carry random data, and LOAD_TAPS words have random gaps.
 While ``tvalid`` is low, the bus shows a random one-word command header there, READ_TAPS with tlast in half of the cases.
@@ -116,28 +116,41 @@ run                               what it checks                                
                                   ``three_unequal``). Then six final passes whose weights together set
                                   every bit of every read's weight (``weight_bits_1`` to
                                   ``weight_bits_3``, ``read1_alone`` to ``read3_alone``).
-``+test=packets``                 Every NOT_READY case, unknown opcodes from 0x00 to 0xFF in packets of      S3, response
-                                  one to four words and one whose last word is a READ_TAPS header,           codes
-                                  LOAD_TAPS cut short and one word long (the taps written are read back,
-                                  and the word at the error is new taps, which must not be written),
-                                  STATUS, CAPTURE and READ_TAPS with a late tlast, decision track 3,
-                                  decision loads cut short and one word long (track not marked), eight
-                                  STATUS commands behind a held ``m_axis_tready``, every command while a
-                                  capture is armed, while it is active, and while a final pass and an
-                                  adaptation pass run (refused loads are shown to have written nothing).
-                                  Then ABORT of an armed capture and of a reread whose ``ch_valid``
-                                  stopped mid-sector (the rest of it, arriving later, is dropped), a sync
-                                  mark in mid-capture that ends it with EARLY_MARK and starts nothing, and
-                                  a clean reread combined with read 0 (``two_reads``).
+``+test=packets``                 Every NOT_READY case, unknown opcodes from 0x00 to 0xFF in packets of one  S3, response
+                                  to four words and one whose last word is a READ_TAPS header, LOAD_TAPS     codes
+                                  cut short and one word long (the taps written are read back, and the word
+                                  at the error is new taps, which must not be written), LOAD_TAPS and
+                                  LOAD_DECISIONS headers alone with tlast (nothing written, track not
+                                  marked), STATUS, CAPTURE and READ_TAPS with a late tlast, decision track
+                                  3, decision loads cut short and one word long (track not marked), one
+                                  decision load with 30% gaps in ``tvalid``, eight STATUS commands and then
+                                  two READ_TAPS behind a held ``m_axis_tready`` with a LOAD_TAPS of the
+                                  inverted taps between them (the second waits for the tap buffer, and the
+                                  first must show the old taps), every command while a capture is armed,
+                                  while it is active, and while a final pass and an adaptation pass run
+                                  (refused loads are shown to have written nothing). Two adaptation passes
+                                  behind a held ``m_axis_tready`` with four and three responses ahead, so
+                                  the pass-end event and then the ADAPT response wait for room, the second
+                                  met by an ADAPT with an empty mask. Then ABORT of an armed capture, also
+                                  behind a held ``m_axis_tready`` with three and two responses ahead, ABORT
+                                  met by ``ch_rst_n`` 0 to 11 cycles later (twelve times), ABORT of a
+                                  reread whose ``ch_valid`` stopped mid-sector (the rest of it, arriving
+                                  later, is dropped), a sync mark in mid-capture that ends it with
+                                  EARLY_MARK and starts nothing, and a clean reread combined with read 0
+                                  (``two_reads``).
 ``+test=resets``                  ``ch_rst_n`` alone with a capture armed, with a capture active and a       reset rules
                                   decision load in flight (the load completes), and during a final pass
-                                  (the output is unaffected). Then ``rst_n`` alone in mid-output of a final
-                                  pass and in mid-capture with a decision load in flight. Every reset is at
-                                  the minimum length, with valid beats carrying sync marks from the first
-                                  channel cycle after a channel reset (dropped). A clean capture and
-                                  combine follow. Last, ``rst_n`` in mid-output with a beat held by
-                                  ``det_ready`` low, which stays low until 48 cycles after the STATUS that
-                                  follows the reset.
+                                  (the output is unaffected). Then ``ch_rst_n`` with a capture armed,
+                                  asserted again 1 to 8 channel cycles after each of eight releases, which
+                                  must end the capture once, and a CAPTURE offered in the first cycle after
+                                  the last release, whose read is combined. Then ``rst_n`` alone in
+                                  mid-output of a final pass and in mid-capture with a decision load in
+                                  flight. Every reset is at the minimum length, with valid beats carrying
+                                  sync marks from the first channel cycle after a channel reset (dropped).
+                                  A clean capture and combine follow. Then ``rst_n`` in mid-output with a
+                                  beat held by ``det_ready`` low, which stays low until 48 cycles after the
+                                  STATUS that follows the reset. Last, ``rst_n`` with ``test_mode`` high,
+                                  under the same reset rules.
 ``+test=late_reset +seed=1``      ``ch_rst_n`` in the odd channel cycles of the sector's last three words    R10
                                   (sector beats 8,953, 8,955, 8,957 and 8,959 with the mark in lane 0),
                                   each at a random point of the cycle. The next CAPTURE, of another read,
@@ -205,22 +218,24 @@ Results
 All seven runs pass on the RTL at POSITIONS = 4, under Verilator and under the four-state simulator.
 The four-state runs of the current RTL report no assertion errors.
 After the step-zero scenarios were added, ``det_ready`` was run again under both simulators and the other six runs under Verilator.
+After the coverage tests were added to ``packets`` and ``resets`` (see Coverage), all seven runs passed under Verilator, and the four-state simulator has not run them since.
 
 ===============================  ===========  ===================
 run                              clk cycles   time, Verilator (s)
 ===============================  ===========  ===================
-``workload``                     53,199       2.1 to 2.4
-``det_ready``                    146,036      5.5 to 8.2
-``reads``                        148,463      6.1 to 6.2
-``packets``                      62,668       2.7 to 3.1
-``resets``                       56,558       2.7 to 3.5
-``late_reset +seed=1``           87,871       3.6 to 3.8
-``both_resets +seed=2``          92,687       4.1 to 4.9
-total                            647,482      26.9 to 32.0
+``workload``                     53,199       1.8 to 2.0
+``det_ready``                    146,036      5.4
+``reads``                        148,463      4.9 to 5.2
+``packets``                      69,532       2.5
+``resets``                       58,535       2.0 to 2.4
+``late_reset +seed=1``           87,871       3.4 to 3.5
+``both_resets +seed=2``          92,687       3.3 to 3.5
+total                            656,323      23.5 to 24.2
 ===============================  ===========  ===================
 
-The times are from sign-off's bench runs of the top (``rtl_simulation_s`` 26.5) and of the slice (31.8), each on four cores of the shared 15-core machine at a load average of 13 to 16.
-The six weight scenarios of ``reads`` add about 58,000 cycles, and the two step-zero scenarios of ``det_ready`` add 23,165.
+The times are from sign-off's bench runs of the top (``rtl_simulation_s`` 23.5) and of the slice (24.2) with the coverage tests, each on four cores of the shared 15-core machine at a low load.
+Earlier runs without them gave 26.5 and 31.8 at a load average of 13 to 16, and our own run of that bench took 23.0 s at the low load, so the times follow the machine's load more than the bench.
+The six weight scenarios of ``reads`` add about 58,000 cycles, the two step-zero scenarios of ``det_ready`` add 23,165, and the coverage tests add 8,841 (6,864 in ``packets`` and 1,977 in ``resets``).
 The captures set the length: a read is 8,960 channel beats, about 9,600 core cycles, and every run captures its own reads.
 
 Each check was seen to fail on a bad input.
@@ -244,6 +259,13 @@ last LOAD_TAPS word written although it lacks tlast          ``packets``        
 response kind from all eight opcode bits                     ``packets``            opcode 0x41, read as a pass-end event
 ``s_axis`` words taken with ``tvalid`` low                   ``packets``,           a second STATUS response after the
                                                              ``workload``           power-on reset
+capture writer's DISCARD not ended by a channel reset        ``packets``            ABORT meeting ``ch_rst_n``, no capture end
+READ_TAPS started while the tap buffer is held               ``packets``            READ_TAPS of slice 4 behind a held
+                                                                                    ``m_axis``, tap 0
+pass-end event dropped when the response queue is full       ``packets``            ADAPT behind a held ``m_axis``, no
+                                                                                    pass-end event
+reset synchronizer output held high in test mode             ``resets``             ``s_axis_tready`` high while ``rst_n`` low
+FIFO handshake not returning from SETTLE to STOP             ``resets``             not caught (see Not checked)
 width converter's ``det_valid`` and skid flag not cleared    ``resets``             ``det_valid`` high with no pass, after the
 by the core reset (top mutant 0)                                                    reset with a beat held
 tap read started by a READ_TAPS header at the head of the    ``packets``            READ_TAPS response after an unknown opcode
@@ -266,16 +288,102 @@ The top's mutant 22 and the slice's mutants 6 and 28 were run in a copy of the m
 In slice 3 alone the weight fault shows only in the check sum, because ``weight_bits_2`` compares the first and last 16 beats directly.
 READ_TAPS stops at the first tap that differs, and the step-zero faults reach the lower taps of the same read, because a tap one LSB off changes the errors and so the later updates of the read's other taps.
 
-Sign-off's mutant check of the top caught 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic, with the bench as it was before the step-zero scenarios. We have not run it since.
+Sign-off's mutant check of the top caught 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic, with the bench as it was before the step-zero scenarios.
+With the coverage tests it catches the same (``--only mutants``), and mutants 12 and 29 are still the two left (see below). That run came before the LOAD_TAPS between the two held READ_TAPS and the tap reads of every slice during the capture of ``packets`` were added, and we have not run it since.
 Its check of the slice caught 28 of 30 and 19 of 20 with that bench, and missed mutants 6, 28 and 101.
 With the step-zero scenarios it catches 30 of 30 and 19 of 20 (``--only mutants``), and mutant 101 is the one left (see below).
+
+Coverage
+--------
+
+Sign-off's coverage check counts the RTL lines and branches that the seven runs reach, with a bar of 90% at each level.
+Lines and branches that no run reaches get a test unless no sequence at the ports can reach them.
+
+=======  ========================  ====================  ==========================================================
+level    lines                     branches              run
+=======  ========================  ====================  ==========================================================
+top      98.171% (1,288 of 1,312)  97.183% (621 of 639)  last whole sign-off run, before the tests below
+top      99.085% (1,300 of 1,312)  98.905% (632 of 639)  ``--only lock,design,bench,coverage`` with the tests below
+slice    99.329% (296 of 298)      98.98% (97 of 98)     both, the same before and after
+=======  ========================  ====================  ==========================================================
+
+The items left are those that no input can reach (file and lines):
+
+==========================  ==================================================================================
+item                        reason
+==========================  ==================================================================================
+capture writer 98, 99       Abort in IDLE. The parser asks for an abort only while the capture is armed, and
+                            the writer holds the armed flag only in CAPTURING, DISCARD and DRAIN.
+capture writer 139, 140     ``default``. The state is reset to IDLE and every transition names one of the six
+                            states, so codes 6 and 7 never occur.
+parser 282, 283             ``default``. The same holds for the parser's nine states in four bits.
+east end 108, 109           ``default``. The same holds for the adaptation tracker's three states in two bits.
+pass control 141, 142       ``default``. The eight states fill the three state bits (sign-off counts the
+                            lines, not the branch).
+FIFO handshake 53, 54       ``default``. The state register has no reset of its own, but every transition and
+                            the reset override name one of the five states. Codes 5 to 7 could only be a
+                            power-up value, which Verilator sets to zero and no port can set.
+pass control 110            Pass start without the bus. Only a capture write takes the broadcast bus from the
+                            pass control. ADAPT and COMBINE get NOT_READY while a capture is armed or active,
+                            and CAPTURE gets BUSY while a pass runs, so no capture writes while a pass starts.
+slice canceller 64, 66, 67  Invalid lane (lines 66 and 67 count at the slice's level only). At POSITIONS = 4
+                            the 4,480 positions of a slice fill 1,120 groups exactly, so the lane mask is all
+                            ones in the last group as in every other. Only lanes at 4,480 and above are
+                            invalid (the last group at P = 6).
+==========================  ==================================================================================
+
+These tests reach the others:
+
+======================  ===========  =========================================================================
+item                    run          test and check
+======================  ===========  =========================================================================
+capture writer 116      ``packets``  DISCARD ended by a channel reset. ABORT met by ``ch_rst_n``: one capture
+                                     end with no words, before the ABORT response, STATUS with no capture
+                                     armed, and the clean reread at the end of the run.
+capture writer 130      ``packets``  Capture end waits for room. ABORT behind three responses: CAPTURE, three
+                                     STATUS with the capture armed, the ABORTED capture end, then the ABORT
+                                     response.
+capture writer 135      ``packets``  ABORT response waits for room. The same behind two responses.
+FIFO handshake 49, 50   ``resets``   New reset during the release. Repeated ``ch_rst_n``: one CHANNEL_RESET
+                                     capture end and no other event, then a capture armed at once whose read
+                                     gives the model's output.
+parser 125, 126         ``packets``  LOAD_TAPS or LOAD_DECISIONS header with tlast. LENGTH, READ_TAPS shows no
+                                     tap written, STATUS shows the track not loaded, and the next packet is
+                                     taken as a command.
+parser 145 to 147       ``packets``  ADAPT while the last pass's response waits for room. One refusal after
+                                     the ADAPT response, no pass-end event, and STATUS with no pass running.
+parser 159, 162 to 164  ``packets``  READ_TAPS while the tap buffer is held. Two READ_TAPS with a LOAD_TAPS of
+                                     the inverted taps between them, answered in order, the first with the old
+                                     taps and the second with the inverted ones.
+parser 229              ``packets``  Gap in a decision load. LOAD_DECISIONS OK and the track marked. The
+                                     ``two_reads`` output at the end of the run depends on the track.
+pass control 122        ``packets``  Pass-end event waits for room. Four STATUS with the pass running, the
+                                     pass-end event, then the ADAPT response with no pass running.
+pass control 137        ``packets``  ADAPT response waits for room. The same with three STATUS.
+reset synchronizer 23   ``resets``   ``test_mode`` high. The reset rules: ports low while ``rst_n`` is low, a
+                                     STATUS from the first cycle after it rises taken within 50 cycles and
+                                     answered alone with clear flags, taps read as zero.
+======================  ===========  =========================================================================
+
+A tap read waits for the write bus (pass control line 127) only when it meets a capture write.
+With one READ_TAPS during the active capture of ``packets`` this was reached by chance, and a change of the random sequence lost it, so that run now reads all eight slices there.
+
+Three of these checks are weaker than the rest, because the interface specification does not say what must happen:
+
+- An ABORT met by ``ch_rst_n`` may end the capture with ABORTED or with CHANNEL_RESET, and both pass. The design gave ABORTED in all twelve cases.
+- An ADAPT that arrives after a pass has loaded its averaged taps, while the pass's response waits for room in the queue, may get BUSY or NOT_READY, and both pass. We read the pass as ended, and the design gave NOT_READY.
+- With ``test_mode`` high the bench checks only the reset rules. It cannot see that the synchronizers are bypassed.
+
+The five faults above the last six rows of the fault table were put into private copies of the RTL to test these checks.
+Four were caught. The fault that keeps the FIFO handshake in SETTLE when the other side's ready falls was not (see Not checked).
+
 
 Not checked
 -----------
 
 - The capture FIFO's high-water mark and the bank address of each word (design review R12) are inside the design. The bench sees them only through the output, which would show a word that is lost or misplaced.
 - The single-step rule of the FIFO's Gray pointers is inside the design. The bench checks its effect: no word from before a reset reaches a bank after it.
-- The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its channel resets; only the late-reset runs arm a capture there.
+- The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its single channel resets. A capture is armed there only after its repeated channel reset and in the late-reset runs.
 - Gate-level runs are made by sign-off, not by us.
 - Mutants 12 and 29 of sign-off's mutant check of the top cannot be caught at the ports, and no test is given for them.
   Mutant 12 makes the east end take any broadcast with data bit 0 set as a final-pass start.
@@ -284,6 +392,9 @@ Not checked
   The beat sampled at the first edge of the reset is still dropped before the FIFO, but one more word whose samples all arrived before ``ch_rst_n`` fell is written.
   In ``late_reset`` the capture cut before sector beat 8,955 then ends with 3,581 words instead of 3,580, against a bound of 3,582.
   The interface specification bounds the words of a cut capture only from above, so the bench cannot tell the two apart.
+- The FIFO handshake's return from SETTLE to STOP (line 49) is reached by the repeated channel reset of ``resets``, but a private copy of the RTL without it passed that run.
+  In every case the run produced, the channel side was reset again while waiting, so it stayed stopped with its pointers at zero, and the core side's pointers were also still at zero.
+  Staying in SETTLE then changes nothing at the ports. We found no port sequence in which the branch matters, and no test is given for it.
 - Mutant 101 of sign-off's mutant check of the slice cannot be caught at the ports, and no test is given for it.
   It inverts bit 0 of the decision read counter's track (``u_fetch.read_track``) in every cycle that holds the counter, that is, with no decision read, no pass start and no refill.
   Although the mutant is described at the track's wrap compare, the input it changes is the hold input of the counter's multiplexer.

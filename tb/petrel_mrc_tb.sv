@@ -634,6 +634,7 @@ module petrel_mrc_tb;
   logic [7:0] response_kind = '0;
   logic [7:0] response_code = '0;
   bit response_any = 1'b0;
+  bit response_any_code = 1'b0;                        // the caller judges the code
   string response_what = "";
   int response_limit = 0;
   packet_t response_packet;
@@ -659,7 +660,7 @@ module petrel_mrc_tb;
       if (response_packet.word[63:48] == {KIND_RESPONSE | OP_READ_TAPS, CODE_OK}) response_payload = payloads.pop_front();
       check_spare_bits(response_packet.word, response_what);
       if (!response_any && (response_packet.word[63:56] !== response_kind ||
-                            response_packet.word[55:48] !== response_code))
+                            (!response_any_code && response_packet.word[55:48] !== response_code)))
         fail($sformatf("%s: expected response %02h %s, got %s", response_what, response_kind,
                        code_name(response_code), describe(response_packet.word)));
     end
@@ -667,11 +668,12 @@ module petrel_mrc_tb;
   end
 
   task automatic expect_response(input logic [7:0] opcode, input logic [7:0] code, input string what,
-                                 output packet_t packet, input int limit = 3000);
+                                 output packet_t packet, input int limit = 3000, input bit any_code = 1'b0);
     do wait (response_posted == response_done); while (response_posted != response_done);
     response_kind = KIND_RESPONSE | opcode;
     response_code = code;
     response_any = 1'b0;
+    response_any_code = any_code;
     response_what = what;
     response_limit = limit;
     response_posted++;
@@ -785,6 +787,16 @@ module petrel_mrc_tb;
     return $sformatf("tap %0d (read %0d, %s, k %0d)", index, index / 10, side, index % 5 - 2);
   endfunction
 
+  function automatic void check_tap_payload(int slice, string what);
+    logic [15:0] got;
+    for (int i = 0; i < TAPS; i++) begin
+      got = response_payload[16 * i +: 16];
+      if (got !== taps_now[i])
+        fail($sformatf("%s: slice %0d %s expected %0d got %0d", what, slice, tap_name(i), $signed(taps_now[i]),
+                       $signed(got)));
+    end
+  endfunction
+
   function automatic logic [63:0] tap_word(int index);
     return {taps_initial[4 * index + 3][15:0], taps_initial[4 * index + 2][15:0],
             taps_initial[4 * index + 1][15:0], taps_initial[4 * index][15:0]};
@@ -794,7 +806,6 @@ module petrel_mrc_tb;
     logic [63:0] words [$];
     packet_t packet;
     packet_t pass_end;
-    logic [15:0] got;
     string what;
     longint unsigned start;
     longint unsigned accepted;
@@ -828,13 +839,7 @@ module petrel_mrc_tb;
         words.push_back(header(OP_READ_TAPS, job_first));
         send_packet(words);
         if (core_epoch == epoch) expect_response(OP_READ_TAPS, CODE_OK, job_text, packet);
-        if (packet.number != ABANDONED)
-          for (int i = 0; i < TAPS; i++) begin
-            got = response_payload[16 * i +: 16];
-            if (got !== taps_now[i])
-              fail($sformatf("%s: slice %0d %s expected %0d got %0d", job_text, job_first, tap_name(i),
-                             $signed(taps_now[i]), $signed(got)));
-          end
+        if (packet.number != ABANDONED) check_tap_payload(job_first, job_text);
       end
 
       JOB_LOAD_TAPS: begin
@@ -846,7 +851,8 @@ module petrel_mrc_tb;
           for (int i = 0; i < TAPS; i++) taps_now[i] = taps_initial[i][15:0];
       end
 
-      // track job_second from set job_first (0 channel, 1 neighbours all +1, 2 alternate)
+      // track job_second from set job_first (0 channel, 1 neighbours all +1, 2 alternate), with job_fields
+      // permille of tvalid gaps
       JOB_LOAD_TRACK: begin
         what = $sformatf("LOAD_DECISIONS track %0d from set %0d", job_second, job_first);
         words.push_back(header(OP_LOAD_DECISIONS, job_second));
@@ -854,7 +860,7 @@ module petrel_mrc_tb;
         if (job_code == CODE_OK) loaded_tracks[job_second] = 1'b0;
         start = cycle;
         during_capture = capture_on && channel_mode == CH_SECTOR;
-        send_packet(words);
+        send_packet(words, -1, int'(job_fields));
         if (core_epoch == epoch) expect_response(OP_LOAD_DECISIONS, job_code, what, packet);
         if (core_epoch == epoch) begin
           if (job_code == CODE_OK) loaded_tracks[job_second] = 1'b1;
@@ -948,8 +954,8 @@ module petrel_mrc_tb;
     perform(JOB_LOAD_TAPS, 0, 0, code, what);
   endtask
 
-  task automatic load_track(input int set, input int track, input logic [7:0] code = CODE_OK);
-    perform(JOB_LOAD_TRACK, set, track, code);
+  task automatic load_track(input int set, input int track, input logic [7:0] code = CODE_OK, input int gap = 0);
+    perform(JOB_LOAD_TRACK, set, track, code, "", 56'(gap));
   endtask
 
   task automatic load_tracks(input int tracks_code);
@@ -1301,6 +1307,58 @@ module petrel_mrc_tb;
     if (packet.number < capture_end.number) fail("ABORT response before its capture end");
     check_status("STATUS after ABORT of an armed capture");
 
+    // ABORT BEHIND A HELD M_AXIS
+    // With three responses ahead the capture end waits for room, and with two the ABORT response does.
+    for (int ahead = 3; ahead >= 2; ahead--) begin
+      m_pattern = M_LOW;
+      wait_cycles(2);
+      send_command(OP_CAPTURE, 56'h2);
+      repeat (ahead) send_command(OP_STATUS);
+      wait_cycles(30);
+      send_command(OP_ABORT);
+      wait_cycles(200);
+      m_pattern = M_RANDOM;
+      expect_response(OP_CAPTURE, CODE_OK, "CAPTURE behind a held m_axis", packet);
+      capture_on = 1'b1;
+      valid_reads[2] = 1'b0;
+      for (int i = 0; i < ahead; i++) begin
+        expect_response(OP_STATUS, CODE_OK, "STATUS with a capture armed behind a held m_axis", packet);
+        check_flags(packet.word, "STATUS with a capture armed behind a held m_axis");
+      end
+      capture_on = 1'b0;
+      expect_event(KIND_CAPTURE_END, CODE_ABORTED, "ABORT behind a held m_axis", capture_end);
+      check_capture_end(capture_end.word, 2, 0, "ABORT behind a held m_axis");
+      expect_response(OP_ABORT, CODE_OK, "ABORT behind a held m_axis", packet);
+      if (packet.number < capture_end.number) fail("ABORT response before its capture end");
+      check_status("STATUS after ABORT behind a held m_axis");
+    end
+
+    // ABORT MEETING A CHANNEL RESET
+    // ch_rst_n falls 0 to 11 cycles after the ABORT is taken. Either may end the capture, and the specification
+    // does not say which code wins, so ABORTED and CHANNEL_RESET both pass.
+    for (int delay = 0; delay < 12; delay++) begin
+      arm_capture(2);
+      wait_cycles(20);
+      send_command(OP_ABORT);
+      wait_cycles(delay);
+      #(0.001 * random_below(1250));
+      ch_rst_n = 1'b0;
+      capture_on = 1'b0;
+      hold_minimum();
+      #(0.001 * random_below(1330));
+      ch_rst_n = 1'b1;
+      next_event(capture_end, "ABORT meeting ch_rst_n", 200);
+      if (capture_end.word[63:56] !== KIND_CAPTURE_END ||
+          (capture_end.word[55:48] !== CODE_ABORTED && capture_end.word[55:48] !== CODE_CHANNEL_RESET))
+        fail($sformatf("ABORT meeting ch_rst_n: expected an ABORTED or CHANNEL_RESET capture end, got %s",
+                       describe(capture_end.word)));
+      check_capture_end(capture_end.word, 2, 0, "ABORT meeting ch_rst_n");
+      expect_response(OP_ABORT, CODE_OK, "ABORT meeting ch_rst_n", packet);
+      if (packet.number < capture_end.number) fail("ABORT response before its capture end");
+      check_status("STATUS after ABORT meeting ch_rst_n");
+    end
+    expect_quiet("after the aborts that met ch_rst_n", 100);
+
     // TRUNCATED REREAD
     stop = 2000 + random_below(2000);
     arm_capture(1);
@@ -1384,6 +1442,13 @@ module petrel_mrc_tb;
     check_status("STATUS after unknown opcodes");
 
     // LENGTH ERRORS
+    // A LOAD_TAPS header with tlast has no data words, so nothing is written and the next packet is a command.
+    words.delete();
+    words.push_back(header(OP_LOAD_TAPS, '0));
+    send_packet(words);
+    expect_response(OP_LOAD_TAPS, CODE_LENGTH, "LOAD_TAPS header alone", packet);
+    check_slice_taps(1, "READ_TAPS after a LOAD_TAPS header alone");
+
     // The word with the early tlast, or the last one that lacks it, carries new taps and must not be written.
     words.delete();
     words.push_back(header(OP_LOAD_TAPS, '0));
@@ -1440,6 +1505,11 @@ module petrel_mrc_tb;
     send_packet(words);
     expect_response(OP_LOAD_DECISIONS, CODE_LENGTH, "LOAD_DECISIONS with tlast one word late", packet);
     check_status("STATUS after a long decision load");
+    words.delete();
+    words.push_back(header(OP_LOAD_DECISIONS, 2));
+    send_packet(words);
+    expect_response(OP_LOAD_DECISIONS, CODE_LENGTH, "LOAD_DECISIONS header alone", packet);
+    check_status("STATUS after a LOAD_DECISIONS header alone");
 
     // RESPONSE QUEUE
     m_pattern = M_LOW;
@@ -1470,6 +1540,26 @@ module petrel_mrc_tb;
       check_flags(packet.word, "STATUS behind a held m_axis");
     end
 
+    // The first READ_TAPS holds the tap buffer until its last data word leaves, so the second one waits. A
+    // LOAD_TAPS of the inverted taps between them makes a tap read that does not wait show in the first answer.
+    m_pattern = M_LOW;
+    wait_cycles(2);
+    send_command(OP_READ_TAPS, 56'h4);
+    words.delete();
+    words.push_back(header(OP_LOAD_TAPS, '0));
+    for (int i = 0; i < TAPS / 4; i++)
+      words.push_back(~{taps_now[4 * i + 3], taps_now[4 * i + 2], taps_now[4 * i + 1], taps_now[4 * i]});
+    send_packet(words);
+    send_command(OP_READ_TAPS, 56'h1);
+    wait_cycles(200);
+    m_pattern = M_RANDOM;
+    expect_response(OP_READ_TAPS, CODE_OK, "READ_TAPS of slice 4 behind a held m_axis", packet);
+    check_tap_payload(4, "READ_TAPS of slice 4 behind a held m_axis");
+    expect_response(OP_LOAD_TAPS, CODE_OK, "LOAD_TAPS of inverted taps behind a held m_axis", packet);
+    for (int i = 0; i < TAPS; i++) taps_now[i] = ~taps_now[i];
+    expect_response(OP_READ_TAPS, CODE_OK, "READ_TAPS of slice 1 behind a LOAD_TAPS", packet);
+    check_tap_payload(1, "READ_TAPS of slice 1 behind a LOAD_TAPS");
+
     // WHILE A CAPTURE IS ARMED, THEN ACTIVE
     arm_capture(0);
     for (int phase = 0; phase < 2; phase++) begin
@@ -1486,14 +1576,16 @@ module petrel_mrc_tb;
       command(OP_COMBINE, 56'h1, CODE_NOT_READY, {"COMBINE with a capture ", when});
       command(OP_SET_OFFSETS, 56'h1234_5678, CODE_OK, {"SET_OFFSETS with a capture ", when});
       load_taps(CODE_OK, {"LOAD_TAPS with a capture ", when});
-      check_slice_taps(phase == 0 ? 2 : 6, {"READ_TAPS with a capture ", when});
+      // Tap reads of every slice during the capture's writes, so some wait for the write bus
+      if (phase == 0) check_slice_taps(2, {"READ_TAPS with a capture ", when});
+      else check_all_taps({"READ_TAPS with a capture ", when});
     end
     load_track(0, 0);
     load_track(0, 1);
     finish_capture(0);
     check_status("STATUS after the capture");
     command(OP_ADAPT, 56'h701, CODE_NOT_READY, "ADAPT with the right track not loaded");
-    load_track(0, 2);
+    load_track(0, 2, CODE_OK, 300);
     command(OP_COMBINE, 56'h3, CODE_NOT_READY, "COMBINE of a read not captured");
 
     // WHILE A FINAL PASS RUNS
@@ -1527,12 +1619,49 @@ module petrel_mrc_tb;
     if (packet.number < pass_end.number) fail("ADAPT response before its pass-end event");
     pass_on = 1'b0;
     check_status("STATUS after the adaptation pass");
+
+    // ADAPTATION PASS BEHIND A HELD M_AXIS
+    // Four responses ahead hold back the pass-end event, three the ADAPT response. An ADAPT with an empty mask
+    // offered while that response waits is refused either way. We read the pass as ended, which gives
+    // NOT_READY, but the interface specification does not say whether a pass whose response waits for room
+    // still runs (BUSY), so both codes pass.
+    for (int ahead = 4; ahead >= 3; ahead--) begin
+      m_pattern = M_LOW;
+      wait_cycles(2);
+      send_command(OP_ADAPT, {4'd7, 4'b0, 4'b0001});
+      pass_on = 1'b1;
+      repeat (ahead) send_command(OP_STATUS);
+      wait_cycles(2500);
+      if (ahead == 3) send_command(OP_ADAPT, {4'd7, 4'b0, 4'b0000});
+      wait_cycles(100);
+      m_pattern = M_RANDOM;
+      for (int i = 0; i < ahead; i++) begin
+        expect_response(OP_STATUS, CODE_OK, "STATUS behind a held m_axis with a pass running", packet);
+        check_flags(packet.word, "STATUS behind a held m_axis with a pass running");
+      end
+      expect_event(KIND_PASS_END, CODE_OK, "ADAPT behind a held m_axis", pass_end);
+      expect_response(OP_ADAPT, CODE_OK, "ADAPT behind a held m_axis", packet);
+      if (packet.number < pass_end.number) fail("ADAPT response before its pass-end event");
+      pass_on = 1'b0;
+      check_flags(packet.word, "ADAPT response behind a held m_axis");
+      if (ahead == 3) begin
+        expect_response(OP_ADAPT, CODE_NOT_READY, "ADAPT with an empty mask behind a waiting ADAPT response",
+                        packet, 3000, 1'b1);
+        if (packet.word[55:48] != CODE_NOT_READY && packet.word[55:48] != CODE_BUSY)
+          fail($sformatf("ADAPT with an empty mask behind a waiting ADAPT response: %s",
+                         describe(packet.word)));
+        note($sformatf("ADAPT with an empty mask behind a waiting ADAPT response: %s", code_name(packet.word[55:48])));
+      end
+      expect_quiet("after an ADAPT behind a held m_axis", 50);
+      check_status("STATUS after an ADAPT behind a held m_axis");
+    end
     run_abort();
   endtask
 
   // ch_rst_n alone with a capture armed, with one active and a decision load in flight, and during a final pass;
   // then rst_n alone during a final pass and during a capture with a decision load in flight; then a clean read.
   task automatic run_resets();
+    packet_t packet;
     longint unsigned pass_cycles;
     longint unsigned output_cycles;
     int beat;
@@ -1569,9 +1698,30 @@ module petrel_mrc_tb;
     while (channel_mode != CH_IDLE) @(posedge clk);
     expect_quiet("after the rest of a read cut by a channel reset", 100);
 
+    // CHANNEL RESET AGAIN DURING ITS RELEASE
+    // ch_rst_n falls again 1 to 8 channel cycles after each release, so a new reset meets the FIFO handshake at
+    // each step of its release. One CHANNEL_RESET ends the armed capture, and a CAPTURE offered in the first
+    // cycle after the last release must give a clean read.
+    arm_capture(3);
+    wait_cycles(20);
+    #(0.001 * (1 + random_below(1330)));
+    ch_rst_n = 1'b0;
+    capture_on = 1'b0;
+    for (int high = 1; high <= 8; high++) begin
+      hold_minimum();
+      ch_rst_n = 1'b1;
+      repeat (high) @(posedge ch_clk);
+      #(0.001 * random_below(1330));
+      ch_rst_n = 1'b0;
+    end
+    hold_minimum();
+    ch_rst_n = 1'b1;
+    expect_event(KIND_CAPTURE_END, CODE_CHANNEL_RESET, "capture cut by repeated ch_rst_n", packet, 100);
+    check_capture_end(packet.word, 3, 0, "capture cut by repeated ch_rst_n");
+    expect_quiet("after repeated ch_rst_n", 0);
+    capture(0, 20);
     load_track(0, 1);
     load_track(0, 2);
-    capture(0, 20);
     set_offsets(scenario_offsets);
     start_combine(scenario_mask, DET_MOSTLY);
     while (det_count < 2000) @(posedge clk);
@@ -1630,6 +1780,17 @@ module petrel_mrc_tb;
     det_pattern = DET_HIGH;
     expect_quiet("after a core reset with a det beat waiting", 200);
     check_status("STATUS after a core reset with a det beat waiting");
+
+    // CORE RESET IN TEST MODE
+    // test_mode bypasses the reset synchronizers, and the reset rules at the ports still hold. It changes only
+    // while both synchronizers are out of reset, so their outputs do not glitch.
+    test_mode = 1'b1;
+    wait_cycles(4);
+    core_reset();
+    wait_cycles(4);
+    test_mode = 1'b0;
+    check_slice_taps(6, "READ_TAPS after a core reset in test mode");
+    check_status("STATUS after a core reset in test mode");
   endtask
 
   // ch_rst_n in the channel cycles of the sector's last three words (beats 8952 to 8959 with the mark in lane 0):
