@@ -218,7 +218,7 @@ Results
 All seven runs pass on the RTL at POSITIONS = 4, under Verilator and under the four-state simulator.
 The four-state runs of the current RTL report no assertion errors.
 After the step-zero scenarios were added, ``det_ready`` was run again under both simulators and the other six runs under Verilator.
-After the coverage tests were added to ``packets`` and ``resets`` (see Coverage), all seven runs passed under Verilator, and the four-state simulator has not run them since.
+After the coverage tests were added to ``packets`` and ``resets`` (see Coverage), all seven runs passed under Verilator, and ``packets`` and ``resets`` passed under the four-state simulator (``make bench-four-state``).
 
 ===============================  ===========  ===================
 run                              clk cycles   time, Verilator (s)
@@ -288,10 +288,8 @@ The top's mutant 22 and the slice's mutants 6 and 28 were run in a copy of the m
 In slice 3 alone the weight fault shows only in the check sum, because ``weight_bits_2`` compares the first and last 16 beats directly.
 READ_TAPS stops at the first tap that differs, and the step-zero faults reach the lower taps of the same read, because a tap one LSB off changes the errors and so the later updates of the read's other taps.
 
-Sign-off's mutant check of the top caught 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic, with the bench as it was before the step-zero scenarios.
-With the coverage tests it catches the same (``--only mutants``), and mutants 12 and 29 are still the two left (see below). That run came before the LOAD_TAPS between the two held READ_TAPS and the tap reads of every slice during the capture of ``packets`` were added, and we have not run it since.
-Its check of the slice caught 28 of 30 and 19 of 20 with that bench, and missed mutants 6, 28 and 101.
-With the step-zero scenarios it catches 30 of 30 and 19 of 20 (``--only mutants``), and mutant 101 is the one left (see below).
+Before the step-zero scenarios, sign-off's mutant check caught 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic at the top, and 28 of 30 and 19 of 20 in the slice, where it missed mutants 6, 28 and 101.
+With the final bench, step-zero scenarios and coverage tests included, the last whole sign-off runs catch 28 of 30 and 20 of 20 at the top, with mutants 12 and 29 left, and 30 of 30 and 19 of 20 in the slice, with mutant 101 left (see below).
 
 Coverage
 --------

@@ -46,6 +46,7 @@ The margin went back to zero; the rebuilt top matched the earlier DEF bit for bi
 Sign-off.
 The slice passed every check (SIGNOFF PASS, 27 checks) after one bench fix: the first whole run failed gatesim, power and ir because the bench also required the slice lanes of ``scan_out`` to stay 0, which holds for the RTL but not for the routed slice, whose chain ends there.
 Its mutant check caught 28 of 30 and 19 of 20 in control logic; two step-0 adaptation scenarios were then added to the bench (doc/verification.rst), and the next whole runs of both levels, on the same layouts, caught 30 of 30 in the slice with figures unchanged.
+Coverage tests were then added for every uncovered line that a port sequence can reach (doc/verification.rst, Coverage), and the last whole runs of both levels, again on the same layouts, gave top coverage of 99.1% of lines and 98.9% of branches (98.2% and 97.2% before) with the slice at 99.3% and 99.0%, the slice SIGNOFF PASS and the top SIGNOFF OPEN on power and IR alone, with unchanged timing figures.
 Control mutant 101 flips the decision fetch's track counter only while the decision bank is idle, so no port shows it, and it is listed in doc/verification.rst.
 
 The top's whole run ended in SIGNOFF OPEN with 27 checks passed, equivalence, RTL, gatesim, levels, DRC and LVS among them, and power and IR open on the locked SRAM power limit (signoff/pending).
