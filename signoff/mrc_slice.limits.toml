@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # fixed at RTL freeze with the block outline
+max = 13843

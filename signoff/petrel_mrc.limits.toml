@@ -5,9 +5,7 @@ cells = 28000                  # ceiling: twice the top's own estimate of 14,000
 
 [limits]
 ir_drop_pct = 1.9              # the top's share of 2.5% per rail; each slice keeps 0.6%
-
-[power]
-macro_mw.fakeram_256x64 = 2.0  # estimated power of each SRAM macro
+                               # the SRAM power (2 mW a macro) is counted in each slice's own run
 
 [routing]
 top_layer = "M7"
@@ -79,3 +77,8 @@ max = 1.05
 [[goal]]
 figure = "bench_output_cycles" # final pass of one sector at four samples a cycle
 max = 9050
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # fixed at RTL freeze: 911.088 x 157.140 um
+max = 143169

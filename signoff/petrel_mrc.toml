@@ -1,4 +1,4 @@
-include = "signoff/petrel_mrc.limits.toml"
+include = ["signoff/petrel_mrc.limits.toml", "signoff/petrel_mrc_power.toml"]
 design = "design.json"
 
 [files]
