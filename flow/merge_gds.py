@@ -94,7 +94,10 @@ def main():
     if errors:
         sys.exit(f"merge_gds: {errors} faults, nothing written")
 
-    merged.write(args.out)
+    # No time stamps, so the same layout always gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge_gds: {args.out}, {merged.cells()} cells")
 
 
