@@ -193,3 +193,20 @@ No port takes a transfer while the logic behind it is in reset.
 ``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` are low from the assertion of ``rst_n`` until the core reset has reached every slice and the FIFO handshake has ended, at most 48 ``clk`` cycles after ``rst_n`` rises.
 Samples that arrive while ``ch_rst_n`` is low, or while the channel side is still in its handshake, are dropped.
 A CAPTURE accepted after a channel reset starts a clean capture.
+
+Capture cut by a channel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel reset that cuts a capture, with no ABORT pending and ``rst_n`` high, keeps whole words of the samples accepted before it, as follows.
+A sample is accepted at the rising edge of ``ch_clk`` that samples its valid beat, if it belongs to the read (see Channel samples).
+Let edge R be the first rising edge of ``ch_clk`` at which ``ch_rst_n`` is low.
+An assertion between two edges counts at the next edge, because the reset synchronizer clears asynchronously, and an assertion that meets an edge may count at that edge or the next.
+With S the number of samples the capture accepted at edge R-4 and earlier, the capture-end event reports S / 10 words, rounded down.
+The samples accepted at edges R-3 to R-1, and those of a partial word, never reach the banks.
+If S is 35,840, all 3,584 words reach the banks and the capture ends with OK.
+
+For example, with the sync mark in lane 0 and a valid beat in every cycle, edge k accepts sector beat k counted from the mark.
+An assertion after the edge that presents beat 8,955 and before the edge that samples it makes that edge R, the edges up to R-4 accept beats 0 to 8,951 (35,808 samples), and the event reports 3,580 words.
+
+The count holds with every two-flop synchronizer passing a change at its second edge, as in simulation without delays.
+In silicon a synchronizer of the capture FIFO that resolves one cycle late can move the count by one word either way.

@@ -3,7 +3,7 @@ Reference model
 
 The reference model in ``model/mrc_model.py`` computes everything the engine computes, bit for bit, from the samples and decisions of one sector: the adaptation passes of all eight slices with their three-group LMS delay, the tap averaging, the offset weights and the final pass.
 It follows the Petrel-MRC design specification (sections Arithmetic, LMS loop, Offset weights, Memory map and Pass schedule in a slice) at POSITIONS = 4, 5 and 6.
-It also holds the controller-side mappings (capture words, bank locations, decision region words), so that bank contents can be compared.
+It also holds the controller-side mappings (capture words, bank locations, decision region words), so that bank contents can be compared, and the number of words that a capture cut by a channel reset keeps.
 It needs Python 3 and numpy alone.
 
 Model
@@ -36,12 +36,17 @@ call                                                                      result
 ``track_words(bits)``, ``track_bits(words)``                              the 560 controller decision words of a track
 ``region_words(words)``                                                   region words (8, 71) as the loader writes them
 ``bank_image(sample_words, tracks)``                                      bank contents (8 slices, 8 banks, 256) and a written flag
+``cut_words(accepted, reset_edge)``                                       words kept by a capture that ``ch_rst_n`` cuts (see below)
 ``channel_beats(samples)``, ``det_beats(outputs)``                        beats of ``ch_sample`` and ``det_data``
 ``checksum(beats)``                                                       the check sum of the case files
 ========================================================================  ================================================================
 
 The read mask is a 4-bit integer and the offsets are four signed integers.
 A dict passed as ``stats`` to ``adapt_pass`` gets counts of saturated errors and tap updates.
+
+``cut_words`` applies the rule of the interface specification (section Resets).
+Its ``accepted`` list holds the sector samples that the capture accepted at each ``ch_clk`` edge, and ``reset_edge`` is the index of the first edge at which ``ch_rst_n`` is low.
+The samples of edges up to ``reset_edge - 4`` count, in whole words, and a result of 3,584 means that the capture ended with OK.
 
 A full workload (three passes and the final pass at P = 4) takes about 0.25 s, and ``make_cases.py`` writes every case in about a second.
 
@@ -202,13 +207,14 @@ final_pass_independent_of_positions  the same outputs at P = 4, 5 and 6
 cancel_bound_full_scale              taps at full scale, all decisions +1, samples at both rails
 region_words_mapping                 all 568 region words against a bit-by-bit construction
 capture_words_and_banks              word packing, one location per word, four banks per word index
+channel_reset_cut                    late-reset counts, 300 random cuts against a word-by-word count
 lms_delay_against_group_loop         vectorized pass against the group trace, slices 0, 3 and 7
 final_pass_against_group_loop        combine against the group trace, slice 7 at P = 6
 averaging_rounding                   ties and both rails of (sum + 4) >>> 3
 ===================================  ====================================================================
 
 Every check was seen to fail once.
-A copy of ``model/`` in the build folder was run with one edit per check, and each time the check named failed: a wrong read mask in a weight case, one added to a weight, lanes up to 4481 made valid, a changed sample set at P = 6, taps of 32,767, slice 7 word 70 left unwritten, the bank taken without the read index, a two-group LMS delay, no rounding constant in the output, and +3 in place of +4 in the average.
+A copy of ``model/`` in the build folder was run with one edit per check, and each time the check named failed: a wrong read mask in a weight case, one added to a weight, lanes up to 4481 made valid, a changed sample set at P = 6, taps of 32,767, slice 7 word 70 left unwritten, the bank taken without the read index, a two-group LMS delay, no rounding constant in the output, +3 in place of +4 in the average, and a cut that keeps the samples of edges up to ``reset_edge - 3``.
 The two-group delay was first a real fault in the vectorized pass, and this check found it.
 
 Notes on the arithmetic

@@ -3,6 +3,7 @@ Verification
 
 The top-level testbench ``petrel_mrc_tb`` (``tb/petrel_mrc_tb.sv``) checks ``petrel_mrc`` at its ports.
 It was written from the interface specification, the design specification and the reference model's case files before the RTL was read, and it judges the design only by what those documents state.
+The word count of a capture cut by a channel reset came later. We read it from the RTL, wrote it into the interface specification and the model, and the bench takes it from there.
 Every run is self-checking. It ends with ``BENCH PASS``, or stops at the first mismatch with a ``BENCH FAIL`` line that names the run, the check, the position or tap, the expected value and the value seen.
 
 The bench follows the sign-off rules for a top-level bench.
@@ -33,6 +34,8 @@ process                     work
 ==========================  =====================================================================================
 channel driver              idle beats, or one read's sector from ``channel/read{r}.hex`` with its sync mark in a
                             chosen lane, invalid beats (with junk marks) between valid ones, a pause, an early mark
+cut count                   in the channel driver, the sector samples accepted up to each of the last five
+                            ``ch_clk`` edges, and the words that a channel reset keeps from the edge that sees it
 command sender              one packet at a time on ``s_axis``, with optional random gaps in ``tvalid``, and a
                             random one-word command header on the bus whenever ``tvalid`` is low
 response monitor            splits ``m_axis`` into responses (with the ten READ_TAPS data words) and events
@@ -63,8 +66,9 @@ responses and events                   kind, code, read index, tlast on the last
                                        ``tvalid`` low; the pass-end event before the ADAPT response; the capture
                                        end before the ABORT response
 flags                                  every STATUS response against the bench's copy of the flags
-capture end                            OK with 3,584 words; EARLY_MARK, ABORTED and CHANNEL_RESET with no more
-                                       words than the samples before the cut can fill
+capture end                            OK with 3,584 words; CHANNEL_RESET from ``ch_rst_n`` alone with exactly
+                                       the words of the cut rule; EARLY_MARK, ABORTED and a channel reset that
+                                       meets an ABORT with no more words than the samples before the end can fill
 handshakes                             ``m_axis`` word and ``det_data`` held until taken; no unknown handshake
                                        output, ``m_axis`` word or valid ``det_data`` after the power-on reset
 resets                                 ``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` low at every rising
@@ -78,7 +82,7 @@ output time                            8,960 beats in at most 9,050 cycles with 
 The bench expects nothing that the specification leaves open.
 Where it is open, the bench chooses inputs that give the same result either way:
 
-- Capture ends other than OK are checked against an upper bound of words, because the specification does not say which of the words in flight reach the banks.
+- Capture ends with EARLY_MARK or ABORTED, and a channel reset that meets an ABORT, are checked against an upper bound of words, because the specification does not say which of the words in flight reach the banks.
 - A core reset during a capture is expected to end it without an event, since the reset clears the response queue and the flags. The code table lists ``rst_n`` under CHANNEL_RESET, which we read as the channel side's view.
 
 Runs
@@ -139,7 +143,8 @@ run                               what it checks                                
                                   EARLY_MARK and starts nothing, and a clean reread combined with read 0
                                   (``two_reads``).
 ``+test=resets``                  ``ch_rst_n`` alone with a capture armed, with a capture active and a       reset rules
-                                  decision load in flight (the load completes), and during a final pass
+                                  decision load in flight (the load completes and the capture end has the
+                                  words of the cut rule), and during a final pass
                                   (the output is unaffected). Then ``ch_rst_n`` with a capture armed,
                                   asserted again 1 to 8 channel cycles after each of eight releases, which
                                   must end the capture once, and a CAPTURE offered in the first cycle after
@@ -153,9 +158,10 @@ run                               what it checks                                
                                   under the same reset rules.
 ``+test=late_reset +seed=1``      ``ch_rst_n`` in the odd channel cycles of the sector's last three words    R10
                                   (sector beats 8,953, 8,955, 8,957 and 8,959 with the mark in lane 0),
-                                  each at a random point of the cycle. The next CAPTURE, of another read,
-                                  is offered in the first cycle after ``ch_rst_n`` rises, and reads 0 to 2
-                                  are combined at the end.
+                                  each at a random point of the cycle, and every capture end with exactly
+                                  the words of the cut rule. The next CAPTURE, of another read, is offered
+                                  in the first cycle after ``ch_rst_n`` rises, and reads 0 to 2 are
+                                  combined at the end.
 ``+test=both_resets +seed=2``     Both resets together at their minimum length, asserted and released in a   S2, R10
                                   random order within a few cycles, from a random point of a capture with a
                                   decision load in flight. Then the late channel reset in the even cycles
@@ -165,6 +171,29 @@ run                               what it checks                                
 Together the two late-reset runs put the channel reset in each of the eight channel cycles of the last three words (samples 35,810 to 35,839).
 A reset before a beat is sampled must end the capture with CHANNEL_RESET.
 The next capture, of another read and armed as soon as the reset ends, must give exactly the model's output, so no word from before the reset reaches a bank after it.
+
+The cut rule is the one the interface specification gives in section Resets: with R the first ``ch_clk`` edge at which ``ch_rst_n`` is low, the capture keeps the samples it accepted at edge R-4 and earlier, in whole words.
+The channel driver knows the sector samples on the pins at every edge, so it counts those accepted up to each edge and takes the count four edges back when it first sees ``ch_rst_n`` low.
+A fall at the time of an edge may count at that edge or the next, and the bench then accepts either count.
+In the late-reset runs every fall lies 1 ps to 1,300 ps after the edge that presents the beat, clear of both edges.
+The counts, the same under Verilator and the four-state simulator:
+
+======  ======================  =====  =================================
+beat    samples up to edge R-4  words  run
+======  ======================  =====  =================================
+8,952   35,796                  3,579  ``both_resets +seed=2``
+8,953   35,800                  3,580  ``late_reset +seed=1``
+8,954   35,804                  3,580  ``both_resets +seed=2``
+8,955   35,808                  3,580  ``late_reset +seed=1``
+8,956   35,812                  3,581  ``both_resets +seed=2``
+8,957   35,816                  3,581  ``late_reset +seed=1``
+8,958   35,820                  3,582  ``both_resets +seed=2``
+8,959   35,824                  3,582  ``late_reset +seed=1``
+======  ======================  =====  =================================
+
+We confirmed the rule beyond these points with a private run of the bench that cut 40 captures for each of seeds 1 to 3.
+The cuts fell on the eight late beats, on the first eight beats of the sector and on random beats, with the mark in every lane, with 0, 2% and 30% invalid beats, and with the fall at a random point, 1 ps after an edge, 2 ps before the next edge, and at an edge.
+All 120 counts agreed with the rule. At an edge, Verilator's design took the fall at the next edge in every case where the two counts differ.
 
 The weight scenarios of ``reads`` avoid splits such as 255 and 1.
 With one read nearly alone, the fraction of the weighted sum stays near one half, and an error in a low product bit then never changes the rounded output.
@@ -219,6 +248,8 @@ All seven runs pass on the RTL at POSITIONS = 4, under Verilator and under the f
 The four-state runs of the current RTL report no assertion errors.
 After the step-zero scenarios were added, ``det_ready`` was run again under both simulators and the other six runs under Verilator.
 After the coverage tests were added to ``packets`` and ``resets`` (see Coverage), all seven runs passed under Verilator, and ``packets`` and ``resets`` passed under the four-state simulator (``make bench-four-state``).
+After the cut rule was added, sign-off's bench check (``--only lock,design,bench`` with its own output folder, on three cores) passed all seven runs with the cycle counts below and ``rtl_simulation_s`` 25.1 at a load average of about 7.
+All seven also passed under the four-state simulator, run with the command of ``make bench-four-state`` and our own file list.
 
 ===============================  ===========  ===================
 run                              clk cycles   time, Verilator (s)
@@ -277,19 +308,28 @@ tap 16 saturated at -8,191 instead of -8,192 (slice mutant   ``det_ready``      
 6)                                                                                  slice 0, tap 10
 tap 32 updated one LSB high at step 0 (slice mutant 28)      ``det_ready``          READ_TAPS after ``step_zero``, slice 0,
                                                                                     tap 30
+``ch_rst_n`` reaching the FIFO handshake one ``ch_clk``      ``late_reset``,        capture cut before beat 8,955 with 3,581
+cycle late (top mutant 29)                                   ``both_resets``,       words, expected exactly 3,580
+                                                             ``resets``
 ===========================================================  =====================  ==========================================
 
 The FIFO fault is caught only because the late-reset runs arm the next capture in the first cycle after the reset.
 Armed later, the core side has drained the stale entries by then and the capture comes out right.
 
-The last six rows answer mutants that earlier versions of the bench missed: mutants 0, 5 and 22 of sign-off's mutant check of the top, and mutants 6 and 28 of its check of the slice.
+The last seven rows answer mutants that earlier versions of the bench missed: mutants 0, 5, 22 and 29 of sign-off's mutant check of the top, and mutants 6 and 28 of its check of the slice.
 The faults of the top's mutants 0 and 5 and the weight fault in every slice were put into private copies of the current RTL.
 The top's mutant 22 and the slice's mutants 6 and 28 were run in a copy of the mutant check's own build, in which the fault is in every slice.
 In slice 3 alone the weight fault shows only in the check sum, because ``weight_bits_2`` compares the first and last 16 beats directly.
 READ_TAPS stops at the first tap that differs, and the step-zero faults reach the lower taps of the same read, because a tap one LSB off changes the errors and so the later updates of the read's other taps.
+The top's mutant 29 leaves the second stage of the channel reset synchronizer out of the asynchronous reset, so ``ch_rst_n`` reaches the FIFO handshake one ``ch_clk`` edge later and the capture keeps the samples of edge R-3 as well.
+We put that fault into a private copy of the RTL and ran the bench with the cut rule on it.
+``late_reset`` stopped at beat 8,955 (3,581 words, expected 3,580), ``both_resets`` at beat 8,952 (3,580, expected 3,579) and ``resets`` at its cut of an active capture (2,341, expected 2,340).
+In a copy of the mutant check's own build with the same bench, ``+signoff_mutant=29`` stopped ``late_reset`` and ``both_resets`` at the same points, and ``late_reset`` passed with no mutant on.
+Moved one edge later, the rule gives other counts only at beats 8,952, 8,955 and 8,957, so ``both_resets`` has one point that shows the mutant and ``late_reset`` two.
 
 Before the step-zero scenarios, sign-off's mutant check caught 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic at the top, and 28 of 30 and 19 of 20 in the slice, where it missed mutants 6, 28 and 101.
 With the final bench, step-zero scenarios and coverage tests included, the last whole sign-off runs catch 28 of 30 and 20 of 20 at the top, with mutants 12 and 29 left, and 30 of 30 and 19 of 20 in the slice, with mutant 101 left (see below).
+Those runs came before the cut rule. No whole sign-off run has been made with it, so the top's 29 of 30, with mutant 12 left, is not yet shown by the mutant check itself.
 
 Coverage
 --------
@@ -372,7 +412,7 @@ Three of these checks are weaker than the rest, because the interface specificat
 - An ADAPT that arrives after a pass has loaded its averaged taps, while the pass's response waits for room in the queue, may get BUSY or NOT_READY, and both pass. We read the pass as ended, and the design gave NOT_READY.
 - With ``test_mode`` high the bench checks only the reset rules. It cannot see that the synchronizers are bypassed.
 
-The five faults above the last six rows of the fault table were put into private copies of the RTL to test these checks.
+The five faults above the last seven rows of the fault table were put into private copies of the RTL to test these checks.
 Four were caught. The fault that keeps the FIFO handshake in SETTLE when the other side's ready falls was not (see Not checked).
 
 
@@ -383,13 +423,12 @@ Not checked
 - The single-step rule of the FIFO's Gray pointers is inside the design. The bench checks its effect: no word from before a reset reaches a bank after it.
 - The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its single channel resets. A capture is armed there only after its repeated channel reset and in the late-reset runs.
 - Gate-level runs are made by sign-off, not by us.
-- Mutants 12 and 29 of sign-off's mutant check of the top cannot be caught at the ports, and no test is given for them.
-  Mutant 12 makes the east end take any broadcast with data bit 0 set as a final-pass start.
+- Mutant 12 of sign-off's mutant check of the top cannot be caught at the ports, and no test is given for it.
+  It makes the east end take any broadcast with data bit 0 set as a final-pass start.
   The east end's final-pass flag only qualifies the done sent after the 8,960th beat, beats leave only in a final pass, and every pass start reloads the beat count, so the ports never differ.
-  Mutant 29 lets ``ch_rst_n`` reach the capture FIFO's handshake one ``ch_clk`` cycle late.
-  The beat sampled at the first edge of the reset is still dropped before the FIFO, but one more word whose samples all arrived before ``ch_rst_n`` fell is written.
-  In ``late_reset`` the capture cut before sector beat 8,955 then ends with 3,581 words instead of 3,580, against a bound of 3,582.
-  The interface specification bounds the words of a cut capture only from above, so the bench cannot tell the two apart.
+  We looked for a port sequence only by reading the east end again, where the flag feeds nothing but that done, and ran no new sequence for it.
+- The cut rule holds with every two-flop synchronizer passing a change at its second edge, as in simulation.
+  In silicon a FIFO synchronizer that resolves one cycle late can move the count by one word either way, which no simulation shows.
 - The FIFO handshake's return from SETTLE to STOP (line 49) is reached by the repeated channel reset of ``resets``, but a private copy of the RTL without it passed that run.
   In every case the run produced, the channel side was reset again while waiting, so it stayed stopped with its pointers at zero, and the core side's pointers were also still at zero.
   Staying in SETTLE then changes nothing at the ports. We found no port sequence in which the branch matters, and no test is given for it.

@@ -18,6 +18,7 @@ BANK_DEPTH = 256
 TAPS_PER_READ = 10
 TAPS = READS * TAPS_PER_READ
 DET_BEATS = SECTOR_POSITIONS // 4
+CUT_EDGES = 4                  # ch_clk edges from the last sample kept to the reset edge
 
 # FORMATS
 SAMPLE_BITS = 6
@@ -91,6 +92,16 @@ def sample_location(word, read):
     """Sector word W of read r to (slice, bank, address)."""
     slice_index, local = divmod(int(word), SLICE_WORDS)
     return slice_index, (local + read) % SAMPLE_BANKS, 64 * read + local // SAMPLE_BANKS
+
+
+def cut_words(accepted, reset_edge):
+    """Words a capture keeps when ch_rst_n is first seen low at ch_clk edge reset_edge.
+
+    accepted[k] is the number of sector samples the capture accepted at edge k. Samples accepted at
+    reset_edge - 4 and earlier count, in whole words, and 3584 means the capture ended with OK.
+    """
+    kept = int(np.sum(np.asarray(accepted, dtype=np.int64)[:max(reset_edge - CUT_EDGES + 1, 0)]))
+    return min(kept, SECTOR_POSITIONS) // 10
 
 
 def track_words(bits):

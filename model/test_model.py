@@ -171,6 +171,36 @@ def capture_words_and_banks():
     return int(written.sum()) == expected, "%d words written, expected %d" % (int(written.sum()), expected)
 
 
+@check
+def channel_reset_cut():
+    # sector beat k at edge k, mark in lane 0, reset seen at the edge that samples beat k
+    steady = [4] * model.DET_BEATS
+    late = {8952: 3579, 8953: 3580, 8954: 3580, 8955: 3580, 8956: 3581, 8957: 3581, 8958: 3582, 8959: 3582}
+    for beat, expected in late.items():
+        got = model.cut_words(steady, beat)
+        if got != expected:
+            return False, "reset at beat %d kept %d words, expected %d" % (beat, got, expected)
+    if model.cut_words(steady, 3) != 0 or model.cut_words(steady, model.DET_BEATS + 3) != model.SECTOR_WORDS:
+        return False, "wrong count at the ends of the sector"
+
+    # word by word: a word completed at edge k is in the FIFO at edge k + 3, before the reset edge or lost
+    rng = np.random.default_rng(9)
+    trials = 300
+    for _ in range(trials):
+        lane = int(rng.integers(0, 4))
+        valid = rng.random(model.DET_BEATS + 400) >= rng.choice([0.0, 0.02, 0.3])
+        offered = np.where(valid, 4, 0)
+        offered[np.argmax(valid)] -= lane
+        accepted = np.diff(np.minimum(np.cumsum(offered), model.SECTOR_POSITIONS), prepend=0)
+        reset_edge = int(rng.integers(0, valid.size))
+        complete = np.searchsorted(np.cumsum(accepted), 10 * np.arange(1, model.SECTOR_WORDS + 1))
+        expected = int(np.sum(complete + 3 < reset_edge))
+        got = model.cut_words(accepted, reset_edge)
+        if got != expected:
+            return False, "lane %d, reset edge %d: %d words, word by word %d" % (lane, reset_edge, got, expected)
+    return True, "%d late-reset points and %d random cuts" % (len(late), trials)
+
+
 # LMS LOOP
 
 @check

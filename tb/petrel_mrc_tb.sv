@@ -444,6 +444,19 @@ module petrel_mrc_tb;
   int idle_valid = 700;
   bit idle_marks = 1'b0;
 
+  // CUT BY A CHANNEL RESET
+  // The interface specification (section Resets) keeps the samples accepted up to edge R-4, where R is the first
+  // ch_clk edge that sees ch_rst_n low. A fall at the time of an edge may count at that edge or the next, so both
+  // counts are kept.
+  int sector_samples = 0;                              // sector samples up to the beat on the pins now
+  int accepted_by [5] = '{default: 0};                 // sector samples accepted up to the last five edges
+  bit channel_reset_seen = 1'b0;
+  real channel_reset_fall = -1.0;
+  real last_ch_edge = -1.0;
+  int cut_samples = -1;
+  int cut_words = -1;
+  int cut_words_other = -1;                            // the count if the fall counts at the other edge
+
   function automatic logic [3:0] random_mark();
     return 4'b0001 << random_below(4);
   endfunction
@@ -466,6 +479,20 @@ module petrel_mrc_tb;
     data = random_word();
     valid = 1'b0;
     mark = random_word();
+
+    // edge R and the words kept
+    if (ch_rst_n === 1'b0 && !channel_reset_seen) begin
+      cut_samples = accepted_by[3];
+      cut_words = accepted_by[3] / 10;
+      cut_words_other = cut_words;
+      if (channel_reset_fall == $realtime) cut_words_other = accepted_by[2] / 10;
+      else if (channel_reset_fall == last_ch_edge) cut_words_other = accepted_by[4] / 10;
+    end
+    channel_reset_seen = ch_rst_n === 1'b0;
+    last_ch_edge = $realtime;
+    for (int i = 4; i > 0; i--) accepted_by[i] = accepted_by[i - 1];
+    accepted_by[0] = sector_samples;
+
     if (channel_mode == CH_SECTOR && sector_stop >= 0 && sector_next >= sector_stop) channel_mode = CH_HOLD;
     if (channel_mode == CH_SECTOR) begin
       if (sector_next == 0 && (ch_cycle < arming_ch_cycle || preamble > 0)) begin
@@ -480,11 +507,14 @@ module petrel_mrc_tb;
         mark = sector_next == 0 ? 4'b0001 << sector_lane : sector_next == mark_beat ? 4'b0001 << mark_lane : 4'b0000;
         sector_presented = sector_next;
         sector_next++;
+        sector_samples = 4 * sector_next - sector_lane;
+        if (sector_samples > SECTOR_POSITIONS) sector_samples = SECTOR_POSITIONS;
         if (sector_next == sector_beats) begin
           channel_mode = CH_IDLE;
         end
       end
     end else if (channel_mode == CH_IDLE) begin
+      sector_samples = 0;
       valid = chance(idle_valid);
       if (valid) mark = idle_marks && chance(200) ? random_mark() : 4'b0000;
     end
@@ -502,6 +532,7 @@ module petrel_mrc_tb;
     sector_beats = (SECTOR_POSITIONS + sector_lane + 3) / 4;
     sector_next = 0;
     sector_presented = -1;
+    sector_samples = 0;
     sector_gap = gap;
     sector_stop = stop;
     mark_beat = early_mark;
@@ -986,6 +1017,20 @@ module petrel_mrc_tb;
     note($sformatf("%s: %s after %0d words", what, code_name(word[55:48]), word[27:16]));
   endfunction
 
+  function automatic void check_cut_words(logic [63:0] word, string what);
+    int words;
+    words = word[27:16];
+    if (cut_words < 0) fail({what, ": no ch_clk edge saw ch_rst_n low"});
+    if (words != cut_words && words != cut_words_other) begin
+      if (cut_words_other == cut_words)
+        fail($sformatf("%s: capture end with %0d words, expected exactly %0d from the %0d samples accepted %s",
+                       what, words, cut_words, cut_samples, "up to four ch_clk edges before ch_rst_n was seen low"));
+      else
+        fail($sformatf("%s: capture end with %0d words, expected %0d or %0d (ch_rst_n fell at a ch_clk edge)", what,
+                       words, cut_words, cut_words_other));
+    end
+  endfunction
+
   task automatic capture(input int read, input int gap = 0);
     arm_capture(read);
     start_sector(read, -1, gap);
@@ -1126,6 +1171,12 @@ module petrel_mrc_tb;
     core_reset_off();
   endtask
 
+  task automatic channel_reset_on();
+    ch_rst_n = 1'b0;
+    channel_reset_fall = $realtime;
+    cut_words = -1;
+  endtask
+
   // With the channel idle, valid beats with sync marks follow from the first channel cycle after the reset.
   // No capture is armed then, so all of them must be dropped.
   task automatic channel_reset_off();
@@ -1144,7 +1195,7 @@ module petrel_mrc_tb;
     int read;
     read = capture_read;
     #(0.001 * (1 + random_below(1330)));
-    ch_rst_n = 1'b0;
+    channel_reset_on();
     if (expect_end) capture_on = 1'b0;
     join_count[0] = 0;
     fork
@@ -1160,6 +1211,7 @@ module petrel_mrc_tb;
         if (expect_end) begin
           expect_event(KIND_CAPTURE_END, CODE_CHANNEL_RESET, "capture cut by ch_rst_n", packet, 200);
           check_capture_end(packet.word, read, words_bound, "capture cut by ch_rst_n");
+          check_cut_words(packet.word, "capture cut by ch_rst_n");
         end
         join_count[0]++;
       end
@@ -1171,7 +1223,7 @@ module petrel_mrc_tb;
   task automatic power_on();
     #0.001;
     rst_n = 1'b0;
-    ch_rst_n = 1'b0;
+    channel_reset_on();
     repeat (2) @(posedge clk);
     watch_reset = 1'b1;
     join_count[1] = 0;
@@ -1342,7 +1394,7 @@ module petrel_mrc_tb;
       send_command(OP_ABORT);
       wait_cycles(delay);
       #(0.001 * random_below(1250));
-      ch_rst_n = 1'b0;
+      channel_reset_on();
       capture_on = 1'b0;
       hold_minimum();
       #(0.001 * random_below(1330));
@@ -1705,14 +1757,14 @@ module petrel_mrc_tb;
     arm_capture(3);
     wait_cycles(20);
     #(0.001 * (1 + random_below(1330)));
-    ch_rst_n = 1'b0;
+    channel_reset_on();
     capture_on = 1'b0;
     for (int high = 1; high <= 8; high++) begin
       hold_minimum();
       ch_rst_n = 1'b1;
       repeat (high) @(posedge ch_clk);
       #(0.001 * random_below(1330));
-      ch_rst_n = 1'b0;
+      channel_reset_on();
     end
     hold_minimum();
     ch_rst_n = 1'b1;
@@ -1824,7 +1876,7 @@ module petrel_mrc_tb;
       end
       if (sector_presented != beat) fail({what, ": the bench missed its reset point"});
       #(0.001 * random_below(1300));
-      ch_rst_n = 1'b0;
+      channel_reset_on();
       capture_on = 1'b0;
       bound = 4 * beat / 10;
 
@@ -1841,6 +1893,7 @@ module petrel_mrc_tb;
           if (packet.word[63:48] !== {KIND_CAPTURE_END, CODE_CHANNEL_RESET})
             fail($sformatf("%s: expected a CHANNEL_RESET capture end, got %s", what, describe(packet.word)));
           check_capture_end(packet.word, 3, bound, what);
+          check_cut_words(packet.word, what);
           join_count[7]++;
         end
       join_none
@@ -1884,7 +1937,7 @@ module petrel_mrc_tb;
             begin
               begin
                 #(0.001 * random_below(4000));
-                ch_rst_n = 1'b0;
+                channel_reset_on();
                 hold_minimum();
                 #(0.001 * random_below(4000));
                 channel_reset_off();
