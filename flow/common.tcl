@@ -143,6 +143,20 @@ proc open_stage_corners {stage corners {tree_built 1}} {
   }
 }
 
+# The ideal clock before the tree. The slice's Liberty view puts the slice's
+# own insertion into its arcs, and the tree will balance the top's registers
+# to the slices' registers, so the slice clock pins arrive that much earlier
+# than the top's registers.
+proc model_tree_latency {} {
+  global cts
+  if {![info exists cts(slice_insertion)]} {
+    return
+  }
+  set slice [dict get $cts(slice_insertion) slow]
+  set_clock_latency [expr {-$slice}] [get_pins u_slice_*/clk]
+  puts "PNR: ideal clk at the slice clock pins [format %.0f -$slice] ps"
+}
+
 proc save_stage {stage} {
   global design
   set dir [stage_dir $stage]
@@ -407,11 +421,10 @@ proc report_utilization {} {
 # Slack per clock, the five worst paths of each and the failing registers
 proc report_timing_files {dir} {
   report_timing_summary $dir/timing.rpt
-  file delete $dir/paths.rpt
-  foreach clock [all_clocks] {
-    report_checks -path_delay max -path_group [get_name $clock] -group_path_count 5 \
-      -endpoint_path_count 1 -fields {capacitance slew fanout} -digits 1 >> $dir/paths.rpt
-  }
+  # Every path group, as sign-off times them: the bounded paths from the
+  # reset ports form a group of their own.
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -fields {capacitance slew fanout} -digits 1 > $dir/paths.rpt
   report_failing_paths -format tsv -max_count 200 -file $dir/failing.tsv
 }
 
@@ -481,6 +494,15 @@ proc report_corner_summary {file} {
         puts "PNR: $line"
         puts $channel $line
       }
+    }
+
+    # The worst of every path group, the bounded reset paths included
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack] 0]
+      set line [format "%-5s %-7s %-5s worst %8.1f ps" $corner all $check [sta::time_sta_ui [$path slack]]]
+      puts "PNR: $line"
+      puts $channel $line
     }
   }
   close $channel

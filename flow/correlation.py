@@ -12,7 +12,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Stages that end in timed results, and the report that holds their worst
 # setup slack. The place stage's summary stops at zero, so its paths count.
-STAGES = [("place", "paths.rpt"), ("cts", "timing.rpt"), ("global_route", "timing.rpt"), ("route", "timing.rpt")]
+STAGES = [("place", "paths.rpt"), ("cts", "timing.rpt"), ("global_route", "timing.rpt"), ("route", "timing.rpt"),
+          ("eco", "timing.rpt")]
 
 
 class Unreadable(Exception):
@@ -169,7 +170,7 @@ def stage_wns(path):
     else:
         slacks = []
         for line in text.splitlines():
-            match = re.fullmatch(r"(\S+)\s+(\S+)\s+(setup|hold)\s+worst\s+(-?[\d.]+) ps\s+tns.*", line.strip())
+            match = re.fullmatch(r"(\S+)\s+(\S+)\s+(setup|hold)\s+worst\s+(-?[\d.]+) ps(?:\s+tns.*)?", line.strip())
             if not match:
                 raise Unreadable(f"{path}: {line.strip()!r}")
             if match.group(1) == "slow" and match.group(3) == "setup":

@@ -8,6 +8,7 @@ improve_placement
 
 # SETUP REPAIR
 # Ideal clocks at the slow corner, wires estimated from the placement
+model_tree_latency
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin) -skip_pin_swap
 detailed_placement -max_displacement $place(max_displacement)

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads(short)
 
 read_libraries slow
-read_db [file join $build route $design.odb]
+read_db [file join $build eco $design.odb]
 load_tech
 set reports [stage_dir final]
 

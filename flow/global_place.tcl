@@ -34,6 +34,7 @@ if {[info exists place(upper_layer_paths)]} {
 
 # The chains are stitched after this placement, so SI pins are still open and
 # their endpoints are checked after stitching.
+model_tree_latency
 global_placement -timing_driven -density $place(density)
 
 # Detailed placement takes a partial blockage as a hard one, so the floorplan's

@@ -371,12 +371,20 @@ report_clock_skew -digits 1 > $reports/skew_tree.rpt
 report_clock_arrivals $reports/latency_tree.rpt
 
 # REPAIR
+# Hold repair pads the port inputs by up to 150 ps at SS, and a setup repair
+# ahead of it would leave those paths short, so setup is repaired again after
+# it with the pads kept.
 set_dont_use $tech::hold_cells
 repair_timing -setup -setup_margin $cts(setup_margin) -skip_pin_swap
 unset_dont_use $tech::hold_cells
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $cts(hold_margin)
 puts "PNR: cts: hold repair added [expr {[llength [$block getInsts]] - $before_hold}] cells"
+report_corner_summary $reports/timing_after_hold.rpt
+set_dont_use $tech::hold_cells
+repair_timing -setup -setup_margin $cts(setup_margin) -skip_pin_swap -skip_buffer_removal
+unset_dont_use $tech::hold_cells
+repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
 global_connect

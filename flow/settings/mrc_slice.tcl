@@ -67,3 +67,7 @@ set cts(hold_margin) 10                      ;# ps, covers the top's flat timing
 # ROUTING
 set route(setup_margin) 10                   ;# ps kept for detailed routing
 set route(hold_margin) 10
+
+# ECO
+set eco(setup_margin) 0                      ;# ps, sign-off's own bar
+set eco(hold_margin) 5                       ;# ps, hold inside a slice reads up to 5 ps worse in flat timing

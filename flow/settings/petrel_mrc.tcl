@@ -103,6 +103,10 @@ set route(setup_margin) 10                   ;# ps kept for detailed routing
 set route(hold_margin) 5
 set route(slew_margin) 10                    ;# percent of the slew limits
 
+# ECO
+set eco(setup_margin) 0                      ;# ps, sign-off's own bar
+set eco(hold_margin) 0
+
 # FLAT TIMING
 set flat(max_skew) 100                       ;# ps, core clock over the registers and banks of both levels
 set flat(spef_corners) {slow SS fast FF}
