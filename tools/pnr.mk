@@ -12,10 +12,10 @@ PNR_COMMON = flow/common.tcl flow/settings/common.tcl
 PNR_TECH_FILES = $(wildcard $(PNR_TECH)/*.tcl $(PNR_TECH)/*.txt)
 PNR_RTL = $(wildcard rtl/*.sv)
 
-.PHONY: floorplan-slice global-place-slice place-slice abstract-slice cts-slice global-route-slice route-slice final-slice views-slice \
-        floorplan-top global-place-top place-top cts-top global-route-top route-top final-top flat-timing flat-timing-fails \
+.PHONY: floorplan-slice global-place-slice place-slice abstract-slice cts-slice global-route-slice route-slice eco-slice final-slice views-slice \
+        floorplan-top global-place-top place-top cts-top global-route-top route-top eco-top final-top flat-timing flat-timing-fails \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails \
-        check-floorplan-fails-top picture-slice picture-top early-slice early-top pnr-force
+        check-floorplan-fails-top check-power-sources picture-slice picture-top picture-top-regions early-slice early-top pnr-force
 
 pnr-force:
 
@@ -61,7 +61,9 @@ $(eval $(call pnr_stage,mrc_slice,global_route,flow/global_route.tcl,build/mrc_s
 
 $(eval $(call pnr_stage,mrc_slice,route,flow/detail_route.tcl,build/mrc_slice/global_route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
-$(eval $(call pnr_stage,mrc_slice,final,flow/final.tcl,build/mrc_slice/route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,eco,flow/eco.tcl,build/mrc_slice/route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+
+$(eval $(call pnr_stage,mrc_slice,final,flow/final.tcl,build/mrc_slice/eco/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
 # The kit has no layout of fakeram_256x64, so the banks stay empty cells.
 PNR_KIT = $(FLOW_HOME)/platforms/asap7
@@ -75,6 +77,7 @@ build/mrc_slice/final/mrc_slice.gds: build/mrc_slice/final/mrc_slice.odb flow/me
 cts-slice: build/mrc_slice/cts/mrc_slice.odb
 global-route-slice: build/mrc_slice/global_route/mrc_slice.odb
 route-slice: build/mrc_slice/route/mrc_slice.odb
+eco-slice: build/mrc_slice/eco/mrc_slice.odb
 final-slice: build/mrc_slice/final/mrc_slice.gds
 
 # SLICE VIEWS
@@ -127,11 +130,14 @@ $(eval $(call pnr_stage,petrel_mrc,global_route,flow/global_route.tcl,build/petr
 
 $(eval $(call pnr_stage,petrel_mrc,route,flow/detail_route.tcl,build/petrel_mrc/global_route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
-$(eval $(call pnr_stage,petrel_mrc,final,flow/final.tcl,build/petrel_mrc/route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,eco,flow/eco.tcl,build/petrel_mrc/route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+$(eval $(call pnr_stage,petrel_mrc,final,flow/final.tcl,build/petrel_mrc/eco/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 cts-top: build/petrel_mrc/cts/petrel_mrc.odb
 global-route-top: build/petrel_mrc/global_route/petrel_mrc.odb
 route-top: build/petrel_mrc/route/petrel_mrc.odb
+eco-top: build/petrel_mrc/eco/petrel_mrc.odb
 
 # The slice's own GDS brings its cells and wires; the kit's files fill in the
 # standard cells of both levels.
@@ -146,7 +152,13 @@ $(TOP_FINAL)/petrel_mrc.gds: $(TOP_FINAL)/petrel_mrc.odb flow/merge_gds.py $(SLI
 $(TOP_FINAL)/power_sources.toml: $(TOP_FINAL)/petrel_mrc.odb flow/power_sources.py
 	$(PNR_PYTHON) flow/power_sources.py --def $(TOP_FINAL)/petrel_mrc.def --out $@
 
-final-top: $(TOP_FINAL)/petrel_mrc.gds $(TOP_FINAL)/power_sources.toml
+# Sign-off reads the bump feed points from the committed copy, which must
+# equal the one written from the final layout.
+check-power-sources: $(TOP_FINAL)/power_sources.toml
+	@cmp -s $< signoff/petrel_mrc_power.toml \
+	  || { echo "signoff/petrel_mrc_power.toml differs from $<: copy it after checking the straps"; exit 1; }
+
+final-top: $(TOP_FINAL)/petrel_mrc.gds check-power-sources
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics: sign-off's where a whole run left
@@ -212,6 +224,13 @@ picture-slice: build/mrc_slice/place/mrc_slice.odb
 
 picture-top: build/petrel_mrc/place/petrel_mrc.odb
 	$(PNR_PYTHON) flow/picture.py build/petrel_mrc/place/petrel_mrc.def build/petrel_mrc/place/petrel_mrc.png --width 4000 --layers M9 \
+	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
+
+# The top's own cells by region, its pins and the M8/M9 straps, as the whole
+# block, the west region through channel 2 and a thumbnail
+picture-top-regions: $(TOP_FINAL)/petrel_mrc.odb
+	$(PNR_PYTHON) flow/picture.py $(TOP_FINAL)/petrel_mrc.def $(TOP_FINAL)/petrel_mrc_regions.png --regions --width 3600 \
+	  --zoom $(TOP_FINAL)/petrel_mrc_west.png --small $(TOP_FINAL)/petrel_mrc_small.png \
 	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
 
 # The check must fail on a placed slice whose bank 1 is mirrored.
