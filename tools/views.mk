@@ -1,0 +1,177 @@
+.PHONY: views views-compare views-compare-fails views-sdc-check views-sdc-fails views-lef-fails views-snapshot-fails views-force
+
+views-force:
+
+# HAND-OFF VIEWS
+# Everything goes to build/views, and nothing of it is committed. The sessions
+# read a copy of both levels' final layouts and the slice views, taken when the
+# views start, so that a rebuild under way cannot mix two layouts in one set.
+VIEWS := build/views
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_COPY := $(VIEWS_WORK)/snapshot
+VIEWS_CORNERS := slow typical fast
+VIEWS_PYTHON ?= $(or $(PYTHON),python3)
+VIEWS_ROUTER ?= $(PNR_ROUTER)
+
+VIEWS_TOP := build/petrel_mrc/final
+VIEWS_SLICE := build/mrc_slice/final
+VIEWS_SLICE_VIEWS := build/mrc_slice/views
+VIEWS_SOURCES := $(VIEWS_TOP)/petrel_mrc.odb $(VIEWS_TOP)/petrel_mrc.def $(VIEWS_TOP)/petrel_mrc.gds $(VIEWS_TOP)/inputs.sha \
+    $(VIEWS_SLICE)/mrc_slice.odb $(VIEWS_SLICE)/mrc_slice.gds $(VIEWS_SLICE_VIEWS)/inputs.sha $(VIEWS_SLICE_VIEWS)/mrc_slice.lef \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_VIEWS)/mrc_slice_$(corner).lib)
+
+# The top's final stage must have been built on these slice views, the views on
+# this slice, and each GDS after its database.
+VIEWS_RECORDED := $(foreach file,mrc_slice.lef mrc_slice_slow.lib mrc_slice_fast.lib,$(VIEWS_TOP)/inputs.sha:$(VIEWS_SLICE_VIEWS)/$(file)) \
+    $(VIEWS_SLICE_VIEWS)/inputs.sha:$(VIEWS_SLICE)/mrc_slice.odb
+VIEWS_NEWER := $(VIEWS_TOP)/petrel_mrc.gds:$(VIEWS_TOP)/petrel_mrc.odb $(VIEWS_TOP)/petrel_mrc.gds:$(VIEWS_SLICE)/mrc_slice.gds \
+    $(VIEWS_SLICE)/mrc_slice.gds:$(VIEWS_SLICE)/mrc_slice.odb \
+    $(VIEWS_SLICE_VIEWS)/mrc_slice_typical.lib:$(VIEWS_SLICE_VIEWS)/inputs.sha
+
+VIEWS_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/abstract_lef.py flow/compare_views.py
+VIEWS_LEF_LAYERS := --obstructions M1 M2 M3 M4 M5 M6 M7 --supplies M8 M9
+
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/petrel_mrc_$(corner).lib)
+VIEWS_SPEFS := $(foreach level,petrel_mrc mrc_slice,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(level)_$(corner).spef))
+VIEWS_SDCS := $(VIEWS)/petrel_mrc_func.sdc $(VIEWS)/petrel_mrc_shift.sdc
+VIEWS_FILES := $(VIEWS)/petrel_mrc.gds $(VIEWS)/mrc_slice.gds $(VIEWS)/petrel_mrc.lef $(VIEWS)/petrel_mrc.v \
+    $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+
+$(VIEWS_WORK)/inputs.sha: views-force
+	@mkdir -p $(VIEWS_COPY)
+	@$(VIEWS_PYTHON) flow/views_snapshot.py --out $(VIEWS_COPY) --recorded $(VIEWS_RECORDED) --newer $(VIEWS_NEWER) -- $(VIEWS_SOURCES)
+	@{ sha256sum $(VIEWS_SCRIPTS) $(PNR_COMMON) flow/settings/petrel_mrc.tcl flow/settings/mrc_slice.tcl \
+	    $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_SDC) $(PNR_TECH_FILES) $(VIEWS_COPY)/sources.sha; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# views_session DESIGN, NETLIST, SDC, SCRIPT, LOG, MORE ENVIRONMENT
+define views_session
+DESIGN=$(1) PNR_NETLIST=$(2) PNR_SDC=$(3) PNR_TECH=$(PNR_TECH) PNR_OUT=$(VIEWS) \
+  PNR_BUILD=$(VIEWS_COPY)/build/$(1) PNR_SLICE_VIEWS=$(VIEWS_COPY)/$(VIEWS_SLICE_VIEWS) $(6) \
+  $(VIEWS_ROUTER) -no_init -exit -log $(5) $(4) > /dev/null \
+  || { tail -5 $(5); echo "views: $(4) failed, see $(5)"; exit 1; }
+endef
+
+# The last line marks a whole run, so that one stopped halfway is run again.
+$(VIEWS_FILES) $(VIEWS_WORK)/views.done &: $(VIEWS_WORK)/inputs.sha
+	@rm -f $(VIEWS_FILES) $(VIEWS_WORK)/views.done
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: mrc_slice, $$corner"; \
+	  $(call views_session,mrc_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/views.tcl,$(VIEWS_WORK)/mrc_slice_$${corner}.log,PNR_CORNER=$$corner); \
+	  echo "views: petrel_mrc, $$corner"; \
+	  $(call views_session,petrel_mrc,$(TOP_NETLIST),$(TOP_SDC),flow/views.tcl,$(VIEWS_WORK)/petrel_mrc_$${corner}.log,PNR_CORNER=$$corner); \
+	done
+	@echo "views: constraints, func and shift"
+	@$(call views_session,petrel_mrc,$(TOP_NETLIST),$(TOP_SDC),flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_func.log,PNR_MODE=func)
+	@$(call views_session,petrel_mrc,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_shift.log,PNR_MODE=shift)
+	@$(VIEWS_PYTHON) flow/abstract_lef.py --def $(VIEWS_COPY)/$(VIEWS_TOP)/petrel_mrc.def \
+	  --tool-lef $(VIEWS_WORK)/petrel_mrc_tool.lef --out $(VIEWS)/petrel_mrc.lef $(VIEWS_LEF_LAYERS) > $(VIEWS_WORK)/lef.txt; \
+	  status=$$?; cat $(VIEWS_WORK)/lef.txt; exit $$status
+	@cat $(VIEWS_WORK)/mrc_slice.v $(VIEWS_WORK)/petrel_mrc.v > $(VIEWS)/petrel_mrc.v
+	@cp $(VIEWS_COPY)/$(VIEWS_TOP)/petrel_mrc.gds $(VIEWS_COPY)/$(VIEWS_SLICE)/mrc_slice.gds $(VIEWS)/
+	@for level in petrel_mrc mrc_slice; do \
+	  $(VIEWS_PYTHON) flow/compare_views.py spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$${level}_$(corner).spef) \
+	    > $(VIEWS_WORK)/spef_$$level.txt || exit 1; \
+	  echo "$$level: $$(cat $(VIEWS_WORK)/spef_$$level.txt)"; \
+	done
+	@ls -l $(VIEWS_FILES)
+	@touch $(VIEWS_WORK)/views.done
+
+views: $(VIEWS_FILES) views-sdc-check views-compare
+
+# PORT ARCS
+# The view's setup, hold and clock-to-output at the first point of each table,
+# against the routed block timed alone. The bound and its reason are in the
+# integration notes.
+VIEWS_ARC_BOUND ?= 3
+
+# views_ports CORNER: the routed block's own figures in $(VIEWS_WORK)/ports_CORNER.txt
+views_ports = $(call views_session,petrel_mrc,$(TOP_NETLIST),$(TOP_SDC),flow/views_ports.tcl,$(VIEWS_WORK)/ports_$(1).log,PNR_CORNER=$(1) PNR_REPORT=$(VIEWS_WORK)/ports_$(1).txt)
+
+views-compare: $(VIEWS_FILES)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call views_ports,$${corner}); \
+	  $(VIEWS_PYTHON) flow/compare_views.py arcs $(VIEWS)/petrel_mrc_$$corner.lib $(VIEWS_WORK)/ports_$$corner.txt \
+	    --bound $(VIEWS_ARC_BOUND) > $(VIEWS_WORK)/compare_$$corner.txt || status=1; \
+	  grep -v '^FAIL' $(VIEWS_WORK)/compare_$$corner.txt; grep -m 10 '^FAIL' $(VIEWS_WORK)/compare_$$corner.txt; \
+	done; \
+	exit $$status
+
+# The comparison must fail on a slow view whose setup arc of det_ready, rising,
+# starts 5 ps late.
+views-compare-fails: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_WORK)/fails
+	@$(call views_ports,slow)
+	@awk 'index($$0, "pin(\"det_ready\")") { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && !done && match($$0, /values\("-?[0-9.]+/) { \
+	    $$0 = substr($$0, 1, RSTART + 7) (substr($$0, RSTART + 8, RLENGTH - 8) + 5) substr($$0, RSTART + RLENGTH); done = 1 } \
+	  { print }' $(VIEWS)/petrel_mrc_slow.lib > $(VIEWS_WORK)/fails/setup_late.lib
+	@! cmp -s $(VIEWS)/petrel_mrc_slow.lib $(VIEWS_WORK)/fails/setup_late.lib || { echo "views-compare-fails: the copy changed nothing"; exit 1; }
+	@$(VIEWS_PYTHON) flow/compare_views.py arcs $(VIEWS_WORK)/fails/setup_late.lib $(VIEWS_WORK)/ports_slow.txt \
+	  --bound $(VIEWS_ARC_BOUND) > $(VIEWS_WORK)/fails/setup_late.txt; status=$$?; grep FAIL $(VIEWS_WORK)/fails/setup_late.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL input det_ready rise setup: view ' $(VIEWS_WORK)/fails/setup_late.txt \
+	  && echo "views-compare-fails: failed as it must" || { echo "views-compare-fails: the bad input was not caught"; exit 1; }
+
+# CONSTRAINTS
+# The routed block timed with the committed SDC and with the written one, one
+# session for each mode, corner and SDC. The bounds and their reasons are in
+# the integration notes.
+VIEWS_SDC_BOUND ?= 3
+
+# views_timing MODE, CORNER, WHICH, SDC
+views_timing = $(call views_session,petrel_mrc,$(TOP_NETLIST),$(4),flow/views_timing.tcl,$(VIEWS_WORK)/slack/$(3)_$(1)_$(2).log,PNR_MODE=$(1) PNR_CORNER=$(2) PNR_REPORT=$(VIEWS_WORK)/slack/$(3)_$(1)_$(2).txt)
+
+views-sdc-check: $(VIEWS_FILES)
+	@rm -rf $(VIEWS_WORK)/slack
+	@mkdir -p $(VIEWS_WORK)/slack
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(call views_timing,func,$${corner},committed,$(TOP_SDC)); \
+	  $(call views_timing,shift,$${corner},committed,$(TOP_SHIFT_SDC)); \
+	  for mode in func shift; do \
+	    $(call views_timing,$${mode},$${corner},written,$(VIEWS)/petrel_mrc_$${mode}.sdc); \
+	  done; \
+	done
+	@cat $(VIEWS_WORK)/slack/committed_*.txt > $(VIEWS_WORK)/slack/committed.txt
+	@cat $(VIEWS_WORK)/slack/written_*.txt > $(VIEWS_WORK)/slack/written.txt
+	@$(VIEWS_PYTHON) flow/compare_views.py slack $(VIEWS_WORK)/slack/committed.txt $(VIEWS_WORK)/slack/written.txt \
+	  --bound $(VIEWS_SDC_BOUND) > $(VIEWS_WORK)/sdc_check.txt; status=$$?; cat $(VIEWS_WORK)/sdc_check.txt; exit $$status
+
+# The check must fail on a written functional SDC whose stream budgets are
+# 780 ps in place of 680, timed at the slow corner.
+views-sdc-fails: views-sdc-check
+	@mkdir -p $(VIEWS_WORK)/fails
+	@sed 's/^\(set_[a-z]*put_delay\) 680\.0000 /\1 780.0000 /' $(VIEWS)/petrel_mrc_func.sdc > $(VIEWS_WORK)/fails/budget_780.sdc
+	@! cmp -s $(VIEWS)/petrel_mrc_func.sdc $(VIEWS_WORK)/fails/budget_780.sdc || { echo "views-sdc-fails: the copy changed nothing"; exit 1; }
+	@$(call views_timing,func,slow,budget_780,$(VIEWS_WORK)/fails/budget_780.sdc)
+	@$(VIEWS_PYTHON) flow/compare_views.py slack $(VIEWS_WORK)/slack/committed_func_slow.txt $(VIEWS_WORK)/slack/budget_780_func_slow.txt \
+	  --bound $(VIEWS_SDC_BOUND) > $(VIEWS_WORK)/fails/budget_780.txt; status=$$?; cat $(VIEWS_WORK)/fails/budget_780.txt; \
+	  test $$status -eq 1 && grep -q '^func *slow *setup *inputs .* FAIL$$' $(VIEWS_WORK)/fails/budget_780.txt \
+	  && echo "views-sdc-fails: failed as it must" || { echo "views-sdc-fails: the bad input was not caught"; exit 1; }
+
+# ABSTRACT
+# The check must fail on a LEF whose clk pin has moved from M4 to M5.
+views-lef-fails: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_WORK)/fails
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && /LAYER M4 ;/ { sub(/M4/, "M5"); pin = 0 } { print }' \
+	  $(VIEWS)/petrel_mrc.lef > $(VIEWS_WORK)/fails/clk_on_m5.lef
+	@! cmp -s $(VIEWS)/petrel_mrc.lef $(VIEWS_WORK)/fails/clk_on_m5.lef || { echo "views-lef-fails: the copy changed nothing"; exit 1; }
+	@$(VIEWS_PYTHON) flow/abstract_lef.py --def $(VIEWS_COPY)/$(VIEWS_TOP)/petrel_mrc.def --check $(VIEWS_WORK)/fails/clk_on_m5.lef \
+	  $(VIEWS_LEF_LAYERS) > $(VIEWS_WORK)/fails/clk_on_m5.txt; status=$$?; cat $(VIEWS_WORK)/fails/clk_on_m5.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL pin clk: \[('M5', 'west')\], DEF \[('M4', 'west')\]" $(VIEWS_WORK)/fails/clk_on_m5.txt \
+	  && echo "views-lef-fails: failed as it must" || { echo "views-lef-fails: the bad input was not caught"; exit 1; }
+
+# COPY OF THE LAYOUTS
+# The copy must be refused for a slice view that the top's final stage did not
+# record, and for a record written after the view it vouches for.
+views-snapshot-fails:
+	@rm -rf $(VIEWS_WORK)/fails/snapshot
+	@$(VIEWS_PYTHON) flow/views_snapshot.py --out $(VIEWS_WORK)/fails/snapshot \
+	  --recorded $(VIEWS_TOP)/inputs.sha:$(VIEWS_SLICE_VIEWS)/mrc_slice_typical.lib \
+	  --newer $(VIEWS_TOP)/inputs.sha:$(VIEWS_TOP)/petrel_mrc.gds \
+	  -- $(VIEWS_TOP)/inputs.sha $(VIEWS_SLICE_VIEWS)/mrc_slice_typical.lib > $(VIEWS_WORK)/fails/snapshot.txt; \
+	  status=$$?; cat $(VIEWS_WORK)/fails/snapshot.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL $(VIEWS_SLICE_VIEWS)/mrc_slice_typical.lib is not the version recorded" $(VIEWS_WORK)/fails/snapshot.txt \
+	  && grep -q "^FAIL $(VIEWS_TOP)/inputs.sha is older than" $(VIEWS_WORK)/fails/snapshot.txt \
+	  && test ! -e $(VIEWS_WORK)/fails/snapshot \
+	  && echo "views-snapshot-fails: failed as it must" || { echo "views-snapshot-fails: the bad input was not caught"; exit 1; }
