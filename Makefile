@@ -11,6 +11,7 @@ all: place-slice place-top
 -include tools/pnr.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/views.mk
 
 # MODEL
 model-test:

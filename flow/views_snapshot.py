@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+
+import argparse
+import hashlib
+import os
+import shutil
+import sys
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True, help="folder of the copy; its sources.sha lists what it holds")
+    parser.add_argument("--recorded", nargs="*", default=[], metavar="RECORD:FILE",
+                        help="FILE must be the version whose hash the stage record RECORD holds")
+    parser.add_argument("--newer", nargs="*", default=[], metavar="LATER:EARLIER",
+                        help="LATER must have been written after EARLIER")
+    parser.add_argument("files", nargs="+")
+    args = parser.parse_args()
+
+    missing = [path for path in args.files if not os.path.isfile(path)]
+    if missing:
+        print(f"views_snapshot: missing {' '.join(missing)}; build the final layouts first")
+        return 1
+    hashes = {path: digest(path) for path in args.files}
+    listing = "".join(f"{hashes[path]}  {path}\n" for path in args.files)
+    record = os.path.join(args.out, "sources.sha")
+    if os.path.isfile(record) and open(record).read() == listing:
+        print("views_snapshot: the final layouts are unchanged")
+        return 0
+
+    # COPY
+    # A level rebuilt while it is copied, or a top built on other slice views,
+    # would mix two layouts in one set of views.
+    faults = []
+    staging = args.out.rstrip("/") + ".new"
+    shutil.rmtree(staging, ignore_errors=True)
+    for path in args.files:
+        copy = os.path.join(staging, path)
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        shutil.copy2(path, copy)
+        if digest(copy) != hashes[path]:
+            faults.append(f"{path} changed while it was copied")
+    for pair in args.recorded:
+        stage, path = pair.split(":")
+        with open(os.path.join(staging, stage)) as handle:
+            if f"{hashes[path]}  {path}" not in handle.read().splitlines():
+                faults.append(f"{path} is not the version recorded in {stage}")
+    for pair in args.newer:
+        later, earlier = pair.split(":")
+        if os.path.getmtime(later) < os.path.getmtime(earlier):
+            faults.append(f"{later} is older than {earlier}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        shutil.rmtree(staging)
+        print("views_snapshot: the final layouts are not consistent; rebuild them, or wait for a rebuild under way")
+        return 1
+    with open(os.path.join(staging, "sources.sha"), "w") as handle:
+        handle.write(listing)
+    shutil.rmtree(args.out, ignore_errors=True)
+    os.rename(staging, args.out)
+    print(f"views_snapshot: copied {len(args.files)} files of the final layouts")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
