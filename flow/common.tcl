@@ -143,6 +143,41 @@ proc open_stage_corners {stage corners {tree_built 1}} {
   }
 }
 
+# UPPER LAYERS
+# A path that crosses the die under a tight bound gets M6 and M7 for every net
+# on it, and the repairs keep that range on the buffers they add.
+proc upper_layer_path_nets {} {
+  global place
+  set nets {}
+  if {![info exists place(upper_layer_paths)]} {
+    return $nets
+  }
+  foreach ends $place(upper_layer_paths) {
+    lassign $ends from to
+    set found [find_timing_paths -from [get_ports $from] -to [get_ports $to]]
+    if {[llength $found] == 0} {
+      error "no path from $from to $to"
+    }
+    foreach pin [[[lindex $found 0] path] pins] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        if {[lsearch -exact $nets [get_name $net]] < 0} {
+          lappend nets [get_name $net]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc route_upper_layer_paths {} {
+  global place
+  set nets [upper_layer_path_nets]
+  if {[llength $nets] > 0} {
+    set_net_routing -layers $place(upper_layers) [get_nets $nets]
+    puts "PNR: [llength $nets] nets on $place(upper_layers) along $place(upper_layer_paths)"
+  }
+}
+
 # The ideal clock before the tree. The slice's Liberty view puts the slice's
 # own insertion into its arcs, and the tree will balance the top's registers
 # to the slices' registers, so the slice clock pins arrive that much earlier

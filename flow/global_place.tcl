@@ -10,27 +10,7 @@ place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $fl
 buffer_ports
 
 # UPPER LAYERS
-# A path that crosses the die under a tight bound gets M6 and M7 for every net
-# on it, and the repairs keep that range on the buffers they add.
-if {[info exists place(upper_layer_paths)]} {
-  foreach ends $place(upper_layer_paths) {
-    lassign $ends from to
-    set found [find_timing_paths -from [get_ports $from] -to [get_ports $to]]
-    if {[llength $found] == 0} {
-      error "no path from $from to $to"
-    }
-    set nets {}
-    foreach pin [[[lindex $found 0] path] pins] {
-      foreach net [get_nets -quiet -of_objects $pin] {
-        if {[lsearch -exact $nets [get_name $net]] < 0} {
-          lappend nets [get_name $net]
-        }
-      }
-    }
-    set_net_routing -layers $place(upper_layers) [get_nets $nets]
-    puts "PNR: $from to $to: [llength $nets] nets on $place(upper_layers)"
-  }
-}
+route_upper_layer_paths
 
 # The chains are stitched after this placement, so SI pins are still open and
 # their endpoints are checked after stitching.

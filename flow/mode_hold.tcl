@@ -16,11 +16,21 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# The functional mode bounds the reset's path to det_valid, which shares its
+# first nets with the reset's paths to the registers. Those nets are kept out
+# of this repair, so that its delay cells go onto the registers' branches.
+set shared [upper_layer_path_nets]
+if {[llength $shared] > 0} {
+  set_dont_touch [get_nets $shared]
+}
 repair_timing -hold -hold_margin $hold(margin)
+if {[llength $shared] > 0} {
+  unset_dont_touch [get_nets $shared]
+}
 
 # ENDS THAT REPAIR LEAVES
-# Hold repair can leave a few ends short. Each gets a delay cell ahead of its
-# pin, a round at a time.
+# Hold repair can leave a few ends short, the reset's among them. Each gets a
+# delay cell ahead of its pin, a round at a time, off the shared nets.
 set added 0
 for {set round 0} {$round < $hold(max_rounds)} {incr round} {
   set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
