@@ -32,15 +32,15 @@ set power(m5_pitch) 5.4
 set power(m5_offset) 0.3
 set power(m6_width) 0.288
 set power(m6_spacing) 0.096
-set power(m6_pitch) 10.8
+set power(m6_pitch) 2.7                     ;# meets each slice M5 pin strap every 2.7 um, to spread the slices' current
 set power(m6_offset) 3.0            ;# keeps the straps off the slices' top and bottom edges
 set power(m7_width) 0.544
 set power(m7_spacing) 0.128
-set power(m7_pitch) 21.6
+set power(m7_pitch) 5.4                     ;# the IR check loads each slice along one row of its M5 straps
 set power(m7_offset) 4.0
-set power(m8_width) 1.6
-set power(m8_spacing) 1.6
-set power(m8_pitch) 25.0
+set power(m8_width) 2.0                     ;# the widest M8 the rules allow
+set power(m8_spacing) 2.0
+set power(m8_pitch) 8.0                     ;# spreads the bumps' current between the M9 straps
 set power(m8_offset) 6.0
 set power(m9_width) 1.6
 set power(m9_spacing) 23.4                 ;# VSS half a pitch after VDD
@@ -110,3 +110,5 @@ set eco(hold_margin) 0
 # FLAT TIMING
 set flat(max_skew) 100                       ;# ps, core clock over the registers and banks of both levels
 set flat(spef_corners) {slow SS fast FF}
+set flat(ir_limit) 2.5                       ;# percent of the supply, bumps to any cell, each rail
+set flat(ir_top_limit) 1.9                   ;# percent, the top's share, at its own cells
