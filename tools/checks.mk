@@ -1,4 +1,4 @@
-.PHONY: scan-netlist-slice scan-netlist-top scan-shift-slice scan-shift-top scan-shift-slice-fails \
+.PHONY: flat-ir flat-ir-fails scan-netlist-slice scan-netlist-top scan-shift-slice scan-shift-top scan-shift-slice-fails \
         scan-shift-top-fails reset-x reset-x-rtl reset-x-slice reset-x-fails check-cells check-cells-fails \
         correlation correlation-slice correlation-top correlation-fails
 
@@ -145,6 +145,40 @@ check-cells-fails:
 	  && grep -q "FAIL petrel_mrc: channel between u_slice_3 and u_slice_4 is 12.500 um" $(CHECKS)/cells_fails/cells.txt \
 	  && echo "check-cells-fails: failed as it must" || { echo "check-cells-fails: the bad input was not caught"; exit 1; }
 
+# FLAT IR DROP
+# Both levels' final layouts flat, each cell drawing its power from the whole
+# sign-off runs, fed at the committed bump points. The router cannot set an
+# instance's power, so the open flow's binary runs this step.
+CHECK_IR := $(CHECKS)/flat_ir
+CHECK_IR_TOOL ?= openroad
+CHECK_IR_TIMEOUT ?= 1800
+CHECK_IR_LEFS = $(shell cat build/tech/lef.txt) $(CHECK_KIT)/lef/fakeram_256x64.lef
+
+# flat_ir NAME, FOLDER, LOG, MORE ENVIRONMENT
+define flat_ir
+	@mkdir -p $(2)
+	$(CHECK_PYTHON) flow/flat_ir.py --top-def build/petrel_mrc/final/petrel_mrc.def --slice-def build/mrc_slice/final/mrc_slice.def \
+	  --top-power build/signoff/petrel_mrc/power/instances.tsv --slice-power build/signoff/mrc_slice/power/instances.tsv \
+	  --sources signoff/petrel_mrc_power.toml --slice-limits signoff/mrc_slice.limits.toml \
+	  --out-def $(2)/flat.def --out-tcl $(2)/flat_power.tcl
+	@start=$$(date +%s); FLAT_IR_DIR=$(2) FLAT_IR_VOLTS=0.7 FLAT_IR_RC=build/tech/rc_petrel_mrc.tcl FLAT_IR_LEFS="$(CHECK_IR_LEFS)" $(4) \
+	  timeout $(CHECK_IR_TIMEOUT) $(CHECK_IR_TOOL) -no_splash -no_init -threads $(CHECK_THREADS) -exit flow/flat_ir.tcl > $(3) 2>&1; \
+	  status=$$?; grep '^FLAT IR' $(3); echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  if [ $$status -eq 124 ]; then echo "$(1): time-out after $(CHECK_IR_TIMEOUT) s"; fi; echo $$status > $(2)/status
+endef
+
+flat-ir:
+	@rm -f $(CHECK_IR)/status
+	$(call flat_ir,flat-ir,$(CHECK_IR),$(CHECK_IR)/flat_ir.log,)
+	@test "$$(cat $(CHECK_IR)/status)" = 0 && grep -q '^FLAT IR: PASS' $(CHECK_IR)/flat_ir.log
+
+# Every cell's power doubled must break the limits.
+flat-ir-fails:
+	@rm -f $(CHECK_IR)_fails/status
+	$(call flat_ir,flat-ir-fails,$(CHECK_IR)_fails,$(CHECK_IR)_fails/flat_ir.log,FLAT_IR_SCALE=2)
+	@test "$$(cat $(CHECK_IR)_fails/status)" = 1 && grep -q '^FLAT IR: FAIL' $(CHECK_IR)_fails/flat_ir.log \
+	  && echo "flat-ir-fails: failed as it must" || { echo "flat-ir-fails: the bad input was not caught"; exit 1; }
+
 # CORRELATION
 # Both figures need the routed level and a whole sign-off run of its final layout.
 CHECK_SIGNOFF_SLICE ?= build/signoff/mrc_slice/report.json
@@ -184,9 +218,9 @@ CHECK_CORRELATION_FAILS := $(CHECKS)/correlation_fails
 
 correlation-fails:
 	$(call check_parasitics,correlation-fails,mrc_slice,$(CHECKS)/correlation_mrc_slice)
-	@mkdir -p $(addprefix $(CHECK_CORRELATION_FAILS)/,place cts global_route route)
+	@mkdir -p $(addprefix $(CHECK_CORRELATION_FAILS)/,place cts global_route route eco)
 	@cp build/mrc_slice/place/paths.rpt $(CHECK_CORRELATION_FAILS)/place/
-	@for stage in cts global_route route; do cp build/mrc_slice/$$stage/timing.rpt $(CHECK_CORRELATION_FAILS)/$$stage/; done
+	@for stage in cts global_route route eco; do cp build/mrc_slice/$$stage/timing.rpt $(CHECK_CORRELATION_FAILS)/$$stage/; done
 	sed -i -E 's/^(slow +clk +setup worst +)[-0-9.]+ ps/\1-60.0 ps/' $(CHECK_CORRELATION_FAILS)/cts/timing.rpt
 	@! cmp -s build/mrc_slice/cts/timing.rpt $(CHECK_CORRELATION_FAILS)/cts/timing.rpt || { echo "correlation-fails: the copy changed nothing"; exit 1; }
 	@$(call check_correlation,mrc_slice,$(CHECKS)/correlation_mrc_slice,$(CHECK_SIGNOFF_SLICE),$(CHECK_CORRELATION_FAILS)/correlation.txt,--stages $(CHECK_CORRELATION_FAILS)) \
