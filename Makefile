@@ -49,7 +49,7 @@ signoff:
 	$(MAKE) final-slice views-slice final-top || status=1; \
 	$(SIGNOFF) run signoff/mrc_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/petrel_mrc.toml || status=1; \
-	for check in flat-timing scan-shift-slice scan-shift-top reset-x check-cells correlation-slice correlation-top; do \
+	for check in flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells correlation-slice correlation-top; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
