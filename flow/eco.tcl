@@ -19,14 +19,32 @@ proc worst {check corner} {
   sta::time_sta_ui [$path slack]
 }
 
-proc misses {} {
+# Both modes hold the scan enable constant, so a session with either SDC sees
+# no edge on its tree, while sign-off holds every net to the slew and
+# capacitance limits. The limits are counted, and repaired, with the
+# constraints' constant ports set free.
+proc free_constants {} {
   global eco
-  dict create \
-    setup [worst setup slow] \
-    hold [worst hold fast] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]
+  foreach {port value} $eco(constant_ports) {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+proc hold_constants {} {
+  global eco
+  foreach {port value} $eco(constant_ports) {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+proc misses {} {
+  set found [dict create setup [worst setup slow] hold [worst hold fast]]
+  free_constants
+  dict set found slew [sta::max_slew_violation_count]
+  dict set found capacitance [sta::max_capacitance_violation_count]
+  dict set found fanout [sta::max_fanout_violation_count]
+  hold_constants
+  return $found
 }
 
 proc open_items {found} {
@@ -92,7 +110,9 @@ set before [cell_table]
 global_route -start_incremental
 if {"slew" in $items || "capacitance" in $items || "fanout" in $items} {
   set_dont_use $tech::hold_cells
+  free_constants
   repair_design
+  hold_constants
   unset_dont_use $tech::hold_cells
 }
 if {"setup" in $items} {

@@ -70,4 +70,5 @@ set route(hold_margin) 10
 
 # ECO
 set eco(setup_margin) 0                      ;# ps, sign-off's own bar
+set eco(constant_ports) {scan_en 0}               ;# as the functional SDC holds it
 set eco(hold_margin) 5                       ;# ps, hold inside a slice reads up to 5 ps worse in flat timing

@@ -105,6 +105,7 @@ set route(slew_margin) 10                    ;# percent of the slew limits
 
 # ECO
 set eco(setup_margin) 0                      ;# ps, sign-off's own bar
+set eco(constant_ports) {scan_en 0 test_mode 0}   ;# as the functional SDC holds them
 set eco(hold_margin) 0
 
 # FLAT TIMING
