@@ -17,16 +17,17 @@ mrc_slice,wire_length_um,224788
 petrel_mrc,bench_output_cycles,8960
 petrel_mrc,bench_pass_cycles,1159
 petrel_mrc,bench_positions,4
-petrel_mrc,cell_area_um2,4091.72
+petrel_mrc,cell_area_um2,4174.15
 petrel_mrc,core_area_um2,142676
 petrel_mrc,die_area_um2,143168
 petrel_mrc,excepted_endpoints,480
 petrel_mrc,exceptions,13
-petrel_mrc,hold_slack_ns,0.008595
+petrel_mrc,hold_slack_ns,0.00565
 petrel_mrc,max_delays_ns,1.25
 petrel_mrc,pass_time_ratio,1.03482
 petrel_mrc,period_ns,1.25
-petrel_mrc,setup_slack_ns,0.062053
+petrel_mrc,power_mw,316.534
+petrel_mrc,setup_slack_ns,0.059449
 petrel_mrc,synth_cells,15899
 petrel_mrc,timed_endpoints,21519
-petrel_mrc,wire_length_um,417289
+petrel_mrc,wire_length_um,418696
