@@ -1,45 +1,265 @@
 Integration notes
 =================
 
-Petrel-MRC is delivered as one hardened block with its GDS, LEF, timing views for the slow, typical and fast corners, the routed netlist and the SDC of each mode.
-The block holds eight hardened slices, which the SoC sees only inside the block's views.
+Petrel-MRC is delivered to the SoC as one hardened block, ``petrel_mrc``, that holds eight hardened slices.
+The SoC sees the slices only inside the block's views.
+The block sits between the read-channel front end (north) and the detector (south), takes ``clk`` at 800 MHz and ``ch_clk`` at 750 MHz, and has one supply pair, VDD and VSS.
 
 Outline and pins
 ----------------
 
-The block is 911.088 x 157.140 um and sits between the read-channel front end (north) and the detector (south).
+The block is 911.088 x 157.140 um (143,168 um2), with its origin at the south-west corner.
+Signal pins are on M4 on the west edge (0.084 x 0.024 um) and on M7 on the north and south edges (0.032 x 0.069 um), and the east edge has none.
+The table gives each pin's centre along its edge, measured from the south-west corner: y on the west edge, x on the north and south edges.
+The positions come from the closing layout (runs/, closure of the top).
+A bus's range is that of its lowest and highest bit, and other pins lie between them where the ranges overlap.
 
-=========================================  ================================
-pins                                       edge
-=========================================  ================================
-ch_clk, ch_rst_n, ch_sample, ch_valid,     north, west third
-ch_sector
-det_data, det_valid, det_ready             south, east third
-clk, rst_n, s_axis_*, m_axis_*, scan_en,   west
-test_mode, scan_in, scan_out
-=========================================  ================================
+======================  =====  =====  =====  ====================
+pins                    dir    side   layer  position (um)
+======================  =====  =====  =====  ====================
+scan_in[35:0]           in     west   M4     0.780 to 47.340
+rst_n                   in     west   M4     2.892
+test_mode               in     west   M4     55.596
+scan_out[35:0]          out    west   M4     56.172 to 156.300
+m_axis_tdata[63:0]      out    west   M4     61.932 to 86.220
+m_axis_tready           in     west   M4     78.924
+m_axis_tvalid           out    west   M4     79.020
+m_axis_tlast            out    west   M4     79.404
+clk                     in     west   M4     80.556
+scan_en                 in     west   M4     88.332
+s_axis_tready           out    west   M4     96.876
+s_axis_tvalid           in     west   M4     97.068
+s_axis_tlast            in     west   M4     99.180
+s_axis_tdata[63:0]      in     west   M4     99.276 to 112.236
+ch_sector[3:0]          in     north  M7     17.680 to 18.192
+ch_valid                in     north  M7     18.064
+ch_sample[23:0]         in     north  M7     18.960 to 23.952
+ch_clk                  in     north  M7     21.776
+ch_rst_n                in     north  M7     26.640
+det_valid               out    south  M7     894.608
+det_ready               in     south  M7     897.424
+det_data[31:0]          out    south  M7     897.808 to 904.464
+======================  =====  =====  =====  ====================
 
-Signals use M2 to M7. M8 and M9 carry power, and the block expects flip-chip bumps on its M9 straps at a 50 um pitch for each rail.
+Layers over the block.
+Signals use M2 to M7 across the whole outline, and the slices use M2 to M5 inside their own outlines.
+Power uses M1/M2 rails, M5 straps in the regions and channels, M6 straps (0.288 um, a pair every 2.7 um) and M7 straps (0.544 um, a pair every 5.4 um) across the die, horizontal M8 straps (2.0 um, a VDD and a VSS strap every 8 um) and vertical M9 straps (1.6 um, every 50 um on each rail).
+The LEF abstract blocks M1 to M7 over the whole outline.
+M8 and M9 hold nothing but the supply straps, which the abstract gives as the VDD and VSS pins, so the SoC must keep its own M8 and M9 wires clear of them.
+
+Supplies
+--------
+
+VDD and VSS are pins on the M8 and M9 straps.
+On M9, running the full height of the block, VDD has 18 straps at x = 35 to 885 um and VSS 19 straps at x = 10 to 910 um, 1.6 um wide, each rail at a 50 um pitch.
+On M8, running the full width, VDD has 19 straps at y = 10.27 to 154.27 um and VSS 19 straps at y = 6.27 to 150.27 um, 2.0 um wide, each rail at an 8 um pitch.
+The block expects flip-chip bumps on the M9 straps at a 50 um pitch, in three rows centred at y = 28.57, 78.57 and 128.57 um.
+The bump feed points committed for sign-off model each bump as a 16 um pad fed at five points along its strap.
+
+The block draws 316.5 mW at TT on the workload (estimate), so about 0.45 A flows on each rail at 0.7 V.
+Of that, 305.6 mW is the eight slices at their own run's 38.2 mW (34.3 mW of it SRAM), and 10.9 mW the top's own cells.
+
+The static IR drop budget is 2.5% per rail from the bumps to any cell, split 0.6% inside a slice and 1.9% for the top's grid from the bumps to the slice pins and its own cells.
+
+====================================================  ==========  ==========  ============
+static IR drop (TT, workload, estimate)               VDD         VSS         limit
+====================================================  ==========  ==========  ============
+slice, from its pins (slice's sign-off run)           0.23%       -           0.6%
+top, from the bumps to the slice pins (top's run)     1.47%       1.35%       1.9%
+sum of the two levels                                 1.70%       -           2.5%
+both levels flat, to any cell (flat IR check)         0.96%       0.76%       2.5%
+====================================================  ==========  ==========  ============
+
+The top's sign-off figure loads each slice on one row of its M5 pin straps, at the slice's middle height, so it reads higher than the flat check, in which each cell of the slices draws its power where it stands.
+The flat check (``make flat-ir``) merges both levels' final layouts, takes each cell's power from the two sign-off runs and feeds each rail at the committed bump points.
+The drop ahead of the bumps, in the package and the SoC's own supply, is not part of the block's 2.5%.
 
 Clocks
 ------
 
-The port budgets of the specification (controller streams 680 ps, detector 500 ps, channel samples 600 ps) count from the mean clock arrival at the block's registers.
-The SoC's clock tree must therefore balance its own registers to that arrival, not to the clk pin.
+``clk`` enters at the west edge and ``ch_clk`` at the north edge.
+They are asynchronous and meet only at the block's synchronizers.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin, so the SoC's clock tree must balance its own registers to that arrival.
 
-================================================  ==========  ==========
-clk insertion, routed and extracted (top to gds)  SS          FF
-================================================  ==========  ==========
-clk pin to slice clock pins, late with derates    479-492 ps  300-311 ps
-clk pin to registers, mean                        673 ps      426 ps
-flat skew over every register and SRAM clock pin  66 ps       42 ps
-================================================  ==========  ==========
+===================================================  ==============  ==========  ==============
+routed and extracted top                             SS              TT          FF
+===================================================  ==============  ==========  ==============
+clk pin to slice clock pins, late with derates       504 to 515 ps   -           315 to 324 ps
+clk pin to registers, mean                           677 ps          519 ps      428 ps
+ch_clk pin to registers, mean                        109 ps          78 ps       62 ps
+clk skew, every register and bank clock pin, flat    66.9 ps         -           43.9 ps
+===================================================  ==============  ==========  ==============
 
-``ch_clk`` drives only the capture region in the north-west corner and is asynchronous to ``clk``.
+The mean arrivals are sign-off's figures from the top's closing run, the slice-pin range comes from the routed top of the same layout, and the skew from the flat timing check over both levels (runs/, closure of the top).
+The flat skew is measured midway between early and late arrival, over 30,938 clock pins.
+The flat check does not time TT.
 
-Resets and test
----------------
+Port budgets
+------------
 
-Both resets are asserted asynchronously and must be held low for at least 32 cycles of each clock, with both clocks running (interface specification, Resets).
-In test, ``test_mode`` = 1 bypasses the reset synchronizers and ``scan_en`` = 1 shifts 36 chains at up to 100 MHz: chains 0 to 31 through the slices (about 830 flops each plus up to nine pipeline flops in the channels), 32 on ``ch_clk`` and 33 to 35 on ``clk`` (at most 1,318 flops).
-ASAP7's scan flops have only an inverted output, so the data inverts at every flop; the project's scan shift test gives each chain's length and the polarity at its output.
+A budget is the time the SoC takes outside the block, counted from the mean clock arrival at the block's registers.
+For an input it runs to the block's pin and for an output from the pin.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+The functional mode times ``clk`` with 37.5 ps setup and 8 ps hold uncertainty, ``ch_clk`` with 40 ps and 8 ps, and 5% early and late derates on cells and wires.
+
+===================================================  ========  ===========================  ===========================
+ports                                                clock     functional, max and min      scan shift, max and min
+===================================================  ========  ===========================  ===========================
+ch_sample[23:0], ch_valid, ch_sector[3:0]            ch_clk    in 600 ps, 0 ps              in 4,000 ps, 0 ps
+s_axis_tdata, s_axis_tvalid, s_axis_tlast,           clk       in 680 ps, 0 ps              in 4,000 ps, 0 ps
+m_axis_tready
+s_axis_tready, m_axis_tdata, m_axis_tvalid,          clk       out 680 ps, 0 ps             out 4,000 ps, 0 ps
+m_axis_tlast
+det_ready                                            clk       in 500 ps, 0 ps              in 4,000 ps, 0 ps
+det_data[31:0], det_valid                            clk       out 500 ps, 0 ps             out 4,000 ps, 0 ps
+scan_en, scan_in[35:33], scan_in[31:0]               clk       in 500 ps, 0 ps              in 4,000 ps, 0 ps
+scan_out[35:33], scan_out[31:0]                      clk       out 500 ps, 0 ps             out 4,000 ps, 0 ps
+scan_in[32], scan_out[32]                            ch_clk    in and out 533.3 ps, 0 ps    in and out 4,000 ps, 0 ps
+rst_n                                                clk       max delay 1,250 ps           in 4,000 ps, 0 ps
+ch_rst_n                                             ch_clk    max delay 1,250 ps           in 4,000 ps, 0 ps
+test_mode                                            -         held at 0                    held at 1
+===================================================  ========  ===========================  ===========================
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0, and the scan ports keep 40% of the period on each side.
+``scan_en`` carries its budgets in both modes, although each mode holds it constant.
+In scan shift both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and every port keeps 40% of the 10 ns period on each side, with 300 ps setup uncertainty.
+The resets' max delay counts from the pin without clock latency and has no hold check (Resets).
+
+Resets
+------
+
+``rst_n`` (core) and ``ch_rst_n`` (channel) are active low and asserted asynchronously.
+Each must be held low for at least 32 cycles of ``clk`` and 32 cycles of ``ch_clk``, with both clocks running (interface specification, Resets).
+``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` are low from the assertion of ``rst_n`` until at most 48 ``clk`` cycles after it rises.
+
+Each reset is released inside the block through its reset synchronizer, so the SoC need not align the release with either clock.
+The functional constraints bound each reset input to 1,250 ps from the pin, without clock latency and with no hold check.
+In test, ``test_mode`` = 1 bypasses the synchronizers, and the resets are plain inputs with the shift budgets, ``rst_n`` on ``clk`` and ``ch_rst_n`` on ``ch_clk``.
+
+Scan
+----
+
+The block has 36 scan chains, with all their ports on the west edge.
+Shift runs at up to 100 MHz on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1.
+
+==========  ========  ==========================================  ================================
+chains      clock     flops                                       ports
+==========  ========  ==========================================  ================================
+0 to 31     clk       833 to 848, 830 or 831 in the slice, with   scan_in[31:0], scan_out[31:0]
+                      k+1 channel flops in and k+2 out for
+                      slice k, which owns chains 4k to 4k+3
+32          ch_clk    731                                         scan_in[32], scan_out[32]
+33 to 35    clk       1,318 each                                  scan_in[35:33], scan_out[35:33]
+==========  ========  ==========================================  ================================
+
+ASAP7's scan flops have only an inverted output, so the data inverts at every flop, and a chain's polarity at its output depends on its length and on how it was stitched.
+The scan shift check gives each chain's length and polarity for the netlist it reads.
+On the layout of the last whole runs, all 36 chains shifted 128 bits back (731 to 1,318 cycles).
+
+Estimates
+---------
+
+The SRAM (``fakeram_256x64``) has a typical-only timing and power view, and the kit has no layout for it.
+These figures rest on that view and are estimates:
+
+- power and the current on each rail, of which the SRAM is 34.3 of each slice's 38.2 mW
+- the IR drop of both levels
+- timing of every path to or from a bank inside the slices, which the constraints carry with twice the derate (10%), and so the slice's timing views and the slices' part of flat timing
+- the bank clock pins' arrival, which sets the worst end of the flat skew
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final layouts into ``build/views/``.
+The sessions read a copy of both levels' final databases and of the slice views, taken when the run starts.
+The run stops if the top's final stage was built on other slice views, if the slice views come from another slice, or if a GDS is older than its database, since a rebuild may be under way.
+
+==================================================  ===============================================================
+file                                                contents
+==================================================  ===============================================================
+``petrel_mrc.gds``, ``mrc_slice.gds``               layout of the block with the slices merged, and of the slice
+``petrel_mrc.lef``                                  LEF abstract of the block
+``petrel_mrc_slow.lib``, ``_typical``, ``_fast``    Liberty timing model of the block at SS, TT and FF
+``petrel_mrc.v``                                    netlist of the top with the ``mrc_slice`` module
+``petrel_mrc_CORNER.spef``, ``mrc_slice_CORNER``    parasitics of each level at each corner
+``petrel_mrc_func.sdc``, ``petrel_mrc_shift.sdc``   constraints of the functional and scan shift modes
+==================================================  ===============================================================
+
+The figures below come from ``make views`` on the closing layouts (runs/, closure of the top).
+
+Abstract.
+The router's own abstract blocks every layer over the outline, M8 and M9 included, and gives the supplies as stubs at the die edge and shapes on every layer.
+A script therefore rewrites it.
+The supply pins take the whole M8 and M9 straps from the DEF, and M1 to M7 stay blocked, as do the threshold-voltage layers.
+The result is then checked against the DEF for its size, the 277 pins with their direction, layer and edge, the supply straps one for one, and the blocked layers.
+
+Timing model.
+Each corner's model is written in a session with that corner alone, from the routed top on its extracted parasitics (the handed-over SPEF) with the built clock tree, so the clock insertion is part of every arc.
+The slices enter by their own Liberty of the same corner, and the functional SDC is read without its ``set_driving_cell``.
+We read the model as follows, from the comparison below:
+
+- Setup and hold arcs on inputs hold the block's 5% derates.
+- Clock-to-output arcs and the reset's paths to the outputs are stated before derating, so the SoC's own derates apply to them once.
+- ``rst_n`` reaches ``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` through logic, and the model has these paths as combinational arcs.
+- The resets' setup and hold arcs are not checked, because in the block their paths end at the max delay of the SDC. The SoC must constrain both resets as the block's SDC does (Resets).
+- ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds them. Scan shift is timed on the netlist with its own SDC.
+
+Netlist and parasitics.
+The netlist has the ``mrc_slice`` module first and the top after it, without fill and tap cells, and reads with the kit's Liberty and the SRAM's.
+Its slices link as the module, which wins over a Liberty cell of the same name, and each copy takes ``mrc_slice_CORNER.spef`` by ``read_spef -path u_slice_N``.
+The kit has one set of extraction rules, so the three corner files of each level come out alike.
+Of the top's 32,194 nets, 32,190 are alike to the last digit, and the other four differ only in node numbers and single values, with equal totals.
+The slice has 34,675 of its 34,753 nets alike, and the totals of the rest within 1e-6 fF.
+We read the netlist once by hand with both levels' SPEF at SS and the functional SDC, outside ``make views``.
+Every query of the SDC matched, and the only drivers without parasitics were 601 outputs with no load.
+
+Constraints.
+Each mode's SDC is written from the committed constraints on the routed block, with all three corners loaded.
+It needs nothing of the sign-off command's own Tcl, and each port budget names its reference register as ``-reference_pin``: ``u_hop_2.rt_out[15]$_DFF_P_/CLK`` for ``clk`` and ``u_capture_fifo.memory[4][23]$_DFFE_PP_/CLK`` for ``ch_clk``, each within 0.2 ps of the mean arrival at every corner.
+Its ``set_driving_cell`` names no library, so each corner takes ``BUFx2_ASAP7_75t_R`` from its own.
+Sign-off picks the reference register at each corner alone, so at TT or FF it can pick another one than the written file.
+
+Checks of the views
+-------------------
+
+============================  ========================  ===============================================  ======================
+check                         make target               bound                                            seen to fail by
+============================  ========================  ===============================================  ======================
+consistent final layouts      ``views``                 exact                                            ``views-snapshot-fails``
+abstract against the DEF      ``views``                 exact                                            ``views-lef-fails``
+model arcs against the block  ``views-compare``         3 ps                                             ``views-compare-fails``
+written SDC against the       ``views-sdc-check``       3 ps on worst slack without reconvergence        ``views-sdc-fails``
+committed one                                           credit
+============================  ========================  ===============================================  ======================
+
+The bad inputs are a slice view that the top's final stage did not record with a stage record older than the top's GDS, a LEF whose ``clk`` pin has moved to M5, an SS model whose rising setup arc of ``det_ready`` starts 5 ps late, and a functional SDC with the stream budgets at 780 ps in place of 680.
+
+Model arcs.
+The block is timed alone at each corner, on the same parasitics and constraints, with no driving cells and no load beyond the port's own.
+For each port and edge, the worst register's setup or hold is compared with the first point of the model's table (no slew), and the latest and earliest path to each output with its clock-to-output arc (no slew, no load).
+Only rounding and the router's own modelling separate the two.
+On the closing layout the late clock-to-output arcs come out 0.9 to 1.6 ps above the block's paths, and every other arc at SS and FF within 0.7 ps.
+At TT one arc misses the bound: the falling setup arc of ``m_axis_tready`` reads -169.88 ps in the model against -166.34 ps in the block, 3.54 ps optimistic, so ``make views`` ends with the compare failing.
+We have not found the cause.
+The same arc reads 0.31 ps off at FF and within 0.4 ps at SS, where the SoC signs off, and the miss is listed with the open items.
+The bound of 3 ps otherwise holds with room, while a model from the wrong corner, without parasitics or with ideal clocks moves the arcs by tens to hundreds of picoseconds.
+
+===========================  ===========  ===========  ===========
+model less block, worst      SS           TT           FF
+===========================  ===========  ===========  ===========
+input setup (266 arcs)       0.40 ps      -3.54 ps     -0.31 ps
+input hold (266)             -0.01 ps     -0.01 ps     0.01 ps
+clock-to-output late (272)   1.61 ps      1.19 ps      0.92 ps
+clock-to-output early (272)  0.01 ps      0.00 ps      -0.00 ps
+reset to outputs late (6)    0.70 ps      0.42 ps      0.49 ps
+reset to outputs early (6)   -0.12 ps     0.00 ps      0.00 ps
+===========================  ===========  ===========  ===========
+
+Not compared are the clock pins' arcs (pulse width, period and clock tree path), the resets' setup and hold (their paths end at the max delay), and the slew and load dependence of the tables.
+
+Written SDC.
+The routed block is timed in one session for each mode, corner and SDC, and the worst setup and hold slack are compared over all paths, over the paths from the inputs and over those to the outputs.
+Without reconvergence credit the two SDCs differ only by the arrival at their reference registers, and the largest difference on the closing layout is 0.81 ps (scan shift, SS, setup from the inputs), and the bound is 3 ps.
+With the credit, as sign-off reads them, a port path whose register shares more of the tree with one reference register than with the other gains that much more credit.
+The check shows these figures but does not bound them.
+On the layout before the ECO stage, sign-off picked other registers at TT and FF (one in hop 0 at FF), and the written file read the output hold up to 26 ps lower than the committed one there.

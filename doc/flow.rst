@@ -1,0 +1,345 @@
+Layout flow
+===========
+
+Petrel-MRC is built bottom-up in two levels.
+The slice (``mrc_slice``) goes from RTL to GDS first and writes its LEF abstract and timing views.
+The top (``petrel_mrc``) then places eight copies of that abstract in one row and goes from RTL to GDS in turn.
+Every step is a make target, and every layout stage runs in a fresh session of the router that reads the previous stage's database and leaves its own.
+
+``make final-slice views-slice final-top`` builds both levels.
+``make signoff`` does the same from a clean checkout and then runs the sign-off command and our own checks at each level.
+The stages from floorplan to the final database take about 70 s for the slice and 95 s for the top (runs/, rebuild and freeze).
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``flow/tech/asap7_tech.py``, which writes ``build/tech``.
+Nothing in it is typed in by hand.
+Each layer range, cell list and RC value is derived by rule from the kit's technology and cell LEF, its Liberty and CDL files and the stock flow's platform files, and the script stops when the kit does not fit a rule.
+The set-up reruns when the md5 of the script or of any kit file it reads changes.
+
+Layers.
+The routing layers are M1 to M9 of the technology LEF (the kit's bump layer is left out), and the script checks that neighbouring layers alternate in direction.
+The lowest signal layer and the lowest clock layer come from the platform's configuration, and the highest layer is set per level.
+At the top the supply layers must lie above the signal layers.
+
+=====  =================  ===============  ===================  ===============
+level  signal layers      clock layers     clock wire estimate  supply layers
+=====  =================  ===============  ===================  ===============
+slice  M2 to M5           M4 to M5         M4, M5               M5 (pins)
+top    M2 to M7           M4 to M7         M6, M7               M8, M9
+=====  =================  ===============  ===================  ===============
+
+Cells.
+The script parses the AO, INVBUF, OA, SEQ and SIMPLE libraries of LVT, RVT and SLVT at SS, TT and FF and classifies each cell by its function.
+A cell is complete when it has all three corners, a LEF macro and a CDL subcircuit.
+From that:
+
+- Don't-use lists. Both steps bar the kit's don't-use patterns, incomplete cells and flops without a scan twin. Synthesis also bars latches, scan flops, clock gates, delay cells and SLVT, so it maps to LVT and RVT flops that have a scan twin. Layout may use scan flops, clock gates, delay cells and SLVT.
+- Scan twins. Each flop without clear or preset is paired with the scan flop of the same threshold voltage, drive and clock edge that has the same outputs (``DFFHQNx1`` to ``SDFHx1``, and so on).
+- Clock buffers and inverters. Buffers that drive at least twice the maximum capacitance of ``BUFx2`` of their threshold voltage, and the ``CKINV`` inverters, in LVT and RVT and not barred by the kit.
+- Hold cells. Buffers that drive at most a quarter of ``BUFx2``'s maximum capacitance, which are the ``HB`` delay cells, in LVT and RVT.
+- Tap and tie cells. The RVT well tap of the cell LEF at the distance of the kit's tap script (25 um), and the single RVT tie-high and tie-low cells. The script stops if it finds more or fewer than one of each tie.
+- Fill and port driver. The spacer cells of all three threshold voltages, and ``BUFx2_ASAP7_75t_R`` as the port driver, which the SDCs name for every input and the stitch puts at every scan output.
+
+RC.
+M1 to M7 and the vias take the kit's correlated per-layer values.
+The kit has none for M8 and M9, so those take the extraction rules' resistance and a minimum-pitch capacitance (a wire over the layer below with a neighbour at minimum spacing on each side), scaled by the median ratio of the kit's capacitance to the rules' on M2 to M7.
+Each level's RC file names its signal and clock layers for the wire estimates and ends with the kit's extraction rules, so that placement and global-route estimates price each wire by its likely neighbours.
+The rules replaced the platform values after the wire-capacitance trial (runs/, wire-capacitance correlation, and runs/, rebuild and freeze).
+
+The current set-up reads as follows (``build/tech/summary.txt``, written by ``make tech`` on the installed kit):
+
+=======================================  =======================================================
+item                                     value
+=======================================  =======================================================
+cells read                               606, 243 barred by the kit, none incomplete
+flops with a scan twin                   18 (none for DFFASRHQNx1, DFFHQx4 and DFFLQx4)
+cells barred in synthesis                382
+cells barred in layout                   186
+clock buffers, clock inverters           20, 20
+hold cells                               8 (HB1xp67 to HB4xp67, LVT and RVT)
+M8 and M9 capacitance scale              0.764
+=======================================  =======================================================
+
+Stages
+------
+
+Both levels run the same stages in the same order, with scripts of their own where the levels differ.
+The top adds a hold pass for scan shift between the clock tree and global routing.
+
+=====================  ======================================  =========================================  ====================================
+stage                  make target (slice, top)                script (slice, top)                        reads
+=====================  ======================================  =========================================  ====================================
+synthesis              ``synth-slice``, ``synth-top``          ``tools/synth.tcl``                        RTL, functional SDC, set-up, SRAM
+                                                                                                          view, the slice's slow view at top
+floorplan              ``floorplan-slice``, ``floorplan-top``  ``slice_floorplan.tcl``,                   synthesis netlist, slice LEF at top
+                                                               ``top_floorplan.tcl``
+power grid             as floorplan                            ``slice_power.tcl``, ``top_power.tcl``     floorplan
+scan swap              as floorplan                            ``scan_swap.tcl``                          power grid, RTL
+global placement       ``global-place-slice``, ``-top``        ``global_place.tcl``                       scan swap
+scan stitch            as global placement                     ``scan_stitch.tcl``                        global placement, slice chains at
+                                                                                                          top
+detailed placement     ``place-slice``, ``place-top``          ``detail_place.tcl``                       scan stitch
+clock tree             ``cts-slice``, ``cts-top``              ``clock_tree.tcl``,                        place, slice fast view at top
+                                                               ``top_clock_tree.tcl``
+hold in scan shift     top only, by its database               ``mode_hold.tcl``                          cts, shift SDC
+global route           ``global-route-slice``, ``-top``        ``global_route.tcl``                       cts (slice), hold_shift (top)
+detailed route         ``route-slice``, ``route-top``          ``detail_route.tcl``                       global route and its guides
+ECO                    ``eco-slice``, ``eco-top``              ``eco.tcl``                                route
+final                  ``final-slice``, ``final-top``          ``final.tcl``                              eco
+GDS merge              ``final-slice``, ``final-top``          ``merge_gds.py``                           final DEF, cell LEF and GDS, slice
+                                                                                                          GDS at top
+slice views            ``views-slice``                         ``abstract.tcl``                           slice final
+=====================  ======================================  =========================================  ====================================
+
+Layout scripts are in ``flow/``.
+Every top stage also reads the slice's LEF and slow view, and from the tree on its fast view, so new slice views rerun the top from its floorplan.
+The floorplan targets run through the scan swap, and the global placement targets through the scan stitch.
+A stage without a target of its own is built by naming its database, as in ``make build/petrel_mrc/hold_shift/petrel_mrc.odb``.
+
+Each layout stage leaves ``build/<design>/<stage>/<design>.odb`` and ``<design>.def``, its log ``<stage>.log``, its wall time in ``runtime``, its ``inputs.sha`` and its reports.
+The stage folders are ``floorplan``, ``power``, ``scan_swap``, ``global_place``, ``scan_stitch``, ``place``, ``cts``, ``hold_shift``, ``global_route``, ``route``, ``eco`` and ``final``.
+Synthesis leaves ``build/<design>/synth/<design>.v``, the stages for the equivalence check, a summary and ``synth.log``.
+The GDS is ``build/<design>/final/<design>.gds``, and the slice's views are in ``build/mrc_slice/views``.
+
+Synthesis.
+Synthesis maps the RTL at SS to LVT and RVT with a 5% extra late derate as its setup margin, keeps every RTL register, and maps flops only to cells with a scan twin.
+The top takes the slice as a black box timed by the slice's slow view once the views exist, and guesses the slice's pins at 40% and 60% of the period before that.
+The tools notes (Tools, Synthesis) give the details.
+
+Floorplan.
+The slice is 1,720 sites by 552 rows (92.88 x 149.04 um).
+Its eight banks stand in two halves as facing pairs around 12 um pin channels, and a partial blockage caps the placer's density at 35% over each channel and 4 um into the band between the halves.
+Inputs are on the west edge and outputs on the east edge, on M4 within that band.
+The top's outline follows from the slice LEF and the region widths (40 um west, nine 12 um channels, 20 um east, 4 um above and below the row).
+The slices sit on the 0.048 um M4/M5 grid so that their pins and straps meet the top's tracks.
+Regions hold each hop in its channel and the output logic in the east region through placement.
+Ports are placed on M4 on the west edge and on M7 on the north and south edges (Integration notes, Outline and pins).
+
+Power grid.
+The slice has M1/M2 rails, M3 straps and M5 straps, and the M5 straps are its supply pins and land on the banks' M4 bars.
+The top has M1/M2 rails and M5 to M9 straps, its M6 straps land on the slices' M5 pins, and its M9 straps, 50 um apart on each rail, take the bumps.
+Each rail has an M6 strap every 2.7 um, an M7 strap every 5.4 um and a 2 um M8 strap every 8 um, so that a slice's 55 mA reaches its pins over many vias (runs/, closure of the top).
+Both scripts end by checking that every supply pin is connected and that the grid holds together.
+
+Scan swap.
+Each flop is replaced by its scan twin as a new instance of the same name, place, nets and region, since the database refuses a direct swap between the two masters.
+Flops inside the synchronizer wrappers (``mrc_sync``, ``mrc_reset_sync``) stay plain, and at the top so do the slice chains' channel flops in the hops.
+
+Global placement.
+Cells are placed once without ports, the ports are placed again next to them and buffered, and then the timing-driven placement runs at 65% density in the slice and 60% at the top.
+At the top it times with the ideal latency at the slice clock pins (Clock tree at the top).
+At the top every net on the path from ``rst_n`` to ``det_valid`` (about 900 um under a 750 ps bound) is kept on M6 and M7.
+The slice's channel blockages are removed afterwards, because detailed placement would take them as hard ones.
+
+Scan stitch.
+Chains are built per clock by location, in bands of rows, and run up one column and down the next.
+The slice has four chains, and the top has chains 32 (``ch_clk``) to 35.
+At the top the stitch also traces each slice chain through the channel flops to its port and stops on any count other than k+1 in and k+2 out for slice k, or on a chain over 1,500 flops.
+The scan enable's buffers from placement are removed and a tree of ``BUFx4`` is built by location, at most 24 loads a buffer.
+``chains.rpt`` in the stage folder lists every chain.
+
+Detailed placement.
+Cells are legalized, and setup is repaired with ideal clocks at SS and no margin, at the top with the same ideal latency at the slice clock pins.
+The trial targets in the settings (-62 ps on ``clk``) are only reported.
+From this stage on, every timing report covers all path groups, as sign-off does, because the reset inputs' bounded paths form a group of their own and can be the worst at the top.
+
+Clock tree.
+In the slice, the banks' clock pins are taken off while the tree is built, then each bank gets a copy of the nearest leaf buffer that no clock gate feeds.
+The tree aims at 40 ps skew and 50 ps slew.
+The SDC is read again once the tree exists, because the port budgets count from the registers' mean arrival, and setup and then hold are repaired.
+The top's tree is described below (Clock tree at the top).
+
+Hold in scan shift (top).
+The shift SDC times paths that the functional one leaves out, such as a reset through the test-mode bypass.
+This stage repairs hold in shift at SS and FF to 5 ps, then puts an ``HB4xp67`` delay cell ahead of each end that is still short, for up to six rounds.
+The nets that the reset's path to ``det_valid`` shares with its paths to the registers are under dont_touch during the repair, so the delay cells go onto the registers' branches and not onto the functional path, which has 750 ps across the die (runs/, closure of the top).
+The cells it adds are kept under dont_touch, since the later functional repairs might size them down.
+Without this stage ``rst_n`` into the core reset synchronizer missed removal in shift by 67 ps (runs/, top to GDS).
+
+Global route.
+The nets are routed, and the design is repaired on the global-route estimate, slew and capacitance first, then setup, then hold.
+The hold cells are barred from the slew and setup repairs, because a delay cell used as a buffer leaves slow edges, above all on the scan enable, which the functional mode holds constant and never times.
+At the top a second slew pass keeps 10% off the slew limits for extraction.
+The nets are then routed again in full and the guides are written for detailed routing.
+
+Detailed route.
+The router reads the global-route stage's guides, so the routes are the ones timed there.
+The stage fails on any marker of the check-only pass or any wiring fault, and it saves the database before extraction, which drops the router's patches.
+Timing is then read on extracted wires at SS and FF.
+
+Final.
+Plain fillers close every row.
+Decap cells are left out, since placed after routing they can break spacing to the wires.
+
+GDS merge.
+``flow/merge_gds.py`` (KLayout's Python module) merges the final DEF with the kit's cell GDS.
+The kit has no layout of ``fakeram_256x64``, so the banks stay empty cells in both GDS files.
+The top takes the slice's own GDS for each slice.
+``final-top`` also writes the bump feed points and runs the power-source check (Own checks).
+
+Slice views.
+The views are written from the final slice, one session per corner (slow, typical, fast), since with several corners loaded every view would take the slow clock-to-output.
+Each session times the routed slice on its extracted wires with the built tree, and reads the SDC without its driving cell, because the top drives every slice pin itself.
+The slow session also writes the LEF abstract.
+
+Reruns
+------
+
+A stage reruns only when the content of its inputs changes, never on a date.
+Its ``inputs.sha`` holds the sha256 of the common flow files, the level's settings, the stage script, the previous stage's database and any other input, the netlist, the SDC and the technology set-up, with a line naming the netlist, SDC and set-up folder.
+Make recomputes it every time, writes it only when it differs, and the stage's database depends on that file alone, while earlier stages are order-only prerequisites.
+Synthesis, equivalence and the technology set-up work the same way with an md5 stamp.
+A stage that writes the same bytes again therefore stops the rebuild there, because the next stage sees unchanged inputs.
+
+Clock tree at the top
+---------------------
+
+``clk`` enters on the west edge and runs on a wide-rule M6/M7 trunk, with a ``BUFx16f`` repeater in each of channels 0 to 3, to a ``BUFx24`` root in channel 4.
+From the root, 19 branches of four ``BUFx8`` levels, each driving one pitch of wire, reach the eight slice clock pins and eleven register groups (channels 0 to 8, west and east regions).
+The tree builder then makes each group's register tree and the ``ch_clk`` tree.
+Each register group gets up to 16 ``BUFx4`` pads so that it lands at the mean slice-pin arrival plus the slice's own insertion (``cts(slice_insertion)``, 191 ps at SS and 116 ps at FF, measured flat), which lines the top's registers up with the slices' registers.
+The hand-built part of the tree is fixed and kept under dont_touch, so that no repair or legalizing upsets the balance.
+
+Two changes land with this flow.
+
+Setup again after hold repair.
+Hold repair pads the port inputs by up to about 150 ps at SS, and a setup repair ahead of it left the stage 66 ps short (+73.3 to +6.9 ps in the last run before the change, runs/, closure of the top).
+The stage now repairs setup (hold cells barred), repairs hold, writes ``timing_after_hold.rpt``, repairs setup again with buffer removal off and the hold cells barred, so that the pads stay, and repairs hold once more.
+On the same netlist the stage read +20.4 ps after hold repair and +72.8 ps after the second setup repair, and the routed top rose from +61.2 to +98.6 ps (runs/, closure of the top).
+
+Ideal latency at the slice clock pins.
+Before the tree, global placement and detailed placement time with ideal clocks.
+The slice's timing view carries the slice's own insertion in its arcs, and the tree will put the top's registers at the slice pins' arrival plus that insertion.
+``model_tree_latency`` (``flow/common.tcl``) therefore gives the slice clock pins an ideal latency of minus ``cts(slice_insertion)`` at SS (-191 ps), so that the top's registers and the slices' registers meet at the same time, as they will once the tree is built.
+
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``) runs on the routed database.
+It reads it at the slow and fast corners with the built tree and the functional SDC, extracts with the kit's rules, and looks for what routing left: setup below ``eco(setup_margin)`` at SS, hold below ``eco(hold_margin)`` at FF, and any slew, capacitance or fanout violation.
+
+- With nothing left, it copies the routed database and DEF unchanged, byte for byte, so the final stage sees the same content.
+- Otherwise it repairs slew, capacitance and fanout, then setup with the hold cells barred, then hold, with incremental routing. Cells that did not change are locked while the new and resized ones are legalized, the nets at each added, resized or moved cell lose their wires, and the router routes them again. The stage fails on any router marker or wiring fault.
+
+Slew, capacitance and fanout are counted and repaired with the constraints' constant ports set free (``eco(constant_ports)``), because both modes hold the scan enable constant, so no timing session sees an edge on its tree, while sign-off holds every net to the slew limit.
+
+Each change goes into ``build/<design>/eco/changes.rpt``, with the figures before and after.
+The setup figure there is the worst path of any group, the reset inputs' max-delay paths included, so it can differ from the per-clock summary in ``timing.rpt``.
+The stage does not fail on a miss that repair leaves. The after line shows it, and sign-off judges it.
+
+On the closing layouts the slice leaves the stage nothing to repair, and the top leaves it 47 scan enable pins over the slew limit, which it mends by resizing 212 cells and routing 423 nets again.
+On cases that routing left short it took the slice with the period cut to 1,215 ps from -4.3 to +2.1 ps, and two trial tops from -77.5 to +0.6 ps and from -266.4 to +37.3 ps, with no router marker (runs/, closure of the top).
+
+Stage margins
+-------------
+
+Each stage repairs setup against a margin that shrinks as the wiring becomes known, so that the slack it reports, less its margin, lands within 40 ps of sign-off's (design specification, Stage margins).
+The values are in ``flow/settings/mrc_slice.tcl`` and ``flow/settings/petrel_mrc.tcl``.
+The correlation check measures each stage's slack less its margin against sign-off's, and the last column gives its figures for the closing runs of both levels (runs/, closure of the top), against sign-off's +48.6 ps (slice) and +59.4 ps (top).
+
+=====================  ==================  ====================  =============================
+stage (setting)        setup margin        hold margin           less margin against sign-off
+=====================  ==================  ====================  =============================
+synthesis              5% late derate      none                  -
+placement (place)      0 ps, ideal clocks  none                  slice -24.6 ps, top +66.5 ps
+clock tree (cts)       15 ps               10 ps slice, 5 ps     slice -35.8 ps, top +1.1 ps
+                                           top
+shift hold (hold)      -                   5 ps                  -
+global route (route)   10 ps               10 ps slice, 5 ps     slice -35.1 ps, top -15.9 ps
+                                           top
+detailed route         no repair           no repair             slice -17.9 ps, top +8.8 ps
+ECO (eco)              0 ps                5 ps slice, 0 top     slice -17.9 ps, top +8.7 ps
+=====================  ==================  ====================  =============================
+
+The margins follow from how far the slack moved between stages in the measured runs:
+
+- Placement keeps no margin, because its ideal clocks already leave out the tree's skew and wire. A 60 ps placement margin at the top cost 7,220 resized cells and 398 buffers and made the routed setup slack 53 ps worse, +8.0 against +61.2 ps (runs/, rebuild and freeze).
+- The tree's 15 ps covers the fall from the tree to the routed, extracted slice in its first run, from +29.9 to +18.8 ps, 11.1 ps (runs/, slice to GDS).
+- Global route's 10 ps covers the fall from global route to the routed, extracted level: 6.1 ps in the slice (+24.9 to +18.8 ps, runs/, slice to GDS) and 11.5 ps at the top (+40.7 to +29.2 ps, runs/, top to GDS). With the extraction rules in the estimates the routed slack rose instead in the last whole runs, by 7.2 ps in the slice and 3.2 ps at the top.
+- The ECO repairs to 0 ps, sign-off's own bar, because sign-off has read at or above the routed stage at both levels in every measured run: +18.2 and +17.9 ps in the slice, +3.3 and +0.9 ps at the top (runs/, slice to GDS, top to GDS, rebuild and freeze).
+- The slice keeps 10 ps of hold margin at the tree and global route, and 5 ps at the ECO, because flat timing at the top reads the slice's hold a few ps worse than the slice alone (design specification, Stage margins).
+- The top keeps 5 ps of hold margin. Its slice pins see about 450 ps of insertion, the early and late derates take about a tenth of that from the port paths, and every ps of hold margin on a port input is paid about three times over in setup at SS (runs/, top to GDS).
+
+With the second setup repair at the tree, the top's tree stage came within 1.1 ps of sign-off (70.2 ps out before).
+The top's placement stage stays 66.5 ps out.
+Sign-off's worst paths at the top are the controller inputs, which pay the tree's 5% derates over its whole insertion, because the budgets count from a register's late arrival and the capture takes its early one, and which carry the delay cells of the scan-mode hold repair.
+With ideal clocks neither exists.
+Three changes were tried there (runs/, closure of the top): the ideal latency at the slice clock pins and reports over every path group were kept, and the derates' spread on the ideal clock was dropped, because placement repair then resized 7,226 cells and routing lost 105 ps.
+The item stays in the pending list.
+
+The top's ECO keeps no hold margin.
+In the top's first run sign-off read FF hold 4.2 ps below the routed stage (+4.6 against +8.8 ps, runs/, top to GDS), and in the closing run 1.6 ps below the ECO stage (+5.65 against +7.2 ps), so a hold miss of that size left at the ECO would reach sign-off.
+
+Threads
+-------
+
+Thread counts are fixed in ``flow/settings/common.tcl``.
+``threads(long)`` is 8 for global placement, detailed routing, the ECO and flat timing, and ``threads(short)`` is 4 for every other layout stage and the views.
+Synthesis runs with 8 threads, and the equivalence checker and the simulator in our checks with 4.
+At these counts a run repeats exactly.
+The top rebuilt after the 60 ps placement trial matched the earlier DEF bit for bit (runs/, rebuild and freeze).
+Other counts can give another placement or routing from the same inputs, so the counts must not be changed for a single run.
+
+Tools by step
+-------------
+
+=====================================================  ==================================================
+step                                                   tool
+=====================================================  ==================================================
+technology set-up, placement checks, bump feed points  Python 3
+synthesis and the equivalence reference                synthesis
+equivalence of the slice netlists with the RTL         the equivalence checker
+floorplan to final, views, extraction, flat timing     the router
+four-state reset test, scan shift test                 the simulator
+GDS merge and pictures                                 KLayout's Python module
+flat IR drop of both levels                            OpenROAD's own binary
+sign-off                                               the ``signoff`` command, with its own open tools
+=====================================================  ==================================================
+
+The tools notes (Tools) give each tool's version, its commands and the make includes that call it.
+
+Own checks
+----------
+
+Our own checks cover what the sign-off command does not.
+Each has a case with a bad input that must make it fail.
+The last column names what runs each check: ``make signoff`` after both levels' sign-off runs, ``make ci`` with the landing checks, or ``make final-top``.
+
+===========================  ===============================================  ==========================  ===========
+target                       what it checks                                   bad-input case              run by
+===========================  ===============================================  ==========================  ===========
+``flat-timing``              both levels flat, from their final netlists      ``flat-timing-fails``       signoff
+                             and parasitics: setup and hold at SS and FF      (period cut to 1,000 ps)
+                             in both modes, and ``clk`` skew within 100 ps
+                             over every register and bank clock pin
+``scan-shift-slice``,        each level's latest netlist: traces every        ``scan-shift-slice-fails``  signoff
+``scan-shift-top``           chain and shifts 128 bits through it in the      (links swapped, chain
+                             simulator, giving length and polarity            cut), ``-top-fails``
+``reset-x``                  from an all-unknown start, control outputs are   ``reset-x-fails``           signoff
+                             known by the end of the minimum reset and data   (a flag kept through
+                             is known while valid (RTL, slice netlist)        reset)
+``check-cells``              cell and SLVT counts at each level and for the   ``check-cells-fails``       signoff
+                             block (SLVT at most 35%), slice utilization,     (all RVT made SLVT, a
+                             channel widths                                   slice moved 0.5 um)
+``check-floorplan-slice``,   placed layout against the settings: macros,      ``check-floorplan-fails``,  ci
+``check-floorplan-top``      pins, keep-outs, layers, supply pins, chains,    ``-fails-top``
+                             hops in their channels
+``correlation-slice``,       global-route wire capacitance within 10% of      ``correlation-fails``       signoff
+``correlation-top``          extraction on 90% of nets over 20 um, and        (tree stage slack set to
+                             stage slack less margin within 40 ps of          -60 ps)
+                             sign-off's
+``flat-ir``                  both levels flat, every cell with its sign-off   ``flat-ir-fails`` (every    signoff
+                             power, fed at the bump points: drop within       cell's power doubled)
+                             2.5% per rail, and within 1.9% at the top's
+                             own cells
+``check-power-sources``      the committed bump feed points equal those       a feed point moved by       final-top
+                             written from the final layout of the top         hand (runs/, closure)
+===========================  ===============================================  ==========================  ===========
+
+The power-source check compares ``signoff/petrel_mrc_power.toml``, which sign-off reads, with ``build/petrel_mrc/final/power_sources.toml``, which ``flow/power_sources.py`` writes from the final DEF, and fails on any difference.
+It was seen to fail once on a copy with one feed point moved by 0.5 um.
+The flat IR check runs in OpenROAD's own binary, because the router cannot set an instance's power (tools notes, Steps).
+The flat timing check takes sign-off's netlists and parasitics when ``FLAT_SIGNOFF_TOP`` and ``FLAT_SIGNOFF_SLICE`` name a whole run, and otherwise extracts both final databases itself.
+The correlation check needs a whole sign-off run of each level's final layout.
