@@ -77,15 +77,15 @@ set items [open_items $found]
 
 # NOTHING LEFT
 # The routed database is passed on as it is, byte for byte, so the later
-# stages see unchanged inputs. The copies take the time of writing, which
-# make compares with the stage's input record.
+# stages see unchanged inputs. The copies take the time of writing to the
+# nanosecond, since make compares it with the stage's input record.
 if {[llength $items] == 0} {
   log_line $log "nothing to repair; database unchanged"
   close $log
   foreach suffix {odb def} {
     set copy [file join $reports $design.$suffix]
     file copy -force [file join $route_dir $design.$suffix] $copy
-    file mtime $copy [clock seconds]
+    exec touch $copy
   }
   report_corner_summary $reports/timing.rpt
   exit
