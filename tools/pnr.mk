@@ -9,7 +9,9 @@ TOP_NETLIST ?= build/petrel_mrc/synth/petrel_mrc.v
 TOP_SDC ?= constraints/petrel_mrc.sdc
 
 PNR_COMMON = flow/common.tcl flow/settings/common.tcl
-PNR_TECH_FILES = $(wildcard $(PNR_TECH)/*.tcl $(PNR_TECH)/*.txt)
+# The set-up's files are listed by the shell when a stage's record is written,
+# not when make reads this file: in a clean checkout they do not exist yet.
+PNR_TECH_FILES = $(PNR_TECH)/*.tcl $(PNR_TECH)/*.txt
 PNR_RTL = $(wildcard rtl/*.sv)
 
 .PHONY: floorplan-slice global-place-slice place-slice abstract-slice cts-slice global-route-slice route-slice eco-slice final-slice views-slice \
