@@ -272,6 +272,43 @@ The item stays in the pending list.
 The top's ECO keeps no hold margin.
 In the top's first run sign-off read FF hold 4.2 ps below the routed stage (+4.6 against +8.8 ps, runs/, top to GDS), and in the closing run 1.6 ps below the ECO stage (+5.65 against +7.2 ps), so a hold miss of that size left at the ECO would reach sign-off.
 
+Correlation
+-----------
+
+The specification asks two things of the set-up: the pre-route wire capacitance within 10% of the extracted value on 90% of nets longer than 20 um, and every stage's worst setup slack, less that stage's margin, within 40 ps of sign-off's, at both levels.
+``make correlation-slice`` and ``make correlation-top`` measure both on the routed level and its whole sign-off run.
+
+Method.
+The estimate is the one the stages optimize with.
+``flow/correlation.tcl`` reopens the global-route stage's database, routes it again as that stage did and writes the global-route estimate (``estimate_parasitics -global_routing``) as SPEF.
+``flow/correlation.py`` compares each signal net longer than 20 um as routed with sign-off's extraction of the same layout at SS, leaving out clock nets, and also shows the router's own extraction for comparison.
+For the stage slack it reads each stage's worst setup slack at SS from the stage's own report (every path group), takes off the margin that the stage's repair used, and compares the rest with sign-off's worst setup slack.
+
+Results of the release (runs/, release):
+
+==================================  =================================  =================================
+figure                              slice                              top
+==================================  =================================  =================================
+nets over 20 um within 10%          62.6% of 2,787 (median +2.0%)      36.0% of 7,231 (median +10.2%)
+placement less margin               -24.6 ps                           +66.5 ps
+clock tree less margin              -35.8 ps                           +1.1 ps
+global route less margin            -35.1 ps                           -15.9 ps
+detailed route                      -17.9 ps                           +8.8 ps
+ECO                                 -17.9 ps                           +8.7 ps
+==================================  =================================  =================================
+
+Attempts.
+For the wire capacitance there were three, each judged at both levels against sign-off's extraction of a rebuilt layout (runs/, wire-capacitance correlation, rebuild and freeze, closure of the top).
+The kit's extraction rules in the RC set-up took the slice from 31.3% to 62.6% and the top from 18.9% to 35.9%, and were adopted.
+Lone and crowded capacitance per layer, blended by the global route's usage, took the top to 52.0% on a rebuilt layout and the slice down to 50.8%, and needs an option that only our router reads.
+Double spacing on the hop buses took the top to 56.5%, for 13% more wire and some global-route overflow.
+Neither was adopted.
+What limits the figure is each net's routed neighbours, which the global route's usage predicts poorly, and the layers that detailed routing moves wire to.
+A model given each net's routed neighbours reaches 92.5% in the slice.
+
+For the stage slack the tree stage's 70 ps miss was the hold repair's padding of the port inputs after the setup repair, and a second setup repair took it to +1.1 ps.
+The placement stage stays 66.5 ps out, because the worst paths after the tree are the controller inputs, which pay the tree's derates over the whole insertion and carry the scan mode's hold cells, and neither exists with ideal clocks (Stage margins).
+
 Threads
 -------
 

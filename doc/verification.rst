@@ -328,8 +328,8 @@ In a copy of the mutant check's own build with the same bench, ``+signoff_mutant
 Moved one edge later, the rule gives other counts only at beats 8,952, 8,955 and 8,957, so ``both_resets`` has one point that shows the mutant and ``late_reset`` two.
 
 Before the step-zero scenarios, sign-off's mutant check caught 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic at the top, and 28 of 30 and 19 of 20 in the slice, where it missed mutants 6, 28 and 101.
-With the final bench, step-zero scenarios and coverage tests included, the last whole sign-off runs catch 28 of 30 and 20 of 20 at the top, with mutants 12 and 29 left, and 30 of 30 and 19 of 20 in the slice, with mutant 101 left (see below).
-Those runs came before the cut rule. No whole sign-off run has been made with it, so the top's 29 of 30, with mutant 12 left, is not yet shown by the mutant check itself.
+With the step-zero scenarios and coverage tests, the whole sign-off runs of the last round caught 28 of 30 and 20 of 20 at the top, with mutants 12 and 29 left, and 30 of 30 and 19 of 20 in the slice, with mutant 101 left (see below).
+With the cut rule, the closing whole run of the top catches 29 of 30 and 20 of 20, with mutant 12 left (runs/, closure of the top).
 
 Coverage
 --------
