@@ -17,6 +17,7 @@ slice, to GDS                           sign-off         +37.0       0          
 top, to GDS                             sign-off         +32.5       0           +4.6        0            0      15,627 syn  143,168
 slice, pin-channel density cap         sign-off         +48.6       0           +8.6        0            0      29,340      13,843
 top, channel flops in the RTL           sign-off         +62.1       0           +8.6        0            0      15,899 syn  143,168
+top, closure (grid, ECO, hold cells)   sign-off         +59.4       0           +5.65       0            0      15,899 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -27,3 +28,5 @@ Records:
 - 04_wire_capacitance_correlation.rst: why the capacitance estimate misses, and a trial set-up
 - 05_top_to_gds.rst: the top's clock distribution, routing, flat timing and first sign-off
 - 06_rebuild_and_freeze.rst: both levels rebuilt from the current RTL, the slice's pin-channel density cap, the channel flops in the RTL, estimates with the extraction rules, and the RTL freeze
+- 07_closure.rst: the ECO stage, the top's stage slack, its supply grid and IR drop, the shift-mode hold cells on the reset path, and the wire-capacitance attempts
+- 08_release.rst: make signoff from a clean checkout and the release runs of both levels
