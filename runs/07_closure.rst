@@ -76,7 +76,7 @@ With the SRAM power gone from the top's limits, sign-off's power check passes (3
 
 The drop sits at each slice's middle height.
 The check puts each slice's power on the nodes of its M5 pin straps at y = 78.552 um, so a slice's 55 mA leaves the top's grid along one row.
-Rerunning the check's own step with a layer made lossless gives its share: M5 (the slices' pin straps) 25.7 mV of the 41.6, M6 8.4, M7 12.4, M8 7.1 and M9 4.9 (the shares overlap).
+With one layer made lossless at a time, the same analysis gives each layer's share: M5 (the slices' pin straps) 25.7 mV of the 41.6, M6 8.4, M7 12.4, M8 7.1 and M9 4.9 (the shares overlap).
 In the design the slice's cells draw their current all over the slice, so we wrote a flat check (``make flat-ir``): both levels' final layouts merged, every cell at its place with its power from the two sign-off runs (the slice's SRAMs with the limits' 2 mW on top), the kit's layer and via resistance from the technology set-up, and the rails fed at the committed bump points.
 On the same layout it read VDD 3.52% at an SRAM of slice 3 and 2.87% at the top's own cells, and VSS 3.32% and 2.53%, against 2.5% per rail and the top's share of 1.9%.
 So the grid was short as well.
@@ -92,7 +92,10 @@ M8 1.6 um every 25 um (before)                        3.48%        2.55%        
 M8 2.0 um every 8 um                                  2.00%        1.01%        -266.4 ps, then see below
 M8 as above, M7 every 10.8 um                         1.35%        0.66%        -77.5 ps
 M8 as above, M7 every 10.8 um, M6 every 5.4 um        0.96%        0.67%        not routed
+M8 as above, M7 every 5.4 um, M6 every 2.7 um         0.96%        0.96%        +68.2 ps (adopted, below)
 ====================================================  ===========  ===========  ============================
+
+The last row is the flat check on the closing layout, with the top's own cells.
 
 The wider M8 took the flat drop within both limits, and signal layers are untouched by it.
 The routed trials, though, lost up to 370 ps on the reset path to ``det_valid``, which has 750 ps across 900 um.
