@@ -8,7 +8,10 @@ SLICE_SDC ?= constraints/mrc_slice.sdc
 TOP_NETLIST ?= build/petrel_mrc/synth/petrel_mrc.v
 TOP_SDC ?= constraints/petrel_mrc.sdc
 
-PNR_COMMON = flow/common.tcl flow/settings/common.tcl
+# The flow's steps that only laypnr's own commands express
+export PNR_ROUTER_PROCS := $(CURDIR)/tools/router.tcl
+
+PNR_COMMON = flow/common.tcl flow/settings/common.tcl tools/router.tcl
 # The set-up's files are listed by the shell when a stage's record is written,
 # not when make reads this file: in a clean checkout they do not exist yet.
 PNR_TECH_FILES = $(PNR_TECH)/*.tcl $(PNR_TECH)/*.txt
