@@ -25,7 +25,7 @@ set ::clock_tree_built $routed
 read_constraints $sdc_file
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules -for_timing
+  extract_routed
 } else {
   estimate_parasitics -placement
 }

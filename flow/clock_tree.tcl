@@ -22,8 +22,8 @@ foreach inst [macros] {
 puts "PNR: cts: [dict size $banks] bank clock pins taken off the tree"
 
 # TREE
-clock_tree_synthesis -buf_list $tech::clock_buffers -max_skew $cts(max_skew) \
-  -max_slew $cts(max_slew) -sink_clustering_max_diameter $cts(cluster_diameter)
+build_clock_tree $cts(max_skew) $cts(max_slew) -buf_list $tech::clock_buffers \
+  -sink_clustering_max_diameter $cts(cluster_diameter)
 
 # BANKS ON THE LEAVES
 # Each bank gets a buffer of its own beside its clock pin, a copy of the leaf
@@ -85,7 +85,7 @@ dict for {inst net} $banks {
   }
   $iterm connect [[$leaf_buffer findITerm A] getNet]
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
-    -load_pins [sta::db_to_sta_pin $iterm] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -load_pins [iterm_pin $iterm] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name bank_clock_$index -net_name bank_clock_$index
   puts [format "PNR: cts: %s beside a copy of %s, whose input is driven %.1f um away" [$inst getName] \
     [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
@@ -144,6 +144,6 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew.rpt
 report_clock_arrivals $reports/latency.rpt
 report_corner_summary $reports/timing.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+report_failing_endpoints $reports/failing.tsv 200
 
 save_stage cts

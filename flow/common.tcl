@@ -62,6 +62,11 @@ proc read_libraries {corner} {
   }
 }
 
+# ROUTER
+# The few steps that OpenROAD's commands cannot express are procs of the file
+# that the make include names.
+source [file normalize $::env(PNR_ROUTER_PROCS)]
+
 proc load_tech {} {
   global design
   source [tech_file cells.tcl]
@@ -102,6 +107,45 @@ proc read_constraints {file} {
   if {[llength $::sdc_unmatched] > 0} {
     error "[llength $::sdc_unmatched] constraint queries in $file match nothing"
   }
+}
+
+# TIMER OBJECTS
+proc iterm_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Both modes hold the scan enable (and the top's test mode) constant, so a
+# session with either SDC sees no edge on its nets, while sign-off holds every
+# net to the slew and capacitance limits. Design repair and its counts set the
+# constant ports free for a while.
+proc free_constants {} {
+  global constant_ports
+  foreach {port value} $constant_ports {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+proc hold_constants {} {
+  global constant_ports
+  foreach {port value} $constant_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+proc repair_design_free {args} {
+  free_constants
+  repair_design {*}$args
+  hold_constants
+}
+
+# Routed wires for the timer
+proc extract_routed {} {
+  global kit build
+  set spef [file join $build extracted_[pid].spef]
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 }
 
 # STAGES
@@ -173,7 +217,7 @@ proc route_upper_layer_paths {} {
   global place
   set nets [upper_layer_path_nets]
   if {[llength $nets] > 0} {
-    set_net_routing -layers $place(upper_layers) [get_nets $nets]
+    route_nets_on_layers $place(upper_layers) [get_nets $nets]
     puts "PNR: [llength $nets] nets on $place(upper_layers) along $place(upper_layer_paths)"
   }
 }
@@ -460,7 +504,29 @@ proc report_timing_files {dir} {
   # reset ports form a group of their own.
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
     -fields {capacitance slew fanout} -digits 1 > $dir/paths.rpt
-  report_failing_paths -format tsv -max_count 200 -file $dir/failing.tsv
+  report_failing_endpoints $dir/failing.tsv 200
+}
+
+# The worst late path of each failing end, worst first, in ps
+proc report_failing_endpoints {file count} {
+  set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set channel [open $file w]
+  puts $channel [join {end start check launch_clock capture_clock slack arrival required pins} \t]
+  foreach end [lrange $ends 0 [expr {$count - 1}]] {
+    set row [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+      [$end check_role]]
+    foreach property {startpoint_clock endpoint_clock} {
+      set clock [get_property $end $property]
+      lappend row [expr {$clock eq "" ? "-" : [get_name $clock]}]
+    }
+    foreach time [list [$end slack] [$end data_arrival_time] [$end data_required_time]] {
+      lappend row [format %.1f [sta::time_sta_ui $time]]
+    }
+    lappend row [llength [[$end path] pins]]
+    puts $channel [join $row \t]
+  }
+  close $channel
 }
 
 # Setup slack per clock against the trial targets in the settings
@@ -553,7 +619,7 @@ proc report_clock_arrivals {file {macro_clock clk}} {
     foreach inst [macros] {
       set iterm [$inst findITerm $macro_clock]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        with_output_to_variable text {report_arrival -scene $corner -digits 1 [sta::db_to_sta_pin $iterm]}
+        with_output_to_variable text {report_arrival -scene $corner -digits 1 [iterm_pin $iterm]}
         puts $channel "[$inst getName]/$macro_clock $corner: [string trim $text]"
       }
     }

@@ -10,11 +10,7 @@ read_guides [file join $build global_route $design.guide]
 
 # ROUTE
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-detailed_route -check_only -output_drc $reports/drc_check.rpt
-set channel [open $reports/drc_check.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-set faults [check_wiring]
+lassign [check_routed_layout $reports/drc_check.rpt] markers faults
 puts "PNR: route: $markers router markers, $faults wiring faults"
 if {$markers > 0 || $faults > 0} {
   error "routing left $markers markers and $faults wiring faults"
@@ -28,8 +24,8 @@ report_wire_length -summary -detailed_route
 save_stage route
 
 # TIMING
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules -for_timing
+extract_routed
 report_clock_skew -digits 1 > $reports/skew.rpt
 report_clock_arrivals $reports/latency.rpt
 report_corner_summary $reports/timing.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+report_failing_endpoints $reports/failing.tsv 200

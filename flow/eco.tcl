@@ -7,7 +7,7 @@ open_stage_corners route $cts(corners)
 set block [ord::get_db_block]
 set reports [stage_dir eco]
 set route_dir [file join $build route]
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules -for_timing
+extract_routed
 
 # MISSES LEFT BY ROUTING
 proc worst {check corner} {
@@ -19,24 +19,8 @@ proc worst {check corner} {
   sta::time_sta_ui [$path slack]
 }
 
-# Both modes hold the scan enable constant, so a session with either SDC sees
-# no edge on its tree, while sign-off holds every net to the slew and
-# capacitance limits. The limits are counted, and repaired, with the
-# constraints' constant ports set free.
-proc free_constants {} {
-  global eco
-  foreach {port value} $eco(constant_ports) {
-    unset_case_analysis [get_ports $port]
-  }
-}
-
-proc hold_constants {} {
-  global eco
-  foreach {port value} $eco(constant_ports) {
-    set_case_analysis $value [get_ports $port]
-  }
-}
-
+# The limits are counted, and repaired, with the constraints' constant ports
+# set free.
 proc misses {} {
   set found [dict create setup [worst setup slow] hold [worst hold fast]]
   free_constants
@@ -195,11 +179,7 @@ log_line $log "[dict size $nets] nets routed again"
 # ROUTE AGAIN
 global_route -end_incremental
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-detailed_route -check_only -output_drc $reports/drc_check.rpt
-set channel [open $reports/drc_check.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-set faults [check_wiring]
+lassign [check_routed_layout $reports/drc_check.rpt] markers faults
 log_line $log "routing: $markers router markers, $faults wiring faults"
 if {$markers > 0 || $faults > 0} {
   close $log
@@ -210,11 +190,11 @@ check_supplies 0
 save_stage eco
 
 # TIMING AFTER
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules -for_timing
+extract_routed
 set found [misses]
 log_line $log [format "after: setup %.1f ps (slow), hold %.1f ps (fast), %d slew, %d capacitance, %d fanout violations" \
   [dict get $found setup] [dict get $found hold] [dict get $found slew] [dict get $found capacitance] [dict get $found fanout]]
 close $log
 report_clock_skew -digits 1 > $reports/skew.rpt
 report_corner_summary $reports/timing.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+report_failing_endpoints $reports/failing.tsv 200

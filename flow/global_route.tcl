@@ -24,7 +24,7 @@ unset_dont_use $tech::hold_cells
 repair_timing -hold -hold_margin $route(hold_margin)
 if {[info exists route(slew_margin)]} {
   set_dont_use $tech::hold_cells
-  repair_design -slew_margin $route(slew_margin) -case_ports
+  repair_design_free -slew_margin $route(slew_margin)
   unset_dont_use $tech::hold_cells
 }
 detailed_placement -max_displacement $place(max_displacement)
@@ -45,6 +45,6 @@ report_wire_length -summary -global_route
 report_clock_skew -digits 1 > $reports/skew.rpt
 report_clock_arrivals $reports/latency.rpt
 report_corner_summary $reports/timing.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+report_failing_endpoints $reports/failing.tsv 200
 
 save_stage global_route

@@ -412,7 +412,7 @@ while {[llength [set loads [enable_loads $enable_net]]] > 1} {
     }
     set count [llength $group]
     insert_buffer -buffer_cell $scan(enable_buffer) \
-      -load_pins [lmap item $group {sta::db_to_sta_pin [lindex $item 0]}] \
+      -load_pins [lmap item $group {iterm_pin [lindex $item 0]}] \
       -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
       -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index
     incr index
@@ -423,7 +423,7 @@ puts "PNR: scan enable: $added buffers built in $level levels"
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_free
 report_scan_enable
 global_connect
 

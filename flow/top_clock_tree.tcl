@@ -174,7 +174,7 @@ dict for {group iterms} $groups {
   dict set leaf_nets $group $net
 }
 foreach net [concat $tree_nets $slice_nets] {
-  set_net_routing -layers $cts(layers) [get_nets [$net getName]]
+  route_nets_on_layers $cts(layers) [get_nets [$net getName]]
 }
 puts "PNR: cts: trunk and branches, [llength $tree_cells] buffers, rows at [format %.2f $low] and [format %.2f $high] um"
 detailed_placement -max_displacement $place(max_displacement)
@@ -182,8 +182,8 @@ detailed_placement -max_displacement $place(max_displacement)
 # REGISTER TREES
 set channel_clock_net [[$block findBTerm ch_clk] getNet]
 set tree_names [lmap net [concat [dict values $leaf_nets] [list $channel_clock_net]] {$net getName}]
-clock_tree_synthesis -clk_nets $tree_names -buf_list $tech::clock_buffers -max_skew $cts(max_skew) \
-  -max_slew $cts(max_slew) -sink_clustering_max_diameter $cts(cluster_diameter)
+build_clock_tree $cts(max_skew) $cts(max_slew) -clk_nets $tree_names -buf_list $tech::clock_buffers \
+  -sink_clustering_max_diameter $cts(cluster_diameter)
 
 # ARRIVALS
 # The midway between early and late arrival at a clock pin, per corner, and
@@ -194,7 +194,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 proc arrival {iterm corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 [sta::db_to_sta_pin $iterm]}
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [iterm_pin $iterm]}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clk arrival at [[$iterm getInst] getName]: $text"
   }
@@ -267,7 +267,7 @@ proc add_pad {group} {
   global block cts dbu pads
   set last [$block findInst clock_${group}_$cts(branch_levels)_buffer]
   lassign [$last getLocation] x y
-  set pad [insert_buffer -buffer_cell $cts(pad_buffer) -load_pins [sta::db_to_sta_pin [$last findITerm A]] \
+  set pad [insert_buffer -buffer_cell $cts(pad_buffer) -load_pins [iterm_pin [$last findITerm A]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_pad_$group -net_name clock_pad_$group]
   dict lappend pads $group [sta::sta_to_db_inst $pad]
@@ -399,6 +399,6 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew.rpt
 report_clock_arrivals $reports/latency.rpt
 report_corner_summary $reports/timing.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+report_failing_endpoints $reports/failing.tsv 200
 
 save_stage cts

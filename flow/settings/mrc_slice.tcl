@@ -47,6 +47,7 @@ set scan(enable_port) scan_en
 set scan(in_port) scan_in
 set scan(out_port) scan_out
 set scan(non_scan_modules) {mrc_sync mrc_reset_sync}
+set constant_ports {scan_en 0}   ;# held by the functional SDC, free in design repair
 
 # PLACEMENT
 set place(density) 0.65
@@ -70,5 +71,4 @@ set route(hold_margin) 10
 
 # ECO
 set eco(setup_margin) 0                      ;# ps, sign-off's own bar
-set eco(constant_ports) {scan_en 0}               ;# as the functional SDC holds it
 set eco(hold_margin) 5                       ;# ps, hold inside a slice reads up to 5 ps worse in flat timing

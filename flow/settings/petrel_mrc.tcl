@@ -62,6 +62,7 @@ set scan(out_port) scan_out
 set scan(non_scan_modules) {mrc_sync mrc_reset_sync}
 set scan(non_scan_registers) {scan_(east|west)_stage}   ;# the slice chains' channel flops
 set scan(slice_chains) build/mrc_slice/scan_stitch/chains.rpt
+set constant_ports {scan_en 0 test_mode 0}   ;# held by the functional SDC, free in design repair
 
 # PLACEMENT
 set place(density) 0.60
@@ -105,7 +106,6 @@ set route(slew_margin) 10                    ;# percent of the slew limits
 
 # ECO
 set eco(setup_margin) 0                      ;# ps, sign-off's own bar
-set eco(constant_ports) {scan_en 0 test_mode 0}   ;# as the functional SDC holds them
 set eco(hold_margin) 0
 
 # FLAT TIMING
