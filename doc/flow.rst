@@ -223,7 +223,7 @@ It reads it at the slow and fast corners with the built tree and the functional 
 - With nothing left, it copies the routed database and DEF unchanged, byte for byte, so the final stage sees the same content.
 - Otherwise it repairs slew, capacitance and fanout, then setup with the hold cells barred, then hold, with incremental routing. Cells that did not change are locked while the new and resized ones are legalized, the nets at each added, resized or moved cell lose their wires, and the router routes them again. The stage fails on any router marker or wiring fault.
 
-Slew, capacitance and fanout are counted and repaired with the constraints' constant ports set free (``eco(constant_ports)``), because both modes hold the scan enable constant, so no timing session sees an edge on its tree, while sign-off holds every net to the slew limit.
+Slew, capacitance and fanout are counted and repaired with the constraints' constant ports set free (``constant_ports``, as in the design repair of the scan stitch and global route stages), because both modes hold the scan enable constant, so no timing session sees an edge on its tree, while sign-off holds every net to the slew limit.
 
 Each change goes into ``build/<design>/eco/changes.rpt``, with the figures before and after.
 The setup figure there is the worst path of any group, the reset inputs' max-delay paths included, so it can differ from the per-clock summary in ``timing.rpt``.
