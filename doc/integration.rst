@@ -240,8 +240,15 @@ For each port and edge, the worst register's setup or hold is compared with the 
 Only rounding and the router's own modelling separate the two.
 On the closing layout the late clock-to-output arcs come out 0.9 to 1.6 ps above the block's paths, and every other arc at SS and FF within 0.7 ps.
 At TT one arc misses the bound: the falling setup arc of ``m_axis_tready`` reads -169.88 ps in the model against -166.34 ps in the block, 3.54 ps optimistic, so ``make views`` ends with the compare failing.
-We have not found the cause.
-The same arc reads 0.31 ps off at FF and within 0.4 ps at SS, where the SoC signs off, and the miss is listed with the open items.
+The cause lies in the router's model writer, and no input of the session changes it.
+The block's worst register for this arc is ``u_response_queue.count[1]``, and its path passes the full adder ``_26519_`` from ``CI`` to ``CON`` and on by the cell's own arc from ``CON`` to ``SN`` (26.6 and 10.2 ps).
+The writer leaves out late paths that take this arc from one output of a cell to another.
+With ``count[1]`` as the only checked register, the written setup arcs read -169.91 ps falling and -176.75 ps rising, the block's figures with that arc disabled, against -166.34 and -173.18 ps with it, and disabling the arc does not move the written model.
+So the model takes the next register, ``count[2]``, at -169.88 ps.
+At SS, where the SoC signs off, the written figure of ``count[1]`` is 5.5 ps optimistic too, but ``tap_word[0]`` is later there and sets the arc; at FF ``count[2]`` lies 0.31 ps below ``count[1]``, which is the difference seen.
+With the arc disabled in all 196 full adders, no other figure of the block moves by more than 0.01 ps but the falling hold of ``s_axis_tvalid``, by 1.03 ps through a slew, so no other port's worst path takes such an arc.
+OpenSTA's writer, on the same netlist, parasitics and SDC, moves by 3.0 ps when the arc is disabled, so it counts the path.
+The miss is listed with the open items.
 The bound of 3 ps otherwise holds with room, while a model from the wrong corner, without parasitics or with ideal clocks moves the arcs by tens to hundreds of picoseconds.
 
 ===========================  ===========  ===========  ===========
