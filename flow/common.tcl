@@ -116,7 +116,7 @@ proc iterm_pin {iterm} {
 
 # Both modes hold the scan enable (and the top's test mode) constant, so a
 # session with either SDC sees no edge on its nets, while sign-off holds every
-# net to the slew and capacitance limits. Design repair and its counts set the
+# net to the slew and capacitance limits. The ECO's counts and repairs set the
 # constant ports free for a while.
 proc free_constants {} {
   global constant_ports
@@ -132,9 +132,24 @@ proc hold_constants {} {
   }
 }
 
+# Design repair in the placement stages frees the port nets alone: the
+# constant moves to the pins that the port drives, so that the logic behind
+# them stays constant while the port's own net is buffered.
 proc repair_design_free {args} {
-  free_constants
+  global constant_ports
+  set held {}
+  foreach {port value} $constant_ports {
+    set pins [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]]
+    unset_case_analysis [get_ports $port]
+    if {[llength $pins] > 0} {
+      set_case_analysis $value $pins
+      lappend held $value $pins
+    }
+  }
   repair_design {*}$args
+  foreach {value pins} $held {
+    unset_case_analysis $pins
+  }
   hold_constants
 }
 
