@@ -129,11 +129,14 @@ module mrc_hop
   end
 
   // CHECKS
-  // The checks start after the first reset, because a random start state can break them before reset has acted.
+  // The checks start once the reset has been low for 16 cycles, because a random start state fills the reset's
+  // synchronizer and hop stages with up to 11 cycles of noise that a shorter wait takes for a reset.
+  int unsigned reset_cycles = 0;
   bit checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n_in) checks_on <= 1'b1;
+    reset_cycles <= !reset_n_in ? reset_cycles + 1 : 0;
+    if (!reset_n_in && reset_cycles >= 15) checks_on <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -444,12 +444,15 @@ module mrc_slice
   );
 
   // ASSERTIONS
-  // The checks start after the first reset and stay off while the reset is high or unknown, because a random
-  // start state and the hop-delayed reset can break them before reset has acted.
+  // The checks start once the reset has been high for 16 cycles and stay off while it is high or unknown. From a
+  // random start state the reset's synchronizer and hop stages hold up to 11 cycles of noise, which a shorter wait
+  // takes for a reset, so the slice's inputs could still be random when the checks begin.
+  int unsigned reset_cycles = 0;
   bit checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) checks_on <= 1'b1;
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset && reset_cycles >= 15) checks_on <= 1'b1;
   end
 
   assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(bank_write && busy))
