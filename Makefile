@@ -3,6 +3,25 @@ SIGNOFF ?= signoff
 MUTANT_CORES ?= 12
 export TMPDIR ?= /tmp
 
+# SPEED GRADES
+# GRADE is empty for the released 800 MHz grade and 900 for the 900 MHz one. The 900 MHz grade
+# builds under build/900 and reads the constraints, design files and sign-off configurations
+# whose names end in _900.
+GRADE ?=
+ifneq ($(filter-out 900,$(GRADE)),)
+$(error GRADE is empty for 800 MHz or 900, not $(GRADE))
+endif
+BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+TOP_DESIGN := $(if $(GRADE),designs/petrel_mrc$(GRADE_SUFFIX).json,design.json)
+SLICE_DESIGN := designs/mrc_slice$(GRADE_SUFFIX).json
+
+# The sign-off command keeps each configuration's runs in build/signoff, in a folder named after
+# the file, for every grade.
+SIGNOFF_RUNS := build/signoff
+SIGNOFF_SLICE := mrc_slice$(GRADE_SUFFIX)
+SIGNOFF_TOP := petrel_mrc$(GRADE_SUFFIX)
+
 .PHONY: all lock model-test cases bench bench-slice mutants early check-floorplan ci signoff clean
 
 all: place-slice place-top
@@ -25,16 +44,17 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run signoff/petrel_mrc.toml --only lock,design,bench --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
 bench-slice:
-	$(SIGNOFF) run signoff/mrc_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+	$(SIGNOFF) run signoff/$(SIGNOFF_SLICE).toml --only lock,design,bench --out $(BUILD)/signoff/bench_slice
 
 mutants:
-	$(SIGNOFF) run signoff/petrel_mrc.toml --only mutants,coverage -j $(MUTANT_CORES) --out build/signoff/mutants
+	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml --only mutants,coverage -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants
 
 clean:
-	rm -rf build/mrc_slice build/petrel_mrc build/tech build/signoff
+	rm -rf $(BUILD)/mrc_slice $(BUILD)/petrel_mrc $(BUILD)/tech $(BUILD)/signoff \
+	  $(if $(GRADE),$(SIGNOFF_RUNS)/$(SIGNOFF_SLICE) $(SIGNOFF_RUNS)/$(SIGNOFF_TOP))
 
 # LANDING CHECKS
 ci:
@@ -47,9 +67,14 @@ ci:
 signoff:
 	@status=0; \
 	$(MAKE) final-slice views-slice final-top || status=1; \
-	$(SIGNOFF) run signoff/mrc_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/petrel_mrc.toml || status=1; \
+	$(SIGNOFF) run signoff/$(SIGNOFF_SLICE).toml || status=1; \
+	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml || status=1; \
 	for check in flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells correlation-slice correlation-top; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# 900 MHZ GRADE
+# Any target with -900 added, such as signoff-900 or views-900, runs for the 900 MHz grade.
+%-900:
+	$(MAKE) GRADE=900 $*

@@ -193,6 +193,35 @@ Make recomputes it every time, writes it only when it differs, and the stage's d
 Synthesis, equivalence and the technology set-up work the same way with an md5 stamp.
 A stage that writes the same bytes again therefore stops the rebuild there, because the next stage sees unchanged inputs.
 
+Speed grades
+------------
+
+The block has two speed grades, built from the same RTL, outline and scripts.
+The released grade runs ``clk`` at 800 MHz, and the 900 MHz grade runs it at 900 MHz (1,111.1 ps) with the port budgets unchanged in picoseconds.
+Every make target builds the 800 MHz grade.
+``make GRADE=900 TARGET``, or ``make TARGET-900``, builds the 900 MHz grade, as in ``make final-top-900`` or ``make signoff-900``, and each grade keeps its own files and results:
+
+=======================  ==============================================  ==============================================
+item                     800 MHz                                         900 MHz
+=======================  ==============================================  ==============================================
+build folder             ``build/``                                      ``build/900/``
+functional SDC           ``constraints/LEVEL.sdc``                       ``constraints/LEVEL_900.sdc``
+shift SDC                ``constraints/LEVEL_shift.sdc``                 ``constraints/petrel_mrc_shift_900.sdc``, and
+                                                                         the slice's 800 MHz one
+settings                 ``flow/settings/LEVEL.tcl``                     the same, then ``flow/settings/LEVEL_900.tcl``
+design files             ``design.json``, ``designs/mrc_slice.json``     ``designs/petrel_mrc_900.json``,
+                                                                         ``designs/mrc_slice_900.json``
+sign-off configurations  ``signoff/LEVEL.toml``                          ``signoff/LEVEL_900.toml``
+bump feed points         ``signoff/petrel_mrc_power.toml``               ``signoff/petrel_mrc_900_power.toml``
+sign-off runs            ``build/signoff/LEVEL``                         ``build/signoff/LEVEL_900``
+=======================  ==============================================  ==============================================
+
+The slice's shift SDC has no term that depends on the core period, so both grades share it.
+A grade's settings file holds only what differs from the level's, each value with its reason.
+The top's sets the path to the grade's own slice chains, and the slice's holds nothing.
+Our own checks read the grade's build folder and sign-off runs.
+``make clean`` removes the 800 MHz grade's folders and every sign-off run, and ``make clean-900`` the 900 MHz grade's alone.
+
 Clock tree at the top
 ---------------------
 
@@ -348,7 +377,7 @@ The last column names what runs each check: ``make signoff`` after both levels' 
 target                       what it checks                                   bad-input case              run by
 ===========================  ===============================================  ==========================  ===========
 ``flat-timing``              both levels flat, from their final netlists      ``flat-timing-fails``       signoff
-                             and parasitics: setup and hold at SS and FF      (period cut to 1,000 ps)
+                             and parasitics: setup and hold at SS and FF      (period cut by a fifth)
                              in both modes, and ``clk`` skew within 100 ps
                              over every register and bank clock pin
 ``scan-shift-slice``,        each level's latest netlist: traces every        ``scan-shift-slice-fails``  signoff

@@ -286,6 +286,7 @@ The slice's budgets follow from that hop:
 - Output, early: the hop register's hold (3 ps) and 20 ps of skew, so -0.025 ns.
 
 The rest of the period is the slice's own, so each port needs only its flop and a buffer inside the slice.
+The derivation holds unchanged for the 900 MHz grade, because none of its terms depends on the period.
 
 Stage margins
 -------------

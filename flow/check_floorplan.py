@@ -21,6 +21,10 @@ set root [lindex $argv 0]
 set design [lindex $argv 1]
 source [file join $root flow settings common.tcl]
 source [file join $root flow settings $design.tcl]
+set grade [lindex $argv 3]
+if {$grade ne ""} {
+  source [file join $root flow settings ${design}_$grade.tcl]
+}
 proc set_routing_layers {args} {}
 source [lindex $argv 2]
 set arrays {}
@@ -62,9 +66,9 @@ def tcl_list(text):
     return items
 
 
-def load_settings(design, tech):
+def load_settings(design, tech, grade):
     layers = os.path.join(tech, f"layers_{design}.tcl")
-    result = subprocess.run(["tclsh", "/dev/stdin", ROOT, design, layers], input=DUMP,
+    result = subprocess.run(["tclsh", "/dev/stdin", ROOT, design, layers, grade], input=DUMP,
                             capture_output=True, text=True, env={**os.environ, "FLOW_HOME": os.environ.get(
                                 "FLOW_HOME", "/opt/orfs/flow")})
     if result.returncode != 0:
@@ -565,15 +569,17 @@ def main():
     parser.add_argument("design", choices=["mrc_slice", "petrel_mrc"])
     parser.add_argument("def_file")
     parser.add_argument("--tech", default=os.path.join(ROOT, "build", "tech"))
-    parser.add_argument("--lef", action="append", default=[], help="more LEF views, such as the slice's")
+    parser.add_argument("--slice-lef", default=os.path.join(ROOT, "build", "mrc_slice", "views", "mrc_slice.lef"))
+    parser.add_argument("--grade", default="", help="speed grade whose settings follow the level's, such as 900")
+    parser.add_argument("--lef", action="append", default=[], help="more LEF views")
     args = parser.parse_args()
 
-    settings = load_settings(args.design, args.tech)
+    settings = load_settings(args.design, args.tech, args.grade)
     with open(os.path.join(args.tech, "lef.txt")) as handle:
         lefs = [line.strip() for line in handle if line.strip()]
     lefs.append(settings["kit"]["sram_lef"])
     if args.design == "petrel_mrc":
-        lefs.append(os.path.join(ROOT, "build", "mrc_slice", "views", "mrc_slice.lef"))
+        lefs.append(args.slice_lef)
     macros, layers = read_lef(lefs + args.lef)
     layout = read_def(args.def_file)
 

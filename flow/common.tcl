@@ -3,15 +3,26 @@ source $root/flow/settings/common.tcl
 set design $::env(DESIGN)
 source $root/flow/settings/$design.tcl
 
+# SPEED GRADE
+# A grade other than 800 MHz sets what differs on top of the level's settings,
+# and builds under a root of its own.
+if {[info exists ::env(PNR_GRADE)] && $::env(PNR_GRADE) ne ""} {
+  source $root/flow/settings/${design}_$::env(PNR_GRADE).tcl
+}
+set build_root [file join $root build]
+if {[info exists ::env(PNR_BUILD_ROOT)]} {
+  set build_root [file join $root $::env(PNR_BUILD_ROOT)]
+}
+
 # A trial run can keep its stages apart and change settings on top.
-set build [file join $root build $design]
+set build [file join $build_root $design]
 if {[info exists ::env(PNR_BUILD)]} {
   set build [file normalize $::env(PNR_BUILD)]
 }
 if {[info exists ::env(PNR_TRIAL)]} {
   source $::env(PNR_TRIAL)
 }
-set views [file join $root build mrc_slice views]
+set views [file join $build_root mrc_slice views]
 
 # INPUTS
 # The make include names the netlist, the constraints and the technology

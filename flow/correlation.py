@@ -153,13 +153,17 @@ def stage_margin(script, settings):
     if not used:
         return 0.0, "none"
     key = used.pop()
-    found = []
+    margin = None
     for path in settings:
         with open(path) as handle:
-            found += re.findall(rf"^set {key}\(setup_margin\)\s+(-?[\d.]+)", handle.read(), re.M)
-    if len(found) != 1:
-        raise Unreadable(f"{key}(setup_margin) is set {len(found)} times in {', '.join(settings)}")
-    return float(found[0]), f"{key}(setup_margin)"
+            found = re.findall(rf"^set {key}\(setup_margin\)\s+(-?[\d.]+)", handle.read(), re.M)
+        if len(found) > 1:
+            raise Unreadable(f"{key}(setup_margin) is set {len(found)} times in {path}")
+        if found:
+            margin = float(found[0])
+    if margin is None:
+        raise Unreadable(f"{key}(setup_margin) is set in none of {', '.join(settings)}")
+    return margin, f"{key}(setup_margin)"
 
 
 def stage_wns(path):
@@ -212,6 +216,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of a whole sign-off run")
     parser.add_argument("--signoff-layout", required=True, help="layout that the sign-off run read")
     parser.add_argument("--stages", help="folder of the stage reports; default build/LEVEL")
+    parser.add_argument("--settings", nargs="+", help="the flow's settings files in the order it reads them, "
+                        "a later one overriding; default common.tcl and LEVEL.tcl")
     parser.add_argument("--min-length", type=float, default=20.0, help="um")
     parser.add_argument("--band", type=float, default=10.0, help="percent")
     parser.add_argument("--share", type=float, default=90.0, help="percent of nets")
@@ -274,7 +280,7 @@ def main():
         else:
             lines.append(f"{level}: stage WNS less the stage's setup margin, with no sign-off WNS to compare")
             failures.append("stage slack: no sign-off WNS to compare with")
-        settings = [os.path.join(ROOT, "flow", "settings", name) for name in ("common.tcl", f"{level}.tcl")]
+        settings = args.settings or [os.path.join(ROOT, "flow", "settings", name) for name in ("common.tcl", f"{level}.tcl")]
         scripts = stage_scripts(level)
         for stage, name in STAGES:
             if stage not in scripts:
