@@ -2,7 +2,7 @@
         scan-shift-top-fails reset-x reset-x-rtl reset-x-slice reset-x-fails check-cells check-cells-fails \
         correlation correlation-slice correlation-top correlation-fails
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_ROUTER ?= laypnr
 CHECK_SIMULATOR ?= poppy
 CHECK_PYTHON ?= $(or $(PYTHON),python3)
@@ -16,7 +16,7 @@ CHECK_SRAM_MODEL := tb/models/fakeram_256x64.v
 # LATEST STAGES
 # Each check reads the last stage of each level that has a database, and names it.
 CHECK_STAGES := final route global_route cts place scan_stitch
-check_latest = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard build/$(1)/$(stage)/$(1).odb),$(stage))))
+check_latest = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
 CHECK_SLICE_STAGE ?= $(call check_latest,mrc_slice)
 CHECK_TOP_STAGE ?= $(call check_latest,petrel_mrc)
 
@@ -44,12 +44,12 @@ endef
 # The kit's models are RVT alone. LVT and SLVT cells have the same function, so the copy that is
 # simulated names each cell by its RVT twin.
 define check_netlist
-	@test -n "$(3)" || { echo "$(1): no database in build/$(2)"; exit 1; }
+	@test -n "$(3)" || { echo "$(1): no database in $(BUILD)/$(2)"; exit 1; }
 	@mkdir -p $(4)
 	@echo "$(1): $(2) at stage $(3)"
-	@CHECK_ODB=build/$(2)/$(3)/$(2).odb CHECK_NETLIST=$(4)/layout.v \
+	@CHECK_ODB=$(BUILD)/$(2)/$(3)/$(2).odb CHECK_NETLIST=$(4)/layout.v \
 	  $(CHECK_ROUTER) -no_init -exit -log $(4)/netlist.log tests/scan/write_netlist.tcl > /dev/null \
-	  || { tail -5 $(4)/netlist.log; echo "$(1): cannot write the netlist of build/$(2)/$(3)"; exit 1; }
+	  || { tail -5 $(4)/netlist.log; echo "$(1): cannot write the netlist of $(BUILD)/$(2)/$(3)"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(4)/layout.v > $(4)/netlist.v
 endef
 
@@ -58,13 +58,13 @@ CHECK_SCAN_TOP := $(CHECKS)/scan_top
 
 scan-netlist-slice:
 	$(call check_netlist,scan-netlist-slice,mrc_slice,$(CHECK_SLICE_STAGE),$(CHECK_SCAN_SLICE))
-	$(CHECK_PYTHON) tests/scan/trace_chains.py build/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def \
-	  --report build/mrc_slice/scan_stitch/chains.rpt --out $(CHECK_SCAN_SLICE)/chains.dat --order $(CHECK_SCAN_SLICE)/order.txt
+	$(CHECK_PYTHON) tests/scan/trace_chains.py $(BUILD)/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def \
+	  --report $(BUILD)/mrc_slice/scan_stitch/chains.rpt --out $(CHECK_SCAN_SLICE)/chains.dat --order $(CHECK_SCAN_SLICE)/order.txt
 
 scan-netlist-top: scan-netlist-slice
 	$(call check_netlist,scan-netlist-top,petrel_mrc,$(CHECK_TOP_STAGE),$(CHECK_SCAN_TOP))
-	$(CHECK_PYTHON) tests/scan/trace_chains.py build/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def \
-	  --report build/petrel_mrc/scan_stitch/chains.rpt --block mrc_slice=$(CHECK_SCAN_SLICE)/chains.dat \
+	$(CHECK_PYTHON) tests/scan/trace_chains.py $(BUILD)/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def \
+	  --report $(BUILD)/petrel_mrc/scan_stitch/chains.rpt --block mrc_slice=$(CHECK_SCAN_SLICE)/chains.dat \
 	  --out $(CHECK_SCAN_TOP)/chains.dat --order $(CHECK_SCAN_TOP)/order.txt
 
 CHECK_SCAN_SLICE_FILES = tests/scan/scan_shift_tb.sv $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL)
@@ -104,9 +104,9 @@ CHECK_RESET_FILES = tests/reset/reset_x_tb.sv $(CHECK_KIT)/verilog/stdcell/asap7
 
 reset-x: reset-x-rtl reset-x-slice
 
-$(CHECK_RESET)/files.f: design.json
+$(CHECK_RESET)/files.f: $(TOP_DESIGN)
 	@mkdir -p $(@D)
-	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(TOP_DESIGN)"))["files"]))' > $@
 
 reset-x-rtl: $(CHECK_RESET)/files.f
 	$(call check_sim,reset-x-rtl,$(CHECK_RESET)/rtl.log,RESET-X,--top reset_x_tb -f $(CHECK_RESET)/files.f $(CHECK_RESET_FILES))
@@ -126,20 +126,22 @@ reset-x-fails: $(CHECK_RESET)/files.f
 	  -f $(CHECK_RESET)/fails/files.f $(CHECK_RESET_FILES))
 
 # CELLS AND CHANNELS
+CHECK_CELL_VIEWS = --tech $(BUILD)/tech --slice-lef $(BUILD)/mrc_slice/views/mrc_slice.lef
+
 check-cells:
 	@test -n "$(CHECK_SLICE_STAGE)" -a -n "$(CHECK_TOP_STAGE)" || { echo "check-cells: a level has no database"; exit 1; }
 	@echo "check-cells: mrc_slice at stage $(CHECK_SLICE_STAGE), petrel_mrc at stage $(CHECK_TOP_STAGE)"
 	@mkdir -p $(CHECKS)
-	$(CHECK_PYTHON) flow/check_cells.py --slice build/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def \
-	  --top build/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def --out $(CHECKS)/cells.txt
+	$(CHECK_PYTHON) flow/check_cells.py --slice $(BUILD)/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def \
+	  --top $(BUILD)/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def $(CHECK_CELL_VIEWS) --out $(CHECKS)/cells.txt
 
 # Copies with every RVT cell of the slice made SLVT and slice 4 moved 0.5 um east.
 check-cells-fails:
 	@mkdir -p $(CHECKS)/cells_fails
-	sed -E '/TAPCELL/!s/(_ASAP7_75t_)R \+/\1SL +/' build/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def > $(CHECKS)/cells_fails/mrc_slice.def
-	awk '$$2 == "u_slice_4" && $$3 == "mrc_slice" { $$7 = $$7 + 500 } 1' build/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def \
+	sed -E '/TAPCELL/!s/(_ASAP7_75t_)R \+/\1SL +/' $(BUILD)/mrc_slice/$(CHECK_SLICE_STAGE)/mrc_slice.def > $(CHECKS)/cells_fails/mrc_slice.def
+	awk '$$2 == "u_slice_4" && $$3 == "mrc_slice" { $$7 = $$7 + 500 } 1' $(BUILD)/petrel_mrc/$(CHECK_TOP_STAGE)/petrel_mrc.def \
 	  > $(CHECKS)/cells_fails/petrel_mrc.def
-	@$(CHECK_PYTHON) flow/check_cells.py --slice $(CHECKS)/cells_fails/mrc_slice.def --top $(CHECKS)/cells_fails/petrel_mrc.def \
+	@$(CHECK_PYTHON) flow/check_cells.py --slice $(CHECKS)/cells_fails/mrc_slice.def --top $(CHECKS)/cells_fails/petrel_mrc.def $(CHECK_CELL_VIEWS) \
 	  > $(CHECKS)/cells_fails/cells.txt; status=$$?; cat $(CHECKS)/cells_fails/cells.txt; \
 	  test $$status -eq 1 && grep -q "FAIL mrc_slice: SLVT" $(CHECKS)/cells_fails/cells.txt \
 	  && grep -q "FAIL petrel_mrc: channel between u_slice_3 and u_slice_4 is 12.500 um" $(CHECKS)/cells_fails/cells.txt \
@@ -152,16 +154,16 @@ check-cells-fails:
 CHECK_IR := $(CHECKS)/flat_ir
 CHECK_IR_TOOL ?= openroad
 CHECK_IR_TIMEOUT ?= 1800
-CHECK_IR_LEFS = $(shell cat build/tech/lef.txt) $(CHECK_KIT)/lef/fakeram_256x64.lef
+CHECK_IR_LEFS = $(shell cat $(BUILD)/tech/lef.txt) $(CHECK_KIT)/lef/fakeram_256x64.lef
 
 # flat_ir NAME, FOLDER, LOG, MORE ENVIRONMENT
 define flat_ir
 	@mkdir -p $(2)
-	$(CHECK_PYTHON) flow/flat_ir.py --top-def build/petrel_mrc/final/petrel_mrc.def --slice-def build/mrc_slice/final/mrc_slice.def \
-	  --top-power build/signoff/petrel_mrc/power/instances.tsv --slice-power build/signoff/mrc_slice/power/instances.tsv \
-	  --sources signoff/petrel_mrc_power.toml --slice-limits signoff/mrc_slice.limits.toml \
+	$(CHECK_PYTHON) flow/flat_ir.py --top-def $(BUILD)/petrel_mrc/final/petrel_mrc.def --slice-def $(BUILD)/mrc_slice/final/mrc_slice.def \
+	  --top-power $(SIGNOFF_RUNS)/$(SIGNOFF_TOP)/power/instances.tsv --slice-power $(SIGNOFF_RUNS)/$(SIGNOFF_SLICE)/power/instances.tsv \
+	  --sources $(TOP_POWER_SOURCES) --slice-limits signoff/$(SIGNOFF_SLICE).limits.toml \
 	  --out-def $(2)/flat.def --out-tcl $(2)/flat_power.tcl
-	@start=$$(date +%s); FLAT_IR_DIR=$(2) FLAT_IR_VOLTS=0.7 FLAT_IR_RC=build/tech/rc_petrel_mrc.tcl FLAT_IR_LEFS="$(CHECK_IR_LEFS)" $(4) \
+	@start=$$(date +%s); FLAT_IR_DIR=$(2) FLAT_IR_VOLTS=0.7 FLAT_IR_RC=$(BUILD)/tech/rc_petrel_mrc.tcl FLAT_IR_LEFS="$(CHECK_IR_LEFS)" $(4) \
 	  timeout $(CHECK_IR_TIMEOUT) $(CHECK_IR_TOOL) -no_splash -no_init -threads $(CHECK_THREADS) -exit flow/flat_ir.tcl > $(3) 2>&1; \
 	  status=$$?; grep '^FLAT IR' $(3); echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
 	  if [ $$status -eq 124 ]; then echo "$(1): time-out after $(CHECK_IR_TIMEOUT) s"; fi; echo $$status > $(2)/status
@@ -181,17 +183,17 @@ flat-ir-fails:
 
 # CORRELATION
 # Both figures need the routed level and a whole sign-off run of its final layout.
-CHECK_SIGNOFF_SLICE ?= build/signoff/mrc_slice/report.json
-CHECK_SIGNOFF_TOP ?= build/signoff/petrel_mrc/report.json
+CHECK_SIGNOFF_SLICE ?= $(SIGNOFF_RUNS)/$(SIGNOFF_SLICE)/report.json
+CHECK_SIGNOFF_TOP ?= $(SIGNOFF_RUNS)/$(SIGNOFF_TOP)/report.json
 
 # check_parasitics NAME, LEVEL, FOLDER
 define check_parasitics
-	@test -f build/$(2)/route/$(2).odb || { mkdir -p $(CHECKS); \
+	@test -f $(BUILD)/$(2)/route/$(2).odb || { mkdir -p $(CHECKS); \
 	  echo "FAIL $(2) is not routed (latest stage $(or $(call check_latest,$(2)),none)), so neither figure can be made" \
 	  | tee $(CHECKS)/correlation_$(2).txt; exit 1; }
 	@mkdir -p $(3)
 	@for step in estimate extract; do \
-	  DESIGN=$(2) PNR_NETLIST=build/$(2)/synth/$(2).v PNR_SDC=constraints/$(2).sdc PNR_TECH=build/tech \
+	  DESIGN=$(2) PNR_NETLIST=$(BUILD)/$(2)/synth/$(2).v PNR_SDC=constraints/$(2)$(GRADE_SUFFIX).sdc PNR_TECH=$(BUILD)/tech \
 	  CORRELATION_DIR=$(3) CORRELATION_STEP=$$step \
 	    $(CHECK_ROUTER) -no_init -exit -log $(3)/$$step.log flow/correlation.tcl > /dev/null \
 	    || { tail -5 $(3)/$$step.log; echo "$(1): $$step failed, see $(3)/$$step.log"; exit 1; }; \
@@ -200,8 +202,9 @@ endef
 
 # check_correlation LEVEL, FOLDER, SIGN-OFF REPORT, OUTPUT, MORE ARGUMENTS
 check_correlation = $(CHECK_PYTHON) flow/correlation.py $(1) --estimate $(2)/estimate.spef --extracted $(2)/extracted.spef \
-  --signoff-spef $(dir $(3))parasitics/SS.spef --routed build/$(1)/route/$(1).def \
-  --signoff $(3) --signoff-layout build/$(1)/final/$(1).def --out $(4) $(5)
+  --signoff-spef $(dir $(3))parasitics/SS.spef --routed $(BUILD)/$(1)/route/$(1).def \
+  --signoff $(3) --signoff-layout $(BUILD)/$(1)/final/$(1).def --out $(4) --stages $(BUILD)/$(1) \
+  --settings flow/settings/common.tcl flow/settings/$(1).tcl $(call pnr_grade_settings,$(1)) $(5)
 
 correlation: correlation-slice correlation-top
 
@@ -219,16 +222,16 @@ CHECK_CORRELATION_FAILS := $(CHECKS)/correlation_fails
 correlation-fails:
 	$(call check_parasitics,correlation-fails,mrc_slice,$(CHECKS)/correlation_mrc_slice)
 	@mkdir -p $(addprefix $(CHECK_CORRELATION_FAILS)/,place cts global_route route eco)
-	@cp build/mrc_slice/place/paths.rpt $(CHECK_CORRELATION_FAILS)/place/
-	@for stage in cts global_route route eco; do cp build/mrc_slice/$$stage/timing.rpt $(CHECK_CORRELATION_FAILS)/$$stage/; done
+	@cp $(BUILD)/mrc_slice/place/paths.rpt $(CHECK_CORRELATION_FAILS)/place/
+	@for stage in cts global_route route eco; do cp $(BUILD)/mrc_slice/$$stage/timing.rpt $(CHECK_CORRELATION_FAILS)/$$stage/; done
 	sed -i -E 's/^(slow +clk +setup worst +)[-0-9.]+ ps/\1-60.0 ps/' $(CHECK_CORRELATION_FAILS)/cts/timing.rpt
-	@! cmp -s build/mrc_slice/cts/timing.rpt $(CHECK_CORRELATION_FAILS)/cts/timing.rpt || { echo "correlation-fails: the copy changed nothing"; exit 1; }
+	@! cmp -s $(BUILD)/mrc_slice/cts/timing.rpt $(CHECK_CORRELATION_FAILS)/cts/timing.rpt || { echo "correlation-fails: the copy changed nothing"; exit 1; }
 	@$(call check_correlation,mrc_slice,$(CHECKS)/correlation_mrc_slice,$(CHECK_SIGNOFF_SLICE),$(CHECK_CORRELATION_FAILS)/correlation.txt,--stages $(CHECK_CORRELATION_FAILS)) \
 	  > /dev/null; status=$$?; grep -E "cts|FAIL" $(CHECK_CORRELATION_FAILS)/correlation.txt; \
 	  test $$status -eq 1 && grep -q "^FAIL stage slack: cts is -" $(CHECK_CORRELATION_FAILS)/correlation.txt \
 	  && echo "correlation-fails: failed as it must" || { echo "correlation-fails: the bad input was not caught"; exit 1; }
 
 # The landing checks prove the netlist of the last stage they place equal to the RTL.
-build/mrc_slice/scan_stitch/mrc_slice.v: build/mrc_slice/scan_stitch/mrc_slice.odb
-	CHECK_ODB=$< CHECK_NETLIST=$@ $(CHECK_ROUTER) -no_init -exit -log build/mrc_slice/scan_stitch/netlist.log \
+$(BUILD)/mrc_slice/scan_stitch/mrc_slice.v: $(BUILD)/mrc_slice/scan_stitch/mrc_slice.odb
+	CHECK_ODB=$< CHECK_NETLIST=$@ $(CHECK_ROUTER) -no_init -exit -log $(BUILD)/mrc_slice/scan_stitch/netlist.log \
 	  tests/scan/write_netlist.tcl > /dev/null

@@ -1,15 +1,20 @@
 PNR_ROUTER ?= laypnr
 PNR_PYTHON ?= $(PYTHON_EXE)
-PNR_TECH ?= build/tech
-PNR_VIEWS = build/mrc_slice/views
+PNR_TECH ?= $(BUILD)/tech
+PNR_VIEWS = $(BUILD)/mrc_slice/views
 
-SLICE_NETLIST ?= build/mrc_slice/synth/mrc_slice.v
-SLICE_SDC ?= constraints/mrc_slice.sdc
-TOP_NETLIST ?= build/petrel_mrc/synth/petrel_mrc.v
-TOP_SDC ?= constraints/petrel_mrc.sdc
+SLICE_NETLIST ?= $(BUILD)/mrc_slice/synth/mrc_slice.v
+SLICE_SDC ?= constraints/mrc_slice$(GRADE_SUFFIX).sdc
+TOP_NETLIST ?= $(BUILD)/petrel_mrc/synth/petrel_mrc.v
+TOP_SDC ?= constraints/petrel_mrc$(GRADE_SUFFIX).sdc
 
 # The flow's steps that only laypnr's own commands express
 export PNR_ROUTER_PROCS := $(CURDIR)/tools/router.tcl
+
+# Every session reads the grade's own settings and builds under its root.
+export PNR_GRADE := $(GRADE)
+export PNR_BUILD_ROOT := $(BUILD)
+pnr_grade_settings = $(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl)
 
 PNR_COMMON = flow/common.tcl flow/settings/common.tcl tools/router.tcl
 # The set-up's files are listed by the shell when a stage's record is written,
@@ -26,70 +31,70 @@ pnr-force:
 
 # $(call pnr_stage,DESIGN,STAGE,SCRIPT,INPUTS,NETLIST,SDC)
 # Runs SCRIPT in a fresh laypnr session and leaves DESIGN.odb, DESIGN.def, the
-# log and the wall time in build/DESIGN/STAGE. A stage reruns only when the
+# log and the wall time in $(BUILD)/DESIGN/STAGE. A stage reruns only when the
 # content of its inputs changes: inputs.sha holds the hashes of its scripts,
 # settings and input files and is rewritten only when they differ, and earlier
 # stages are order-only prerequisites, so dates never count.
 define pnr_stage
-build/$(1)/$(2)/inputs.sha: pnr-force | $(4) $(5) $(6)
+$(BUILD)/$(1)/$(2)/inputs.sha: pnr-force | $(4) $(5) $(6)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(PNR_COMMON) flow/settings/$(1).tcl $(3) $(4) $(5) $(6) $(PNR_TECH_FILES); \
+	@{ sha256sum $(PNR_COMMON) flow/settings/$(1).tcl $(call pnr_grade_settings,$(1)) $(3) $(4) $(5) $(6) $(PNR_TECH_FILES); \
 	   echo "netlist $(5) sdc $(6) tech $(PNR_TECH)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	@echo "$(1): $(2)"
 	@start=$$$$(date +%s); \
 	DESIGN=$(1) PNR_NETLIST=$(5) PNR_SDC=$(6) PNR_TECH=$(PNR_TECH) \
-	  $(PNR_ROUTER) -no_init -exit -log build/$(1)/$(2)/$(2).log $(3) > /dev/null \
-	  || { tail -5 build/$(1)/$(2)/$(2).log; echo "$(1): $(2) failed, see build/$(1)/$(2)/$(2).log"; exit 1; }; \
-	echo "$$$$(( $$$$(date +%s) - start )) s" > build/$(1)/$(2)/runtime; \
-	grep '^PNR:' build/$(1)/$(2)/$(2).log || true
+	  $(PNR_ROUTER) -no_init -exit -log $(BUILD)/$(1)/$(2)/$(2).log $(3) > /dev/null \
+	  || { tail -5 $(BUILD)/$(1)/$(2)/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/$(2)/$(2).log"; exit 1; }; \
+	echo "$$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2)/runtime; \
+	grep '^PNR:' $(BUILD)/$(1)/$(2)/$(2).log || true
 endef
 
 # SLICE
 $(eval $(call pnr_stage,mrc_slice,floorplan,flow/slice_floorplan.tcl,,$(SLICE_NETLIST),$(SLICE_SDC)))
-$(eval $(call pnr_stage,mrc_slice,power,flow/slice_power.tcl,build/mrc_slice/floorplan/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
-$(eval $(call pnr_stage,mrc_slice,scan_swap,flow/scan_swap.tcl,build/mrc_slice/power/mrc_slice.odb $(PNR_RTL),$(SLICE_NETLIST),$(SLICE_SDC)))
-$(eval $(call pnr_stage,mrc_slice,global_place,flow/global_place.tcl,build/mrc_slice/scan_swap/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
-$(eval $(call pnr_stage,mrc_slice,scan_stitch,flow/scan_stitch.tcl,build/mrc_slice/global_place/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
-$(eval $(call pnr_stage,mrc_slice,place,flow/detail_place.tcl,build/mrc_slice/scan_stitch/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,power,flow/slice_power.tcl,$(BUILD)/mrc_slice/floorplan/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,scan_swap,flow/scan_swap.tcl,$(BUILD)/mrc_slice/power/mrc_slice.odb $(PNR_RTL),$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,global_place,flow/global_place.tcl,$(BUILD)/mrc_slice/scan_swap/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/mrc_slice/global_place/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,place,flow/detail_place.tcl,$(BUILD)/mrc_slice/scan_stitch/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
-floorplan-slice: build/mrc_slice/scan_swap/mrc_slice.odb
-global-place-slice: build/mrc_slice/scan_stitch/mrc_slice.odb
-place-slice: build/mrc_slice/place/mrc_slice.odb
+floorplan-slice: $(BUILD)/mrc_slice/scan_swap/mrc_slice.odb
+global-place-slice: $(BUILD)/mrc_slice/scan_stitch/mrc_slice.odb
+place-slice: $(BUILD)/mrc_slice/place/mrc_slice.odb
 
 # SLICE TO GDS
-$(eval $(call pnr_stage,mrc_slice,cts,flow/clock_tree.tcl,build/mrc_slice/place/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,cts,flow/clock_tree.tcl,$(BUILD)/mrc_slice/place/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
-$(eval $(call pnr_stage,mrc_slice,global_route,flow/global_route.tcl,build/mrc_slice/cts/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,global_route,flow/global_route.tcl,$(BUILD)/mrc_slice/cts/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
-$(eval $(call pnr_stage,mrc_slice,route,flow/detail_route.tcl,build/mrc_slice/global_route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,route,flow/detail_route.tcl,$(BUILD)/mrc_slice/global_route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
-$(eval $(call pnr_stage,mrc_slice,eco,flow/eco.tcl,build/mrc_slice/route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,eco,flow/eco.tcl,$(BUILD)/mrc_slice/route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
-$(eval $(call pnr_stage,mrc_slice,final,flow/final.tcl,build/mrc_slice/eco/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,final,flow/final.tcl,$(BUILD)/mrc_slice/eco/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
 # The kit has no layout of fakeram_256x64, so the banks stay empty cells.
 PNR_KIT = $(FLOW_HOME)/platforms/asap7
 PNR_CELL_GDS = $(foreach vt,L R SL,$(PNR_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-build/mrc_slice/final/mrc_slice.gds: build/mrc_slice/final/mrc_slice.odb flow/merge_gds.py
-	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def build/mrc_slice/final/mrc_slice.def \
+$(BUILD)/mrc_slice/final/mrc_slice.gds: $(BUILD)/mrc_slice/final/mrc_slice.odb flow/merge_gds.py
+	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def $(BUILD)/mrc_slice/final/mrc_slice.def \
 	  --top mrc_slice $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(PNR_KIT)/lef/fakeram_256x64.lef) \
 	  $(addprefix --gds ,$(PNR_CELL_GDS)) --allow-empty 'fakeram.*' --out $@
 
-cts-slice: build/mrc_slice/cts/mrc_slice.odb
-global-route-slice: build/mrc_slice/global_route/mrc_slice.odb
-route-slice: build/mrc_slice/route/mrc_slice.odb
-eco-slice: build/mrc_slice/eco/mrc_slice.odb
-final-slice: build/mrc_slice/final/mrc_slice.gds
+cts-slice: $(BUILD)/mrc_slice/cts/mrc_slice.odb
+global-route-slice: $(BUILD)/mrc_slice/global_route/mrc_slice.odb
+route-slice: $(BUILD)/mrc_slice/route/mrc_slice.odb
+eco-slice: $(BUILD)/mrc_slice/eco/mrc_slice.odb
+final-slice: $(BUILD)/mrc_slice/final/mrc_slice.gds
 
 # SLICE VIEWS
 # From the finished slice, one session a corner, so that each view holds that
 # corner's delays alone.
 SLICE_VIEW_STAGE ?= final
-SLICE_VIEW_ODB = build/mrc_slice/$(SLICE_VIEW_STAGE)/mrc_slice.odb
+SLICE_VIEW_ODB = $(BUILD)/mrc_slice/$(SLICE_VIEW_STAGE)/mrc_slice.odb
 
 $(PNR_VIEWS)/inputs.sha: pnr-force | $(SLICE_VIEW_ODB)
 	@mkdir -p $(@D)
@@ -111,43 +116,43 @@ views-slice abstract-slice: $(PNR_VIEWS)/mrc_slice.lef
 # TOP
 PNR_TOP_VIEWS = $(PNR_VIEWS)/mrc_slice.lef $(PNR_VIEWS)/mrc_slice_slow.lib
 $(eval $(call pnr_stage,petrel_mrc,floorplan,flow/top_floorplan.tcl,$(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call pnr_stage,petrel_mrc,power,flow/top_power.tcl,build/petrel_mrc/floorplan/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call pnr_stage,petrel_mrc,scan_swap,flow/scan_swap.tcl,build/petrel_mrc/power/petrel_mrc.odb $(PNR_RTL) $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call pnr_stage,petrel_mrc,global_place,flow/global_place.tcl,build/petrel_mrc/scan_swap/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call pnr_stage,petrel_mrc,scan_stitch,flow/scan_stitch.tcl,build/petrel_mrc/global_place/petrel_mrc.odb build/mrc_slice/scan_stitch/chains.rpt $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call pnr_stage,petrel_mrc,place,flow/detail_place.tcl,build/petrel_mrc/scan_stitch/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,power,flow/top_power.tcl,$(BUILD)/petrel_mrc/floorplan/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,scan_swap,flow/scan_swap.tcl,$(BUILD)/petrel_mrc/power/petrel_mrc.odb $(PNR_RTL) $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,global_place,flow/global_place.tcl,$(BUILD)/petrel_mrc/scan_swap/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/petrel_mrc/global_place/petrel_mrc.odb $(BUILD)/mrc_slice/scan_stitch/chains.rpt $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,place,flow/detail_place.tcl,$(BUILD)/petrel_mrc/scan_stitch/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
-floorplan-top: build/petrel_mrc/scan_swap/petrel_mrc.odb
-global-place-top: build/petrel_mrc/scan_stitch/petrel_mrc.odb
-place-top: build/petrel_mrc/place/petrel_mrc.odb
+floorplan-top: $(BUILD)/petrel_mrc/scan_swap/petrel_mrc.odb
+global-place-top: $(BUILD)/petrel_mrc/scan_stitch/petrel_mrc.odb
+place-top: $(BUILD)/petrel_mrc/place/petrel_mrc.odb
 
 # TOP TO GDS
 # From the tree on, the top is timed at the slow and fast corners together.
 PNR_TOP_CORNER_VIEWS = $(PNR_TOP_VIEWS) $(PNR_VIEWS)/mrc_slice_fast.lib
-$(eval $(call pnr_stage,petrel_mrc,cts,flow/top_clock_tree.tcl,build/petrel_mrc/place/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,cts,flow/top_clock_tree.tcl,$(BUILD)/petrel_mrc/place/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 # Scan shift times paths that the functional constraints leave out, so its
 # hold is repaired in a stage of its own.
-TOP_SHIFT_SDC ?= constraints/petrel_mrc_shift.sdc
-$(eval $(call pnr_stage,petrel_mrc,hold_shift,flow/mode_hold.tcl,build/petrel_mrc/cts/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SHIFT_SDC)))
+TOP_SHIFT_SDC ?= constraints/petrel_mrc_shift$(GRADE_SUFFIX).sdc
+$(eval $(call pnr_stage,petrel_mrc,hold_shift,flow/mode_hold.tcl,$(BUILD)/petrel_mrc/cts/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SHIFT_SDC)))
 
-$(eval $(call pnr_stage,petrel_mrc,global_route,flow/global_route.tcl,build/petrel_mrc/hold_shift/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,global_route,flow/global_route.tcl,$(BUILD)/petrel_mrc/hold_shift/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
-$(eval $(call pnr_stage,petrel_mrc,route,flow/detail_route.tcl,build/petrel_mrc/global_route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,route,flow/detail_route.tcl,$(BUILD)/petrel_mrc/global_route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
-$(eval $(call pnr_stage,petrel_mrc,eco,flow/eco.tcl,build/petrel_mrc/route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,eco,flow/eco.tcl,$(BUILD)/petrel_mrc/route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
-$(eval $(call pnr_stage,petrel_mrc,final,flow/final.tcl,build/petrel_mrc/eco/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,final,flow/final.tcl,$(BUILD)/petrel_mrc/eco/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
-cts-top: build/petrel_mrc/cts/petrel_mrc.odb
-global-route-top: build/petrel_mrc/global_route/petrel_mrc.odb
-route-top: build/petrel_mrc/route/petrel_mrc.odb
-eco-top: build/petrel_mrc/eco/petrel_mrc.odb
+cts-top: $(BUILD)/petrel_mrc/cts/petrel_mrc.odb
+global-route-top: $(BUILD)/petrel_mrc/global_route/petrel_mrc.odb
+route-top: $(BUILD)/petrel_mrc/route/petrel_mrc.odb
+eco-top: $(BUILD)/petrel_mrc/eco/petrel_mrc.odb
 
 # The slice's own GDS brings its cells and wires; the kit's files fill in the
 # standard cells of both levels.
-TOP_FINAL = build/petrel_mrc/final
-SLICE_GDS = build/mrc_slice/final/mrc_slice.gds
+TOP_FINAL = $(BUILD)/petrel_mrc/final
+SLICE_GDS = $(BUILD)/mrc_slice/final/mrc_slice.gds
 
 $(TOP_FINAL)/petrel_mrc.gds: $(TOP_FINAL)/petrel_mrc.odb flow/merge_gds.py $(SLICE_GDS)
 	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def $(TOP_FINAL)/petrel_mrc.def \
@@ -159,16 +164,18 @@ $(TOP_FINAL)/power_sources.toml: $(TOP_FINAL)/petrel_mrc.odb flow/power_sources.
 
 # Sign-off reads the bump feed points from the committed copy, which must
 # equal the one written from the final layout.
+TOP_POWER_SOURCES = signoff/petrel_mrc$(GRADE_SUFFIX)_power.toml
+
 check-power-sources: $(TOP_FINAL)/power_sources.toml
-	@cmp -s $< signoff/petrel_mrc_power.toml \
-	  || { echo "signoff/petrel_mrc_power.toml differs from $<: copy it after checking the straps"; exit 1; }
+	@cmp -s $< $(TOP_POWER_SOURCES) \
+	  || { echo "$(TOP_POWER_SOURCES) differs from $<: copy it after checking the straps"; exit 1; }
 
 final-top: $(TOP_FINAL)/petrel_mrc.gds check-power-sources
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics: sign-off's where a whole run left
 # them, else extracted here from the final databases.
-FLAT_DIR = build/petrel_mrc/flat
+FLAT_DIR = $(BUILD)/petrel_mrc/flat
 FLAT_SIGNOFF_TOP ?=
 FLAT_SIGNOFF_SLICE ?=
 FLAT_TOP_NETLIST ?= $(if $(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TOP)/layout/final.v,$(FLAT_DIR)/petrel_mrc.v)
@@ -182,7 +189,7 @@ $(FLAT_DIR)/petrel_mrc.v $(FLAT_DIR)/petrel_mrc.spef &: $(TOP_FINAL)/petrel_mrc.
 	  $(PNR_ROUTER) -no_init -exit -log $(FLAT_DIR)/extract_petrel_mrc.log flow/extract.tcl > /dev/null
 
 # The slice's DEF, which has no rule here, stands for its final database.
-$(FLAT_DIR)/mrc_slice.v $(FLAT_DIR)/mrc_slice.spef &: build/mrc_slice/final/mrc_slice.def flow/extract.tcl
+$(FLAT_DIR)/mrc_slice.v $(FLAT_DIR)/mrc_slice.spef &: $(BUILD)/mrc_slice/final/mrc_slice.def flow/extract.tcl
 	@mkdir -p $(FLAT_DIR)
 	DESIGN=mrc_slice PNR_NETLIST=$(SLICE_NETLIST) PNR_SDC=$(SLICE_SDC) PNR_TECH=$(PNR_TECH) PNR_OUT=$(FLAT_DIR) \
 	  $(PNR_ROUTER) -no_init -exit -log $(FLAT_DIR)/extract_mrc_slice.log flow/extract.tcl > /dev/null
@@ -206,9 +213,9 @@ flat-timing: $(FLAT_INPUTS) flow/flat_timing.tcl
 	grep '^FLAT:' $(FLAT_DIR)/flat_shift.log; \
 	exit $$status
 
-# The check must fail when the core clock's period is cut to 1000 ps.
+# The check must fail when the core clock's period is cut by a fifth (to 1000 ps at 800 MHz).
 flat-timing-fails: $(FLAT_INPUTS) flow/flat_timing.tcl
-	@sed 's/-period 1250 /-period 1000 /' $(TOP_SDC) > $(FLAT_DIR)/period_cut.sdc
+	@awk '$$1 == "create_clock" && $$3 == "clk" { $$5 = $$5 * 0.8 } 1' $(TOP_SDC) > $(FLAT_DIR)/period_cut.sdc
 	@cmp -s $(TOP_SDC) $(FLAT_DIR)/period_cut.sdc && { echo "flat-timing-fails: the case changed nothing"; exit 1; } || true
 	@$(call flat_run,func,$(FLAT_DIR)/period_cut.sdc,$(FLAT_DIR)/period_cut.log); status=$$?; \
 	grep '^FLAT:' $(FLAT_DIR)/period_cut.log; \
@@ -217,18 +224,22 @@ flat-timing-fails: $(FLAT_INPUTS) flow/flat_timing.tcl
 # CHECKS AND PICTURES
 check-floorplan: check-floorplan-slice check-floorplan-top
 
-check-floorplan-slice: build/mrc_slice/place/mrc_slice.odb
-	$(PNR_PYTHON) flow/check_floorplan.py --tech $(PNR_TECH) mrc_slice build/mrc_slice/place/mrc_slice.def
+# The checks read the grade's settings on top of the level's.
+PNR_CHECK_SETTINGS = --tech $(PNR_TECH) $(if $(GRADE),--grade $(GRADE))
 
-check-floorplan-top: build/petrel_mrc/place/petrel_mrc.odb
-	$(PNR_PYTHON) flow/check_floorplan.py --tech $(PNR_TECH) petrel_mrc build/petrel_mrc/place/petrel_mrc.def
+check-floorplan-slice: $(BUILD)/mrc_slice/place/mrc_slice.odb
+	$(PNR_PYTHON) flow/check_floorplan.py $(PNR_CHECK_SETTINGS) mrc_slice $(BUILD)/mrc_slice/place/mrc_slice.def
 
-picture-slice: build/mrc_slice/place/mrc_slice.odb
-	$(PNR_PYTHON) flow/picture.py build/mrc_slice/place/mrc_slice.def build/mrc_slice/place/mrc_slice.png --layers M5 \
+check-floorplan-top: $(BUILD)/petrel_mrc/place/petrel_mrc.odb
+	$(PNR_PYTHON) flow/check_floorplan.py $(PNR_CHECK_SETTINGS) --slice-lef $(PNR_VIEWS)/mrc_slice.lef petrel_mrc \
+	  $(BUILD)/petrel_mrc/place/petrel_mrc.def
+
+picture-slice: $(BUILD)/mrc_slice/place/mrc_slice.odb
+	$(PNR_PYTHON) flow/picture.py $(BUILD)/mrc_slice/place/mrc_slice.def $(BUILD)/mrc_slice/place/mrc_slice.png --layers M5 \
 	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
 
-picture-top: build/petrel_mrc/place/petrel_mrc.odb
-	$(PNR_PYTHON) flow/picture.py build/petrel_mrc/place/petrel_mrc.def build/petrel_mrc/place/petrel_mrc.png --width 4000 --layers M9 \
+picture-top: $(BUILD)/petrel_mrc/place/petrel_mrc.odb
+	$(PNR_PYTHON) flow/picture.py $(BUILD)/petrel_mrc/place/petrel_mrc.def $(BUILD)/petrel_mrc/place/petrel_mrc.png --width 4000 --layers M9 \
 	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
 
 # The top's own cells by region, its pins and the M8/M9 straps, as the whole
@@ -239,32 +250,33 @@ picture-top-regions: $(TOP_FINAL)/petrel_mrc.odb
 	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
 
 # The check must fail on a placed slice whose bank 1 is mirrored.
-check-floorplan-fails: build/mrc_slice/place/mrc_slice.odb
-	@sed -f tests/cases/floorplan_bank_flipped.sed build/mrc_slice/place/mrc_slice.def > build/mrc_slice/place/bank_flipped.def
-	@cmp -s build/mrc_slice/place/mrc_slice.def build/mrc_slice/place/bank_flipped.def \
+check-floorplan-fails: $(BUILD)/mrc_slice/place/mrc_slice.odb
+	@sed -f tests/cases/floorplan_bank_flipped.sed $(BUILD)/mrc_slice/place/mrc_slice.def > $(BUILD)/mrc_slice/place/bank_flipped.def
+	@cmp -s $(BUILD)/mrc_slice/place/mrc_slice.def $(BUILD)/mrc_slice/place/bank_flipped.def \
 	  && { echo "check-floorplan-fails: the case changed nothing"; exit 1; } || true
-	@$(PNR_PYTHON) flow/check_floorplan.py --tech $(PNR_TECH) mrc_slice build/mrc_slice/place/bank_flipped.def \
-	  > build/mrc_slice/place/bank_flipped.rpt; status=$$?; cat build/mrc_slice/place/bank_flipped.rpt; \
-	  test $$status -eq 1 && grep -q "FAIL macros: u_bank_1" build/mrc_slice/place/bank_flipped.rpt
+	@$(PNR_PYTHON) flow/check_floorplan.py $(PNR_CHECK_SETTINGS) mrc_slice $(BUILD)/mrc_slice/place/bank_flipped.def \
+	  > $(BUILD)/mrc_slice/place/bank_flipped.rpt; status=$$?; cat $(BUILD)/mrc_slice/place/bank_flipped.rpt; \
+	  test $$status -eq 1 && grep -q "FAIL macros: u_bank_1" $(BUILD)/mrc_slice/place/bank_flipped.rpt
 
 # The check must fail on a placed top whose pipeline flop of chain 12 has left
 # channel 2.
-check-floorplan-fails-top: build/petrel_mrc/place/petrel_mrc.odb
+check-floorplan-fails-top: $(BUILD)/petrel_mrc/place/petrel_mrc.odb
 	@sed 's/^\(    - u_hop_2\.scan_east_stage\\\[12\\\]\$$_DFF_P_ [A-Za-z0-9_]* + PLACED ( \)[0-9]* /\10 /' \
-	  build/petrel_mrc/place/petrel_mrc.def > build/petrel_mrc/place/stage_moved.def
-	@cmp -s build/petrel_mrc/place/petrel_mrc.def build/petrel_mrc/place/stage_moved.def \
+	  $(BUILD)/petrel_mrc/place/petrel_mrc.def > $(BUILD)/petrel_mrc/place/stage_moved.def
+	@cmp -s $(BUILD)/petrel_mrc/place/petrel_mrc.def $(BUILD)/petrel_mrc/place/stage_moved.def \
 	  && { echo "check-floorplan-fails-top: the case changed nothing"; exit 1; } || true
-	@$(PNR_PYTHON) flow/check_floorplan.py --tech $(PNR_TECH) petrel_mrc build/petrel_mrc/place/stage_moved.def \
-	  > build/petrel_mrc/place/stage_moved.rpt; status=$$?; cat build/petrel_mrc/place/stage_moved.rpt; \
-	  test $$status -eq 1 && grep -q "FAIL scan: chain 12 in: stages in channels \[0, 1, None, 3\]" build/petrel_mrc/place/stage_moved.rpt
+	@$(PNR_PYTHON) flow/check_floorplan.py $(PNR_CHECK_SETTINGS) --slice-lef $(PNR_VIEWS)/mrc_slice.lef petrel_mrc \
+	  $(BUILD)/petrel_mrc/place/stage_moved.def \
+	  > $(BUILD)/petrel_mrc/place/stage_moved.rpt; status=$$?; cat $(BUILD)/petrel_mrc/place/stage_moved.rpt; \
+	  test $$status -eq 1 && grep -q "FAIL scan: chain 12 in: stages in channels \[0, 1, None, 3\]" $(BUILD)/petrel_mrc/place/stage_moved.rpt
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed slice, and the top's constraints on its
 # netlist. The verdict is at best PARTIAL; FAIL exits 1.
 SIGNOFF ?= signoff
 
-early-slice: build/mrc_slice/place/mrc_slice.odb
-	$(SIGNOFF) run signoff/mrc_slice.toml --early build/mrc_slice/place/mrc_slice.def --out build/mrc_slice/early
+early-slice: $(BUILD)/mrc_slice/place/mrc_slice.odb
+	$(SIGNOFF) run signoff/$(SIGNOFF_SLICE).toml --early $(BUILD)/mrc_slice/place/mrc_slice.def --out $(BUILD)/mrc_slice/early
 
 early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/petrel_mrc.toml --early $(TOP_NETLIST) --out build/petrel_mrc/early
+	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml --early $(TOP_NETLIST) --out $(BUILD)/petrel_mrc/early

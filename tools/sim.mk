@@ -2,12 +2,14 @@
 .PHONY: bench-four-state
 TEST ?= workload
 SEED ?= 1
-FOUR_STATE := build/four_state
+FOUR_STATE := $(BUILD)/four_state
+FOUR_STATE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(TOP_DESIGN)"))["clocks"][0]["period_ns"])')
 
-$(FOUR_STATE)/files.f: design.json
+$(FOUR_STATE)/files.f: $(TOP_DESIGN)
 	@mkdir -p $(FOUR_STATE)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+	python3 -c 'import json; d = json.load(open("$(TOP_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
 
 bench-four-state: $(FOUR_STATE)/files.f
+	@test -n "$(FOUR_STATE_PERIOD)" || { echo "bench-four-state: no clock period in $(TOP_DESIGN)"; exit 1; }
 	poppy sim -f $(FOUR_STATE)/files.f $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/models/fakeram_256x64.v \
-	    --top petrel_mrc_tb --seed $(SEED) +test=$(TEST) +period_ns=1.25
+	    --top petrel_mrc_tb --seed $(SEED) +test=$(TEST) +period_ns=$(FOUR_STATE_PERIOD)

@@ -18,11 +18,11 @@ endef
 # left out, since synthesis takes those cells from Liberty.
 RTL_ALL := rtl/mrc_pkg.sv $(filter-out rtl/mrc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 design_files = $(filter rtl/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
-SLICE_RTL ?= $(or $(call design_files,designs/mrc_slice.json),$(RTL_ALL))
-TOP_RTL ?= $(or $(call design_files,design.json),$(RTL_ALL))
+SLICE_RTL ?= $(or $(call design_files,$(SLICE_DESIGN)),$(RTL_ALL))
+TOP_RTL ?= $(or $(call design_files,$(TOP_DESIGN)),$(RTL_ALL))
 
 # TECHNOLOGY SET-UP
-TECH := build/tech
+TECH := $(BUILD)/tech
 TECH_KIT_FILES := $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/openRoad/tapcell.tcl \
     $(wildcard $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_*VT_[STF][STF]_nldm_2*) \
@@ -43,9 +43,10 @@ $(filter-out $(TECH)/cells.tcl,$(TECH_OUTPUTS)): $(TECH)/cells.tcl
 
 # SYNTHESIS
 # synthesize LEVEL, SOURCES, ENVIRONMENT: netlist, stages for the equivalence check and reports
-# in build/LEVEL/synth, with a short summary printed at the end.
-SLICE_SYNTH ?= build/mrc_slice/synth
-TOP_SYNTH ?= build/petrel_mrc/synth
+# in $(BUILD)/LEVEL/synth, with a short summary printed at the end. SYNTH_SDC in the environment
+# names the grade's functional SDC.
+SLICE_SYNTH ?= $(BUILD)/mrc_slice/synth
+TOP_SYNTH ?= $(BUILD)/petrel_mrc/synth
 SYNTH_COMMON := tools/synth.tcl $(TECH_OUTPUTS) $(FAKERAM_LIB)
 
 define synthesize
@@ -59,26 +60,26 @@ synth-slice: $(SLICE_SYNTH)/mrc_slice.v
 synth-top: $(TOP_SYNTH)/petrel_mrc.v
 
 $(SLICE_SYNTH)/inputs.stamp: $(TECH_OUTPUTS) FORCE
-	$(call content_stamp,$@,$(SYNTH_COMMON) constraints/mrc_slice.sdc $(SLICE_RTL),$(SLICE_RTL))
+	$(call content_stamp,$@,$(SYNTH_COMMON) $(SLICE_SDC) $(SLICE_RTL),$(SLICE_RTL))
 
 $(SLICE_SYNTH)/mrc_slice.v: $(SLICE_SYNTH)/inputs.stamp
-	$(call synthesize,mrc_slice,$(SLICE_RTL))
+	$(call synthesize,mrc_slice,$(SLICE_RTL),SYNTH_SDC=$(SLICE_SDC))
 
 # The top takes the slice as a black box, timed by the slice's slow view once the layout has
 # written one. Without it, synthesis guesses the slice's pins at 40% and 60% of the period.
-TOP_SLICE_LIB ?= $(wildcard build/mrc_slice/views/mrc_slice_slow.lib)
+TOP_SLICE_LIB ?= $(wildcard $(BUILD)/mrc_slice/views/mrc_slice_slow.lib)
 
 $(TOP_SYNTH)/inputs.stamp: $(TECH_OUTPUTS) FORCE
-	$(call content_stamp,$@,$(SYNTH_COMMON) constraints/petrel_mrc.sdc $(TOP_RTL) $(TOP_SLICE_LIB),$(TOP_RTL) $(TOP_SLICE_LIB))
+	$(call content_stamp,$@,$(SYNTH_COMMON) $(TOP_SDC) $(TOP_RTL) $(TOP_SLICE_LIB),$(TOP_RTL) $(TOP_SLICE_LIB))
 
 $(TOP_SYNTH)/petrel_mrc.v: $(TOP_SYNTH)/inputs.stamp
-	$(call synthesize,petrel_mrc,$(TOP_RTL),$(if $(TOP_SLICE_LIB),SLICE_LIBERTY=$(TOP_SLICE_LIB)))
+	$(call synthesize,petrel_mrc,$(TOP_RTL),SYNTH_SDC=$(TOP_SDC) $(if $(TOP_SLICE_LIB),SLICE_LIBERTY=$(TOP_SLICE_LIB)))
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so each job runs in
 # the real folder behind build/ with its inputs copied one folder below. Only exit 0 passes.
-EQ_DIR ?= build/eqcheck
-SLICE_SCAN_NETLIST ?= build/mrc_slice/place/mrc_slice.v
+EQ_DIR ?= $(BUILD)/eqcheck
+SLICE_SCAN_NETLIST ?= $(BUILD)/mrc_slice/place/mrc_slice.v
 EQ_SLICE_NETLIST ?= $(SLICE_SYNTH)/mrc_slice.v
 EQ_SLICE_STAGES ?= $(SLICE_SYNTH)/stages
 comma := ,

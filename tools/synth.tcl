@@ -46,7 +46,7 @@ set_keep_registers
 set_design_rules -same_polarity -no_loops
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
 # Synthesis keeps a setup margin of a further 5% late derate on register paths, which costs little

@@ -3,19 +3,19 @@
 views-force:
 
 # HAND-OFF VIEWS
-# Everything goes to build/views, and nothing of it is committed. The sessions
+# Everything goes to $(BUILD)/views, and nothing of it is committed. The sessions
 # read a copy of both levels' final layouts and the slice views, taken when the
 # views start, so that a rebuild under way cannot mix two layouts in one set.
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_COPY := $(VIEWS_WORK)/snapshot
 VIEWS_CORNERS := slow typical fast
 VIEWS_PYTHON ?= $(or $(PYTHON),python3)
 VIEWS_ROUTER ?= $(PNR_ROUTER)
 
-VIEWS_TOP := build/petrel_mrc/final
-VIEWS_SLICE := build/mrc_slice/final
-VIEWS_SLICE_VIEWS := build/mrc_slice/views
+VIEWS_TOP := $(BUILD)/petrel_mrc/final
+VIEWS_SLICE := $(BUILD)/mrc_slice/final
+VIEWS_SLICE_VIEWS := $(BUILD)/mrc_slice/views
 VIEWS_SOURCES := $(VIEWS_TOP)/petrel_mrc.odb $(VIEWS_TOP)/petrel_mrc.def $(VIEWS_TOP)/petrel_mrc.gds $(VIEWS_TOP)/inputs.sha \
     $(VIEWS_SLICE)/mrc_slice.odb $(VIEWS_SLICE)/mrc_slice.gds $(VIEWS_SLICE_VIEWS)/inputs.sha $(VIEWS_SLICE_VIEWS)/mrc_slice.lef \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_VIEWS)/mrc_slice_$(corner).lib)
@@ -41,13 +41,14 @@ $(VIEWS_WORK)/inputs.sha: views-force
 	@mkdir -p $(VIEWS_COPY)
 	@$(VIEWS_PYTHON) flow/views_snapshot.py --out $(VIEWS_COPY) --recorded $(VIEWS_RECORDED) --newer $(VIEWS_NEWER) -- $(VIEWS_SOURCES)
 	@{ sha256sum $(VIEWS_SCRIPTS) $(PNR_COMMON) flow/settings/petrel_mrc.tcl flow/settings/mrc_slice.tcl \
+	    $(call pnr_grade_settings,petrel_mrc) $(call pnr_grade_settings,mrc_slice) \
 	    $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_SDC) $(PNR_TECH_FILES) $(VIEWS_COPY)/sources.sha; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # views_session DESIGN, NETLIST, SDC, SCRIPT, LOG, MORE ENVIRONMENT
 define views_session
 DESIGN=$(1) PNR_NETLIST=$(2) PNR_SDC=$(3) PNR_TECH=$(PNR_TECH) PNR_OUT=$(VIEWS) \
-  PNR_BUILD=$(VIEWS_COPY)/build/$(1) PNR_SLICE_VIEWS=$(VIEWS_COPY)/$(VIEWS_SLICE_VIEWS) $(6) \
+  PNR_BUILD=$(VIEWS_COPY)/$(BUILD)/$(1) PNR_SLICE_VIEWS=$(VIEWS_COPY)/$(VIEWS_SLICE_VIEWS) $(6) \
   $(VIEWS_ROUTER) -no_init -exit -log $(5) $(4) > /dev/null \
   || { tail -5 $(5); echo "views: $(4) failed, see $(5)"; exit 1; }
 endef
