@@ -157,6 +157,8 @@ This stage repairs hold in shift at SS and FF to 5 ps, then puts an ``HB4xp67`` 
 The nets that the reset's path to ``det_valid`` shares with its paths to the registers are under dont_touch during the repair, so the delay cells go onto the registers' branches and not onto the functional path, which has 750 ps across the die (runs/, closure of the top).
 The cells it adds are kept under dont_touch, since the later functional repairs might size them down.
 Without this stage ``rst_n`` into the core reset synchronizer missed removal in shift by 67 ps (runs/, top to GDS).
+The kit's scan flop keeps a hold check on its D pin in shift, although shift never captures D, and the functional stages repair the same checks against the same port budgets.
+With ``hold(scan_data_pins)`` at 0, as in the 900 MHz grade, the stage leaves those pins out, so that its delay cells stay off the controller inputs' functional paths (runs/, the 900 MHz grade).
 
 Global route.
 The nets are routed, and the design is repaired on the global-route estimate, slew and capacitance first, then setup, then hold.
@@ -218,7 +220,7 @@ sign-off runs            ``build/signoff/LEVEL``                         ``build
 
 The slice's shift SDC has no term that depends on the core period, so both grades share it.
 A grade's settings file holds only what differs from the level's, each value with its reason.
-The top's sets the path to the grade's own slice chains, and the slice's holds nothing.
+The top's sets the path to the grade's own slice chains and leaves the scan flops' D pins out of the shift-mode hold repair, and the slice's holds nothing.
 Our own checks read the grade's build folder and sign-off runs.
 ``make clean`` removes the 800 MHz grade's folders and every sign-off run, and ``make clean-900`` the 900 MHz grade's alone.
 

@@ -23,6 +23,22 @@ set shared [upper_layer_path_nets]
 if {[llength $shared] > 0} {
   set_dont_touch [get_nets $shared]
 }
+
+# Scan shift never captures a scan flop's D pin, but the kit's scan flop keeps
+# a hold check on D that no condition turns off. The functional stages repair
+# the same paths against the same port budgets, so where the settings leave
+# these checks to them, this repair stays off the functional paths.
+if {!$hold(scan_data_pins)} {
+  set scan_masters [dict values $tech::scan_twins]
+  set data_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+      lappend data_pins [iterm_pin [$inst findITerm D]]
+    }
+  }
+  set_false_path -hold -to $data_pins
+  puts "PNR: $hold(stage): [llength $data_pins] scan flop D pins left to the functional stages"
+}
 repair_timing -hold -hold_margin $hold(margin)
 if {[llength $shared] > 0} {
   unset_dont_touch [get_nets $shared]

@@ -97,6 +97,7 @@ set hold(stage) hold_shift
 set hold(margin) 5                           ;# ps
 set hold(delay_cell) HB4xp67_ASAP7_75t_R
 set hold(max_rounds) 6
+set hold(scan_data_pins) 1                   ;# the scan flops' D pins are repaired here too
 
 # ROUTING
 set route(from) hold_shift

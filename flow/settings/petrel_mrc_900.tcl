@@ -1,3 +1,9 @@
 # 900 MHZ GRADE
 # SCAN
 set scan(slice_chains) build/900/mrc_slice/scan_stitch/chains.rpt   ;# the slice of this grade
+
+# HOLD IN SCAN SHIFT
+# Its delay cells on the controller inputs' D pins took 14.7 ps of the top's
+# sign-off setup slack at 900 MHz, where the functional stages repair the
+# same checks.
+set hold(scan_data_pins) 0
