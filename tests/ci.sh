@@ -38,6 +38,12 @@ step early_top make early-top
 step floorplan_check make check-floorplan-slice
 step floorplan_check_fails make check-floorplan-fails
 
+# 900 MHZ GRADE
+step bench_900 make bench-900
+step place_slice_900 make global-place-slice-900
+step early_slice_900 make early-slice-900
+step early_top_900 make early-top-900
+
 echo
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
