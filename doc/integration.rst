@@ -208,7 +208,7 @@ Netlist and parasitics.
 The netlist has the ``mrc_slice`` module first and the top after it, without fill and tap cells, and reads with the kit's Liberty and the SRAM's.
 Its slices link as the module, which wins over a Liberty cell of the same name, and each copy takes ``mrc_slice_CORNER.spef`` by ``read_spef -path u_slice_N``.
 The kit has one set of extraction rules, so the three corner files of each level come out alike.
-Of the top's 32,194 nets, 32,190 are alike to the last digit, and the other four differ only in node numbers and single values, with equal totals.
+Of the top's 31,697 nets, 31,692 are alike to the last digit, and the other five differ only in node numbers and single values, with equal totals (release 1.0.1).
 The slice has 34,675 of its 34,753 nets alike, and the totals of the rest within 1e-6 fF.
 We read the netlist once by hand with both levels' SPEF at SS and the functional SDC, outside ``make views``.
 Every query of the SDC matched, and the only drivers without parasitics were 601 outputs with no load.

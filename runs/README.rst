@@ -18,6 +18,8 @@ top, to GDS                             sign-off         +32.5       0          
 slice, pin-channel density cap         sign-off         +48.6       0           +8.6        0            0      29,340      13,843
 top, channel flops in the RTL           sign-off         +62.1       0           +8.6        0            0      15,899 syn  143,168
 top, closure (grid, ECO, hold cells)   sign-off         +59.4       0           +5.65       0            0      15,899 syn  143,168
+top, constant ports freed outright      sign-off         +78.8       0           +8.86       0            0      15,899 syn  143,168
+release 1.0.1, both levels as 1.0       sign-off         +59.4       0           +5.65       0            0      15,899 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -30,3 +32,5 @@ Records:
 - 06_rebuild_and_freeze.rst: both levels rebuilt from the current RTL, the slice's pin-channel density cap, the channel flops in the RTL, estimates with the extraction rules, and the RTL freeze
 - 07_closure.rst: the ECO stage, the top's stage slack, its supply grid and IR drop, the shift-mode hold cells on the reset path, and the wire-capacitance attempts
 - 08_release.rst: make signoff from a clean checkout and the release runs of both levels
+- 09_release_1_0_1.rst: the layout scripts on OpenROAD's commands with the same layout, the assertions' start after a random start, and release 1.0.1
+- 10_900_first_layout.rst: the 900 MHz grade's first layout, its worst paths by class, and the shift-mode hold cells on the controller inputs
