@@ -15,11 +15,14 @@ top, first placement                    placement        -160.0      -1,702.5   
 top, scan pipeline and reset layers     placement        +119.2      0           -           -            -      -           143,168
 slice, to GDS                           sign-off         +37.0       0           +9.7        0            0      30,019      13,843
 top, to GDS                             sign-off         +32.5       0           +4.6        0            0      15,627 syn  143,168
-slice, pin-channel density cap         sign-off         +48.6       0           +8.6        0            0      29,340      13,843
+slice, pin-channel density cap          sign-off         +48.6       0           +8.6        0            0      29,340      13,843
 top, channel flops in the RTL           sign-off         +62.1       0           +8.6        0            0      15,899 syn  143,168
-top, closure (grid, ECO, hold cells)   sign-off         +59.4       0           +5.65       0            0      15,899 syn  143,168
+top, closure (grid, ECO, hold cells)    sign-off         +59.4       0           +5.65       0            0      15,899 syn  143,168
 top, constant ports freed outright      sign-off         +78.8       0           +8.86       0            0      15,899 syn  143,168
 release 1.0.1, both levels as 1.0       sign-off         +59.4       0           +5.65       0            0      15,899 syn  143,168
+900 MHz slice, first layout (trial)     sign-off slack   +43.7       0           +9.6        0            0      28,181 syn  13,843
+900 MHz top, first layout (trial)       sign-off slack   +8.2        0           +6.2        0            0      15,833 syn  143,168
+900 MHz top, D pins to func (trial)     sign-off slack   +22.9       0           +6.5        0            0      15,833 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
