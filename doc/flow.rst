@@ -300,6 +300,22 @@ With ideal clocks neither exists.
 Three changes were tried there (runs/, closure of the top): the ideal latency at the slice clock pins and reports over every path group were kept, and the derates' spread on the ideal clock was dropped, because placement repair then resized 7,226 cells and routing lost 105 ps.
 The item stays in the pending list.
 
+The 900 MHz grade keeps the same margins, and its settings files change none of them.
+Measured the same way on the grade's release layouts, the stage slack less margin against sign-off (+49.4 ps slice, +20.6 ps top) was:
+
+==============  ===========  ===========
+stage           slice        top
+==============  ===========  ===========
+placement       -33.8 ps     +93.2 ps
+clock tree      -37.4 ps     +1.1 ps
+global route    -42.5 ps     -30.7 ps
+route and ECO   -18.4 ps     +10.9 ps
+==============  ===========  ===========
+
+The top's placement stage misses for the reason given above.
+The slice's global route reads 2.5 ps beyond the band, because sign-off gained more over it at the faster clock (49.4 against 48.6 ps) while the stage itself read 6.6 ps lower.
+A global-route margin of 7.5 ps would bring it inside, and waits for the grade's next rebuild (``signoff/pending``).
+
 The top's ECO keeps no hold margin.
 In the top's first run sign-off read FF hold 4.2 ps below the routed stage (+4.6 against +8.8 ps, runs/, top to GDS), and in the closing run 1.6 ps below the ECO stage (+5.65 against +7.2 ps), so a hold miss of that size left at the ECO would reach sign-off.
 

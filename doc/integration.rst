@@ -270,3 +270,26 @@ Without reconvergence credit the two SDCs differ only by the arrival at their re
 With the credit, as sign-off reads them, a port path whose register shares more of the tree with one reference register than with the other gains that much more credit.
 The check shows these figures but does not bound them.
 On the layout before the ECO stage, sign-off picked other registers at TT and FF (one in hop 0 at FF), and the written file read the output hold up to 26 ps lower than the committed one there.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is the same block at a faster core clock, built from the same RTL into the same outline, pins, supply grid and bump feed points (``make views-900`` writes its views to ``build/900/views``).
+Only these differ for the SoC:
+
+=====================================  ===================  ===================
+item                                   800 MHz              900 MHz
+=====================================  ===================  ===================
+``clk`` period                         1,250 ps             1,111.1 ps
+setup uncertainty                      37.5 ps              33.3 ps
+bound on crossings and reset inputs    1,250 ps             1,111.1 ps
+scan ports in the functional mode      500 ps               444.4 ps
+``clk`` pin to registers, mean, SS     677 ps               680 ps
+``clk`` skew, flat, SS and FF          66.9 and 43.9 ps     47.0 and 30.7 ps
+SRAM power, estimate                   2 mW a macro         2.25 mW a macro
+power at TT on the workload            316.5 mW             353.4 mW
+IR drop, top and slice, VDD            1.47% and 0.23%      1.65% and 0.25%
+=====================================  ===================  ===================
+
+The channel samples, the controller streams and the detector keep their budgets in picoseconds (600, 680 and 500 ps), and ``ch_clk`` and scan shift are unchanged.
+The grade's views passed the same checks as the 800 MHz grade's, and at all three corners: the arcs lie within 1.55 ps of the routed block (late clock-to-output at SS), and the written SDC within 1.21 ps of the committed one (release 1.1, runs/).

@@ -14,6 +14,21 @@ mrc_slice,setup_slack_ns,0.048582
 mrc_slice,synth_cells,26654
 mrc_slice,timed_endpoints,14456
 mrc_slice,wire_length_um,224788
+mrc_slice_900,bench_output_cycles,8960
+mrc_slice_900,bench_pass_cycles,1159
+mrc_slice_900,bench_positions,4
+mrc_slice_900,cell_area_um2,4420.85
+mrc_slice_900,core_area_um2,13842.8
+mrc_slice_900,die_area_um2,13842.8
+mrc_slice_900,excepted_endpoints,0
+mrc_slice_900,exceptions,2
+mrc_slice_900,hold_slack_ns,0.009088
+mrc_slice_900,period_ns,1.1111
+mrc_slice_900,power_mw,42.7331
+mrc_slice_900,setup_slack_ns,0.049407
+mrc_slice_900,synth_cells,28173
+mrc_slice_900,timed_endpoints,14456
+mrc_slice_900,wire_length_um,227195
 petrel_mrc,bench_output_cycles,8960
 petrel_mrc,bench_pass_cycles,1159
 petrel_mrc,bench_positions,4
@@ -31,3 +46,20 @@ petrel_mrc,setup_slack_ns,0.059449
 petrel_mrc,synth_cells,15899
 petrel_mrc,timed_endpoints,21519
 petrel_mrc,wire_length_um,418696
+petrel_mrc_900,bench_output_cycles,8960
+petrel_mrc_900,bench_pass_cycles,1159
+petrel_mrc_900,bench_positions,4
+petrel_mrc_900,cell_area_um2,4175.74
+petrel_mrc_900,core_area_um2,142676
+petrel_mrc_900,die_area_um2,143168
+petrel_mrc_900,excepted_endpoints,481
+petrel_mrc_900,exceptions,13
+petrel_mrc_900,hold_slack_ns,0.0077
+petrel_mrc_900,max_delays_ns,1.1111
+petrel_mrc_900,pass_time_ratio,1.03482
+petrel_mrc_900,period_ns,1.1111
+petrel_mrc_900,power_mw,353.372
+petrel_mrc_900,setup_slack_ns,0.020601
+petrel_mrc_900,synth_cells,16246
+petrel_mrc_900,timed_endpoints,21520
+petrel_mrc_900,wire_length_um,430219
