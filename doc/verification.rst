@@ -14,7 +14,7 @@ Each run has a watchdog of 120 to 250 us of simulated time.
 Structure
 ---------
 
-``clk`` runs at the ``+period_ns`` that sign-off adds (1.25 ns).
+``clk`` runs at the ``+period_ns`` that sign-off adds (1.25 ns, and 1.1111 ns for the 900 MHz grade through its own design files, with the bench unchanged).
 ``ch_clk`` runs at 1.333 ns (0.667 ns high, 0.666 ns low) from a random start phase, so the two clocks drift through every phase within a run.
 Random choices come from a private xorshift generator seeded from ``+seed`` and the run name, so a run repeats exactly in any simulator.
 

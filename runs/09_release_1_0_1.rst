@@ -88,22 +88,22 @@ Every figure equals release 1.0's, the coverage (slice 99.3% of lines and 99.0% 
 Own checks
 ----------
 
-=====================================  ==========================================================  ========
-check (make target)                    figures                                                     verdict
-=====================================  ==========================================================  ========
-flat timing, both modes                func setup +30.7 ps (SS), hold +5.9 ps (FF); shift setup    pass
-(``flat-timing``)                      +869.8 ps, hold +5.9 ps; skew 66.9 ps (SS), 43.9 ps (FF)
-flat IR drop (``flat-ir``)             VDD 0.956%, VSS 0.756%, against 2.5% and 1.9%               pass
-scan shift (``scan-shift-slice``,      36 chains, 731 to 1,318 cycles at the top                   pass
+========================================  ==========================================================  ========
+check (make target)                       figures                                                     verdict
+========================================  ==========================================================  ========
+flat timing, both modes                   func setup +30.7 ps (SS), hold +5.9 ps (FF); shift setup    pass
+(``flat-timing``)                         +869.8 ps, hold +5.9 ps; skew 66.9 ps (SS), 43.9 ps (FF)
+flat IR drop (``flat-ir``)                VDD 0.956%, VSS 0.756%, against 2.5% and 1.9%               pass
+scan shift (``scan-shift-slice``,         36 chains, 731 to 1,318 cycles at the top                   pass
 ``scan-shift-top``)
-four-state reset (``reset-x``)         RTL and slice netlist, no control output unknown            pass
-cells (``check-cells``)                SLVT 5.9% of 265,643 cells, slice utilization 52.8%,       pass
-                                       channels 12.000 um
-correlation (``correlation-slice``,    wire capacitance 62.6% and 36.0% within 10%; stage slack    fail
-``correlation-top``)                   within 35.8 ps (slice), top placement +66.5 ps
-hand-off views (``make views``)        all built; SDC within the bound; arcs within 1.6 ps at SS   fail
-                                       and FF, TT's ``m_axis_tready`` fall setup 3.54 ps off
-=====================================  ==========================================================  ========
+four-state reset (``reset-x``)            RTL and slice netlist, no control output unknown            pass
+cells (``check-cells``)                   SLVT 5.9% of 265,643 cells, slice utilization 52.8%,        pass
+                                          channels 12.000 um
+correlation (``correlation-slice``,       wire capacitance 62.6% and 36.0% within 10%; stage slack    fail
+``correlation-top``)                      within 35.8 ps (slice), top placement +66.5 ps
+hand-off views (``make views``)           all built; SDC within the bound; arcs within 1.6 ps at SS   fail
+                                          and FF, TT's ``m_axis_tready`` fall setup 3.54 ps off
+========================================  ==========================================================  ========
 
 ``make signoff`` took 39 minutes and ends with exit status 2, because the two correlation scripts fail.
 
