@@ -15,7 +15,7 @@ CHECK_SRAM_MODEL := tb/models/fakeram_256x64.v
 
 # LATEST STAGES
 # Each check reads the last stage of each level that has a database, and names it.
-CHECK_STAGES := final route global_route cts place scan_stitch
+CHECK_STAGES := eco_limit final route global_route cts place scan_stitch
 check_latest = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
 CHECK_SLICE_STAGE ?= $(call check_latest,mrc_slice)
 CHECK_TOP_STAGE ?= $(call check_latest,petrel_mrc)
@@ -108,8 +108,13 @@ $(CHECK_RESET)/files.f: $(TOP_DESIGN)
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(TOP_DESIGN)"))["files"]))' > $@
 
+# With the ECO built, the RTL is its patched copy.
+CHECK_RESET_DESIGN = $(if $(filter eco_limit,$(TOP_LAST_STAGE)),$(ECO_DESIGN),$(TOP_DESIGN))
+
 reset-x-rtl: $(CHECK_RESET)/files.f
-	$(call check_sim,reset-x-rtl,$(CHECK_RESET)/rtl.log,RESET-X,--top reset_x_tb -f $(CHECK_RESET)/files.f $(CHECK_RESET_FILES))
+	@echo "reset-x-rtl: RTL of $(CHECK_RESET_DESIGN)"
+	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(CHECK_RESET_DESIGN)"))["files"]))' > $(CHECK_RESET)/rtl_files.f
+	$(call check_sim,reset-x-rtl,$(CHECK_RESET)/rtl.log,RESET-X,--top reset_x_tb -f $(CHECK_RESET)/rtl_files.f $(CHECK_RESET_FILES))
 
 reset-x-slice: scan-netlist-slice
 	$(call check_sim,reset-x-slice,$(CHECK_RESET)/slice.log,RESET-X,--top reset_x_slice_tb tests/reset/reset_x_slice_tb.sv \
@@ -155,12 +160,14 @@ CHECK_IR := $(CHECKS)/flat_ir
 CHECK_IR_TOOL ?= openroad
 CHECK_IR_TIMEOUT ?= 1800
 CHECK_IR_LEFS = $(shell cat $(BUILD)/tech/lef.txt) $(CHECK_KIT)/lef/fakeram_256x64.lef
+CHECK_IR_SIGNOFF_TOP = $(SIGNOFF_TOP)$(if $(filter eco_limit,$(TOP_LAST_STAGE)),_eco)
 
 # flat_ir NAME, FOLDER, LOG, MORE ENVIRONMENT
 define flat_ir
 	@mkdir -p $(2)
-	$(CHECK_PYTHON) flow/flat_ir.py --top-def $(BUILD)/petrel_mrc/final/petrel_mrc.def --slice-def $(BUILD)/mrc_slice/final/mrc_slice.def \
-	  --top-power $(SIGNOFF_RUNS)/$(SIGNOFF_TOP)/power/instances.tsv --slice-power $(SIGNOFF_RUNS)/$(SIGNOFF_SLICE)/power/instances.tsv \
+	@echo "$(1): petrel_mrc at stage $(TOP_LAST_STAGE), power from $(CHECK_IR_SIGNOFF_TOP)"
+	$(CHECK_PYTHON) flow/flat_ir.py --top-def $(TOP_LAST)/petrel_mrc.def --slice-def $(BUILD)/mrc_slice/final/mrc_slice.def \
+	  --top-power $(SIGNOFF_RUNS)/$(CHECK_IR_SIGNOFF_TOP)/power/instances.tsv --slice-power $(SIGNOFF_RUNS)/$(SIGNOFF_SLICE)/power/instances.tsv \
 	  --sources $(TOP_POWER_SOURCES) --slice-limits signoff/$(SIGNOFF_SLICE).limits.toml \
 	  --out-def $(2)/flat.def --out-tcl $(2)/flat_power.tcl
 	@start=$$(date +%s); FLAT_IR_DIR=$(2) FLAT_IR_VOLTS=0.7 FLAT_IR_RC=$(BUILD)/tech/rc_petrel_mrc.tcl FLAT_IR_LEFS="$(CHECK_IR_LEFS)" $(4) \

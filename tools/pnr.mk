@@ -172,10 +172,43 @@ check-power-sources: $(TOP_FINAL)/power_sources.toml
 
 final-top: $(TOP_FINAL)/petrel_mrc.gds check-power-sources
 
+# RELEASE 1.2 ECO
+# The detector range limit goes into the released top's final database: the
+# new cones come from the patched RTL's netlist, and the stage writes the
+# ECO's database and DEF, whose GDS is merged as the top's.
+export PNR_ECO_NAME := eco_limit
+export PNR_ECO_NETLIST := $(ECO_TOP_SYNTH)/petrel_mrc.v
+ECO_FINAL = $(BUILD)/petrel_mrc/eco_limit
+
+$(eval $(call pnr_stage,petrel_mrc,eco_limit,flow/functional_eco.tcl,$(TOP_FINAL)/petrel_mrc.odb flow/eco_cones.py $(PNR_ECO_NETLIST) $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+$(ECO_FINAL)/petrel_mrc.gds: $(ECO_FINAL)/petrel_mrc.odb flow/merge_gds.py $(SLICE_GDS)
+	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def $(ECO_FINAL)/petrel_mrc.def \
+	  --top petrel_mrc $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef) \
+	  $(addprefix --gds ,$(PNR_CELL_GDS)) --macro mrc_slice=$(SLICE_GDS) --allow-empty '(mrc_slice_)?fakeram_256x64' --out $@
+
+$(ECO_FINAL)/power_sources.toml: $(ECO_FINAL)/petrel_mrc.odb flow/power_sources.py
+	$(PNR_PYTHON) flow/power_sources.py --def $(ECO_FINAL)/petrel_mrc.def --out $@
+
+# The ECO leaves the straps, so its feed points must be the released ones. The
+# first line names the DEF that they were read from.
+check-power-sources-eco: $(ECO_FINAL)/power_sources.toml
+	@tail -n +2 $< > $<.body
+	@tail -n +2 $(TOP_POWER_SOURCES) | cmp -s - $<.body || { echo "$< differs from $(TOP_POWER_SOURCES)"; exit 1; }
+
+.PHONY: eco-limit check-power-sources-eco
+eco-limit: $(ECO_FINAL)/petrel_mrc.gds check-power-sources-eco
+
+# LAST TOP LAYOUT
+# The own checks read the top's last layout: the ECO's once it is built, else
+# the final stage's.
+TOP_LAST_STAGE ?= $(if $(wildcard $(ECO_FINAL)/petrel_mrc.odb),eco_limit,final)
+TOP_LAST = $(BUILD)/petrel_mrc/$(TOP_LAST_STAGE)
+
 # FLAT TIMING
-# Both levels' final netlists and parasitics: sign-off's where a whole run left
-# them, else extracted here from the final databases.
-FLAT_DIR = $(BUILD)/petrel_mrc/flat
+# Both levels' last netlists and parasitics: sign-off's where a whole run left
+# them, else extracted here from the last databases.
+FLAT_DIR = $(BUILD)/petrel_mrc/flat$(if $(filter eco_limit,$(TOP_LAST_STAGE)),_eco)
 FLAT_SIGNOFF_TOP ?=
 FLAT_SIGNOFF_SLICE ?=
 FLAT_TOP_NETLIST ?= $(if $(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TOP)/layout/final.v,$(FLAT_DIR)/petrel_mrc.v)
@@ -183,9 +216,10 @@ FLAT_TOP_SPEF ?= $(if $(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TOP)/parasitics/%c.spef
 FLAT_SLICE_NETLIST ?= $(if $(FLAT_SIGNOFF_SLICE),$(FLAT_SIGNOFF_SLICE)/layout/final.v,$(FLAT_DIR)/mrc_slice.v)
 FLAT_SLICE_SPEF ?= $(if $(FLAT_SIGNOFF_SLICE),$(FLAT_SIGNOFF_SLICE)/parasitics/%c.spef,$(FLAT_DIR)/mrc_slice.spef)
 
-$(FLAT_DIR)/petrel_mrc.v $(FLAT_DIR)/petrel_mrc.spef &: $(TOP_FINAL)/petrel_mrc.odb flow/extract.tcl
+$(FLAT_DIR)/petrel_mrc.v $(FLAT_DIR)/petrel_mrc.spef &: $(TOP_LAST)/petrel_mrc.odb flow/extract.tcl
 	@mkdir -p $(FLAT_DIR)
-	DESIGN=petrel_mrc PNR_NETLIST=$(TOP_NETLIST) PNR_SDC=$(TOP_SDC) PNR_TECH=$(PNR_TECH) PNR_OUT=$(FLAT_DIR) \
+	@echo "flat timing: petrel_mrc at stage $(TOP_LAST_STAGE)"
+	DESIGN=petrel_mrc PNR_NETLIST=$(TOP_NETLIST) PNR_SDC=$(TOP_SDC) PNR_TECH=$(PNR_TECH) PNR_OUT=$(FLAT_DIR) PNR_STAGE=$(TOP_LAST_STAGE) \
 	  $(PNR_ROUTER) -no_init -exit -log $(FLAT_DIR)/extract_petrel_mrc.log flow/extract.tcl > /dev/null
 
 # The slice's DEF, which has no rule here, stands for its final database.

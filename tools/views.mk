@@ -4,8 +4,9 @@ views-force:
 
 # HAND-OFF VIEWS
 # Everything goes to $(BUILD)/views, and nothing of it is committed. The sessions
-# read a copy of both levels' final layouts and the slice views, taken when the
-# views start, so that a rebuild under way cannot mix two layouts in one set.
+# read a copy of both levels' last layouts (the top's ECO once it is built) and
+# the slice views, taken when the views start, so that a rebuild under way
+# cannot mix two layouts in one set.
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_COPY := $(VIEWS_WORK)/snapshot
@@ -13,7 +14,7 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_PYTHON ?= $(or $(PYTHON),python3)
 VIEWS_ROUTER ?= $(PNR_ROUTER)
 
-VIEWS_TOP := $(BUILD)/petrel_mrc/final
+VIEWS_TOP := $(TOP_LAST)
 VIEWS_SLICE := $(BUILD)/mrc_slice/final
 VIEWS_SLICE_VIEWS := $(BUILD)/mrc_slice/views
 VIEWS_SOURCES := $(VIEWS_TOP)/petrel_mrc.odb $(VIEWS_TOP)/petrel_mrc.def $(VIEWS_TOP)/petrel_mrc.gds $(VIEWS_TOP)/inputs.sha \
@@ -49,6 +50,7 @@ $(VIEWS_WORK)/inputs.sha: views-force
 define views_session
 DESIGN=$(1) PNR_NETLIST=$(2) PNR_SDC=$(3) PNR_TECH=$(PNR_TECH) PNR_OUT=$(VIEWS) \
   PNR_BUILD=$(VIEWS_COPY)/$(BUILD)/$(1) PNR_SLICE_VIEWS=$(VIEWS_COPY)/$(VIEWS_SLICE_VIEWS) $(6) \
+  $(if $(filter petrel_mrc,$(1)),PNR_STAGE=$(TOP_LAST_STAGE)) \
   $(VIEWS_ROUTER) -no_init -exit -log $(5) $(4) > /dev/null \
   || { tail -5 $(5); echo "views: $(4) failed, see $(5)"; exit 1; }
 endef
