@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads(short)
 
 read_libraries slow
-read_db [file join $build final $design.odb]
+set stage final
+if {[info exists ::env(PNR_STAGE)]} {
+  set stage $::env(PNR_STAGE)
+}
+read_db [file join $build $stage $design.odb]
 load_tech
 set out [file normalize $::env(PNR_OUT)]
 file mkdir $out

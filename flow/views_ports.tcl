@@ -11,7 +11,12 @@ set corner $::env(PNR_CORNER)
 set out [file normalize $::env(PNR_OUT)]
 set report [file normalize $::env(PNR_REPORT)]
 read_libraries $corner
-read_db [file join $build final $design.odb]
+# The top's last stage is the ECO's once it is built.
+set stage final
+if {[info exists ::env(PNR_STAGE)]} {
+  set stage $::env(PNR_STAGE)
+}
+read_db [file join $build $stage $design.odb]
 load_tech
 read_spef $out/${design}_$corner.spef
 rename set_driving_cell pnr_set_driving_cell

@@ -19,7 +19,12 @@ foreach corner $corners {
   read_liberty -corner $corner $kit(sram_lib)
   read_liberty -corner $corner $views/mrc_slice_$corner.lib
 }
-read_db [file join $build final $design.odb]
+# The top's last stage is the ECO's once it is built.
+set stage final
+if {[info exists ::env(PNR_STAGE)]} {
+  set stage $::env(PNR_STAGE)
+}
+read_db [file join $build $stage $design.odb]
 load_tech
 foreach corner $corners {
   read_spef -corner $corner $out/${design}_$corner.spef

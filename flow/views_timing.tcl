@@ -12,7 +12,12 @@ set mode $::env(PNR_MODE)
 set out [file normalize $::env(PNR_OUT)]
 set report [file normalize $::env(PNR_REPORT)]
 read_libraries $corner
-read_db [file join $build final $design.odb]
+# The top's last stage is the ECO's once it is built.
+set stage final
+if {[info exists ::env(PNR_STAGE)]} {
+  set stage $::env(PNR_STAGE)
+}
+read_db [file join $build $stage $design.odb]
 load_tech
 read_spef $out/${design}_$corner.spef
 set ::clock_tree_built 1
