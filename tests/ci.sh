@@ -28,7 +28,6 @@ step lock make lock
 step model make model-test
 step bench make bench
 step bench_slice make bench-slice
-step mutants make mutants
 step synth_slice make synth-slice
 step place_slice make global-place-slice
 step equivalence_slice make equivalence-slice-scan SLICE_SCAN_NETLIST=build/mrc_slice/scan_stitch/mrc_slice.v
@@ -37,6 +36,15 @@ step synth_top make synth-top
 step early_top make early-top
 step floorplan_check make check-floorplan-slice
 step floorplan_check_fails make check-floorplan-fails
+
+# RELEASE 1.2 ECO
+# The patched copy is the released design: its model, cases, bench and mutants.
+# The frozen base's mutants run in make signoff.
+step eco_source make eco-source
+step eco_model make model-test-eco
+step eco_cases make eco-cases
+step bench_eco make bench-eco
+step mutants_eco make mutants-eco
 
 # 900 MHZ GRADE
 step bench_900 make bench-900
