@@ -91,6 +91,8 @@ final                  ``final-slice``, ``final-top``          ``final.tcl``    
 GDS merge              ``final-slice``, ``final-top``          ``merge_gds.py``                           final DEF, cell LEF and GDS, slice
                                                                                                           GDS at top
 slice views            ``views-slice``                         ``abstract.tcl``                           slice final
+functional ECO         top only, ``eco-limit``                 ``functional_eco.tcl``,                    top final, ECO netlist
+                                                               ``eco_cones.py``
 =====================  ======================================  =========================================  ====================================
 
 Layout scripts are in ``flow/``.
@@ -185,6 +187,45 @@ Slice views.
 The views are written from the final slice, one session per corner (slow, typical, fast), since with several corners loaded every view would take the slow clock-to-output.
 Each session times the routed slice on its extracted wires with the built tree, and reads the SDC without its driving cell, because the top drives every slice pin itself.
 The slow session also writes the LEF abstract.
+
+Functional ECO
+--------------
+
+Release 1.2 limits every sample on ``det_data`` to -127..127, as an ECO on the released top (Interface specification, Detector output).
+The frozen design's RTL, scripts and settings stay as they are, so make still builds the released databases byte for byte, and the ECO starts from the top's final database.
+The slices are not touched.
+
+The sources.
+``eco/output_limit.patch`` holds the change to the RTL, the reference model, the generated cases and the testbench.
+``make eco-source`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to ``build/eco`` and applies the patch there, for both grades.
+The ECO's design files (``eco/petrel_mrc.json``, ``eco/petrel_mrc_900.json``) name that copy, and ``make synth-eco`` synthesizes it as the released top was, into ``build/<grade>/petrel_mrc/eco_limit_synth``.
+Synthesis maps the whole top anew, so its netlist differs from the released one far beyond the change (16,276 cells against 15,907 at 800 MHz), and only the changed cones are taken from it.
+
+Where the limit sits.
+We put the limit in the width converter, on the skid word and on the buffer's low word ahead of the mux into the ``det_data`` register.
+That keeps it at the top, so that ``mrc_slice`` and its eight instances stay as released, and it adds no flip-flop, so the clock tree is unchanged.
+Ahead of the mux it stays off the path from ``det_ready``, which selects the mux and arrives 500 ps into the cycle.
+A limit in the slices' weighting stage would have changed the hardened slice and every instance of it.
+
+The cones.
+``flow/eco_cones.py`` reads the netlist written from the final database and the ECO's netlist, and simulates both from the same random values on every register output, input and slice output (16,384 patterns, so that a limit that changes one value in 256 still shows some 64 times).
+A register or slice input whose value differs is a changed endpoint, and the scan outputs, which the layout stitches, are not compared.
+It finds exactly ``det_data[0]``, ``[8]``, ``[16]`` and ``[24]``, the low bit of each sample.
+Each changed cone is copied gate by gate from the ECO's netlist until it reaches a net whose simulated value some net of the layout already has, and takes that net, the one driven nearest to the register.
+Gates of the released cones that then drive nothing are listed for removal.
+
+The stage.
+``flow/functional_eco.tcl`` reads the final database with both corners and extracted wires, runs the cone analysis, removes the fillers and applies the edits inside an incremental global-route session.
+Each new cell starts at the mean of the cells it connects to and is legalized with every other cell locked, and the nets at every edited pin lose their wires, so that detailed routing takes only those again.
+The stage fails on a router marker, a wiring fault or an antenna violation.
+It repairs setup, hold, slew, capacitance and fanout only where the edits break them, in the same way as the routed stages' ECO, then fills, connects the supplies and saves ``build/<grade>/petrel_mrc/eco_limit``.
+``make eco-limit`` also merges the GDS and checks that the bump feed points are the released ones.
+
+Sign-off.
+``signoff/petrel_mrc_eco.toml`` and ``signoff/petrel_mrc_900_eco.toml`` include the same locked limits and add a frozen table, whose start is the released final DEF, and the ECO's own goals on added, removed and moved cells and rerouted nets.
+``files.synth`` is the ECO's netlist, so that equivalence proves the ECO's layout against the patched RTL.
+The own checks, the flat timing and IR drop, and the hand-off views read the ECO's layout once it exists (Own checks).
+runs/ holds the ECO's figures (release 1.2).
 
 Reruns
 ------
@@ -389,6 +430,8 @@ Own checks
 
 Our own checks cover what the sign-off command does not.
 Each has a case with a bad input that must make it fail.
+Once the functional ECO is built, flat timing, flat IR drop, scan shift at the top and the cell counts read the ECO's layout, the four-state reset check reads the patched RTL, and each check names what it read.
+The correlation figures stay on the released stages, since the ECO adds no stage that they measure.
 The last column names what runs each check: ``make signoff`` after both levels' sign-off runs, ``make ci`` with the landing checks, or ``make final-top``.
 
 ===========================  ===============================================  ==========================  ===========
@@ -424,6 +467,7 @@ target                       what it checks                                   ba
 
 The power-source check compares ``signoff/petrel_mrc_power.toml``, which sign-off reads, with ``build/petrel_mrc/final/power_sources.toml``, which ``flow/power_sources.py`` writes from the final DEF, and fails on any difference.
 It was seen to fail once on a copy with one feed point moved by 0.5 um.
+``check-power-sources-eco`` compares the same committed file with the points written from the ECO's DEF, less the first line, which names the DEF; it failed on a copy with one feed point moved by 1 um.
 The flat IR check runs in OpenROAD's own binary, because the router cannot set an instance's power (tools notes, Steps).
 The flat timing check takes sign-off's netlists and parasitics when ``FLAT_SIGNOFF_TOP`` and ``FLAT_SIGNOFF_SLICE`` name a whole run, and otherwise extracts both final databases itself.
 The correlation check needs a whole sign-off run of each level's final layout.

@@ -58,6 +58,11 @@ The combine pass sends the 35,840 combined samples of the sector in position ord
 ``det_ready`` low holds the stream for as long as it stays low, with no loss.
 With ``det_ready`` held high the 8,960 beats leave in at most 9,050 cycles from the first to the last.
 
+Every sample on ``det_data`` lies in -127 to 127 (0x81 to 0x7F), because the LDPC detector holds each sample's magnitude in seven bits.
+A combined sample that rounds to -128 is sent as -127.
+This limit is the function of release 1.2, and it changes nothing else at the ports: the order and number of beats, ``det_valid`` and ``det_ready``, the pass time and the responses stay as they were.
+Releases 1.0 to 1.1 send the rounded sum unlimited and can send -128 (0x80), for example at positions where every read in the mask is at its low rail.
+
 Command packets
 ---------------
 

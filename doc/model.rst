@@ -217,13 +217,85 @@ Every check was seen to fail once.
 A copy of ``model/`` in the build folder was run with one edit per check, and each time the check named failed: a wrong read mask in a weight case, one added to a weight, lanes up to 4481 made valid, a changed sample set at P = 6, taps of 32,767, slice 7 word 70 left unwritten, the bank taken without the read index, a two-group LMS delay, no rounding constant in the output, +3 in place of +4 in the average, and a cut that keeps the samples of edges up to ``reset_edge - 3``.
 The two-group delay was first a real fault in the vectorized pass, and this check found it.
 
+Release 1.2 output limit
+------------------------
+
+Release 1.2 limits every output to -127..127 (Petrel-MRC design specification, section Arithmetic).
+Its model is the copy in ``build/eco/model`` that ``make eco-source`` patches from the ECO's patch, and its cases are in ``build/eco/tests/cases``.
+``model/`` and ``tests/cases`` stay as they are for releases 1.0 to 1.1.
+
+In the patched model, ``combine`` and the final-pass records of ``trace`` raise a rounded sum of -128 to -127 (``OUT_LOW``).
+A dict passed as ``stats`` to ``combine`` gets the number of outputs raised, which ``run`` keeps as ``output_limits`` and ``make_cases.py`` prints for every scenario.
+
+Self-check
+~~~~~~~~~~
+
+``output_limit_at_low_rail`` puts every read at -32 and gives each read one tap of 96, each on a different decision, with weights 59, 60, 69 and 68.
+Each short sample is then -127 where its decision is -1 and -128 elsewhere, so every rounded sum is -128 or -127.
+The check asks for -127 at all 35,840 outputs and in the group trace of slice 7, and for ``output_limits`` to equal its own count of the positions where the weights of the reads at -127 add up to less than 128 (15,647 in its sector).
+
+We saw it fail once in a copy of the patched model.
+With the limit taken out of ``combine`` it reported 15,647 outputs below -127, the lowest -128.
+With the limit taken out of the trace alone it failed on the trace of slice 7, and so did ``final_pass_against_group_loop``.
+
+Directed case
+~~~~~~~~~~~~~
+
+The ``low_rail`` scenario puts every read at -32 at every third position (0, 3, up to 35,838, set by ``"low_rail_every": 3``) and keeps the channel's reads elsewhere.
+It runs only the final pass, with the channel decisions, offsets -20, 18, 3 and -3 (weights 59, 60, 69 and 68) and the ``rail`` tap set: 96 on taps 2, 17, 23 and 38 (read 0 left k = 0, read 1 right k = 0, read 2 left k = 1, read 3 right k = 1) and 0 on all others.
+
+At a rail position the cancel c of each read is +96 or -96, so y = -8,192 - c is -8,096 or -8,288.
+The short sample is -127 where the tap's decision is -1 and -128 (saturated from -130) where it is +1.
+With W the sum of the weights of the reads at -127, the weighted sum is -32,768 + W, and the rounded sum is -128 for W below 128 and -127 from 128 up.
+The tie at -127.5 rounds up, because the 128 is added before the shift.
+The offsets were chosen so that W reaches both sides of the boundary:
+
+=====================  ===  =========  =============  ==========  =========
+reads at -127          W    sum / 256  rounded sum s  output o    positions
+=====================  ===  =========  =============  ==========  =========
+0 and 3                127  -127.504   -128           -127        793
+0 and 2, or 1 and 3    128  -127.5     -127           -127        1,524
+1 and 2                129  -127.496   -127           -127        730
+=====================  ===  =========  =============  ==========  =========
+
+Of the 11,947 rail positions, 5,284 have W below 128 and reach -127 only through the limit, so without it the expected output would hold 5,284 samples of 0x80.
+The other 6,663 are at -127 or round up to it.
+The positions between keep the channel's samples and give ordinary outputs.
+
+The case folder adds the four reads as ``low_rail/read{r}.hex``, in the format of ``channel/read{r}.hex``, and the testbench captures them in place of the channel's.
+
+Cases of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The patched generator's run (P = 4, seed 11, numpy 2.2.4) printed these counts of raised outputs, and the scenarios not listed have none:
+
+==================  ======  ========================
+scenario            raised  files changed
+==================  ======  ========================
+full_scale          13      output.hex, check.hex
+edges               10,474  output.hex, check.hex
+reload              1,326   check.hex
+step_zero           35,840  check.hex
+step_zero_negated   8,867   check.hex
+low_rail            5,284   new scenario
+==================  ======  ========================
+
+The expected outputs of releases 1.0 to 1.1 hold 0x80 in 10,474 samples of ``edges`` and 13 of ``full_scale``.
+The patched cases hold none, and 0x81 in 10,625 samples of ``edges``, 27 of ``full_scale`` and 11,953 of ``low_rail``.
+The workload is unchanged, so the quality figure stays at 0.742.
+
+``make eco-cases`` runs the patched generator into ``build/eco/cases_check`` and compares every file it writes with ``build/eco/tests/cases``.
+The floorplan check's sed script sits among the cases but is not generated, so it is left out of the comparison.
+We saw the target fail once: with lane 0 of beat 0 in ``build/eco/tests/cases/low_rail/output.hex`` changed by hand from 0x81 to 0x80, ``diff`` named that file.
+It passed again once the copy was rebuilt from the patch.
+
 Notes on the arithmetic
 -----------------------
 
 The specification does not spell out these points, and the model settles them as follows.
 
 - The remainder of the weights goes to the largest floored weight w_r, not to the largest quality. Offsets 1, 1 and 0 in mask 7 give qualities 127, 127 and 128 and floors of 85 each, so read 0 gets 86.
-- The output needs no saturation. The weights sum to 256 and z lies in -128 to 127, so the rounded sum already fits in 8 bits. The specification has no clamp there, and the model only checks the range.
+- The rounded sum needs no saturation. The weights sum to 256 and z lies in -128 to 127, so it already fits in 8 bits, and the model only checks the range. The limit of release 1.2 (see Release 1.2 output limit) acts after that check.
 - The quality of an offset of -128 is 1, so the absolute value needs 9 bits or the clamp to 127 first.
 - The tap update rounds to nearest, ``(g + 2^(step-1)) >>> step`` above step 0. A plain arithmetic shift biased every update half an LSB low, which left the workload's taps about 200 LSB under the channel's coupling and the combined error at 6.970 instead of 0.741, so the specification was changed to the rounded form.
 - The channel has real bits beyond the sector, which the engine takes as 0, so positions 0, 1, 35,838 and 35,839 are cleaned less well, in the model as in the engine.

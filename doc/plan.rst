@@ -7,9 +7,9 @@ For every read the engine cancels adjacent-track interference with a two-track F
 The block runs on the core clock ``clk`` at 800 MHz, with the capture front end on the channel clock ``ch_clk`` at 750 MHz.
 It is built in ASAP7 as eight hardened copies of one slice (``mrc_slice``) under a top (``petrel_mrc``).
 
-The ports, packets and register-level behaviour are in the interface specification (doc/interface.rst).
+The ports, packets and register-level behaviour are in the interface specification.
 This note fixes the arithmetic, the memory map, the pipeline, the internal buses, clocks, resets, floorplan, power and scan.
-The Python reference model in ``model/`` follows this note bit for bit.
+The Python reference model in ``model/`` follows this note bit for bit, and for release 1.2 the model as patched by the ECO adds the output limit.
 
 Sizes
 -----
@@ -52,12 +52,16 @@ error             e = sat_10((y - 256 ref) >>> 4)                               
 gradient          g[r][n][k] = sum over the group's valid lanes of e(p) d_n(p+k)           13
 update            a = sat_14(a + ((g + h) >>> step)), h = 2^(step-1) or 0 at step 0       14
 short sample      z = sat_8(y >>> 6)                                                      8, 2 fraction bits
-output            o = (sum over r of w_r z_r + 128) >>> 8                                 8, 2 fraction bits
+rounded sum       s = (sum over r of w_r z_r + 128) >>> 8                                 8, 2 fraction bits
+output            o = max(s, -127)                                                        8, 2 fraction bits
 ================  ======================================================================  ===========
 
 Ten taps at full scale reach +81,910 and -81,920, and 256 x adds at most 8,192, so the 19-bit cancel and cleaned values never overflow and need no saturation.
 The error and the short sample saturate.
-The output needs no clamp, because the weights sum to 256 and a short sample lies in -128..127.
+The rounded sum needs no saturation, because the weights sum to 256 and a short sample lies in -128..127.
+It can still be -128, which the LDPC detector cannot take, since it holds each sample's magnitude in seven bits.
+The output is therefore limited to -127..127. This limit is the function of release 1.2.
+Releases 1.0 to 1.1 send s itself and can send -128 (0x80) on ``det_data``.
 The update rounds to nearest: a plain arithmetic shift would bias every update half an LSB low and leave the taps short of the coupling they track (about nine times the combined error of the workload case in the model).
 
 A read that is not in the pass's read mask is taken as all-zero samples, its taps are not updated, and its weight is 0.
@@ -195,6 +199,8 @@ The east end sends slice 0's G credits, two idle credit cycles, slice 1's, and s
 Because slice k+1 is one hop nearer the east on both ``rt`` and ``res``, its round trip is two cycles shorter than slice k's.
 The two idle cycles keep slice k+1's first beat behind slice k's last, so a hop never sees a local and a through result in one cycle, which each hop asserts.
 The FIFO holds the longest round trip (slice 0's) plus two beats, and a width converter takes P samples a beat (fewer in a partial beat) and gives four a cycle on ``det_*``.
+The output limit is placed in the width converter, ahead of the ``det_data`` register: every byte of 0x80 becomes 0x81 in both words that can load it (the next four samples of the buffer and the skid word).
+The slices, the result bus and the FIFO still carry s, and ``det_ready`` steers the same two words as before.
 
 Pass completion
 ~~~~~~~~~~~~~~~

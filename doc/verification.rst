@@ -440,3 +440,100 @@ Not checked
   A private copy of the RTL with the fault and a shadow of the correct track passed all seven runs, with the two tracks equal in every decision read of every slice and different in 26,000 to 73,000 idle cycles of each slice in each run.
   The same shadow check stopped the ``workload`` run in the first pass on a copy with the fault put into the wrap compare instead.
   Sign-off's equivalence proof does not remove the mutant. Its log reports the two netlists different in frame 1, which fits the address pins of the idle decision bank, a macro that the proof cannot look into.
+
+Release 1.2 testbench
+---------------------
+
+Release 1.2 limits every sample on ``det_data`` to -127..127 (interface specification, section Detector output).
+Its testbench is this bench as patched by the ECO, built from ``build/eco/tb/petrel_mrc_tb.sv`` after ``make eco-source``, and the ECO's design files of both grades name it.
+``tb/petrel_mrc_tb.sv`` stays the bench of releases 1.0 to 1.1.
+The patch removes no check and widens no tolerance. It changes the bench as follows:
+
+- The cases are read from ``build/eco/tests/cases``, the patched model's output (reference model notes, section Release 1.2 output limit).
+- The detector check stops the run when any byte of a beat taken (``det_valid`` and ``det_ready`` high) is 0x80, in every run and every COMBINE. It comes before the comparison with the model, so a -128 is reported as such.
+- A case can carry its own reads, which ``load_reads`` puts in place of the channel's before the captures.
+- A new run, ``+test=low_rail``, is added to both design files.
+
+================================  =========================================================================
+run                               what it checks
+================================  =========================================================================
+``+test=low_rail``                Four captures of the ``low_rail`` reads (every read at -32 at every third
+                                  position) with the tracks loaded during the first, then the final pass
+                                  twice, with ``det_ready`` high and toggled every cycle, every sample
+                                  against the model. The weighted sums at the rail, over 256, include
+                                  -127.504, -127.5 and -127.496, and 5,284 outputs are -127 only
+                                  through the limit while the rest give -127 without it. Toggling
+                                  passes raised samples through the skid word as well as the output
+                                  register.
+================================  =========================================================================
+
+Results
+~~~~~~~
+
+Sign-off's bench check of the ECO configuration (``signoff run signoff/petrel_mrc_eco.toml --only lock,design,bench``) passed all eight runs and ended SIGNOFF PARTIAL, with ``rtl_simulation_s`` 33.6 at a load average of about 8.
+The figures are unchanged: ``pass_cycles`` 1,159 and ``output_cycles`` 8,960.
+The seven earlier runs took the same number of cycles as with the frozen bench and RTL.
+
+===============================  ===========  ===================
+run                              clk cycles   time, Verilator (s)
+===============================  ===========  ===================
+``workload``                     53,199       2.3
+``det_ready``                    146,036      7.6
+``reads``                        148,463      7.2
+``packets``                      69,532       2.9
+``resets``                       58,535       2.5
+``late_reset +seed=1``           87,871       4.4
+``both_resets +seed=2``          92,687       4.2
+``low_rail``                     65,660       2.7
+total                            721,983      33.6
+===============================  ===========  ===================
+
+The seven earlier runs took 31.0 s here against 23.5 s in the frozen bench's run at a low load, with the same cycles, so the difference is the machine's load.
+The 900 MHz grade's ECO configuration (``signoff run signoff/petrel_mrc_900_eco.toml --only lock,design,bench``) passed the same eight runs with ``rtl_simulation_s`` 38.3, at a load average of about 18.
+The bar of 40 s for all runs together is therefore close at a high load, and ``low_rail`` takes about 8% of the total.
+
+Each new check was seen to fail on a bad input.
+For the first three rows we copied the width converter of releases 1.0 to 1.1 over the patched one in ``build/eco`` and ran sign-off's bench check, then rebuilt the copy from the patch.
+The other rows used private copies of the RTL or the bench, built with Verilator as sign-off builds them:
+
+==========================================  =============  ==================================================
+fault put in                                run            first failure
+==========================================  =============  ==================================================
+width converter of releases 1.0 to 1.1      ``det_ready``  detector range, ``edges`` beat 0, sample 1
+the same                                    ``reads``      detector range, ``reload`` beat 10, sample 41
+the same                                    ``low_rail``   detector range, beat 0, sample 0
+the same, without the detector range check  ``low_rail``   beat 0, sample 0 expected -127 got -128
+skid word not limited                       ``low_rail``   detector range, toggled COMBINE, beat 3, sample 15
+the same                                    ``det_ready``  detector range, ``edges`` beat 1, sample 6
+lane 3 not limited                          ``low_rail``   detector range, beat 0, sample 3
+0x80 sent as 0x7F                           ``low_rail``   beat 0, sample 0 expected -127 got 127
+-127 raised to -126 as well                 ``low_rail``   beat 0, sample 0 expected -127 got -126
+==========================================  =============  ==================================================
+
+With the width converter of releases 1.0 to 1.1 the other five runs passed, because their scenarios give no -128.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant and coverage checks of the ECO configuration (``signoff run signoff/petrel_mrc_eco.toml --only mutants,coverage -j 8``) took 6 min 38 s of wall time, 77 s for coverage and 396 s for mutants.
+
+================  ========================  ==========  ========================
+item              release 1.2               bar         frozen top
+================  ========================  ==========  ========================
+mutants, all      29 of 30                  26 of 30    29 of 30
+mutants, control  20 of 20                  14 of 20    20 of 20
+lines             99.091% (1,308 of 1,320)  90%         99.085% (1,300 of 1,312)
+branches          98.918% (640 of 647)      90%         98.905% (632 of 639)
+================  ========================  ==========  ========================
+
+The frozen top's figures are those of its closing whole run (mutants) and of its coverage run with the coverage tests, both given above.
+One mutant of the control draw (94) was proved equivalent and replaced.
+The survivor is mutant 12, the east end's final-pass flag, which no port sequence shows (see Not checked).
+The eight new lines and eight new branches of the width converter are all reached, and the items left are those listed under Coverage.
+
+Weaknesses of the release 1.2 checks:
+
+- The draw put no mutant into the limit itself, so the mutant figures say nothing about it. The private faults above stand in for that.
+- With the width converter of releases 1.0 to 1.1, the detector range check stops every run before the comparison with the model. The comparison alone was seen to catch a -128 only in the private copy of the bench without the range check.
+- The 900 MHz grade's ECO configuration was run only through its bench, not its mutants and coverage.
+- The patched RTL was not run under the four-state simulator or at gate level.
