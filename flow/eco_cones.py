@@ -419,6 +419,8 @@ def main():
         print(f"  changed {end}")
     if arguments.expect is not None and len(changed) != arguments.expect:
         raise SystemExit(f"expected {arguments.expect} changed endpoints, found {len(changed)}")
+    if not changed:
+        raise SystemExit("the new netlist changes no endpoint of the placed one")
     if any(end.startswith("port:") for end in changed):
         raise SystemExit("an output port changed; only register and macro inputs are patched")
 
@@ -509,6 +511,25 @@ def main():
                 loads[input_net] = [entry for entry in loads.get(input_net, []) if entry[0] != name]
                 queue.append(input_net)
 
+    # CHECK
+    # The placed netlist with the edits applied must give every endpoint the
+    # new netlist's value.
+    removed_masters = {name: placed.instances[name][0] for name in removed}
+    for kind, cell_name, master, source_name, connections in edits:
+        placed.instances[cell_name] = (master, dict(connections))
+    for _, instance, pin, old_net, new_net in rewires:
+        placed.instances[instance][1][pin] = new_net
+    for name in removed:
+        del placed.instances[name]
+    patched_model = Model(placed, cells)
+    patched_ends = endpoints(patched_model)
+    wrong = [end for end in changed if patched_model.value(patched_ends[end]) != new_model.value(new_ends[end])]
+    wrong += [end for end in sorted(new_ends) if end not in changed and not end.startswith("port:scan_out")
+              and patched_model.value(patched_ends[end]) != placed_model.value(placed_ends[end])]
+    if wrong:
+        raise SystemExit(f"the edits leave {len(wrong)} endpoints wrong: {wrong[:10]}")
+    print(f"edits checked: all {len(new_ends)} endpoints take the new netlist's values")
+
     # EDITS
     with open(arguments.out, "w") as handle:
         for kind, cell_name, master, source_name, connections in edits:
@@ -517,12 +538,12 @@ def main():
         for kind, instance, pin, old_net, new_net in rewires:
             handle.write(f"connect {{{instance}}} {pin} {{{old_net}}} {{{new_net}}}\n")
         for name in removed:
-            handle.write(f"remove {{{name}}} {placed.instances[name][0]}\n")
+            handle.write(f"remove {{{name}}} {removed_masters[name]}\n")
     print(f"{len(edits)} cells added, {len(rewires)} pins moved, {len(removed)} cells removed")
     for kind, cell_name, master, source_name, connections in edits:
         print(f"  add    {cell_name} {master} (as {source_name})")
     for name in removed:
-        print(f"  remove {name} {placed.instances[name][0]}")
+        print(f"  remove {name} {removed_masters[name]}")
 
 
 def read_locations(path):
