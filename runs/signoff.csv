@@ -63,3 +63,37 @@ petrel_mrc_900,setup_slack_ns,0.020601
 petrel_mrc_900,synth_cells,16246
 petrel_mrc_900,timed_endpoints,21520
 petrel_mrc_900,wire_length_um,430219
+petrel_mrc_900_eco,bench_output_cycles,8960
+petrel_mrc_900_eco,bench_pass_cycles,1159
+petrel_mrc_900_eco,bench_positions,4
+petrel_mrc_900_eco,cell_area_um2,4178.07
+petrel_mrc_900_eco,core_area_um2,142676
+petrel_mrc_900_eco,die_area_um2,143168
+petrel_mrc_900_eco,excepted_endpoints,481
+petrel_mrc_900_eco,exceptions,13
+petrel_mrc_900_eco,hold_slack_ns,0.0077
+petrel_mrc_900_eco,max_delays_ns,1.1111
+petrel_mrc_900_eco,pass_time_ratio,1.03482
+petrel_mrc_900_eco,period_ns,1.1111
+petrel_mrc_900_eco,power_mw,353.373
+petrel_mrc_900_eco,setup_slack_ns,0.0205
+petrel_mrc_900_eco,synth_cells,16238
+petrel_mrc_900_eco,timed_endpoints,21520
+petrel_mrc_900_eco,wire_length_um,430677
+petrel_mrc_eco,bench_output_cycles,8960
+petrel_mrc_eco,bench_pass_cycles,1159
+petrel_mrc_eco,bench_positions,4
+petrel_mrc_eco,cell_area_um2,4176.76
+petrel_mrc_eco,core_area_um2,142676
+petrel_mrc_eco,die_area_um2,143168
+petrel_mrc_eco,excepted_endpoints,480
+petrel_mrc_eco,exceptions,13
+petrel_mrc_eco,hold_slack_ns,0.00565
+petrel_mrc_eco,max_delays_ns,1.25
+petrel_mrc_eco,pass_time_ratio,1.03482
+petrel_mrc_eco,period_ns,1.25
+petrel_mrc_eco,power_mw,316.535
+petrel_mrc_eco,setup_slack_ns,0.059925
+petrel_mrc_eco,synth_cells,16268
+petrel_mrc_eco,timed_endpoints,21519
+petrel_mrc_eco,wire_length_um,419292
