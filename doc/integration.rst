@@ -5,6 +5,23 @@ Petrel-MRC is delivered to the SoC as one hardened block, ``petrel_mrc``, that h
 The SoC sees the slices only inside the block's views.
 The block sits between the read-channel front end (north) and the detector (south), takes ``clk`` at 800 MHz and ``ch_clk`` at 750 MHz, and has one supply pair, VDD and VSS.
 
+Release
+-------
+
+Release 1.2 is the hand-off, at both speed grades.
+Its one change at the ports is the detector range: every sample on ``det_data`` lies in -127..127, where releases 1.0 to 1.1 could send -128 (interface specification, Detector output).
+It is an ECO on the released layouts, release 1.0.1 at 800 MHz and release 1.1 at 900 MHz.
+The slices are unchanged, and in the top only the cones of the four ``det_data`` low bits changed (runs/, release 1.2).
+Outline, pins, supply straps, bump feed points, clock tree and port budgets are those of the earlier releases, and every figure in these notes holds for release 1.2 unless it is marked otherwise.
+
+The views of release 1.2 come from the ECO's layout.
+Against the views of the released layout they differ as follows:
+
+- GDS, netlist and the top's SPEF carry the ECO's cells (41 added and 9 removed at 800 MHz, 34 and 9 at 900 MHz) and the nets routed again.
+- The LEF abstract is the same file.
+- The Liberty models are written anew from the ECO's layout, and their tables may take other index points. At 800 MHz each model's arcs lie within the same bounds of the routed block as before, with the TT arc of ``m_axis_tready`` still 3.54 ps optimistic (Checks of the views).
+- The SDC is the same but for the reference register of ``clk``, whose arrival ties with its neighbour's to within a femtosecond, so the writer picks ``u_response_queue.entry[0][30]`` in place of ``entry[0][31]``.
+
 Outline and pins
 ----------------
 
