@@ -218,6 +218,7 @@ The stage.
 ``flow/functional_eco.tcl`` reads the final database with both corners and extracted wires, runs the cone analysis, removes the fillers and applies the edits inside an incremental global-route session.
 Each new cell starts at the mean of the cells it connects to and is legalized with every other cell locked, and the nets at every edited pin lose their wires, so that detailed routing takes only those again.
 The stage fails on a router marker, a wiring fault or an antenna violation.
+Detailed routing cures antenna violations itself, and the kit's LEF has no antenna rules, so ``check_antennas`` finds none and the stage needs no separate antenna repair.
 It repairs setup, hold, slew, capacitance and fanout only where the edits break them, in the same way as the routed stages' ECO, then fills, connects the supplies and saves ``build/<grade>/petrel_mrc/eco_limit``.
 ``make eco-limit`` also merges the GDS and checks that the bump feed points are the released ones.
 

@@ -21,6 +21,10 @@ parser.add_argument("--slice-pattern", default=r"u_slice_([0-9]+)")
 parser.add_argument("--zoom", help="also draw the west region through channel 2 into this PNG")
 parser.add_argument("--zoom-width", type=int, default=2400)
 parser.add_argument("--small", help="also draw the whole block as a thumbnail into this PNG")
+parser.add_argument("--eco", help="also draw the cells of a functional ECO and their neighbourhood into this PNG")
+parser.add_argument("--eco-prefix", default="eco_limit_", help="name prefix of the ECO's cells")
+parser.add_argument("--eco-mark", default=r"u_east\.u_width_converter\.det_data\[(0|8|16|24)\].*",
+                    help="registers whose inputs the ECO changed")
 parser.add_argument("--small-width", type=int, default=900)
 args = parser.parse_args()
 
@@ -103,6 +107,7 @@ def draw_metal():
 
 
 # REGIONS
+names = []
 
 REGION_COLORS = {"west region": 0x2f6fd0, "east region": 0xd03a2f, "above and below slices": 0x7a7a7a}
 CHANNEL_COLORS = [0xe69f00, 0x009e73, 0xcc79a7, 0x3fb0e8, 0x8c564b, 0x9467bd, 0xa8a800, 0x14b8c8, 0xf06000]
@@ -131,6 +136,7 @@ def read_top():
 
     slices = {}
     cells = []
+    names.clear()
     for instance in top.each_inst():
         name = instance.property(1) or ""
         match = re.fullmatch(args.slice_pattern, name)
@@ -139,6 +145,7 @@ def read_top():
         elif not instance.cell.name.startswith(PHYSICAL_CELLS) and \
                 not instance.cell.bbox_per_layer(outline).empty():
             cells.append((instance.bbox(), instance.cell.name.startswith(FLOPS)))
+            names.append(name)
     if not slices:
         sys.exit(f"{args.def_file}: no instance matches {args.slice_pattern}")
     if not cells:
@@ -394,7 +401,52 @@ def draw_regions(path, width, data, zoom):
     picture.save(path, window, width)
 
 
-if args.regions:
+# FUNCTIONAL ECO
+def draw_eco(path, width, data):
+    design, dbu, die, slices, cells, pins, straps = data
+    added = [box for (box, flop), name in zip(cells, names) if name.startswith(args.eco_prefix)]
+    marked = [box for (box, flop), name in zip(cells, names) if re.fullmatch(args.eco_mark, name)]
+    if not added:
+        sys.exit(f"{args.def_file}: no cell named {args.eco_prefix}*")
+    window = db.Box()
+    for box in added + marked:
+        window += box
+    window = window.enlarged(int(6 / dbu), int(6 / dbu))
+    pixel = max(1, int(window.width() / (width * 0.97)))
+    text_height = 18 * pixel
+    gap = text_height // 2
+
+    picture = Picture(dbu, pixel)
+    others = {False: picture.layer("cells", 0xd8d8d8, 0x909090), True: picture.layer("flip-flops", 0xa8a8a8, 0x606060)}
+    for box, flop in cells:
+        if box.overlaps(window):
+            others[flop].insert(box)
+    marked_layer = picture.layer("changed registers", 0x2f6fd0, 0x103070)
+    for box in marked:
+        marked_layer.insert(box)
+    added_layer = picture.layer("added cells", 0xd03a2f, 0x701010)
+    for box in added:
+        added_layer.insert(box)
+
+    # Legend below the window
+    text_layer = picture.layer("legend", 0x000000)
+    x, y = window.left + gap, window.bottom - text_height - gap
+    for shapes, label in ((added_layer, f"{len(added)} cells added by the ECO"),
+                          (marked_layer, f"the {len(marked)} registers whose inputs changed"),
+                          (others[True], "other flip-flops"), (others[False], "other cells")):
+        shapes.insert(db.Box(x, y, x + text_height, y + text_height))
+        x += text_height + gap
+        x += picture.text(text_layer, label, db.Point(x, y), text_height) + 3 * gap
+    caption = (f"{design}: the ECO's cells at the east end, {window.width() * dbu:.0f} x "
+               f"{window.height() * dbu:.0f} um, fill and tap cells not drawn")
+    picture.text(text_layer, caption, db.Point(window.left + gap, y - int(1.7 * text_height)), text_height)
+    window = db.Box(window.left, y - int(1.7 * text_height) - gap, window.right, window.top)
+    picture.save(path, window, width)
+
+
+if args.eco and not args.regions:
+    draw_eco(args.eco, args.width, read_top())
+elif args.regions:
     data = read_top()
     draw_regions(args.png_file, args.width, data, False)
     if args.zoom:

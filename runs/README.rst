@@ -25,6 +25,8 @@ release 1.0.1, both levels as 1.0       sign-off         +59.4       0          
 900 MHz top, D pins to func (trial)     sign-off slack   +22.9       0           +6.5        0            0      15,833 syn  143,168
 release 1.1, 900 MHz slice              sign-off         +49.4       0           +9.1        0            0      28,173 syn  13,843
 release 1.1, 900 MHz top                sign-off         +20.6       0           +7.7        0            0      16,246 syn  143,168
+release 1.2, ECO on the 800 MHz top     sign-off         +59.9       0           +5.65       0            0      16,268 syn  143,168
+release 1.2, ECO on the 900 MHz top     sign-off         +20.5       0           +7.7        0            0      16,238 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -40,3 +42,4 @@ Records:
 - 09_release_1_0_1.rst: the layout scripts on OpenROAD's commands with the same layout, the assertions' start after a random start, and release 1.0.1
 - 10_900_first_layout.rst: the 900 MHz grade's first layout, its worst paths by class, and the shift-mode hold cells on the controller inputs
 - 11_release_1_1.rst: the 900 MHz grade from a clean checkout, its record and release runs, and the 800 MHz grade signed off again from the same commit
+- 12_release_1_2.rst: the detector range limit as a functional ECO on both grades' released tops, where it sits, the changed cones, the frozen figures and the slack before and after
