@@ -196,7 +196,12 @@ check-power-sources-eco: $(ECO_FINAL)/power_sources.toml
 	@tail -n +2 $< > $<.body
 	@tail -n +2 $(TOP_POWER_SOURCES) | cmp -s - $<.body || { echo "$< differs from $(TOP_POWER_SOURCES)"; exit 1; }
 
-.PHONY: eco-limit check-power-sources-eco
+# The ECO's cells beside the registers whose inputs they drive
+picture-eco: $(ECO_FINAL)/petrel_mrc.odb
+	$(PNR_PYTHON) flow/picture.py $(ECO_FINAL)/petrel_mrc.def $(ECO_FINAL)/unused.png --eco $(ECO_FINAL)/petrel_mrc_eco_cells.png --width 1000 \
+	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
+
+.PHONY: eco-limit check-power-sources-eco picture-eco
 eco-limit: $(ECO_FINAL)/petrel_mrc.gds check-power-sources-eco
 
 # LAST TOP LAYOUT
