@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 limits every sample on ``det_data`` to -127..127, because the LDPC detector holds each sample's magnitude in seven bits and cannot take -128.
 It is the block's first functional ECO, done on the released layouts of both grades: release 1.0.1 (commit 541e1a6) at 800 MHz and release 1.1 (commit 8df144f) at 900 MHz.
-Release 1.2 is commit @RELEASE@.
+Release 1.2 is commit 2544747, which differs from the clean run's commit 7bd2000 only in documents, records, and the picture script with its make target (flow/picture.py --eco, make picture-eco).
 
 Where the limit sits
 --------------------
@@ -83,7 +83,6 @@ A fresh clone of commit 7bd2000, with an empty ``build/``, ran ``make signoff`` 
 Each rebuilt both levels of its grade from the RTL, ran the ECO stage, signed off the slice, the released top and the ECO, and ran the own checks on the ECO's layout.
 The ECO configurations' rows in ``runs/signoff.csv`` came from one ``--record`` run of each on the working build, whose ECO databases have the same bytes.
 The clone then ran the sign-off command with ``--release`` on both ECO configurations.
-The release commit differs from 7bd2000 only in documents, records and the picture script.
 
 The base layouts have the checksums of releases 1.0.1 and 1.1, and the ECO's layouts the same in the clone as in the working build:
 
