@@ -43,7 +43,7 @@ flat IR drop (``flat-ir``)             VDD 0.956%, VSS 0.756%, every cell and th
 scan shift (``scan-shift-slice``,      36 chains, 128 bits back through each, 731 to 1,318         pass
 ``scan-shift-top``)                    cycles at the top
 four-state reset (``reset-x``)         RTL and slice netlist, no control output unknown            pass
-cells (``check-cells``)                SLVT 5.9% of 265,643 cells, slice utilization 52.8%,       pass
+cells (``check-cells``)                SLVT 5.9% of 265,643 cells, slice utilization 52.8%,        pass
                                        channels 12.000 um
 correlation (``correlation-slice``,    wire capacitance 62.6% and 36.0% within 10%; stage slack    fail
 ``correlation-top``)                   within 35.8 ps (slice), top placement +66.5 ps
