@@ -27,6 +27,7 @@
     "rtl/mrc_pass_control.sv",
     "rtl/mrc_reset_sync.sv",
     "rtl/mrc_response_queue.sv",
+    "rtl/mrc_revision.sv",
     "rtl/mrc_sync.sv",
     "rtl/mrc_weights.sv",
     "rtl/mrc_west_bus.sv",
@@ -75,7 +76,8 @@
       "+test=packets",
       "+test=resets",
       "+test=late_reset +seed=1",
-      "+test=both_resets +seed=2"
+      "+test=both_resets +seed=2",
+      "+test=low_rail"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,6 +44,7 @@
       "rtl/mrc_pass_control.sv",
       "rtl/mrc_reset_sync.sv",
       "rtl/mrc_response_queue.sv",
+      "rtl/mrc_revision.sv",
       "rtl/mrc_sync.sv",
       "rtl/mrc_weights.sv",
       "rtl/mrc_west_bus.sv",

@@ -59,9 +59,7 @@ The combine pass sends the 35,840 combined samples of the sector in position ord
 With ``det_ready`` held high the 8,960 beats leave in at most 9,050 cycles from the first to the last.
 
 Every sample on ``det_data`` lies in -127 to 127 (0x81 to 0x7F), because the LDPC detector holds each sample's magnitude in seven bits.
-A combined sample that rounds to -128 is sent as -127.
-This limit is the function of release 1.2, and it changes nothing else at the ports: the order and number of beats, ``det_valid`` and ``det_ready``, the pass time and the responses stay as they were.
-Releases 1.0 to 1.1 send the rounded sum unlimited and can send -128 (0x80), for example at positions where every read in the mask is at its low rail.
+A combined sample that rounds to -128 is sent as -127, for example at positions where every read in the mask is at its low rail.
 
 Command packets
 ---------------
@@ -103,10 +101,12 @@ bits     field
 47       capture armed or active
 32       pass running (from ADAPT or COMBINE acceptance to its response)
 27:16    capture end: sample words written to the banks (0 to 3,584)
+15:8     kind 0x89 (STATUS) only: design revision, major in 15:12 and minor in 11:8 (see Releases)
 1:0      capture end: read index
 =======  ==========================================================================
 
 Other bits are zero. After a READ_TAPS response with code OK, ten words follow in the LOAD_TAPS layout, each tap sign-extended to 16 bits.
+The revision goes with the kind, not the code, so the BAD_OPCODE response to an unknown opcode whose bits 5:0 are 9 (0x49, 0x89, 0xC9) carries it too.
 The flags show the state after the response or event has taken effect: a CAPTURE response shows the capture armed, ADAPT and COMBINE responses show no pass running, and the pass-end event, whose code is always OK, shows the pass still running.
 
 =====  ==============  =====================================================================
@@ -149,7 +149,7 @@ Its response is sent after the sector's last sample has left on ``det_*``.
 
 READ_TAPS returns the 40 taps of one slice.
 
-STATUS returns the flags alone.
+STATUS returns the flags and the revision.
 
 Requests that meet
 ------------------
@@ -215,3 +215,21 @@ An assertion after the edge that presents beat 8,955 and before the edge that sa
 
 The count holds with every two-flop synchronizer passing a change at its second edge, as in simulation without delays.
 In silicon a synchronizer of the capture FIFO that resolves one cycle late can move the count by one word either way.
+
+Releases
+--------
+
+All releases have the same ports and packets.
+They differ in the detector output and in the revision that STATUS returns:
+
+=======  ==========================================================  =========
+release  ``det_data``                                                bits 15:8
+=======  ==========================================================  =========
+1.0      rounded sum, can be -128 (0x80)                             0x00
+1.0.1    as 1.0                                                      0x00
+1.1      as 1.0 (the 900 MHz grade)                                  0x00
+1.2      limited to -127..127 by a metal ECO of the layout           0x00
+2.0      limited to -127..127 in the RTL                             0x20
+=======  ==========================================================  =========
+
+From 2.0 each revision bit is wired to one of a pair of tie cells, so a metal-only release can change the revision.

@@ -27,7 +27,7 @@ call                                                                      result
 ``average(per_slice)``                                                    averaged taps (40,)
 ``cleaned(sector, taps, mask)``                                           cleaned samples y (4, 35840)
 ``short_samples(sector, taps, mask)``                                     short samples z (4, 35840)
-``combine(sector, taps, read_weights, mask)``                             the 35,840 outputs
+``combine(sector, taps, read_weights, mask, stats=None)``                 the 35,840 outputs
 ``run(samples, tracks, taps, mask, step, passes, offsets, positions=5)``  taps after every pass, per-slice taps, weights, output
 ``trace(samples, tracks, slice_index, taps, mask, ...)``                  one record per group of one slice (see below)
 ``format_trace(records)``                                                 the records as text
@@ -116,6 +116,7 @@ NAME/slice_taps_pass{n}.hex         320      4       line 40s + t: tap t of slic
 NAME/weights.hex                    4        3       w0 to w3
 NAME/output.hex                     8,960    8       ``det_data`` beat i (output kind full only)
 NAME/check.hex                      33       8       check sum, then the first 16 and the last 16 beats
+NAME/read{r}.hex                    8,960    6       the case's own reads, in place of the channel's (low_rail only)
 ==================================  =======  ======  ================================================================
 
 The offsets word holds o0 in bits 7:0 up to o3 in bits 31:24.
@@ -125,13 +126,14 @@ Taps are 16-bit two's complement.
 The check sum starts at 0 and, for each of the 8,960 beats in order, is rotated left by one bit in 32 bits and XORed with the beat.
 The bank image holds the channel reads and decisions, and lines never written (decision bank addresses 71, 143 and 215 up) are 0.
 
-The initial taps are one of five sets:
+The initial taps are one of six sets:
 
 - ``zero``: all 0.
 - ``workload``: the taps after the workload scenario's last pass.
 - ``full_scale``: reads 0 and 1 all +8191, reads 2 and 3 all -8192.
 - ``large``: tap t is (4000 + 100t) with a positive sign for even t and negative for odd t, so 4000, -4100, 4200 up to -7900.
 - ``large_negated``: the ``large`` set with every sign inverted, so -4000, 4100, -4200 up to 7900.
+- ``rail``: 96 on taps 2, 17, 23 and 38 and 0 on all others (see Detector range limit).
 
 ``tests/cases/README.rst`` records the seeds, P and the numpy version of the run.
 
@@ -162,6 +164,7 @@ weight_bits_3      7     0       7     workload       check                     
 read1_alone        2     0       7     workload       check                     0        weight 256
 read2_alone        4     0       7     workload       check                     0        weight 256
 read3_alone        8     0       7     workload       check                     0        weight 256
+low_rail           15    0       7     rail           full                      24,024   own reads
 =================  ====  ======  ====  =============  ======  =======  =======  =======  ===============
 
 The full_scale pass pulls the taps in to small values within a few dozen groups, so its final pass runs with ordinary taps and the full-scale cancel is exercised only in the first groups of the pass.
@@ -211,20 +214,18 @@ channel_reset_cut                    late-reset counts, 300 random cuts against 
 lms_delay_against_group_loop         vectorized pass against the group trace, slices 0, 3 and 7
 final_pass_against_group_loop        combine against the group trace, slice 7 at P = 6
 averaging_rounding                   ties and both rails of (sum + 4) >>> 3
+output_limit_at_low_rail             every read at its low rail, outputs raised from -128 to -127
 ===================================  ====================================================================
 
 Every check was seen to fail once.
 A copy of ``model/`` in the build folder was run with one edit per check, and each time the check named failed: a wrong read mask in a weight case, one added to a weight, lanes up to 4481 made valid, a changed sample set at P = 6, taps of 32,767, slice 7 word 70 left unwritten, the bank taken without the read index, a two-group LMS delay, no rounding constant in the output, +3 in place of +4 in the average, and a cut that keeps the samples of edges up to ``reset_edge - 3``.
 The two-group delay was first a real fault in the vectorized pass, and this check found it.
 
-Release 1.2 output limit
-------------------------
+Detector range limit
+--------------------
 
-Release 1.2 limits every output to -127..127 (Petrel-MRC design specification, section Arithmetic).
-Its model is the copy in ``build/eco/model`` that ``make eco-source`` patches from the ECO's patch, and its cases are in ``build/eco/tests/cases``.
-``model/`` and ``tests/cases`` stay as they are for releases 1.0 to 1.1.
-
-In the patched model, ``combine`` and the final-pass records of ``trace`` raise a rounded sum of -128 to -127 (``OUT_LOW``).
+The LDPC detector takes no -128, so every output is limited to -127..127 (Petrel-MRC design specification, section Arithmetic).
+``combine`` and the final-pass records of ``trace`` raise a rounded sum of -128 to -127 (``OUT_LOW``).
 A dict passed as ``stats`` to ``combine`` gets the number of outputs raised, which ``run`` keeps as ``output_limits`` and ``make_cases.py`` prints for every scenario.
 
 Self-check
@@ -234,7 +235,7 @@ Self-check
 Each short sample is then -127 where its decision is -1 and -128 elsewhere, so every rounded sum is -128 or -127.
 The check asks for -127 at all 35,840 outputs and in the group trace of slice 7, and for ``output_limits`` to equal its own count of the positions where the weights of the reads at -127 add up to less than 128 (15,647 in its sector).
 
-We saw it fail once in a copy of the patched model.
+We saw it fail once in a copy of the model.
 With the limit taken out of ``combine`` it reported 15,647 outputs below -127, the lowest -128.
 With the limit taken out of the trace alone it failed on the trace of slice 7, and so did ``final_pass_against_group_loop``.
 
@@ -264,30 +265,28 @@ The positions between keep the channel's samples and give ordinary outputs.
 
 The case folder adds the four reads as ``low_rail/read{r}.hex``, in the format of ``channel/read{r}.hex``, and the testbench captures them in place of the channel's.
 
-Cases of release 1.2
-~~~~~~~~~~~~~~~~~~~~
+Raised outputs
+~~~~~~~~~~~~~~
 
-The patched generator's run (P = 4, seed 11, numpy 2.2.4) printed these counts of raised outputs, and the scenarios not listed have none:
+The generator's run (P = 4, seed 11, numpy 2.2.4) printed these counts of raised outputs, and the scenarios not listed have none:
 
-==================  ======  ========================
-scenario            raised  files changed
-==================  ======  ========================
+==================  ======  ==================================
+scenario            raised  files that differ from release 1.1
+==================  ======  ==================================
 full_scale          13      output.hex, check.hex
 edges               10,474  output.hex, check.hex
 reload              1,326   check.hex
 step_zero           35,840  check.hex
 step_zero_negated   8,867   check.hex
 low_rail            5,284   new scenario
-==================  ======  ========================
+==================  ======  ==================================
 
 The expected outputs of releases 1.0 to 1.1 hold 0x80 in 10,474 samples of ``edges`` and 13 of ``full_scale``.
-The patched cases hold none, and 0x81 in 10,625 samples of ``edges``, 27 of ``full_scale`` and 11,953 of ``low_rail``.
+The cases hold none, and 0x81 in 10,625 samples of ``edges``, 27 of ``full_scale`` and 11,953 of ``low_rail``.
 The workload is unchanged, so the quality figure stays at 0.742.
 
-``make eco-cases`` runs the patched generator into ``build/eco/cases_check`` and compares every file it writes with ``build/eco/tests/cases``.
-The floorplan check's sed script sits among the cases but is not generated, so it is left out of the comparison.
-We saw the target fail once: with lane 0 of beat 0 in ``build/eco/tests/cases/low_rail/output.hex`` changed by hand from 0x81 to 0x80, ``diff`` named that file.
-It passed again once the copy was rebuilt from the patch.
+``make cases`` (numpy 2.2.4) rewrites ``tests/cases`` with no change to any file.
+With numpy 2.4.6 the case files come out the same and only the version in ``tests/cases/README.rst`` differs.
 
 Notes on the arithmetic
 -----------------------
@@ -295,7 +294,7 @@ Notes on the arithmetic
 The specification does not spell out these points, and the model settles them as follows.
 
 - The remainder of the weights goes to the largest floored weight w_r, not to the largest quality. Offsets 1, 1 and 0 in mask 7 give qualities 127, 127 and 128 and floors of 85 each, so read 0 gets 86.
-- The rounded sum needs no saturation. The weights sum to 256 and z lies in -128 to 127, so it already fits in 8 bits, and the model only checks the range. The limit of release 1.2 (see Release 1.2 output limit) acts after that check.
+- The rounded sum needs no saturation. The weights sum to 256 and z lies in -128 to 127, so it already fits in 8 bits, and the model only checks the range. The detector range limit acts after that check.
 - The quality of an offset of -128 is 1, so the absolute value needs 9 bits or the clamp to 127 first.
 - The tap update rounds to nearest, ``(g + 2^(step-1)) >>> step`` above step 0. A plain arithmetic shift biased every update half an LSB low, which left the workload's taps about 200 LSB under the channel's coupling and the combined error at 6.970 instead of 0.741, so the specification was changed to the rounded form.
 - The channel has real bits beyond the sector, which the engine takes as 0, so positions 0, 1, 35,838 and 35,839 are cleaned less well, in the model as in the engine.

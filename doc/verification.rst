@@ -66,6 +66,10 @@ responses and events                   kind, code, read index, tlast on the last
                                        ``tvalid`` low; the pass-end event before the ADAPT response; the capture
                                        end before the ABORT response
 flags                                  every STATUS response against the bench's copy of the flags
+revision                               bits 15:8 of every response of kind 0x89 equal to 0x20, whatever its
+                                       code
+detector range                         no sample of 0x80 in any beat taken, checked before the comparison with
+                                       the model, in every run and every COMBINE
 capture end                            OK with 3,584 words; CHANNEL_RESET from ``ch_rst_n`` alone with exactly
                                        the words of the cut rule; EARLY_MARK, ABORTED and a channel reset that
                                        meets an ABORT with no more words than the samples before the end can fill
@@ -121,7 +125,8 @@ run                               what it checks                                
                                   every bit of every read's weight (``weight_bits_1`` to
                                   ``weight_bits_3``, ``read1_alone`` to ``read3_alone``).
 ``+test=packets``                 Every NOT_READY case, unknown opcodes from 0x00 to 0xFF in packets of one  S3, response
-                                  to four words and one whose last word is a READ_TAPS header, LOAD_TAPS     codes
+                                  to four words and one whose last word is a READ_TAPS header, opcode 0x49   codes
+                                  (answered with STATUS's kind, so with the revision), LOAD_TAPS
                                   cut short and one word long (the taps written are read back, and the word
                                   at the error is new taps, which must not be written), LOAD_TAPS and
                                   LOAD_DECISIONS headers alone with tlast (nothing written, track not
@@ -166,6 +171,14 @@ run                               what it checks                                
                                   random order within a few cycles, from a random point of a capture with a
                                   decision load in flight. Then the late channel reset in the even cycles
                                   (beats 8,952 to 8,958).
+``+test=low_rail``                Four captures of the ``low_rail`` reads (every read at -32 at every third  detector
+                                  position) with the tracks loaded during the first, then the final pass     range
+                                  twice, with ``det_ready`` high and toggled every cycle, every sample
+                                  against the model, and a STATUS in mid-output of the second. The
+                                  weighted sums at the rail, over 256, include -127.504, -127.5 and
+                                  -127.496, and 5,284 outputs are -127 only through the limit. Toggling
+                                  passes raised samples through the skid word as well as the output
+                                  register.
 ================================  =========================================================================  ==============
 
 Together the two late-reset runs put the channel reset in each of the eight channel cycles of the last three words (samples 35,810 to 35,839).
@@ -334,7 +347,7 @@ With the cut rule, the closing whole run of the top catches 29 of 30 and 20 of 2
 Coverage
 --------
 
-Sign-off's coverage check counts the RTL lines and branches that the seven runs reach, with a bar of 90% at each level.
+Sign-off's coverage check counts the RTL lines and branches that the runs reach, with a bar of 90% at each level.
 Lines and branches that no run reaches get a test unless no sequence at the ports can reach them.
 
 =======  ========================  ====================  ==========================================================
@@ -441,60 +454,19 @@ Not checked
   The same shadow check stopped the ``workload`` run in the first pass on a copy with the fault put into the wrap compare instead.
   Sign-off's equivalence proof does not remove the mutant. Its log reports the two netlists different in frame 1, which fits the address pins of the idle decision bank, a macro that the proof cannot look into.
 
-Release 1.2 testbench
----------------------
+Detector range limit
+--------------------
 
-Release 1.2 limits every sample on ``det_data`` to -127..127 (interface specification, section Detector output).
-Its testbench is this bench as patched by the ECO, built from ``build/eco/tb/petrel_mrc_tb.sv`` after ``make eco-source``, and the ECO's design files of both grades name it.
-``tb/petrel_mrc_tb.sv`` stays the bench of releases 1.0 to 1.1.
-The patch removes no check and widens no tolerance. It changes the bench as follows:
+Every sample on ``det_data`` lies in -127..127 (interface specification, section Detector output).
+Release 1.2 added the limit by an ECO of the layout and tested it with a patched copy of this bench.
+Release 2.0 has the limit in the RTL, and the bench takes the patch's changes as they were:
 
-- The cases are read from ``build/eco/tests/cases``, the patched model's output (reference model notes, section Release 1.2 output limit).
 - The detector check stops the run when any byte of a beat taken (``det_valid`` and ``det_ready`` high) is 0x80, in every run and every COMBINE. It comes before the comparison with the model, so a -128 is reported as such.
 - A case can carry its own reads, which ``load_reads`` puts in place of the channel's before the captures.
-- A new run, ``+test=low_rail``, is added to both design files.
+- The ``low_rail`` run (see Runs), now one of the eight runs of both grades' design files.
 
-================================  =========================================================================
-run                               what it checks
-================================  =========================================================================
-``+test=low_rail``                Four captures of the ``low_rail`` reads (every read at -32 at every third
-                                  position) with the tracks loaded during the first, then the final pass
-                                  twice, with ``det_ready`` high and toggled every cycle, every sample
-                                  against the model. The weighted sums at the rail, over 256, include
-                                  -127.504, -127.5 and -127.496, and 5,284 outputs are -127 only
-                                  through the limit while the rest give -127 without it. Toggling
-                                  passes raised samples through the skid word as well as the output
-                                  register.
-================================  =========================================================================
-
-Results
-~~~~~~~
-
-Sign-off's bench check of the ECO configuration (``signoff run signoff/petrel_mrc_eco.toml --only lock,design,bench``) passed all eight runs and ended SIGNOFF PARTIAL, with ``rtl_simulation_s`` 33.6 at a load average of about 8.
-The figures are unchanged: ``pass_cycles`` 1,159 and ``output_cycles`` 8,960.
-The seven earlier runs took the same number of cycles as with the frozen bench and RTL.
-
-===============================  ===========  ===================
-run                              clk cycles   time, Verilator (s)
-===============================  ===========  ===================
-``workload``                     53,199       2.3
-``det_ready``                    146,036      7.6
-``reads``                        148,463      7.2
-``packets``                      69,532       2.9
-``resets``                       58,535       2.5
-``late_reset +seed=1``           87,871       4.4
-``both_resets +seed=2``          92,687       4.2
-``low_rail``                     65,660       2.7
-total                            721,983      33.6
-===============================  ===========  ===================
-
-The seven earlier runs took 31.0 s here against 23.5 s in the frozen bench's run at a low load, with the same cycles, so the difference is the machine's load.
-The 900 MHz grade's ECO configuration (``signoff run signoff/petrel_mrc_900_eco.toml --only lock,design,bench``) passed the same eight runs with ``rtl_simulation_s`` 38.3, at a load average of about 18.
-The bar of 40 s for all runs together is therefore close at a high load, and ``low_rail`` takes about 8% of the total.
-
-Each new check was seen to fail on a bad input.
-For the first three rows we copied the width converter of releases 1.0 to 1.1 over the patched one in ``build/eco`` and ran sign-off's bench check, then rebuilt the copy from the patch.
-The other rows used private copies of the RTL or the bench, built with Verilator as sign-off builds them:
+These checks were seen to fail on release 1.2's patched copy, whose width converter and range check are those of release 2.0.
+The first three rows used the width converter of releases 1.0 to 1.1, and the others private copies of the RTL or the bench:
 
 ==========================================  =============  ==================================================
 fault put in                                run            first failure
@@ -511,30 +483,91 @@ lane 3 not limited                          ``low_rail``   detector range, beat 
 ==========================================  =============  ==================================================
 
 With the width converter of releases 1.0 to 1.1 the other five runs passed, because their scenarios give no -128.
+We repeated the first three rows on a copy of the release 2.0 RTL with that width converter, and sign-off's bench check failed the same three runs at the same beats and samples.
+The other rows were not repeated.
 
-Mutants and coverage
-~~~~~~~~~~~~~~~~~~~~
+Revision
+--------
 
-Sign-off's mutant and coverage checks of the ECO configuration (``signoff run signoff/petrel_mrc_eco.toml --only mutants,coverage -j 8``) took 6 min 38 s of wall time, 77 s for coverage and 396 s for mutants.
+STATUS responses carry the design revision in bits 15:8 (interface specification, section Response and event packets).
+The bench checks these bits against 0x20 in every response of kind 0x89, and every other spare bit against zero as before.
+Every run offers a STATUS in the first cycle after ``rst_n`` rises, so all eight runs check the revision.
+``packets`` also checks it while a final pass and an adaptation pass run and in the BAD_OPCODE response to opcode 0x49, ``resets`` after every core reset, and ``low_rail`` in mid-output.
+
+``make bench-revision-fault`` plants the fault that a wrong metal edit would make.
+It copies the RTL to ``build/revision_fault``, moves bit 8 to its other tie cell (``REVISION`` 0x21), and runs sign-off's bench check on a design file that names the copy.
+The target passes only when the design check passes, the bench check fails and every run stops on the revision.
+It stops with an error when the edit leaves the copy unchanged.
+The target passed, with all eight runs stopped at the first STATUS:
+
+.. code-block:: text
+
+   FAIL  bench        0 of 8 items passed, 42 s
+   BENCH FAIL workload: STATUS offered as rst_n rose: revision 21, expected 20 (word 8900000000002100)
+   bench-revision-fault: 8 of 8 runs failed on the revision
+
+Both of the target's own checks were seen to fail once, in copies of the target.
+With an edit pattern that matches nothing it stopped on the unchanged copy, and with only the module's comment edited the bench passed and the target failed.
+
+Two more faults were put into private copies of the response queue and run through sign-off's bench check:
+
+==================================================  ===========  ==================================================
+fault put in                                        runs caught  first failure
+==================================================  ===========  ==================================================
+revision in every response of the parser            all eight    CAPTURE response sets bits that must be zero
+revision only in a STATUS response with code OK     ``packets``  opcode 0x49, revision 00 expected 20
+==================================================  ===========  ==================================================
+
+Results of release 2.0
+----------------------
+
+Sign-off's bench check passed all eight runs at both grades and ended SIGNOFF PARTIAL:
+``signoff run signoff/petrel_mrc.toml --only lock,design,bench --out build/rtl2/bench`` and the same with ``signoff/petrel_mrc_900.toml`` (``--out build/rtl2/bench_900``).
+The figures are unchanged at both grades, ``pass_cycles`` 1,159 and ``output_cycles`` 8,960.
+The times are the CPU seconds of each run, which sign-off adds up to ``rtl_simulation_s``:
+
+===============================  ==========  ==========  ========  ========
+run                              cycles 800  cycles 900  time 800  time 900
+===============================  ==========  ==========  ========  ========
+``workload``                     53,199      57,955      2.4       2.1
+``det_ready``                    146,036     150,938     6.1       6.0
+``reads``                        148,463     153,191     5.9       5.9
+``packets``                      68,573      73,542      2.7       2.8
+``resets``                       58,535      61,142      2.2       2.3
+``late_reset +seed=1``           87,871      97,401      3.6       4.0
+``both_resets +seed=2``          92,687      101,381     3.8       3.5
+``low_rail``                     65,660      70,415      2.5       2.5
+total                            721,024     765,965     29.1      28.9
+===============================  ==========  ==========  ========  ========
+
+The 800 MHz times are from a second run at a load average of 5 to 10.
+The first run took 40.2 s with the same cycles and passed, with sign-off's note that over 40 s makes gate-level runs and mutants slow.
+Release 1.2's bench check (``signoff/petrel_mrc_eco.toml``), run just after it on the same machine, took 28.6 s, so we take the difference to be the machine's load.
+``packets`` takes 959 cycles fewer than in release 1.2.
+The added packet changes how many idle cycles draw random junk headers, which moves the random sequence of every later gap.
+The other seven runs take release 1.2's cycles.
+The slice's bench check (``signoff/mrc_slice.toml``, seven runs through the top) also passed with the revision in its file list.
+All eight runs also passed under the four-state simulator (``make bench-four-state``), with no assertion errors.
+Its file list now adds the kit's models of the simple cells, which hold the tie cells.
+
+Sign-off's mutant and coverage checks (``signoff run signoff/petrel_mrc.toml --only mutants,coverage -j 6 --out build/rtl2/mutants``) took 7 min 30 s of wall time, 86 s for coverage and 448 s for mutants:
 
 ================  ========================  ==========  ========================
-item              release 1.2               bar         frozen top
+item              release 2.0               bar         release 1.2
 ================  ========================  ==========  ========================
 mutants, all      29 of 30                  26 of 30    29 of 30
 mutants, control  20 of 20                  14 of 20    20 of 20
-lines             99.091% (1,308 of 1,320)  90%         99.085% (1,300 of 1,312)
-branches          98.918% (640 of 647)      90%         98.905% (632 of 639)
+lines             99.094% (1,312 of 1,324)  90%         99.091% (1,308 of 1,320)
+branches          98.925% (644 of 651)      90%         98.918% (640 of 647)
 ================  ========================  ==========  ========================
 
-The frozen top's figures are those of its closing whole run (mutants) and of its coverage run with the coverage tests, both given above.
 One mutant of the control draw (94) was proved equivalent and replaced.
-The survivor is mutant 12, the east end's final-pass flag, which no port sequence shows (see Not checked).
-The eight new lines and eight new branches of the width converter are all reached, and the items left are those listed under Coverage.
+The survivor is mutant 12, the east end's final-pass flag, as before (see Not checked).
+The new lines and branches of the response queue are all reached, and the items left are those listed under Coverage.
 
-The ECO configurations' whole sign-off runs at both grades gave the same mutant figures, 29 of 30 and 20 of 20, and ran every bench run at gate level on the patched netlist and on the ECO's layout.
-The four-state reset check (``make reset-x``) reads the patched RTL once the ECO is built (runs/, release 1.2).
+Weaknesses of the release 2.0 checks:
 
-Weaknesses of the release 1.2 checks:
-
-- The draw put no mutant into the limit itself, so the mutant figures say nothing about it. The private faults above stand in for that.
-- With the width converter of releases 1.0 to 1.1, the detector range check stops every run before the comparison with the model. The comparison alone was seen to catch a -128 only in the private copy of the bench without the range check.
+- The draw put no mutant into the range limit, the revision cells or the response queue's revision select, so the mutant figures say nothing about them. The planted and private faults stand in for that.
+- The bench sees the revision through the RTL. A metal edit of the layout shows only in gate-level runs of the final netlist, which sign-off makes and which were not run here.
+- Of the range limit's faults, only the width converter of releases 1.0 to 1.1 was run again on release 2.0.
+- The first 800 MHz bench check took 40.2 s, above the 40 s that sign-off notes, and ``low_rail`` adds about 9% to the total.

@@ -43,6 +43,13 @@ def full_scale_taps():
     return np.array([8191] * 20 + [-8192] * 20)
 
 
+def rail_taps():
+    """96 on left k = 0, right k = 0, left k = 1 and right k = 1 of reads 0 to 3, all others 0."""
+    taps = np.zeros(model.TAPS, dtype=np.int64)
+    taps[[2, 17, 23, 38]] = 96
+    return taps
+
+
 def initial_taps(name, workload_taps):
     if name == "zero":
         return np.zeros(model.TAPS, dtype=np.int64)
@@ -54,6 +61,8 @@ def initial_taps(name, workload_taps):
         return large_taps()
     if name == "large_negated":
         return -large_taps()
+    if name == "rail":
+        return rail_taps()
     raise ValueError("unknown taps %r" % name)
 
 
@@ -76,11 +85,23 @@ def scenario_tracks(scenario, sector):
     return tracks
 
 
+def scenario_reads(scenario, sector):
+    """The channel reads, with every read at the low rail at each low_rail_every-th position."""
+    reads = sector["reads"]
+    every = scenario.get("low_rail_every")
+    if every:
+        reads = reads.copy()
+        reads[:, ::every] = model.signed_range(model.SAMPLE_BITS)[0]
+    return reads
+
+
 def run_scenario(scenario, sector, workload_taps, positions):
     taps = initial_taps(scenario["taps"], workload_taps)
-    result = model.run(sector["reads"], scenario_tracks(scenario, sector), taps, scenario["mask"],
+    reads = scenario_reads(scenario, sector)
+    result = model.run(reads, scenario_tracks(scenario, sector), taps, scenario["mask"],
                        scenario["step"], scenario["passes"], scenario["offsets"], positions)
     result["initial"] = taps
+    result["reads"] = reads
     return result
 
 
@@ -106,6 +127,9 @@ def write_scenario(directory, scenario, result):
         write_hex(os.path.join(directory, "taps_pass%d.hex" % n), result["taps"][n], 4)
         write_hex(os.path.join(directory, "slice_taps_pass%d.hex" % n), result["slice_taps"][n - 1].reshape(-1), 4)
     write_hex(os.path.join(directory, "weights.hex"), result["weights"], 3)
+    if scenario.get("low_rail_every"):
+        for r in range(model.READS):
+            write_hex(os.path.join(directory, "read%d.hex" % r), model.channel_beats(result["reads"][r]), 6)
     beats = model.det_beats(result["output"])
     if scenario["output"] == "full":
         write_hex(os.path.join(directory, "output.hex"), beats, 8)
@@ -161,6 +185,21 @@ def figure(sector, workload, positions):
     return lines
 
 
+# LOW RAIL
+# With every read at -32 the rounded sum lands on -128 or -127, and which one depends on the
+# weighted sum against -127.5 (-32,640 before the shift).
+
+def rail_lines(scenario, sector, result, positions):
+    view = model.Sector(result["reads"], scenario_tracks(scenario, sector), positions)
+    short = model.short_samples(view, result["taps"][-1], scenario["mask"])
+    total = (np.asarray(result["weights"], dtype=np.int64) @ short)[::scenario["low_rail_every"]]
+    half = -127 * 256 - 128
+    near = ["%d at %+d" % (int((total == half + d).sum()), d) for d in (-1, 0, 1)]
+    return ["  %d positions with every read at -32: %d below -127.5 and limited, %d at -127.5 or above"
+            % (total.size, int((total < half).sum()), int((total >= half).sum())),
+            "  weighted sums next to -32,640: " + ", ".join(near)]
+
+
 # TRACE
 
 def write_trace(config, sector, workload_taps, positions, name, slice_index, pass_index, first, count):
@@ -168,7 +207,7 @@ def write_trace(config, sector, workload_taps, positions, name, slice_index, pas
     tracks = scenario_tracks(scenario, sector)
     result = run_scenario(scenario, sector, workload_taps, positions)
     final = pass_index > scenario["passes"]
-    records = model.trace(sector["reads"], tracks, slice_index, result["taps"][pass_index - 1],
+    records = model.trace(result["reads"], tracks, slice_index, result["taps"][pass_index - 1],
                           scenario["mask"], scenario["step"], positions, first + count,
                           final, result["weights"])
     return model.format_trace(records[first:])
@@ -208,6 +247,8 @@ def main():
             run_scenario(scenario, sector, workload_taps, positions)
         write_scenario(os.path.join(args.out, scenario["name"]), scenario, result)
         print("%-16s %s" % (scenario["name"], ", ".join("%s %d" % item for item in sorted(result["stats"].items()))))
+        if scenario.get("low_rail_every"):
+            print("\n".join(rail_lines(scenario, sector, result, positions)))
     write_readme(args.out, config, positions)
 
     print("cases written to %s at POSITIONS = %d, %d own decision errors" % (args.out, positions, sector["errors"]))

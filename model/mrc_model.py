@@ -28,6 +28,7 @@ ERROR_BITS = 10
 GRADIENT_BITS = 13
 SHORT_BITS = 8
 OUT_BITS = 8
+OUT_LOW = -127                 # the detector takes no -128
 TAP_SUM_BITS = 17
 TARGET = (6, 12, 6)
 LMS_DELAY = 3                  # group m sees updates of groups 0..m-3
@@ -296,13 +297,18 @@ def short_samples(sector, taps, mask):
     return sat(cleaned(sector, taps, mask) >> 6, SHORT_BITS) * mask_bits(mask)[:, None]
 
 
-def combine(sector, taps, read_weights, mask):
-    """Final pass outputs (35840,) from frozen taps and the four weights."""
+def combine(sector, taps, read_weights, mask, stats=None):
+    """Final pass outputs (35840,) from frozen taps and the four weights.
+
+    A dict given as stats gets the count of outputs raised from -128 to -127.
+    """
     short = short_samples(sector, taps, mask)
     total = np.asarray(read_weights, dtype=np.int64) @ short
     output = (total + 128) >> 8
     check_range(output, OUT_BITS, "output")
-    return output
+    if stats is not None:
+        stats["output_limits"] = stats.get("output_limits", 0) + int((output < OUT_LOW).sum())
+    return np.maximum(output, OUT_LOW)
 
 
 def run(samples, tracks, taps, mask, step, passes, offsets, positions=5):
@@ -319,7 +325,7 @@ def run(samples, tracks, taps, mask, step, passes, offsets, positions=5):
     low, high = signed_range(SHORT_BITS)
     shifted = cleaned(sector, taps, mask) >> 6
     result["stats"]["short_saturations"] = int(((shifted < low) | (shifted > high)).sum())
-    result["output"] = combine(sector, taps, result["weights"], mask)
+    result["output"] = combine(sector, taps, result["weights"], mask, result["stats"])
     return result
 
 
@@ -381,7 +387,7 @@ def trace(samples, tracks, slice_index, taps, mask, step=0, positions=5, groups=
             record["short"].append(zs)
             if final:
                 total = sum(read_weights[r] * zs[r] for r in range(READS))
-                record["output"].append((total + 128) >> 8)
+                record["output"].append(max((total + 128) >> 8, OUT_LOW))
         if not final:
             record["gradient"] = gradient
             updated = [clamp(states[-1][t] + ((gradient[t] + ((1 << step) >> 1)) >> step), TAP_BITS) if active[t // 10]

@@ -99,6 +99,41 @@ def final_pass_independent_of_positions():
     return differ == 0, "%d outputs differ between P = 4, 5 and 6" % differ
 
 
+# DETECTOR RANGE
+
+@check
+def output_limit_at_low_rail():
+    # Every read at -32 and one tap of 96 per read, so each short sample is -127 where that tap's
+    # decision is -1 and -128 elsewhere. The rounded sum is then -128 or -127, and -128 must not leave.
+    rng = np.random.default_rng(10)
+    samples = np.full((model.READS, model.SECTOR_POSITIONS), -32)
+    tracks = rng.integers(0, 2, size=(model.TRACKS, model.SECTOR_POSITIONS))
+    taps = np.zeros(model.TAPS, dtype=np.int64)
+    taps[[2, 17, 23, 38]] = 96
+    weights = [59, 60, 69, 68]
+    stats = {}
+    output = model.combine(model.Sector(samples, tracks, 4), taps, weights, 15, stats)
+
+    # position 35,840 reads as 0, which leaves z at -128 as a +1 does
+    left, right = tracks[1], tracks[2]
+    at_127 = [left == 0, right == 0, np.append(left[1:], 1) == 0, np.append(right[1:], 1) == 0]
+    weight_at_127 = sum(w * low for w, low in zip(weights, at_127))
+    limited = int((weight_at_127 < 128).sum())
+
+    lows = int((output < -127).sum())
+    if lows:
+        return False, "%d outputs below -127, the lowest %d" % (lows, output.min())
+    if not np.all(output == -127):
+        return False, "outputs %d to %d, expected -127 everywhere" % (output.min(), output.max())
+    if stats.get("output_limits") != limited:
+        return False, "%s outputs counted as limited, expected %d" % (stats.get("output_limits"), limited)
+    records = model.trace(samples, tracks, 7, taps, 15, 0, 4, 100, True, weights)
+    slow = [o for record in records for o in record["output"]]
+    if min(slow) < -127:
+        return False, "the group trace of slice 7 gives %d" % min(slow)
+    return True, "%d of 35,840 raised from -128, %d already at -127" % (limited, 35840 - limited)
+
+
 # CANCEL BOUND
 
 @check

@@ -10,6 +10,7 @@ module mrc_response_queue
   input  logic [2:0]       loaded,
   input  logic [READS-1:0] valid_reads,
   input  logic             running,
+  input  logic [7:0]       revision,
 
   // CAPTURE CONTROL, FIRST PRIORITY
   input  logic             capture_valid,
@@ -96,6 +97,9 @@ module mrc_response_queue
     end else begin
       word_in[63:56] = parser_kind;
       word_in[55:48] = parser_code;
+      if (parser_kind == (KIND_RESPONSE | OP_STATUS)) begin
+        word_in[15:8] = revision;
+      end
     end
   end
 

@@ -30,6 +30,8 @@ module mrc_width_converter
   logic                   skid_valid;
   logic [31:0]            skid_data;
   logic                   out_free;
+  logic [31:0]            skid_limited;
+  logic [31:0]            buffer_limited;
 
   // BUFFER
   assign produce = (count >= 4'd4) && !skid_valid;
@@ -55,6 +57,16 @@ module mrc_width_converter
         count <= count_after;
         buffer <= shifted;
       end
+    end
+  end
+
+  // DETECTOR RANGE
+  // The detector holds each sample's magnitude in seven bits, so -128 leaves as -127. The limit
+  // sits on both words ahead of the output mux, off the det_ready path.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      skid_limited[lane*OUT_W +: OUT_W] = (skid_data[lane*OUT_W +: OUT_W] == 8'h80) ? 8'h81 : skid_data[lane*OUT_W +: OUT_W];
+      buffer_limited[lane*OUT_W +: OUT_W] = (buffer[lane*OUT_W +: OUT_W] == 8'h80) ? 8'h81 : buffer[lane*OUT_W +: OUT_W];
     end
   end
 
@@ -85,9 +97,9 @@ module mrc_width_converter
     if (!reset_n) begin
       det_data <= '0;
     end else if (skid_valid && out_free) begin
-      det_data <= skid_data;
+      det_data <= skid_limited;
     end else if (produce && out_free) begin
-      det_data <= buffer[31:0];
+      det_data <= buffer_limited;
     end
   end
 

@@ -138,6 +138,7 @@ module petrel_mrc
 
   // RESPONSES
   logic                  response_valid;
+  logic [7:0]            revision;
 
   // CHANNELS
   logic [BC_W-1:0]       bc_chain [SLICES+2];
@@ -363,6 +364,10 @@ module petrel_mrc
   );
 
   // RESPONSES
+  mrc_revision u_revision (
+    .revision (revision)
+  );
+
   mrc_response_queue u_response_queue (
     .clk             (clk),
     .reset_n         (core_reset_n),
@@ -370,6 +375,7 @@ module petrel_mrc
     .loaded          (loaded),
     .valid_reads     (valid_reads),
     .running         (pass_running),
+    .revision        (revision),
     .capture_valid   (capture_response_valid),
     .capture_kind    (capture_response_kind),
     .capture_code    (capture_response_code),

@@ -9,6 +9,7 @@ module petrel_mrc_tb;
   localparam int RESET_SETTLE = 48;                   // rst_n rise to the ports taking transfers
   localparam int ARMING_CH_CYCLES = 8;
   localparam string CASES = "tests/cases";
+  localparam logic [7:0] REVISION = 8'h20;            // STATUS bits 15:8, release 2.0
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -136,18 +137,24 @@ module petrel_mrc_tb;
     if (top_bit !== 1'b0) fail({"case file too short or missing: ", file});
   endtask
 
-  task automatic load_channel();
+  // the four reads of channel/ or of a case with its own reads
+  task automatic load_reads(input string folder);
     string file;
     for (int i = 0; i < READS * BEATS; i++) read_beats[i] = '1;
+    for (int r = 0; r < READS; r++) begin
+      file = $sformatf("%s/%s/read%0d.hex", CASES, folder, r);
+      $readmemh(file, read_beats, r * BEATS, r * BEATS + BEATS - 1);
+      check_loaded(file, read_beats[r * BEATS][24] | read_beats[r * BEATS + BEATS - 1][24]);
+    end
+  endtask
+
+  task automatic load_channel();
+    string file;
     for (int i = 0; i < 3 * TRACK_WORDS; i++) begin
       channel_tracks[i] = '1;
       alternate_tracks[i] = '1;
     end
-    for (int r = 0; r < READS; r++) begin
-      file = $sformatf("%s/channel/read%0d.hex", CASES, r);
-      $readmemh(file, read_beats, r * BEATS, r * BEATS + BEATS - 1);
-      check_loaded(file, read_beats[r * BEATS][24] | read_beats[r * BEATS + BEATS - 1][24]);
-    end
+    load_reads("channel");
     for (int t = 0; t < 3; t++) begin
       file = $sformatf("%s/channel/track%0d.hex", CASES, t);
       $readmemh(file, channel_tracks, t * TRACK_WORDS, t * TRACK_WORDS + TRACK_WORDS - 1);
@@ -376,6 +383,11 @@ module petrel_mrc_tb;
     if (watch_ports && rst_n === 1'b1 && det_valid === 1'b1 && det_ready === 1'b1) begin
       if (!det_expect) fail($sformatf("det beat %08h with no final pass running", det_data));
       if (det_count >= BEATS) fail($sformatf("det beat %0d beyond the sector", det_count));
+      // detector range
+      for (int j = 0; j < 4; j++)
+        if (det_data[8 * j +: 8] === 8'h80)
+          fail($sformatf("scenario %s, det beat %0d: sample %0d is -128 (beat %08h), below the detector's -127",
+                         scenario, det_count, 4 * det_count + j, det_data));
       if (det_count == 0) det_first_cycle = cycle;
       det_last_cycle = cycle;
       det_checksum = {det_checksum[30:0], det_checksum[31]} ^ det_data;
@@ -647,6 +659,11 @@ module petrel_mrc_tb;
     logic [63:0] spare;
     spare = 64'h0000_00fe_f000_fffc;
     if (word[63:56] != KIND_CAPTURE_END) spare |= 64'h0000_0000_0fff_0003;
+    if (word[63:56] == (KIND_RESPONSE | OP_STATUS)) begin
+      spare &= ~64'h0000_0000_0000_ff00;
+      if (word[15:8] !== REVISION)
+        fail($sformatf("%s: revision %02h, expected %02h (word %016h)", what, word[15:8], REVISION, word));
+    end
     if ((word & spare) != 0) fail($sformatf("%s: word %016h sets bits that must be zero", what, word));
   endfunction
 
@@ -1336,6 +1353,23 @@ module petrel_mrc_tb;
     end
   endtask
 
+  // Every read at -32 at every third position, where the weighted sum falls either side of -127.5,
+  // combined with det_ready high and toggling so that both the output register and the skid word
+  // carry the raised samples.
+  task automatic run_low_rail();
+    longint unsigned pass_cycles;
+    longint unsigned output_cycles;
+    load_scenario("low_rail");
+    load_reads("low_rail");
+    capture_with_tracks(scenario_mask, scenario_tracks);
+    run_scenario(DET_HIGH, pass_cycles, output_cycles);
+
+    start_combine(scenario_mask, DET_TOGGLE);
+    wait_cycles(2000);
+    check_status("STATUS in mid-output");
+    finish_combine($sformatf("COMBINE %s with det_ready toggling", scenario), output_cycles);
+  endtask
+
   // ABORT of an armed and of a truncated capture and an early sync mark, then a clean read 1 combined with the
   // read 0 of the packet checks.
   task automatic run_abort();
@@ -1491,6 +1525,11 @@ module petrel_mrc_tb;
     send_packet(words);
     expect_response(8'h2a, CODE_BAD_OPCODE, "opcode 2a with a READ_TAPS header as its last word", packet);
     expect_quiet("after an unknown opcode with a READ_TAPS header inside", 100);
+    // Opcode 0x49 answers with STATUS's kind, so its response carries the revision as well.
+    words.delete();
+    words.push_back({8'h49, 56'h0});
+    send_packet(words);
+    expect_response(OP_STATUS, CODE_BAD_OPCODE, "opcode 49, answered with the STATUS kind", packet);
     check_status("STATUS after unknown opcodes");
 
     // LENGTH ERRORS
@@ -2025,6 +2064,7 @@ module petrel_mrc_tb;
       "resets": run_number = 4;
       "late_reset": run_number = 5;
       "both_resets": run_number = 6;
+      "low_rail": run_number = 7;
       default: fail({"unknown test ", test_name});
     endcase
   end
@@ -2069,6 +2109,12 @@ module petrel_mrc_tb;
     wait (run_number == 6);
     run_both_resets();
     run_late_reset();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 7);
+    run_low_rail();
     run_finished = 1'b1;
   end
 
