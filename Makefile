@@ -16,19 +16,13 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 TOP_DESIGN := $(if $(GRADE),designs/petrel_mrc$(GRADE_SUFFIX).json,design.json)
 SLICE_DESIGN := designs/mrc_slice$(GRADE_SUFFIX).json
 
-# Release 1.2's ECO patches a copy of the sources in build/eco, shared by both grades, and
-# builds in the grade's folder.
-ECO_SOURCE := build/eco
-ECO_PATCH := eco/output_limit.patch
-ECO_DESIGN := eco/petrel_mrc$(GRADE_SUFFIX).json
-
 # The sign-off command keeps each configuration's runs in build/signoff, in a folder named after
 # the file, for every grade.
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_SLICE := mrc_slice$(GRADE_SUFFIX)
 SIGNOFF_TOP := petrel_mrc$(GRADE_SUFFIX)
 
-.PHONY: all lock model-test cases bench bench-slice mutants early check-floorplan ci signoff clean
+.PHONY: all lock model-test cases cases-check bench bench-slice mutants early check-floorplan ci signoff clean
 
 all: place-slice place-top
 
@@ -67,60 +61,63 @@ ci:
 	bash tests/ci.sh
 
 # FULL SIGN-OFF
-# Every level from the RTL to GDS and the release 1.2 ECO on the top's final
-# database, then the sign-off command on the slice (whose pass the top's levels
-# check needs), on the top and on the ECO, then the project's own checks, which
-# read the ECO's layout. Each step runs even if an earlier one failed, and the
-# make fails if any did.
+# Every level from the RTL to GDS, then the sign-off command on the slice
+# (whose pass the top's levels check needs) and on the top, then the project's
+# own checks. Each step runs even if an earlier one failed, and the make fails
+# if any did.
 signoff:
 	@status=0; \
 	$(MAKE) final-slice views-slice final-top || status=1; \
-	$(MAKE) eco-limit || status=1; \
 	$(SIGNOFF) run signoff/$(SIGNOFF_SLICE).toml || status=1; \
 	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml || status=1; \
-	$(SIGNOFF) run signoff/$(SIGNOFF_TOP)_eco.toml || status=1; \
-	for check in flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells correlation-slice correlation-top; do \
+	for check in flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells check-spares correlation-slice correlation-top; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
 
-# ECO: DETECTOR RANGE LIMIT
-# Release 1.2 is an ECO on the released layouts. The frozen design's RTL, model, cases and
-# testbench are copied to build/eco and patched there, and the ECO's design files in eco/ name
-# that copy. The copy serves both grades.
-ECO_COPIED := rtl model tb tests
-
-.PHONY: eco-source eco-cases model-test-eco bench-eco mutants-eco
-
-eco-source: $(ECO_SOURCE)/patched
-
-$(ECO_SOURCE)/inputs.stamp: FORCE
-	$(call content_stamp,$@,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | sort),$(ECO_COPIED))
-
-$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.stamp
-	rm -rf $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)) $@
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
-	touch $@
-
-# The ECO's model tests, bench and mutants run on the patched copy.
-model-test-eco: $(ECO_SOURCE)/patched
-	$(PYTHON) $(ECO_SOURCE)/model/test_model.py
-
-bench-eco: $(ECO_SOURCE)/patched
-	$(SIGNOFF) run signoff/$(SIGNOFF_TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bench_eco
-
-mutants-eco: $(ECO_SOURCE)/patched
-	$(SIGNOFF) run signoff/$(SIGNOFF_TOP)_eco.toml --only mutants,coverage -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants_eco
-
-# The patched cases must be the patched model's own output. The floorplan check's sed script
-# sits among the cases but is not generated, so it is left out of the comparison.
-eco-cases: $(ECO_SOURCE)/patched
-	rm -rf $(ECO_SOURCE)/cases_check
-	$(PYTHON) $(ECO_SOURCE)/model/make_cases.py --out $(ECO_SOURCE)/cases_check > /dev/null
-	diff -r -q -x floorplan_bank_flipped.sed $(ECO_SOURCE)/tests/cases $(ECO_SOURCE)/cases_check
+# The test inputs must be the model's own output. The floorplan check's sed script sits among the
+# cases but is not generated, so it is left out of the comparison.
+cases-check:
+	rm -rf $(BUILD)/cases_check
+	$(PYTHON) model/make_cases.py --out $(BUILD)/cases_check > /dev/null
+	diff -r -q -x floorplan_bank_flipped.sed tests/cases $(BUILD)/cases_check
 
 # 900 MHZ GRADE
 # Any target with -900 added, such as signoff-900 or views-900, runs for the 900 MHz grade.
 %-900:
 	$(MAKE) GRADE=900 $*
+
+# PLANTED FAULT: REVISION BIT
+# A copy of the RTL with bit 8 of the STATUS revision moved to its other tie cell (0x21) must fail
+# the bench on the revision check. The copy's design file names the copied RTL and the same bench,
+# and its configuration includes the locked limits as the top's does.
+REVISION_FAULT := build/revision_fault
+
+.PHONY: bench-revision-fault
+
+bench-revision-fault:
+	rm -rf $(REVISION_FAULT)
+	mkdir -p $(REVISION_FAULT)
+	cp -r rtl $(REVISION_FAULT)/rtl
+	sed -i "s/REVISION = 8'h20;/REVISION = 8'h21;/" $(REVISION_FAULT)/rtl/mrc_revision.sv
+	@if cmp -s rtl/mrc_revision.sv $(REVISION_FAULT)/rtl/mrc_revision.sv; then \
+	  echo "bench-revision-fault: the edit left the copy of mrc_revision.sv unchanged"; exit 1; \
+	fi
+	sed 's#"rtl/#"$(REVISION_FAULT)/rtl/#' design.json > $(REVISION_FAULT)/petrel_mrc.json
+	@if grep -q '"rtl/' $(REVISION_FAULT)/petrel_mrc.json || ! grep -q '"$(REVISION_FAULT)/rtl/mrc_revision.sv"' $(REVISION_FAULT)/petrel_mrc.json; then \
+	  echo "bench-revision-fault: the design file does not name the copied RTL"; exit 1; \
+	fi
+	printf '%s\n' 'include = ["signoff/petrel_mrc.limits.toml"]' 'design = "$(REVISION_FAULT)/petrel_mrc.json"' \
+	  '' '[[macro]]' 'name = "fakeram_256x64"' '' '[[macro]]' 'name = "mrc_slice"' \
+	  > $(REVISION_FAULT)/petrel_mrc_revision_fault.toml
+	$(SIGNOFF) run $(REVISION_FAULT)/petrel_mrc_revision_fault.toml --only lock,design,bench \
+	  --out $(REVISION_FAULT)/bench > $(REVISION_FAULT)/signoff.log 2>&1 || true
+	@cat $(REVISION_FAULT)/signoff.log
+	@grep -q '^PASS  design' $(REVISION_FAULT)/signoff.log || \
+	  { echo "bench-revision-fault: the copy did not pass the design check"; exit 1; }
+	@grep -q '^FAIL  bench' $(REVISION_FAULT)/signoff.log || \
+	  { echo "bench-revision-fault: the bench did not fail on the fault"; exit 1; }
+	@runs=$$(ls $(REVISION_FAULT)/bench/bench/run.*.log | wc -l); \
+	caught=$$(grep -l 'BENCH FAIL .*revision 21, expected 20' $(REVISION_FAULT)/bench/bench/run.*.log | wc -l); \
+	echo "bench-revision-fault: $$caught of $$runs runs failed on the revision"; \
+	test $$runs -gt 0 && test $$caught -eq $$runs

@@ -60,3 +60,22 @@ S3     A truncated reread either blocks the engine or is spliced  high      A sy
        with the next read.                                                   EARLY_MARK; ABORT ends an armed or active capture and
                                                                              empties the FIFO.
 =====  =========================================================  ========  ============================================================  ==========================================
+
+Release 2.0 review
+------------------
+
+The release 2.0 plan (spare cells, the revision field, decap and the 900 MHz slice's global-route margin) was read against the existing design, the kit's LEF, the ECO stage and the 900 MHz record.
+
+=====  =========================================================  ========  ============================================================  ==========================================
+case   failing case                                               severity  fix                                                           covered by
+=====  =========================================================  ========  ============================================================  ==========================================
+S1     The kit's DECAPx1 to DECAPx10 are CLASS CORE SPACER, and   high      Stages after placement delete only plain FILLER cells (the    ``make check-spares``: spare and decap
+       the functional ECO stage began by removing every filler,             functional ECO stage deletes them and refills the rows,       counts of each level's final layout
+       so it would have dropped all decap, and a metal-only ECO             and fails if the decap count changes); decap is placed        against its routed one (runs/, release
+       would fail the frozen base_layers check on each one.                 FIRM before detailed routing.                                 2.0)
+S2     Every spare flop is on ``clk``, so a metal-only fix in     medium    Clusters within 40 um of a ``ch_clk`` register hold two more  ``make check-spares`` (``ch_clk`` spares
+       the capture path has no ``ch_clk`` state without a new               scan flops on ``ch_clk``, sinks of its tree from the first    and their reach); scan shift through
+       crossing or a clock-tree edit.                                       build, stitched into chain 32.                                chain 32 (``make scan-shift-top``)
+S3     A 7.5 ps global-route margin would put the 900 MHz         low       The margin is derived again from release 2.0's routed 900     ``make correlation-slice-900``
+       slice's stage-slack figure at exactly -40.0 ps.                      MHz slice and set inside the band with room.                  (runs/, release 2.0)
+=====  =========================================================  ========  ============================================================  ==========================================

@@ -78,20 +78,21 @@ floorplan              ``floorplan-slice``, ``floorplan-top``  ``slice_floorplan
 power grid             as floorplan                            ``slice_power.tcl``, ``top_power.tcl``     floorplan
 scan swap              as floorplan                            ``scan_swap.tcl``                          power grid, RTL
 global placement       ``global-place-slice``, ``-top``        ``global_place.tcl``                       scan swap
-scan stitch            as global placement                     ``scan_stitch.tcl``                        global placement, slice chains at
-                                                                                                          top
+spare cells            as global placement                     ``spare_cells.tcl``                        global placement
+scan stitch            as global placement                     ``scan_stitch.tcl``                        spare cells, slice chains at top
 detailed placement     ``place-slice``, ``place-top``          ``detail_place.tcl``                       scan stitch
 clock tree             ``cts-slice``, ``cts-top``              ``clock_tree.tcl``,                        place, slice fast view at top
                                                                ``top_clock_tree.tcl``
 hold in scan shift     top only, by its database               ``mode_hold.tcl``                          cts, shift SDC
 global route           ``global-route-slice``, ``-top``        ``global_route.tcl``                       cts (slice), hold_shift (top)
-detailed route         ``route-slice``, ``route-top``          ``detail_route.tcl``                       global route and its guides
+decap                  by its database                         ``decap.tcl``                              global route
+detailed route         ``route-slice``, ``route-top``          ``detail_route.tcl``                       decap, global route's guides
 ECO                    ``eco-slice``, ``eco-top``              ``eco.tcl``                                route
 final                  ``final-slice``, ``final-top``          ``final.tcl``                              eco
 GDS merge              ``final-slice``, ``final-top``          ``merge_gds.py``                           final DEF, cell LEF and GDS, slice
                                                                                                           GDS at top
 slice views            ``views-slice``                         ``abstract.tcl``                           slice final
-functional ECO         top only, ``eco-limit``                 ``functional_eco.tcl``,                    top final, ECO netlist
+functional ECO         top only, ``functional-eco``            ``functional_eco.tcl``,                    top final, ECO netlist
                                                                ``eco_cones.py``
 =====================  ======================================  =========================================  ====================================
 
@@ -101,7 +102,7 @@ The floorplan targets run through the scan swap, and the global placement target
 A stage without a target of its own is built by naming its database, as in ``make build/petrel_mrc/hold_shift/petrel_mrc.odb``.
 
 Each layout stage leaves ``build/<design>/<stage>/<design>.odb`` and ``<design>.def``, its log ``<stage>.log``, its wall time in ``runtime``, its ``inputs.sha`` and its reports.
-The stage folders are ``floorplan``, ``power``, ``scan_swap``, ``global_place``, ``scan_stitch``, ``place``, ``cts``, ``hold_shift``, ``global_route``, ``route``, ``eco`` and ``final``.
+The stage folders are ``floorplan``, ``power``, ``scan_swap``, ``global_place``, ``spares``, ``scan_stitch``, ``place``, ``cts``, ``hold_shift``, ``global_route``, ``decap``, ``route``, ``eco`` and ``final``.
 Synthesis leaves ``build/<design>/synth/<design>.v``, the stages for the equivalence check, a summary and ``synth.log``.
 The GDS is ``build/<design>/final/<design>.gds``, and the slice's views are in ``build/mrc_slice/views``.
 
@@ -188,45 +189,44 @@ The views are written from the final slice, one session per corner (slow, typica
 Each session times the routed slice on its extracted wires with the built tree, and reads the SDC without its driving cell, because the top drives every slice pin itself.
 The slow session also writes the LEF abstract.
 
+Spare cells, revision cells and decap
+-------------------------------------
+
+``flow/spare_cells.tcl`` runs between global placement and scan stitching at both levels.
+It finds the standard-cell strips between the macros, puts each strip's clusters on a regular grid (the plan derives the grid and the kinds), lays each cluster's cells in two rows at its grid point, legalizes the whole level and fixes the spares.
+A cluster that falls inside a placement region joins that region's group, because the legalizer keeps other cells out of a region.
+At the top the same stage places the 16 revision tie cells as a block at the centre of the response queue's cells and fixes them.
+Gates and tie cells are dont_touch; the spare flops are not, so that the tree builder can take them, and the stitch stage finds them on their clock like any scan flop.
+The stage fails if any register lies farther than 40 um from a spare flop of its clock.
+
+``flow/decap.tcl`` runs after global routing.
+It ranks 10.8 um bins by the slow-corner cell power, finds each row's gaps, and fills at most half of each gap in the bins at or above the mean with the largest decap cells that fit.
+The cells are placed FIRM, so the routed stages' ECO and the final fill leave them where they are, and detailed routing then routes around them.
+``make check-spares`` reads each level's final layout, counts the spares by kind and clock and the decap cells, measures the farthest register from a spare flop of its clock, and compares the counts with the routed layout's.
+
 Functional ECO
 --------------
 
-Release 1.2 limits every sample on ``det_data`` to -127..127, as an ECO on the released top (Interface specification, Detector output).
-The frozen design's RTL, scripts and settings stay as they are, so make still builds the released databases byte for byte, and the ECO starts from the top's final database.
-The slices are not touched.
-
-The sources.
-``eco/output_limit.patch`` holds the change to the RTL, the reference model, the generated cases and the testbench.
-``make eco-source`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to ``build/eco`` and applies the patch there, for both grades.
-The ECO's design files (``eco/petrel_mrc.json``, ``eco/petrel_mrc_900.json``) name that copy, and ``make synth-eco`` synthesizes it as the released top was, into ``build/<grade>/petrel_mrc/eco_limit_synth``.
-Synthesis maps the whole top anew, so its netlist differs from the released one far beyond the change (16,276 cells against 15,907 at 800 MHz), and only the changed cones are taken from it.
-
-Where the limit sits.
-We put the limit in the width converter, on the skid word and on the buffer's low word ahead of the mux into the ``det_data`` register.
-That keeps it at the top, so that ``mrc_slice`` and its eight instances stay as released, and it adds no flip-flop, so the clock tree is unchanged.
-Ahead of the mux it stays off the path from ``det_ready``, which selects the mux and arrives 500 ps into the cycle.
-A limit in the slices' weighting stage would have changed the hardened slice and every instance of it.
+A change of function without a new base is an ECO on the top's final database.
+Release 1.2 was built so (the detector range limit, commit 2544747), and release 2.0 took that change into the RTL, so the stage is not run for release 2.0.
+It stays as the flow's base-layer ECO stage: ``make functional-eco ECO_NETLIST=<netlist of the changed RTL>`` writes ``build/<grade>/petrel_mrc/functional_eco`` (``ECO_NAME`` renames it) with its GDS.
 
 The cones.
-``flow/eco_cones.py`` reads the netlist written from the final database and the ECO's netlist, and simulates both from the same random values on every register output, input and slice output (16,384 patterns, so that a limit that changes one value in 256 still shows some 64 times).
+``flow/eco_cones.py`` reads the netlist written from the final database and the ECO's netlist, and simulates both from the same random values on every register output, input and slice output (16,384 patterns, so that a change of one value in 256 still shows some 64 times).
 A register or slice input whose value differs is a changed endpoint, and the scan outputs, which the layout stitches, are not compared.
-It finds exactly ``det_data[0]``, ``[8]``, ``[16]`` and ``[24]``, the low bit of each sample.
 Each changed cone is copied gate by gate from the ECO's netlist until it reaches a net whose simulated value some net of the layout already has, and takes that net, the one driven nearest to the register.
-Gates of the released cones that then drive nothing are listed for removal.
+Gates of the old cones that then drive nothing are listed for removal.
+In release 1.2 it found exactly ``det_data[0]``, ``[8]``, ``[16]`` and ``[24]``.
 
 The stage.
-``flow/functional_eco.tcl`` reads the final database with both corners and extracted wires, runs the cone analysis, removes the fillers and applies the edits inside an incremental global-route session.
+``flow/functional_eco.tcl`` reads the final database with both corners and extracted wires, runs the cone analysis, deletes the plain fillers (not the decap cells, which are spacers too) and applies the edits inside an incremental global-route session.
 Each new cell starts at the mean of the cells it connects to and is legalized with every other cell locked, and the nets at every edited pin lose their wires, so that detailed routing takes only those again.
 The stage fails on a router marker, a wiring fault or an antenna violation.
-Detailed routing cures antenna violations itself, and the kit's LEF has no antenna rules, so ``check_antennas`` finds none and the stage needs no separate antenna repair.
-It repairs setup, hold, slew, capacitance and fanout only where the edits break them, in the same way as the routed stages' ECO, then fills, connects the supplies and saves ``build/<grade>/petrel_mrc/eco_limit``.
-``make eco-limit`` also merges the GDS and checks that the bump feed points are the released ones.
+It repairs setup, hold, slew, capacitance and fanout only where the edits break them, fills the rows again, reports how many fillers changed place, and fails if the number of decap cells changed.
+A metal-only release uses the spares and the revision cells instead and deletes nothing, so that its frozen check can keep base_layers, placement and clock_tree.
 
-Sign-off.
-``signoff/petrel_mrc_eco.toml`` and ``signoff/petrel_mrc_900_eco.toml`` include the same locked limits and add a frozen table, whose start is the released final DEF, and the ECO's own goals on added, removed and moved cells and rerouted nets.
-``files.synth`` is the ECO's netlist, so that equivalence proves the ECO's layout against the patched RTL.
-The own checks, the flat timing and IR drop, and the hand-off views read the ECO's layout once it exists (Own checks).
-runs/ holds the ECO's figures (release 1.2).
+Sign-off of such an ECO takes a configuration of its own with the same locked limits, a frozen table whose start is the final DEF it changes, its own goals, and ``files.synth`` naming the ECO's netlist.
+Release 1.2's configurations and its patch are in its own commit.
 
 Reruns
 ------

@@ -8,19 +8,14 @@ The block sits between the read-channel front end (north) and the detector (sout
 Release
 -------
 
-Release 1.2 is the hand-off, at both speed grades.
-Its one change at the ports is the detector range: every sample on ``det_data`` lies in -127..127, where releases 1.0 to 1.1 could send -128 (interface specification, Detector output).
-It is an ECO on the released layouts, release 1.0.1 at 800 MHz and release 1.1 at 900 MHz.
-The slices are unchanged, and in the top only the cones of the four ``det_data`` low bits changed (runs/, release 1.2).
-Outline, pins, supply straps, bump feed points, clock tree and port budgets are those of the earlier releases, and every figure in these notes holds for release 1.2 unless it is marked otherwise.
+Release 2.0 is the hand-off, at both speed grades.
+It is a new base layout built from the RTL, with the outline, pins, pin order, slice footprint and pins, supply straps, bump feed points, constraints and port budgets of releases 1.x, so the block drops into the same place in the SoC.
+At the ports it differs from release 1.2 in one field: the STATUS response carries the design revision (0x20) in bits 15:8, where releases 1.x send zero (interface specification).
+The detector range limit of release 1.2 is now part of the RTL, so ``det_data`` stays within -127..127 as in release 1.2.
 
-The views of release 1.2 come from the ECO's layout.
-Against the views of the released layout they differ as follows:
-
-- GDS, netlist and the top's SPEF carry the ECO's cells (41 added and 9 removed at 800 MHz, 34 and 9 at 900 MHz) and the nets routed again.
-- The LEF abstract is the same file.
-- The Liberty models are written anew from the ECO's layout, and their tables may take other index points. At 800 MHz each model's arcs lie within the same bounds of the routed block as before, with the TT arc of ``m_axis_tready`` still 3.54 ps optimistic (Checks of the views).
-- The SDC is the same but for the reference register of ``clk``, whose arrival ties with its neighbour's to within a femtosecond, so the writer picks ``u_response_queue.entry[0][30]`` in place of ``entry[0][31]``.
+Inside, each level carries spare-cell clusters for metal-only changes, the top carries the 16 revision tie cells in the west region, and both levels carry decap (design specification, Spare cells, revision cells and decap).
+A later release that changes only metal keeps this base's cells, placement and clock tree, so the views' LEF and the pins do not change, and the Liberty models and SPEF change only by the rerouted nets.
+The views of release 2.0 come from its final layouts, and every figure in these notes holds for release 2.0 unless it is marked otherwise.
 
 Outline and pins
 ----------------

@@ -9,7 +9,7 @@ It is built in ASAP7 as eight hardened copies of one slice (``mrc_slice``) under
 
 The ports, packets and register-level behaviour are in the interface specification.
 This note fixes the arithmetic, the memory map, the pipeline, the internal buses, clocks, resets, floorplan, power and scan.
-The Python reference model in ``model/`` follows this note bit for bit, and for release 1.2 the model as patched by the ECO adds the output limit.
+The Python reference model in ``model/`` follows this note bit for bit.
 
 Sizes
 -----
@@ -60,8 +60,8 @@ Ten taps at full scale reach +81,910 and -81,920, and 256 x adds at most 8,192, 
 The error and the short sample saturate.
 The rounded sum needs no saturation, because the weights sum to 256 and a short sample lies in -128..127.
 It can still be -128, which the LDPC detector cannot take, since it holds each sample's magnitude in seven bits.
-The output is therefore limited to -127..127. This limit is the function of release 1.2.
-Releases 1.0 to 1.1 send s itself and can send -128 (0x80) on ``det_data``.
+The output is therefore limited to -127..127.
+Releases 1.0 to 1.1 sent s itself and could send -128 (0x80) on ``det_data``; the interface specification lists what each release sends.
 The update rounds to nearest: a plain arithmetic shift would bias every update half an LSB low and leave the taps short of the coupling they track (about nine times the combined error of the workload case in the model).
 
 A read that is not in the pass's read mask is taken as all-zero samples, its taps are not updated, and its weight is 0.
@@ -279,6 +279,53 @@ Chains are stitched by location after the first global placement.
 A slice's chains reach the top's scan ports through plain flops in the hops, one in each channel from 0 to k on the way in and from k+1 down to 0 on the way out, so no scan stage is longer than a slice and a channel.
 These 320 flops are in the RTL (``mrc_hop``) and count into the chain lengths.
 Every clock gate takes ``scan_en`` as its test enable.
+
+Spare cells, revision cells and decap
+-------------------------------------
+
+Both levels carry spare cells so that a later release can change the function by metal alone.
+A cluster holds two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1, one AOI22x1, one XOR2x1, two SDFHx1 scan flops and one TIEHI and one TIELO (15 cells, 7.07 um of row, laid in two rows).
+NAND inputs are tied high and all other inputs low, through the cluster's own tie cells, and every output is open.
+The flops have D tied low, their clock pin on the level's core clock, and their scan pins on the level's chains.
+Clusters within 40 um of a top register on ``ch_clk`` (the capture region) hold two more scan flops on ``ch_clk``, on chain 32.
+Every spare is named ``spare_K_KIND_I`` (K the cluster) and is placed and fixed right after the first global placement, before the chains are stitched and before the tree is built, so the flops are sinks of their clock's tree from its first build.
+Gates and tie cells are dont_touch; the flops stay free, so that the tree builder can drive them.
+
+With these kinds, a metal-only change maps as follows:
+
+- an inverted or buffered copy of a net: INVx2, BUFx2
+- a gate of two to four inputs, or a mux built from two: NAND2, NOR2, AOI21, OAI21, AOI22
+- a compare or parity bit: XOR2
+- a pipeline stage or a state bit: a spare flop of the right clock, whose clock and scan wiring already exist, with D moved from the tie net to the new logic
+
+An unused input is left on its tie net, and a changed input is taken off it by wires and vias alone.
+
+The clusters stand on a regular grid over each standard-cell strip of a level (the gaps between the macro columns, cut where they cross the gaps between the macro rows).
+A strip of width w and height h gets nx by ny clusters at the centres of equal grid cells, the fewest for which w/(2 nx) + h/(2 ny) stays within 36 um.
+That is the 40 um reach from any register to a spare flop of its clock, less 4 um for half a cluster once it is legalized.
+
+=============  ==========================  =================  ========  ======================  =======================
+level          strip                       size (um)          clusters  spare cells             farthest register
+=============  ==========================  =================  ========  ======================  =======================
+slice          band between the halves     92.9 x 63.0        2 x 3     150 in 10 clusters      33.0 um
+slice          four pin-channel pieces     10.0 x 43.0        1 each    (20 flops)
+top            west region and channel 0   51.0 x 156.6       1 x 8     503 in 33 clusters      35.3 um on ``clk``,
+top            channels 1 to 7             10.0 x 156.6       1 x 3     (66 flops on ``clk``,   28.6 um on ``ch_clk``
+top            channel 8 and east region   31.0 x 156.6       1 x 4     8 on ``ch_clk``)
+=============  ==========================  =================  ========  ======================  =======================
+
+The spares are 150 of about 28,700 cells in a slice (0.5%) and 503 of about 31,400 at the top (1.6%), and 1,703 in the block.
+They are counted apart from the design's cells in every size and utilization figure, and never toward the 222,000-cell estimate.
+
+The design revision (interface specification) comes from 16 tie cells behind ``mrc_revision``, a TIEHI and a TIELO for each bit, with the bit's net on one of them.
+They are placed and fixed in a block of two rows in the west region, at the centre of the response queue's cells, and are dont_touch, so that a metal-only release changes a bit by moving its net to the other cell.
+
+Decap is placed after global routing and before detailed routing.
+The switched charge sets what would be needed: a level that draws P at TT switches P / (V f) per cycle, 39 pC for the slice's 22 mW of logic (38.2 mW less the 16 mW of the banks), and holding the droop of one cycle's charge to 5% of 0.7 V would take over 1 nF.
+The kit's decap cells hold about 0.6 fF for each gate finger, estimated from the input capacitance of INVx1 at TT, so the available row space, not that demand, sets the amount.
+Half of the free sites of each level are kept for functional ECOs, so decap goes into the 10.8 um bins whose cell power is at or above the level's mean, on at most half of each gap's sites, from the gap's west end.
+In release 2.0 that is 2,545 cells (5,599 fingers, about 3.4 pF as estimated) in 22 of 78 bins of the slice, 7.5% of its free sites, and 14,220 cells in 113 of 452 bins of the top, 13.2% of its free sites.
+The kit's decap cells are spacers, so every stage after placement deletes only plain fillers, and the spare-cell check counts the decap cells of each level's routed and final layouts.
 
 Slice port budgets
 ------------------

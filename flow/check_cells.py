@@ -13,8 +13,11 @@ SLICES = 8
 
 
 def census(layout, macros):
+    # Spare cells and decap are counted apart from the design's cells, and
+    # fillers not at all.
     counts = {"L": 0, "R": 0, "SL": 0}
     cell_area = block_area = 0.0
+    extra = {"spare cells": [0, 0.0], "decap": [0, 0.0]}
     for name, component in layout["components"].items():
         macro = macros.get(component["master"])
         if macro is None:
@@ -26,7 +29,15 @@ def census(layout, macros):
             continue
         if kind[0] != "CORE":
             raise SystemExit(f"check_cells: {name} is of class {macro['class']}")
+        if component["master"].startswith("DECAP"):
+            extra["decap"][0] += 1
+            extra["decap"][1] += area
+            continue
         if kind[1:] == ["SPACER"]:
+            continue
+        if name.startswith("spare_"):
+            extra["spare cells"][0] += 1
+            extra["spare cells"][1] += area
             continue
         cell_area += area
         if kind[1:] == ["WELLTAP"]:
@@ -35,7 +46,7 @@ def census(layout, macros):
         if not match:
             raise SystemExit(f"check_cells: no threshold voltage in the name of {component['master']} ({name})")
         counts[match.group(1)] += 1
-    return counts, cell_area, block_area
+    return counts, cell_area, block_area, extra
 
 
 def core_area(layout):
@@ -89,11 +100,12 @@ def main():
     levels = {}
     for level, path in (("mrc_slice", args.slice), ("petrel_mrc", args.top)):
         layout = read_def(path)
-        counts, cells, blocks = census(layout, macros)
-        levels[level] = (layout, counts, cells, blocks)
+        counts, cells, blocks, extra = census(layout, macros)
+        levels[level] = (layout, counts, cells, blocks, extra)
         total = sum(counts.values())
         lines.append(f"{level} ({path}): {total} standard cells, LVT {counts['L']}, RVT {counts['R']}, "
-                     f"SLVT {counts['SL']} ({share(counts):.1f} %)")
+                     f"SLVT {counts['SL']} ({share(counts):.1f} %); apart from them "
+                     + ", ".join(f"{number} {label} ({area:.1f} um2)" for label, (number, area) in extra.items()))
         if share(counts) > args.slvt_limit:
             failures.append(f"{level}: SLVT is {share(counts):.1f} % of cells, over {args.slvt_limit:g} %")
 
@@ -101,15 +113,20 @@ def main():
     block = {vt: SLICES * levels["mrc_slice"][1][vt] + levels["petrel_mrc"][1][vt] for vt in ("L", "R", "SL")}
     lines.append(f"block ({SLICES} slices and the top): {sum(block.values())} standard cells, "
                  f"SLVT {block['SL']} ({share(block):.1f} %)")
+    for label in ("spare cells", "decap"):
+        number = SLICES * levels["mrc_slice"][4][label][0] + levels["petrel_mrc"][4][label][0]
+        lines.append(f"block: {number} {label} apart from the standard cells")
     if share(block) > args.slvt_limit:
         failures.append(f"block: SLVT is {share(block):.1f} % of cells, over {args.slvt_limit:g} %")
 
     # SLICE UTILIZATION
-    layout, _, cells, blocks = levels["mrc_slice"]
+    layout, _, cells, blocks, extra = levels["mrc_slice"]
     core = core_area(layout)
     utilization = 100.0 * cells / (core - blocks)
+    added = sum(area for _, area in extra.values())
     lines.append(f"mrc_slice utilization {utilization:.1f} % (target {args.utilization_target:g} %): "
                  f"{cells:.1f} um2 of cells and taps over {core - blocks:.1f} um2 of core less macros; "
+                 f"{100.0 * (cells + added) / (core - blocks):.1f} % with spare cells and decap; "
                  f"{100.0 * (cells + blocks) / core:.1f} % with the macros")
 
     # CHANNELS

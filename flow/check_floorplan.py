@@ -94,7 +94,7 @@ def read_lef(paths):
             elif layer and words[0] == "END" and words[1:] == [layer]:
                 layer = None
             elif words[0] == "MACRO":
-                macro = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": {}}
+                macro = {"name": words[1], "class": "", "size": (0.0, 0.0), "pins": {}, "directions": {}}
                 macros[words[1]] = macro
             elif macro is not None and words[0] == "CLASS" and pin is None:
                 macro["class"] = " ".join(words[1:]).rstrip(" ;")
@@ -103,6 +103,8 @@ def read_lef(paths):
             elif macro is not None and words[0] == "PIN":
                 pin = words[1]
                 macro["pins"][pin] = []
+            elif macro is not None and pin and words[0] == "DIRECTION":
+                macro["directions"][pin] = words[1]
             elif macro is not None and pin and words[0] == "RECT":
                 macro["pins"][pin].append(tuple(float(value) for value in words[1:5]))
             elif macro is not None and words[0] == "END" and len(words) == 2:
@@ -242,16 +244,17 @@ class Checker:
         core = (max(r[2] for r in rows) - min(r[0] for r in rows)) / units * \
             (max(r[1] for r in rows) / units + row_height - min(r[1] for r in rows) / units)
         cells = blocks = 0.0
-        for component in self.layout["components"].values():
+        for name, component in self.layout["components"].items():
             macro = self.master(component)
             area = macro["size"][0] * macro["size"][1]
             if macro["class"].startswith("BLOCK"):
                 blocks += area
-            elif macro["class"].startswith("CORE") and "SPACER" not in macro["class"]:
+            elif macro["class"].startswith("CORE") and "SPACER" not in macro["class"] \
+                    and not name.startswith("spare_"):
                 cells += area
         free = core - blocks
         value = 100 * cells / free
-        self.note(f"utilization {value:.1f} % ({cells:.1f} um2 of cells and taps over {free:.1f} um2 "
+        self.note(f"utilization {value:.1f} % ({cells:.1f} um2 of cells and taps, spare cells apart, over {free:.1f} um2 "
                   f"of core less macros); utilisation_pct as sign-off counts it {100 * (cells + blocks) / core:.1f} %")
         floorplan = self.settings["floorplan"]
         if "utilization" in floorplan:

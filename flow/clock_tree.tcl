@@ -26,10 +26,14 @@ build_clock_tree $cts(max_skew) $cts(max_slew) -buf_list $tech::clock_buffers \
   -sink_clustering_max_diameter $cts(cluster_diameter)
 
 # BANKS ON THE LEAVES
-# Each bank gets a buffer of its own beside its clock pin, a copy of the leaf
-# buffer whose input is driven nearest the bank, on that input's net. Only
-# leaves that no clock gate feeds are taken. The bank is then clocked at the
-# level of the registers, without a long wire on a register leaf.
+# Each bank gets a buffer of its own beside its clock pin, a copy of a leaf
+# buffer on that leaf's output net, since the bank's 25 fF clock pin would
+# slow a leaf's registers. The leaf is the one whose arrival is nearest the
+# mean leaf arrival, each um of wire to the bank counting as the setting's
+# weight in ps. Only leaves that no clock gate feeds are taken. Copies fed
+# from a leaf's input net, as built before, put up to 75 um of wire ahead of
+# the north banks once the spare flops had changed the tree, and clocked them
+# 100 ps after the registers.
 proc ungated {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
@@ -46,7 +50,7 @@ proc ungated {net} {
   return 1
 }
 
-# Leaf buffers, each by the place where its input net is driven
+# Leaf buffers, each by its output pin
 proc leaf_buffers {} {
   set leaves {}
   foreach pin [all_registers -clock_pins] {
@@ -59,36 +63,49 @@ proc leaf_buffers {} {
       if {![$driver isOutputSignal] || [dict exists $leaves [$driver getInst]]} {
         continue
       }
-      foreach source [[[[$driver getInst] findITerm A] getNet] getITerms] {
-        if {[$source isOutputSignal]} {
-          lassign [$source getAvgXY] found x y
-          dict set leaves [$driver getInst] [list $x $y]
-        }
-      }
+      lassign [$driver getAvgXY] found x y
+      dict set leaves [$driver getInst] [list $x $y]
     }
   }
   return $leaves
 }
 
+# Arrivals at the slow corner, midway between early and late, with the
+# tree's wires estimated
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set leaves [leaf_buffers]
+set arrivals {}
+dict for {leaf spot} $leaves {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [iterm_pin [$leaf findITerm Y]]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [$leaf getName]: $text"
+  }
+  dict set arrivals $leaf [expr {($early + $late) / 2}]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set index 0
+puts [format "PNR: cts: %d leaves, mean arrival %.1f ps at SS" [dict size $leaves] $mean]
+
 dict for {inst net} $banks {
   set iterm [$inst findITerm $cts(sram_clock_pin)]
   lassign [$iterm getAvgXY] found x y
-  set best_distance 1e30
+  set best_cost 1e30
   dict for {leaf spot} $leaves {
-    set distance [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
-    if {$distance < $best_distance} {
+    set distance [expr {double(abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)) / $dbu}]
+    set cost [expr {abs([dict get $arrivals $leaf] - $mean) + $cts(bank_wire_weight) * $distance}]
+    if {$cost < $best_cost} {
       set leaf_buffer $leaf
+      set best_cost $cost
       set best_distance $distance
     }
   }
-  $iterm connect [[$leaf_buffer findITerm A] getNet]
+  $iterm connect [[$leaf_buffer findITerm Y] getNet]
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
     -load_pins [iterm_pin $iterm] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name bank_clock_$index -net_name bank_clock_$index
-  puts [format "PNR: cts: %s beside a copy of %s, whose input is driven %.1f um away" [$inst getName] \
-    [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "PNR: cts: %s behind a copy of %s, %.1f um away, leaf arrival %.1f ps" [$inst getName] \
+    [$leaf_buffer getName] $best_distance [dict get $arrivals $leaf_buffer]]
   incr index
 }
 detailed_placement -max_displacement $place(max_displacement)

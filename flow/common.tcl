@@ -499,26 +499,44 @@ proc report_scan_enable {} {
 }
 
 # Standard cells and taps over the core less the macros, and as sign-off
-# counts it, with the macros
+# counts it, with the macros. Spare cells and decap are counted apart, and
+# fillers not at all.
 proc report_utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set cells 0.0
-  set macros 0.0
+  set area [dict create cells 0.0 macros 0.0 spares 0.0 decap 0.0]
+  set count [dict create cells 0 spares 0 decap 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
-      set macros [expr {$macros + $area}]
-    } elseif {[$master isCore]} {
-      set cells [expr {$cells + $area}]
+      dict set area macros [expr {[dict get $area macros] + $size}]
+      continue
     }
+    if {![$master isCore] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      set kind spares
+    } elseif {[string match DECAP* [$master getName]]} {
+      set kind decap
+    } else {
+      set kind cells
+    }
+    dict set area $kind [expr {[dict get $area $kind] + $size}]
+    dict incr count $kind
   }
+  set cells [dict get $area cells]
+  set macros [dict get $area macros]
+  set extra [expr {[dict get $area spares] + [dict get $area decap]}]
   set free [expr {$core_area - $macros}]
   set line [format "utilization %.1f %% (cells %.1f um2 over %.1f um2 free), with macros %.1f %%" \
     [expr {100 * $cells / $free}] $cells $free [expr {100 * ($cells + $macros) / $core_area}]]
+  append line [format "; %d spare cells %.1f um2, %d decap %.1f um2, %.1f %% with both" \
+    [dict get $count spares] [dict get $area spares] [dict get $count decap] [dict get $area decap] \
+    [expr {100 * ($cells + $extra) / $free}]]
   puts "PNR: $line"
   return $line
 }

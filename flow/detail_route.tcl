@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads(long)
 
-open_stage_corners global_route $cts(corners)
+open_stage_corners decap $cts(corners)
 set reports [stage_dir route]
 
 # The guides come from the global route stage's own file, so the routes are

@@ -78,6 +78,10 @@ foreach corner $cts(corners) {
     }
     note [format "%-5s %-5s %-5s wns %8.1f ps  tns %10.1f ps  failing %6d  %s" \
       $mode $corner $check $wns $tns [llength $failing] $verdict]
+    foreach path [lrange $failing 0 19] {
+      puts $::report [format "  %8.1f ps  %s to %s" [sta::time_sta_ui [$path slack]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
   }
 }
 

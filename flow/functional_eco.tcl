@@ -61,9 +61,27 @@ exec python3 $root/flow/eco_cones.py --placed $reports/released.v --new $new_net
 puts "PNR: $eco_name: [lindex [split [exec head -1 $reports/cones.rpt] \n] 0]"
 
 # EDITS
-# Fillers make way for the new cells, and the router follows every edit
-# until the session ends.
-remove_fillers
+# Plain fillers make way for the new cells, and the router follows every edit
+# until the session ends. Decap cells are spacers too, but they stay where
+# they are; the rows are filled again at the end, so a filler differs only
+# where a new or moved cell now stands.
+proc spacer_census {remove} {
+  set fillers {}
+  set decap 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} {
+      dict set fillers [list $master {*}[$inst getLocation]] 1
+      if {$remove} {
+        odb::dbInst_destroy $inst
+      }
+    } elseif {[string match DECAP* $master]} {
+      incr decap
+    }
+  }
+  list $fillers $decap
+}
+lassign [spacer_census 1] fillers_before decap_before
 global_route -start_incremental
 
 proc find_net {name} {
@@ -362,6 +380,18 @@ set fillers [lsearch -all -inline -glob $tech::fill_cells FILLER*]
 filler_placement $fillers
 global_connect
 check_placement -verbose
+lassign [spacer_census 0] fillers_after decap_after
+set replaced 0
+foreach key [dict keys $fillers_before] {
+  if {![dict exists $fillers_after $key]} {
+    incr replaced
+  }
+}
+log_line $log "fill: $replaced of [dict size $fillers_before] fillers replaced, decap cells $decap_before before and $decap_after after"
+if {$decap_after != $decap_before} {
+  close $log
+  error "the ECO changed the number of decap cells from $decap_before to $decap_after"
+}
 check_macros
 check_supplies
 report_utilization

@@ -26,6 +26,8 @@ parser.add_argument("--eco-prefix", default="eco_limit_", help="name prefix of t
 parser.add_argument("--eco-mark", default=r"u_east\.u_width_converter\.det_data\[(0|8|16|24)\].*",
                     help="registers whose inputs the ECO changed")
 parser.add_argument("--small-width", type=int, default=900)
+parser.add_argument("--spares", action="store_true",
+                    help="draw the level's cells with the spare clusters, revision cells and decap marked")
 args = parser.parse_args()
 
 
@@ -444,7 +446,76 @@ def draw_eco(path, width, data):
     picture.save(path, window, width)
 
 
-if args.eco and not args.regions:
+# SPARE CELLS AND DECAP
+def draw_spares(path, width):
+    layout = db.Layout()
+    layout.read(args.def_file, load_options(False))
+    top = layout.top_cell()
+    die = top.bbox()
+    outline = layout.find_layer(db.LayerInfo(235, 0))
+    if die.empty() or outline is None:
+        sys.exit(f"{args.def_file}: nothing to draw, check the LEF list")
+    groups = {key: [] for key in ("macros", "cells", "flops", "spares", "spare flops", "revision", "decap")}
+    for instance in top.each_inst():
+        name = instance.property(1) or ""
+        master = instance.cell.name
+        if instance.cell.bbox_per_layer(outline).empty() and not master.startswith(("fakeram", "mrc_slice")):
+            continue
+        if master.startswith(("fakeram", "mrc_slice")):
+            key = "macros"
+        elif master.startswith("DECAP"):
+            key = "decap"
+        elif master.startswith(("FILLER", "TAPCELL")):
+            continue
+        elif name.startswith("spare_"):
+            key = "spare flops" if master.startswith(FLOPS) else "spares"
+        elif name.startswith("u_revision"):
+            key = "revision"
+        else:
+            key = "flops" if master.startswith(FLOPS) else "cells"
+        groups[key].append(instance.bbox())
+    if not groups["spares"] or not groups["decap"]:
+        sys.exit(f"{args.def_file}: no spare or no decap cells")
+
+    dbu = layout.dbu
+    pixel = max(1, int(die.width() / (width * 0.97)))
+    text_height = 14 * pixel
+    gap = text_height // 2
+    picture = Picture(dbu, pixel)
+    styles = (("macros", 0xf4f4f4, 0x909090, "the level's macros"), ("cells", 0xdcdcdc, 0xdcdcdc, "other cells"),
+              ("flops", 0xb0b0b0, 0xb0b0b0, "other flip-flops"), ("decap", 0x4caf50, 0x2e7d32, "decap"),
+              ("spares", 0xe53935, 0x8b0000, "spare gates and tie cells"),
+              ("spare flops", 0x6a1b9a, 0x38006b, "spare flip-flops"), ("revision", 0x1e63d0, 0x0d2f6b, "revision cells"))
+    layers = {}
+    for key, fill, frame, label in styles:
+        layers[key] = picture.layer(key, fill, frame)
+        for box in groups[key]:
+            # Small cells are drawn at least two pixels wide to stay visible
+            if key in ("spares", "spare flops", "revision"):
+                box = box.enlarged(pixel, pixel)
+            layers[key].insert(box)
+    frame = picture.layer("outline", 0x000000, 0x000000, "hollow")
+    frame.insert(die)
+
+    # Legend below the outline
+    text_layer = picture.layer("legend", 0x000000)
+    x, y = die.left + gap, die.bottom - text_height - gap
+    for key, fill, frame_color, label in styles[1:]:
+        if not groups[key]:
+            continue
+        text = f"{len(groups[key])} {label}"
+        if x + text_height + gap + picture.width(text, text_height) > die.right:
+            x, y = die.left + gap, y - text_height - gap
+        layers[key].insert(db.Box(x, y, x + text_height, y + text_height))
+        x += text_height + gap
+        x += picture.text(text_layer, text, db.Point(x, y), text_height) + 3 * gap
+    window = db.Box(die.left, y - gap, die.right, die.top)
+    picture.save(path, window, width)
+
+
+if args.spares:
+    draw_spares(args.png_file, args.width)
+elif args.eco and not args.regions:
     draw_eco(args.eco, args.width, read_top())
 elif args.regions:
     data = read_top()

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads(short)
 
-open_stage global_place
+open_stage spares
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

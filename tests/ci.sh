@@ -37,14 +37,9 @@ step early_top make early-top
 step floorplan_check make check-floorplan-slice
 step floorplan_check_fails make check-floorplan-fails
 
-# RELEASE 1.2 ECO
-# The patched copy is the released design: its model, cases, bench and mutants.
-# The frozen base's mutants run in make signoff.
-step eco_source make eco-source
-step eco_model make model-test-eco
-step eco_cases make eco-cases
-step bench_eco make bench-eco
-step mutants_eco make mutants-eco
+step cases make cases-check
+step mutants make mutants
+step revision_fault make bench-revision-fault
 
 # 900 MHZ GRADE
 step bench_900 make bench-900

@@ -56,14 +56,39 @@ set place(max_fanout) 24
 set place(setup_margin) 0
 set place(wns_target,clk) -62               ;# trial targets after placement, ps
 
+# SPARE CELLS
+# Clusters on a grid over the standard-cell strips, after the first global
+# placement. Every register lies within reach of a spare flop of its clock.
+set spare(gates) {
+  INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 1  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  AOI22x1_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1
+}
+set spare(tie_high) TIEHIx1_ASAP7_75t_R
+set spare(tie_low) TIELOx1_ASAP7_75t_R
+set spare(flop) SDFHx1_ASAP7_75t_R
+set spare(clock) clk
+set spare(flops) 2
+set spare(reach) 40.0                    ;# um, Manhattan
+set spare(allowance) 4.0                 ;# um, half a cluster's width once legalized
+set spare(min_strip) 8.0                 ;# um, narrower gaps between macros hold no cluster
+
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(sram_clock_pin) clk
+set cts(bank_wire_weight) 0.5                ;# ps per um to a bank clock pin, against a leaf's arrival
 set cts(max_skew) 40
 set cts(max_slew) 50
 set cts(cluster_diameter) 30
 set cts(setup_margin) 15                     ;# ps kept for routing
 set cts(hold_margin) 10                      ;# ps, covers the top's flat timing
+
+# DECAP
+# Before detailed routing, in the bins of the highest cell power, on at most
+# half of each gap's sites, so that later changes find room beside them
+set decap(cells) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap(bin) 10.8                      ;# um, two M5 strap pitches
+set decap(threshold) 1.0                 ;# of the mean cell power of a bin
+set decap(share) 0.5                     ;# of each gap's free sites
 
 # ROUTING
 set route(setup_margin) 10                   ;# ps kept for detailed routing

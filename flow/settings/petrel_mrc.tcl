@@ -74,6 +74,28 @@ set place(setup_margin) 0
 set place(wns_target,clk) -62               ;# trial targets after placement, ps
 set place(wns_target,ch_clk) -67
 
+# SPARE CELLS
+# Clusters on a grid over the standard-cell strips, after the first global
+# placement. Every register lies within reach of a spare flop of its clock.
+set spare(gates) {
+  INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 1  NAND2x1_ASAP7_75t_R 2  NOR2x1_ASAP7_75t_R 2
+  AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  AOI22x1_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1
+}
+set spare(tie_high) TIEHIx1_ASAP7_75t_R
+set spare(tie_low) TIELOx1_ASAP7_75t_R
+set spare(flop) SDFHx1_ASAP7_75t_R
+set spare(clock) clk
+set spare(flops) 2
+set spare(extra_flops) {ch_clk 2}           ;# near the capture registers, on chain 32
+set spare(reach) 40.0                    ;# um, Manhattan
+set spare(allowance) 4.0                 ;# um, half a cluster's width once legalized
+set spare(min_strip) 8.0                 ;# um, narrower gaps between macros hold no cluster
+
+# REVISION CELLS
+set revision(pattern) {^u_revision[./]}
+set revision(cells) 16
+set revision(near) {^u_response_queue[./]}
+
 # CLOCK TREE
 # The trunk, its branches and the pads are placed by the script, the register
 # groups' trees by the tree builder.
@@ -85,7 +107,7 @@ set cts(branch_levels) 4                     ;# the middle channel to channel 0 
 set cts(layers) M6-M7
 set cts(pad_buffer) BUFx4_ASAP7_75t_L
 set cts(max_pads) 16
-set cts(slice_insertion) {slow 191 fast 116} ;# ps, slice clock pin to the mean of its registers, flat timing
+set cts(slice_insertion) {slow 184 fast 105} ;# ps, slice clock pin to the mean of its registers, flat timing
 set cts(max_skew) 30
 set cts(max_slew) 50
 set cts(cluster_diameter) 30
@@ -99,6 +121,14 @@ set hold(delay_cell) HB4xp67_ASAP7_75t_R
 set hold(max_rounds) 6
 set hold(scan_data_pins) 1                   ;# the scan flops' D pins are repaired here too
 
+# DECAP
+# Before detailed routing, in the bins of the highest cell power, on at most
+# half of each gap's sites, so that later changes find room beside them
+set decap(cells) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap(bin) 10.8                      ;# um, two M5 strap pitches
+set decap(threshold) 1.0                 ;# of the mean cell power of a bin
+set decap(share) 0.5                     ;# of each gap's free sites
+
 # ROUTING
 set route(from) hold_shift
 set route(setup_margin) 10                   ;# ps kept for detailed routing
@@ -106,7 +136,7 @@ set route(hold_margin) 5
 set route(slew_margin) 10                    ;# percent of the slew limits
 
 # ECO
-set eco(setup_margin) 0                      ;# ps, sign-off's own bar
+set eco(setup_margin) 10                     ;# ps over sign-off's bar, for the stream inputs that hold repair has padded
 set eco(hold_margin) 0
 
 # FLAT TIMING

@@ -2,6 +2,9 @@
 # SCAN
 set scan(slice_chains) build/900/mrc_slice/scan_stitch/chains.rpt   ;# the slice of this grade
 
+# CLOCK TREE
+set cts(slice_insertion) {slow 184 fast 114} ;# ps, this grade's slice, measured as the 800 MHz one
+
 # HOLD IN SCAN SHIFT
 # Its delay cells on the controller inputs' D pins took 14.7 ps of the top's
 # sign-off setup slack at 900 MHz, where the functional stages repair the
