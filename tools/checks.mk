@@ -1,4 +1,4 @@
-.PHONY: flat-ir flat-ir-fails scan-netlist-slice scan-netlist-top scan-shift-slice scan-shift-top scan-shift-slice-fails \
+.PHONY: check-spares check-spares-fails flat-ir flat-ir-fails scan-netlist-slice scan-netlist-top scan-shift-slice scan-shift-top scan-shift-slice-fails \
         scan-shift-top-fails reset-x reset-x-rtl reset-x-slice reset-x-fails check-cells check-cells-fails \
         correlation correlation-slice correlation-top correlation-fails
 
@@ -15,7 +15,7 @@ CHECK_SRAM_MODEL := tb/models/fakeram_256x64.v
 
 # LATEST STAGES
 # Each check reads the last stage of each level that has a database, and names it.
-CHECK_STAGES := eco_limit final route global_route cts place scan_stitch
+CHECK_STAGES := final route global_route cts place scan_stitch
 check_latest = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
 CHECK_SLICE_STAGE ?= $(call check_latest,mrc_slice)
 CHECK_TOP_STAGE ?= $(call check_latest,petrel_mrc)
@@ -98,9 +98,11 @@ scan-shift-top-fails: scan-netlist-top
 	  +chains=$(CHECK_SCAN_TOP)/chains.dat $(CHECK_SCAN_TOP)/swapped.v $(CHECK_SCAN_TOP_FILES))
 
 # RESETS FROM ALL-X
-# The RTL's clock gate instantiates the kit's ICG, whose model is in the sequential file.
+# The RTL instantiates the kit's ICG and, for the revision, its tie cells, whose models are in the
+# sequential and simple files.
 CHECK_RESET := $(CHECKS)/reset_x
-CHECK_RESET_FILES = tests/reset/reset_x_tb.sv $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_SRAM_MODEL)
+CHECK_RESET_FILES = tests/reset/reset_x_tb.sv $(addprefix $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) \
+    $(CHECK_SRAM_MODEL)
 
 reset-x: reset-x-rtl reset-x-slice
 
@@ -108,8 +110,7 @@ $(CHECK_RESET)/files.f: $(TOP_DESIGN)
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(TOP_DESIGN)"))["files"]))' > $@
 
-# With the ECO built, the RTL is its patched copy.
-CHECK_RESET_DESIGN = $(if $(filter eco_limit,$(TOP_LAST_STAGE)),$(ECO_DESIGN),$(TOP_DESIGN))
+CHECK_RESET_DESIGN = $(TOP_DESIGN)
 
 reset-x-rtl: $(CHECK_RESET)/files.f
 	@echo "reset-x-rtl: RTL of $(CHECK_RESET_DESIGN)"
@@ -152,6 +153,33 @@ check-cells-fails:
 	  && grep -q "FAIL petrel_mrc: channel between u_slice_3 and u_slice_4 is 12.500 um" $(CHECKS)/cells_fails/cells.txt \
 	  && echo "check-cells-fails: failed as it must" || { echo "check-cells-fails: the bad input was not caught"; exit 1; }
 
+# SPARE CELLS AND DECAP
+# Each level's final layout, against its routed one: the stages after
+# detailed routing must keep every spare and decap cell.
+CHECK_SPARES := $(CHECKS)/spares
+CHECK_SPARE_LEFS = --tech $(BUILD)/tech --lef $(BUILD)/mrc_slice/views/mrc_slice.lef
+
+check-spares:
+	@mkdir -p $(CHECK_SPARES)
+	@status=0; for level in mrc_slice petrel_mrc; do \
+	  $(CHECK_PYTHON) flow/check_spares.py $(BUILD)/$$level/final/$$level.def --before $(BUILD)/$$level/route/$$level.def \
+	    $(CHECK_SPARE_LEFS) --out $(CHECK_SPARES)/$$level.txt || status=1; \
+	done; exit $$status
+
+# Copies of the final slice with the spare flops of all clusters but the
+# first removed, and with one decap cell removed.
+check-spares-fails:
+	@mkdir -p $(CHECK_SPARES)/fails
+	sed -E '/^ *- spare_([1-9][0-9]*)_flop_/d; 0,/^ *- decap_[0-9]+ DECAP/{/^ *- decap_[0-9]+ DECAP/d}' \
+	  $(BUILD)/mrc_slice/final/mrc_slice.def > $(CHECK_SPARES)/fails/mrc_slice.def
+	@cmp -s $(BUILD)/mrc_slice/final/mrc_slice.def $(CHECK_SPARES)/fails/mrc_slice.def \
+	  && { echo "check-spares-fails: the copy changed nothing"; exit 1; } || true
+	@$(CHECK_PYTHON) flow/check_spares.py $(CHECK_SPARES)/fails/mrc_slice.def --before $(BUILD)/mrc_slice/route/mrc_slice.def \
+	  $(CHECK_SPARE_LEFS) > $(CHECK_SPARES)/fails/report.txt; status=$$?; cat $(CHECK_SPARES)/fails/report.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL [0-9]* registers on clk farther than 40 um" $(CHECK_SPARES)/fails/report.txt \
+	  && grep -q "^FAIL decap cells differ" $(CHECK_SPARES)/fails/report.txt \
+	  && echo "check-spares-fails: failed as it must" || { echo "check-spares-fails: the bad input was not caught"; exit 1; }
+
 # FLAT IR DROP
 # Both levels' final layouts flat, each cell drawing its power from the whole
 # sign-off runs, fed at the committed bump points. The router cannot set an
@@ -160,7 +188,7 @@ CHECK_IR := $(CHECKS)/flat_ir
 CHECK_IR_TOOL ?= openroad
 CHECK_IR_TIMEOUT ?= 1800
 CHECK_IR_LEFS = $(shell cat $(BUILD)/tech/lef.txt) $(CHECK_KIT)/lef/fakeram_256x64.lef
-CHECK_IR_SIGNOFF_TOP = $(SIGNOFF_TOP)$(if $(filter eco_limit,$(TOP_LAST_STAGE)),_eco)
+CHECK_IR_SIGNOFF_TOP = $(SIGNOFF_TOP)
 
 # flat_ir NAME, FOLDER, LOG, MORE ENVIRONMENT
 define flat_ir

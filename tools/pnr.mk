@@ -57,7 +57,8 @@ $(eval $(call pnr_stage,mrc_slice,floorplan,flow/slice_floorplan.tcl,,$(SLICE_NE
 $(eval $(call pnr_stage,mrc_slice,power,flow/slice_power.tcl,$(BUILD)/mrc_slice/floorplan/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call pnr_stage,mrc_slice,scan_swap,flow/scan_swap.tcl,$(BUILD)/mrc_slice/power/mrc_slice.odb $(PNR_RTL),$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call pnr_stage,mrc_slice,global_place,flow/global_place.tcl,$(BUILD)/mrc_slice/scan_swap/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
-$(eval $(call pnr_stage,mrc_slice,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/mrc_slice/global_place/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,spares,flow/spare_cells.tcl,$(BUILD)/mrc_slice/global_place/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/mrc_slice/spares/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call pnr_stage,mrc_slice,place,flow/detail_place.tcl,$(BUILD)/mrc_slice/scan_stitch/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
 floorplan-slice: $(BUILD)/mrc_slice/scan_swap/mrc_slice.odb
@@ -69,7 +70,9 @@ $(eval $(call pnr_stage,mrc_slice,cts,flow/clock_tree.tcl,$(BUILD)/mrc_slice/pla
 
 $(eval $(call pnr_stage,mrc_slice,global_route,flow/global_route.tcl,$(BUILD)/mrc_slice/cts/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
-$(eval $(call pnr_stage,mrc_slice,route,flow/detail_route.tcl,$(BUILD)/mrc_slice/global_route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+$(eval $(call pnr_stage,mrc_slice,decap,flow/decap.tcl,$(BUILD)/mrc_slice/global_route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
+
+$(eval $(call pnr_stage,mrc_slice,route,flow/detail_route.tcl,$(BUILD)/mrc_slice/decap/mrc_slice.odb $(BUILD)/mrc_slice/global_route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
 $(eval $(call pnr_stage,mrc_slice,eco,flow/eco.tcl,$(BUILD)/mrc_slice/route/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 
@@ -119,7 +122,8 @@ $(eval $(call pnr_stage,petrel_mrc,floorplan,flow/top_floorplan.tcl,$(PNR_TOP_VI
 $(eval $(call pnr_stage,petrel_mrc,power,flow/top_power.tcl,$(BUILD)/petrel_mrc/floorplan/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,scan_swap,flow/scan_swap.tcl,$(BUILD)/petrel_mrc/power/petrel_mrc.odb $(PNR_RTL) $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,global_place,flow/global_place.tcl,$(BUILD)/petrel_mrc/scan_swap/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call pnr_stage,petrel_mrc,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/petrel_mrc/global_place/petrel_mrc.odb $(BUILD)/mrc_slice/scan_stitch/chains.rpt $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,spares,flow/spare_cells.tcl,$(BUILD)/petrel_mrc/global_place/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/petrel_mrc/spares/petrel_mrc.odb $(BUILD)/mrc_slice/scan_stitch/chains.rpt $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,place,flow/detail_place.tcl,$(BUILD)/petrel_mrc/scan_stitch/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 floorplan-top: $(BUILD)/petrel_mrc/scan_swap/petrel_mrc.odb
@@ -138,7 +142,9 @@ $(eval $(call pnr_stage,petrel_mrc,hold_shift,flow/mode_hold.tcl,$(BUILD)/petrel
 
 $(eval $(call pnr_stage,petrel_mrc,global_route,flow/global_route.tcl,$(BUILD)/petrel_mrc/hold_shift/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
-$(eval $(call pnr_stage,petrel_mrc,route,flow/detail_route.tcl,$(BUILD)/petrel_mrc/global_route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,decap,flow/decap.tcl,$(BUILD)/petrel_mrc/global_route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+$(eval $(call pnr_stage,petrel_mrc,route,flow/detail_route.tcl,$(BUILD)/petrel_mrc/decap/petrel_mrc.odb $(BUILD)/petrel_mrc/global_route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 $(eval $(call pnr_stage,petrel_mrc,eco,flow/eco.tcl,$(BUILD)/petrel_mrc/route/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
@@ -172,48 +178,46 @@ check-power-sources: $(TOP_FINAL)/power_sources.toml
 
 final-top: $(TOP_FINAL)/petrel_mrc.gds check-power-sources
 
-# RELEASE 1.2 ECO
-# The detector range limit goes into the released top's final database: the
-# new cones come from the patched RTL's netlist, and the stage writes the
-# ECO's database and DEF, whose GDS is merged as the top's.
-export PNR_ECO_NAME := eco_limit
-export PNR_ECO_NETLIST := $(ECO_TOP_SYNTH)/petrel_mrc.v
-ECO_FINAL = $(BUILD)/petrel_mrc/eco_limit
+# FUNCTIONAL ECO
+# A change of function on the top's final database, as release 1.2 was made:
+# the new cones come from the netlist of the changed RTL that ECO_NETLIST
+# names, and the stage writes its database, DEF and GDS under ECO_NAME. It is
+# no part of a base build.
+ECO_NAME ?= functional_eco
+ECO_NETLIST ?=
+export PNR_ECO_NAME := $(ECO_NAME)
+export PNR_ECO_NETLIST := $(ECO_NETLIST)
+ECO_FINAL = $(BUILD)/petrel_mrc/$(ECO_NAME)
 
-$(eval $(call pnr_stage,petrel_mrc,eco_limit,flow/functional_eco.tcl,$(TOP_FINAL)/petrel_mrc.odb flow/eco_cones.py $(PNR_ECO_NETLIST) $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+.PHONY: functional-eco picture-eco
+ifneq ($(ECO_NETLIST),)
+$(eval $(call pnr_stage,petrel_mrc,$(ECO_NAME),flow/functional_eco.tcl,$(TOP_FINAL)/petrel_mrc.odb flow/eco_cones.py $(ECO_NETLIST) $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 $(ECO_FINAL)/petrel_mrc.gds: $(ECO_FINAL)/petrel_mrc.odb flow/merge_gds.py $(SLICE_GDS)
 	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def $(ECO_FINAL)/petrel_mrc.def \
 	  --top petrel_mrc $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef) \
 	  $(addprefix --gds ,$(PNR_CELL_GDS)) --macro mrc_slice=$(SLICE_GDS) --allow-empty '(mrc_slice_)?fakeram_256x64' --out $@
 
-$(ECO_FINAL)/power_sources.toml: $(ECO_FINAL)/petrel_mrc.odb flow/power_sources.py
-	$(PNR_PYTHON) flow/power_sources.py --def $(ECO_FINAL)/petrel_mrc.def --out $@
-
-# The ECO leaves the straps, so its feed points must be the released ones. The
-# first line names the DEF that they were read from.
-check-power-sources-eco: $(ECO_FINAL)/power_sources.toml
-	@tail -n +2 $< > $<.body
-	@tail -n +2 $(TOP_POWER_SOURCES) | cmp -s - $<.body || { echo "$< differs from $(TOP_POWER_SOURCES)"; exit 1; }
+functional-eco: $(ECO_FINAL)/petrel_mrc.gds
 
 # The ECO's cells beside the registers whose inputs they drive
 picture-eco: $(ECO_FINAL)/petrel_mrc.odb
 	$(PNR_PYTHON) flow/picture.py $(ECO_FINAL)/petrel_mrc.def $(ECO_FINAL)/unused.png --eco $(ECO_FINAL)/petrel_mrc_eco_cells.png --width 1000 \
 	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
-
-.PHONY: eco-limit check-power-sources-eco picture-eco
-eco-limit: $(ECO_FINAL)/petrel_mrc.gds check-power-sources-eco
+else
+functional-eco picture-eco:
+	@echo "$@: name the changed RTL's netlist in ECO_NETLIST"; exit 1
+endif
 
 # LAST TOP LAYOUT
-# The own checks read the top's last layout: the ECO's once it is built, else
-# the final stage's.
-TOP_LAST_STAGE ?= $(if $(wildcard $(ECO_FINAL)/petrel_mrc.odb),eco_limit,final)
+# The own checks read the top's final layout.
+TOP_LAST_STAGE ?= final
 TOP_LAST = $(BUILD)/petrel_mrc/$(TOP_LAST_STAGE)
 
 # FLAT TIMING
 # Both levels' last netlists and parasitics: sign-off's where a whole run left
 # them, else extracted here from the last databases.
-FLAT_DIR = $(BUILD)/petrel_mrc/flat$(if $(filter eco_limit,$(TOP_LAST_STAGE)),_eco)
+FLAT_DIR = $(BUILD)/petrel_mrc/flat
 FLAT_SIGNOFF_TOP ?=
 FLAT_SIGNOFF_SLICE ?=
 FLAT_TOP_NETLIST ?= $(if $(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TOP)/layout/final.v,$(FLAT_DIR)/petrel_mrc.v)

@@ -75,22 +75,6 @@ $(TOP_SYNTH)/inputs.stamp: $(TECH_OUTPUTS) FORCE
 $(TOP_SYNTH)/petrel_mrc.v: $(TOP_SYNTH)/inputs.stamp
 	$(call synthesize,petrel_mrc,$(TOP_RTL),SYNTH_SDC=$(TOP_SDC) $(if $(TOP_SLICE_LIB),SLICE_LIBERTY=$(TOP_SLICE_LIB)))
 
-# ECO SYNTHESIS
-# The patched RTL is synthesized as the released top was, against the released slice's slow view.
-# The ECO takes its changed cones from this netlist, and sign-off proves the ECO's layout equal to it.
-ECO_TOP_RTL = $(filter $(ECO_SOURCE)/rtl/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
-ECO_TOP_SYNTH ?= $(BUILD)/petrel_mrc/eco_limit_synth
-ECO_SLICE_LIB ?= $(BUILD)/mrc_slice/views/mrc_slice_slow.lib
-
-.PHONY: synth-eco
-synth-eco: $(ECO_TOP_SYNTH)/petrel_mrc.v
-
-$(ECO_TOP_SYNTH)/inputs.stamp: $(TECH_OUTPUTS) $(ECO_SOURCE)/patched $(ECO_SLICE_LIB) FORCE
-	$(call content_stamp,$@,$(SYNTH_COMMON) $(TOP_SDC) $(ECO_TOP_RTL) $(ECO_SLICE_LIB),$(ECO_TOP_RTL) $(ECO_SLICE_LIB))
-
-$(ECO_TOP_SYNTH)/petrel_mrc.v: $(ECO_TOP_SYNTH)/inputs.stamp
-	$(call synthesize,petrel_mrc,$(ECO_TOP_RTL),SYNTH_SDC=$(TOP_SDC) SLICE_LIBERTY=$(ECO_SLICE_LIB))
-
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so each job runs in
 # the real folder behind build/ with its inputs copied one folder below. Only exit 0 passes.

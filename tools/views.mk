@@ -4,9 +4,8 @@ views-force:
 
 # HAND-OFF VIEWS
 # Everything goes to $(BUILD)/views, and nothing of it is committed. The sessions
-# read a copy of both levels' last layouts (the top's ECO once it is built) and
-# the slice views, taken when the views start, so that a rebuild under way
-# cannot mix two layouts in one set.
+# read a copy of both levels' final layouts and the slice views, taken when the
+# views start, so that a rebuild under way cannot mix two layouts in one set.
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_COPY := $(VIEWS_WORK)/snapshot
