@@ -27,13 +27,14 @@ build_clock_tree $cts(max_skew) $cts(max_slew) -buf_list $tech::clock_buffers \
 
 # BANKS ON THE LEAVES
 # Each bank gets a buffer of its own beside its clock pin, a copy of a leaf
-# buffer on that leaf's output net, since the bank's 25 fF clock pin would
-# slow a leaf's registers. The leaf is the one whose arrival is nearest the
-# mean leaf arrival, each um of wire to the bank counting as the setting's
-# weight in ps. Only leaves that no clock gate feeds are taken. Copies fed
-# from a leaf's input net, as built before, put up to 75 um of wire ahead of
-# the north banks once the spare flops had changed the tree, and clocked them
-# 100 ps after the registers.
+# buffer on that leaf's input net, so that the bank is clocked at the level
+# of the registers and its 25 fF pin loads no register leaf. The leaf is the
+# one whose arrival is nearest the mean leaf arrival, each um from the leaf to
+# the bank counting as the setting's weight in ps. Only leaves that no clock
+# gate feeds are taken. Measured from the place where the leaf's input is
+# driven, as before, the choice put up to 75 um of wire on the upper tree
+# ahead of the north banks once the spare flops had changed the tree, and
+# clocked them 100 ps after the registers.
 proc ungated {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
@@ -100,7 +101,7 @@ dict for {inst net} $banks {
       set best_distance $distance
     }
   }
-  $iterm connect [[$leaf_buffer findITerm Y] getNet]
+  $iterm connect [[$leaf_buffer findITerm A] getNet]
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
     -load_pins [iterm_pin $iterm] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name bank_clock_$index -net_name bank_clock_$index

@@ -107,7 +107,7 @@ set cts(branch_levels) 4                     ;# the middle channel to channel 0 
 set cts(layers) M6-M7
 set cts(pad_buffer) BUFx4_ASAP7_75t_L
 set cts(max_pads) 16
-set cts(slice_insertion) {slow 184 fast 105} ;# ps, slice clock pin to the mean of its registers, flat timing
+set cts(slice_insertion) {slow 191 fast 95} ;# ps, slice clock pin to the mean of its registers, flat timing
 set cts(max_skew) 30
 set cts(max_slew) 50
 set cts(cluster_diameter) 30

@@ -3,7 +3,7 @@
 set scan(slice_chains) build/900/mrc_slice/scan_stitch/chains.rpt   ;# the slice of this grade
 
 # CLOCK TREE
-set cts(slice_insertion) {slow 184 fast 114} ;# ps, this grade's slice, measured as the 800 MHz one
+set cts(slice_insertion) {slow 196 fast 104} ;# ps, this grade's slice as flat timing sees it
 
 # HOLD IN SCAN SHIFT
 # Its delay cells on the controller inputs' D pins took 14.7 ps of the top's
