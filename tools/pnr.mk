@@ -292,6 +292,14 @@ picture-top-regions: $(TOP_FINAL)/petrel_mrc.odb
 	  --zoom $(TOP_FINAL)/petrel_mrc_west.png --small $(TOP_FINAL)/petrel_mrc_small.png \
 	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
 
+# Each level's final layout with its spare clusters, revision cells and decap marked
+.PHONY: picture-spares
+picture-spares: $(BUILD)/mrc_slice/final/mrc_slice.odb $(TOP_FINAL)/petrel_mrc.odb
+	$(PNR_PYTHON) flow/picture.py $(BUILD)/mrc_slice/final/mrc_slice.def $(BUILD)/mrc_slice/final/mrc_slice_spares.png --spares --width 700 \
+	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
+	$(PNR_PYTHON) flow/picture.py $(TOP_FINAL)/petrel_mrc.def $(TOP_FINAL)/petrel_mrc_spares.png --spares --width 3000 \
+	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
+
 # The check must fail on a placed slice whose bank 1 is mirrored.
 check-floorplan-fails: $(BUILD)/mrc_slice/place/mrc_slice.odb
 	@sed -f tests/cases/floorplan_bank_flipped.sed $(BUILD)/mrc_slice/place/mrc_slice.def > $(BUILD)/mrc_slice/place/bank_flipped.def
