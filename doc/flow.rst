@@ -323,7 +323,7 @@ shift hold (hold)      -                   5 ps                  -
 global route (route)   10 ps               10 ps slice, 5 ps     slice -35.1 ps, top -15.9 ps
                                            top
 detailed route         no repair           no repair             slice -17.9 ps, top +8.8 ps
-ECO (eco)              0 ps                5 ps slice, 0 top     slice -17.9 ps, top +8.7 ps
+ECO (eco)              0 ps, top 10 ps     5 ps slice, 0 top     slice -17.9 ps, top +8.7 ps
 =====================  ==================  ====================  =============================
 
 The margins follow from how far the slack moved between stages in the measured runs:
@@ -331,7 +331,7 @@ The margins follow from how far the slack moved between stages in the measured r
 - Placement keeps no margin, because its ideal clocks already leave out the tree's skew and wire. A 60 ps placement margin at the top cost 7,220 resized cells and 398 buffers and made the routed setup slack 53 ps worse, +8.0 against +61.2 ps (runs/, rebuild and freeze).
 - The tree's 15 ps covers the fall from the tree to the routed, extracted slice in its first run, from +29.9 to +18.8 ps, 11.1 ps (runs/, slice to GDS).
 - Global route's 10 ps covers the fall from global route to the routed, extracted level: 6.1 ps in the slice (+24.9 to +18.8 ps, runs/, slice to GDS) and 11.5 ps at the top (+40.7 to +29.2 ps, runs/, top to GDS). With the extraction rules in the estimates the routed slack rose instead in the last whole runs, by 7.2 ps in the slice and 3.2 ps at the top.
-- The ECO repairs to 0 ps, sign-off's own bar, because sign-off has read at or above the routed stage at both levels in every measured run: +18.2 and +17.9 ps in the slice, +3.3 and +0.9 ps at the top (runs/, slice to GDS, top to GDS, rebuild and freeze).
+- The slice's ECO repairs to 0 ps, sign-off's own bar, because sign-off has read at or above the routed stage at both levels in every measured run: +18.2 and +17.9 ps in the slice, +3.3 and +0.9 ps at the top (runs/, slice to GDS, top to GDS, rebuild and freeze).
 - The slice keeps 10 ps of hold margin at the tree and global route, and 5 ps at the ECO, because flat timing at the top reads the slice's hold a few ps worse than the slice alone (design specification, Stage margins).
 - The top keeps 5 ps of hold margin. Its slice pins see about 450 ps of insertion, the early and late derates take about a tenth of that from the port paths, and every ps of hold margin on a port input is paid about three times over in setup at SS (runs/, top to GDS).
 
@@ -342,23 +342,13 @@ With ideal clocks neither exists.
 Three changes were tried there (runs/, closure of the top): the ideal latency at the slice clock pins and reports over every path group were kept, and the derates' spread on the ideal clock was dropped, because placement repair then resized 7,226 cells and routing lost 105 ps.
 The item stays in the pending list.
 
-The 900 MHz grade keeps the same margins, and its settings files change none of them.
-Measured the same way on the grade's release layouts, the stage slack less margin against sign-off (+49.4 ps slice, +20.6 ps top) was:
+The 900 MHz grade keeps the same margins.
+Its slice's global-route margin was derived again on release 2.0's routed slice (design review, S3): the stage read 17.0 ps after its repair and sign-off +29.0 ps, so the 10 ps margin puts the stage at -22.0 ps, 18 ps inside the band.
+The repair reaches the margin at that stage (the slack was -18.8 ps before it), so the margin also sets how much is repaired there and is written out in ``flow/settings/mrc_slice_900.tcl``.
+Release 1.1's slice had read 16.9 ps against +49.4 ps, which 7.5 ps would have put at exactly -40.0 ps.
+Release 2.0's figures at both grades are in runs/ (release 2.0).
 
-==============  ===========  ===========
-stage           slice        top
-==============  ===========  ===========
-placement       -33.8 ps     +93.2 ps
-clock tree      -37.4 ps     +1.1 ps
-global route    -42.5 ps     -30.7 ps
-route and ECO   -18.4 ps     +10.9 ps
-==============  ===========  ===========
-
-The top's placement stage misses for the reason given above.
-The slice's global route reads 2.5 ps beyond the band, because sign-off gained more over it at the faster clock (49.4 against 48.6 ps) while the stage itself read 6.6 ps lower.
-A global-route margin of 7.5 ps would bring it inside, and waits for the grade's next rebuild (``signoff/pending``).
-
-The top's ECO keeps no hold margin.
+The top's ECO keeps no hold margin, and repairs setup to 10 ps, because its worst paths are the stream inputs, which carry the hold cells of the input budgets, and sign-off reads them as the stage does.
 In the top's first run sign-off read FF hold 4.2 ps below the routed stage (+4.6 against +8.8 ps, runs/, top to GDS), and in the closing run 1.6 ps below the ECO stage (+5.65 against +7.2 ps), so a hold miss of that size left at the ECO would reach sign-off.
 
 Correlation
