@@ -119,6 +119,7 @@ The top's outline follows from the slice LEF and the region widths (40 um west, 
 The slices sit on the 0.048 um M4/M5 grid so that their pins and straps meet the top's tracks.
 Regions hold each hop in its channel and the output logic in the east region through placement.
 Ports are placed on M4 on the west edge and on M7 on the north and south edges (Integration notes, Outline and pins).
+From release 2.0 the top's ports take the boxes of the grade's 1.x layout instead of being placed anew: ``flow/pin_positions.py`` wrote ``flow/settings/petrel_mrc_pins.tcl`` from release 1.0.1's final DEF and ``petrel_mrc_900_pins.tcl`` from release 1.1's, and the floorplan stage draws each port from them, so the SoC's pins do not move with the placement.
 
 Power grid.
 The slice has M1/M2 rails, M3 straps and M5 straps, and the M5 straps are its supply pins and land on the banks' M4 bars.
@@ -149,7 +150,7 @@ The trial targets in the settings (-62 ps on ``clk``) are only reported.
 From this stage on, every timing report covers all path groups, as sign-off does, because the reset inputs' bounded paths form a group of their own and can be the worst at the top.
 
 Clock tree.
-In the slice, the banks' clock pins are taken off while the tree is built, then each bank gets a copy of the nearest leaf buffer that no clock gate feeds.
+In the slice, the banks' clock pins are taken off while the tree is built, then each bank gets a copy of a leaf buffer that no clock gate feeds, on that leaf's input net; the leaf is the one whose arrival lies nearest the mean leaf arrival, each um from the leaf to the bank counting 0.5 ps (runs/, release 2.0).
 The tree aims at 40 ps skew and 50 ps slew.
 The SDC is read again once the tree exists, because the port budgets count from the registers' mean arrival, and setup and then hold are repaired.
 The top's tree is described below (Clock tree at the top).
@@ -272,7 +273,7 @@ Clock tree at the top
 ``clk`` enters on the west edge and runs on a wide-rule M6/M7 trunk, with a ``BUFx16f`` repeater in each of channels 0 to 3, to a ``BUFx24`` root in channel 4.
 From the root, 19 branches of four ``BUFx8`` levels, each driving one pitch of wire, reach the eight slice clock pins and eleven register groups (channels 0 to 8, west and east regions).
 The tree builder then makes each group's register tree and the ``ch_clk`` tree.
-Each register group gets up to 16 ``BUFx4`` pads so that it lands at the mean slice-pin arrival plus the slice's own insertion (``cts(slice_insertion)``, 191 ps at SS and 116 ps at FF, measured flat), which lines the top's registers up with the slices' registers.
+Each register group gets up to 16 ``BUFx4`` pads so that it lands at the mean slice-pin arrival plus the slice's own insertion (``cts(slice_insertion)``, 191 ps at SS and 95 ps at FF, and 196 and 104 ps in the 900 MHz grade, from the slice's mean insertion and flat timing, runs/, release 2.0), which lines the top's registers up with the slices' registers.
 The hand-built part of the tree is fixed and kept under dont_touch, so that no repair or legalizing upsets the balance.
 
 Two changes land with this flow.

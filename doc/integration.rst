@@ -23,7 +23,7 @@ Outline and pins
 The block is 911.088 x 157.140 um (143,168 um2), with its origin at the south-west corner.
 Signal pins are on M4 on the west edge (0.084 x 0.024 um) and on M7 on the north and south edges (0.032 x 0.069 um), and the east edge has none.
 The table gives each pin's centre along its edge, measured from the south-west corner: y on the west edge, x on the north and south edges.
-The positions come from the closing layout (runs/, closure of the top).
+The positions come from the closing layout of release 1.0 (runs/, closure of the top), and releases 1.0.1 to 2.0 keep them.
 A bus's range is that of its lowest and highest bit, and other pins lie between them where the ranges overlap.
 
 ======================  =====  =====  =====  ====================
@@ -286,7 +286,7 @@ On the layout before the ECO stage, sign-off picked other registers at TT and FF
 900 MHz grade
 -------------
 
-The 900 MHz grade is the same block at a faster core clock, built from the same RTL into the same outline, pins, supply grid and bump feed points (``make views-900`` writes its views to ``build/900/views``).
+The 900 MHz grade is the same block at a faster core clock, built from the same RTL into the same outline, pin sides, layers and order, supply grid and bump feed points (the pins' positions along the edges are release 1.1's, which every later release of the grade keeps) (``make views-900`` writes its views to ``build/900/views``).
 Only these differ for the SoC:
 
 =====================================  ===================  ===================

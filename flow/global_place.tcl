@@ -4,9 +4,12 @@ set_thread_count $threads(long)
 open_stage scan_swap
 
 # Ports again once the cells have places, within the floorplan's port
-# constraints, then a buffer at each port for a defined drive and load.
+# constraints, unless the settings fix them, then a buffer at each port for a
+# defined drive and load.
 global_placement -skip_io -density $place(density)
-place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $floorplan(pin_layers) 1]
+if {![info exists floorplan(pin_positions)]} {
+  place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $floorplan(pin_layers) 1]
+}
 buffer_ports
 
 # UPPER LAYERS

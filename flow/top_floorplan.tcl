@@ -175,12 +175,35 @@ proc port_names {patterns} {
   return $names
 }
 
-set third [expr {$width / 3}]
-set_io_pin_constraint -pin_names [port_names $floorplan(north_ports)] -region top:0-$third
-set_io_pin_constraint -pin_names [port_names $floorplan(south_ports)] -region bottom:[expr {$width - $third}]-$width
-set_io_pin_constraint -pin_names [port_names $floorplan(west_ports)] -region left:*
-place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $floorplan(pin_layers) 1] \
-  -exclude right:* -corner_avoidance 2
+# A released grade keeps its pins where the SoC has them, so they are read
+# from the settings rather than placed anew.
+proc pin_shape {name layer left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($left * $dbu)}] \
+    [expr {round($bottom * $dbu)}] [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  $bpin setPlacementStatus PLACED
+}
+
+if {[info exists floorplan(pin_positions)]} {
+  source [file join $root $floorplan(pin_positions)]
+  puts "PNR: pins from $floorplan(pin_positions)"
+} else {
+  set third [expr {$width / 3}]
+  set_io_pin_constraint -pin_names [port_names $floorplan(north_ports)] -region top:0-$third
+  set_io_pin_constraint -pin_names [port_names $floorplan(south_ports)] -region bottom:[expr {$width - $third}]-$width
+  set_io_pin_constraint -pin_names [port_names $floorplan(west_ports)] -region left:*
+  place_pins -hor_layers [lindex $floorplan(pin_layers) 0] -ver_layers [lindex $floorplan(pin_layers) 1] \
+    -exclude right:* -corner_avoidance 2
+}
 
 puts [format "PNR: outline %.3f x %.3f um, slices at x %.3f + k %.3f, y %.3f" \
   $width $height $first_x $pitch $slice_y]

@@ -19,6 +19,7 @@ set floorplan(north_ports) {ch_clk ch_rst_n ch_sample* ch_valid ch_sector*}
 set floorplan(south_ports) {det_data* det_valid det_ready}
 set floorplan(west_ports) {clk rst_n s_axis_* m_axis_* scan_en test_mode scan_in* scan_out*}
 set floorplan(pin_layers) {M4 M7}          ;# west edge, north and south edges
+set floorplan(pin_positions) flow/settings/petrel_mrc_pins.tcl   ;# the 1.x releases' pins, kept for the SoC
 set floorplan(top_layer) M7
 
 # POWER

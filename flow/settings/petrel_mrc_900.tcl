@@ -1,4 +1,7 @@
 # 900 MHZ GRADE
+# FLOORPLAN
+set floorplan(pin_positions) flow/settings/petrel_mrc_900_pins.tcl   ;# release 1.1's pins
+
 # SCAN
 set scan(slice_chains) build/900/mrc_slice/scan_stitch/chains.rpt   ;# the slice of this grade
 
