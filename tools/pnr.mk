@@ -118,7 +118,7 @@ views-slice abstract-slice: $(PNR_VIEWS)/mrc_slice.lef
 
 # TOP
 PNR_TOP_VIEWS = $(PNR_VIEWS)/mrc_slice.lef $(PNR_VIEWS)/mrc_slice_slow.lib
-$(eval $(call pnr_stage,petrel_mrc,floorplan,flow/top_floorplan.tcl,$(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,floorplan,flow/top_floorplan.tcl,$(PNR_TOP_VIEWS) flow/settings/petrel_mrc$(GRADE_SUFFIX)_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,power,flow/top_power.tcl,$(BUILD)/petrel_mrc/floorplan/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,scan_swap,flow/scan_swap.tcl,$(BUILD)/petrel_mrc/power/petrel_mrc.odb $(PNR_RTL) $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,global_place,flow/global_place.tcl,$(BUILD)/petrel_mrc/scan_swap/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
