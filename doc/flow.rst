@@ -229,6 +229,17 @@ A metal-only release uses the spares and the revision cells instead and deletes 
 Sign-off of such an ECO takes a configuration of its own with the same locked limits, a frozen table whose start is the final DEF it changes, its own goals, and ``files.synth`` naming the ECO's netlist.
 Release 1.2's configurations and its patch are in its own commit.
 
+Metal-only ECO
+--------------
+
+The next release changes only metal on this base.
+``make metal-eco METAL_EDITS=<edit list>`` reads the top's final database and applies the list's edits, each of which moves a pin of an existing cell between nets: ``move A P B Q`` puts the net of pin P of A on pin Q of B instead, ``join A P B Q`` puts pin P of A on the net of pin Q of B, and ``open A P`` takes a pin off its net.
+Spare gates, spare flops and revision cells are named as the plan gives them (``spare_K_KIND_I``, ``u_revision.cells[B].u_high`` and ``u_low``); the stage frees an edited cell's dont_touch for the edit and sets it again.
+Only the touched nets lose their wires and are routed again, nothing is placed, and the stage fails on a router marker, a wiring fault or any change to a cell's master, place or orientation.
+It writes ``build/<grade>/petrel_mrc/metal_eco`` (``METAL_NAME`` renames it) with its GDS, and a release built so takes a sign-off configuration whose frozen table starts from the base's final DEF and keeps base_layers, placement, clock_tree, pins, pin_order and outline.
+
+A trial on release 2.0's 800 MHz top set the revision to 0x21 with the one edit in ``tests/cases/metal_eco_revision.txt``: one net routed again without a marker, and sign-off's frozen check passed all six kept items (runs/, release 2.0).
+
 Reruns
 ------
 
