@@ -209,6 +209,31 @@ functional-eco picture-eco:
 	@echo "$@: name the changed RTL's netlist in ECO_NETLIST"; exit 1
 endif
 
+# METAL-ONLY ECO
+# Pins of existing cells move between nets by the edit list that METAL_EDITS
+# names, on the top's final database; the stage writes its database, DEF and
+# GDS under METAL_NAME.
+METAL_NAME ?= metal_eco
+METAL_EDITS ?=
+export PNR_METAL_NAME := $(METAL_NAME)
+export PNR_METAL_EDITS := $(abspath $(METAL_EDITS))
+METAL_FINAL = $(BUILD)/petrel_mrc/$(METAL_NAME)
+
+.PHONY: metal-eco
+ifneq ($(METAL_EDITS),)
+$(eval $(call pnr_stage,petrel_mrc,$(METAL_NAME),flow/metal_eco.tcl,$(TOP_FINAL)/petrel_mrc.odb $(METAL_EDITS) $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+
+$(METAL_FINAL)/petrel_mrc.gds: $(METAL_FINAL)/petrel_mrc.odb flow/merge_gds.py $(SLICE_GDS)
+	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def $(METAL_FINAL)/petrel_mrc.def \
+	  --top petrel_mrc $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(PNR_KIT)/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef) \
+	  $(addprefix --gds ,$(PNR_CELL_GDS)) --macro mrc_slice=$(SLICE_GDS) --allow-empty '(mrc_slice_)?fakeram_256x64' --out $@
+
+metal-eco: $(METAL_FINAL)/petrel_mrc.gds
+else
+metal-eco:
+	@echo "$@: name the edit list in METAL_EDITS"; exit 1
+endif
+
 # LAST TOP LAYOUT
 # The own checks read the top's final layout.
 TOP_LAST_STAGE ?= final
