@@ -228,7 +228,7 @@ release  ``det_data``                                                bits 15:8
 1.0      rounded sum, can be -128 (0x80)                             0x00
 1.0.1    as 1.0                                                      0x00
 1.1      as 1.0 (the 900 MHz grade)                                  0x00
-1.2      limited to -127..127 by an ECO on the 1.x layouts          0x00
+1.2      limited to -127..127 by an ECO on the 1.x layouts           0x00
 2.0      limited to -127..127 in the RTL                             0x20
 =======  ==========================================================  =========
 

@@ -309,25 +309,26 @@ level          strip                       size (um)          clusters  farthest
 =============  ==========================  =================  ========  ======================
 slice          band between the halves     92.9 x 63.0        2 x 3     33.0 um
 slice          four pin-channel pieces     10.0 x 43.0        1 each
-top            west region and channel 0   51.0 x 156.6       1 x 8     35.0 um on ``clk``,
-top            channels 1 to 7             10.0 x 156.6       1 x 3     25.7 um on ``ch_clk``
+top            west region and channel 0   51.0 x 156.6       1 x 8     34.9 um on ``clk``,
+top            channels 1 to 7             10.0 x 156.6       1 x 3     23.5 um on ``ch_clk``
 top            channel 8 and east region   31.0 x 156.6       1 x 4
 =============  ==========================  =================  ========  ======================
 
 That gives 10 clusters (150 cells, 20 flops) in a slice and 33 at the top.
 At the top the clusters that reach a capture register take ``ch_clk`` flops too, which is four or five clusters depending on where placement puts the capture registers (505 cells with 10 ``ch_clk`` flops at 800 MHz, 503 with 8 at 900 MHz).
 The farthest distances are release 2.0's at 800 MHz (``make check-spares``).
-The spares are 150 of about 29,500 cells in a slice (0.5%) and 505 of about 34,300 at the top (1.5%), and 1,705 in the block.
+The spares are 150 of about 29,500 cells in a slice (0.5%) and 505 of about 32,500 at the top (1.6%), and 1,705 in the block.
 They are counted apart from the design's cells in every size and utilization figure, and never toward the 222,000-cell estimate.
 
 The design revision (interface specification) comes from 16 tie cells behind ``mrc_revision``, a TIEHI and a TIELO for each bit, with the bit's net on one of them.
 They are placed and fixed in a block of two rows in the west region, at the centre of the response queue's cells, and are dont_touch, so that a metal-only release changes a bit by moving its net to the other cell.
 
 Decap is placed after global routing and before detailed routing.
-The switched charge sets what would be needed: a level that draws P at TT switches P / (V f) per cycle, 39 pC for the slice's 22 mW of logic (38.2 mW less the 16 mW of the banks), and holding the droop of one cycle's charge to 5% of 0.7 V would take over 1 nF.
-The kit's decap cells hold about 0.6 fF for each gate finger, estimated from the input capacitance of INVx1 at TT, so the available row space, not that demand, sets the amount.
+The switched charge sets what would be needed: a level that draws P at TT switches at most P / (V f) in a cycle, 68 pC for the slice's 38.2 mW and 20 pC for the top's own 11.1 mW (316.8 mW less the slices' 305.7 mW), and holding one cycle's droop to 5% of 0.7 V would take 1.9 nF and 0.57 nF.
+The kit's decap cells hold about 0.6 fF for each gate finger, estimated from the input capacitance of INVx1 at TT, so the row space, not that demand, sets the amount.
 Half of the free sites of each level are kept for functional ECOs, so decap goes into the 10.8 um bins whose cell power is at or above the level's mean, on at most half of each gap's sites, from the gap's west end.
-In release 2.0 at 800 MHz that is 2,549 cells (5,536 fingers, about 3.3 pF as estimated) in 22 of 78 bins of the slice, 7.4% of its free sites, and 13,414 cells in 119 of 454 bins of the top, 12.1% of its free sites (900 MHz: 1,858 and 14,503 cells).
+In release 2.0 at 800 MHz that is 2,549 cells (5,536 fingers, about 3.3 pF as estimated) in 22 of 78 bins of the slice, 7.4% of its free sites, and 14,178 cells (88,293 fingers, about 53 pF) in 117 of 453 bins of the top, 13.1% of its free sites (900 MHz: 1,858 and 14,190 cells).
+The TT power figures are sign-off's, with the SRAM's estimated 2 mW, so the sizing is an estimate.
 The kit's decap cells are spacers, so every stage after placement deletes only plain fillers, and the spare-cell check counts the decap cells of each level's routed and final layouts.
 
 Slice port budgets

@@ -27,6 +27,12 @@ release 1.1, 900 MHz slice              sign-off         +49.4       0          
 release 1.1, 900 MHz top                sign-off         +20.6       0           +7.7        0            0      16,246 syn  143,168
 release 1.2, ECO on the 800 MHz top     sign-off         +59.9       0           +5.65       0            0      16,268 syn  143,168
 release 1.2, ECO on the 900 MHz top     sign-off         +20.5       0           +7.7        0            0      16,238 syn  143,168
+2.0 first build, 800 MHz (trial)        flat timing      +35.8       0           -9.7        0            0      15,973 syn  143,168
+2.0 banks on nearest leaf (trial)       flat timing      +40.1       0           -4.3        0            0      15,973 syn  143,168
+release 2.0, 800 MHz slice              sign-off         +53.4       0           +9.1        0            0      26,654 syn  13,843
+release 2.0, 800 MHz top                sign-off         +95.2       0           +7.3        0            0      15,965 syn  143,168
+release 2.0, 900 MHz slice              sign-off         +29.0       0           +9.1        0            0      28,173 syn  13,843
+release 2.0, 900 MHz top                sign-off         +12.8       0           +8.1        0            0      16,268 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -43,3 +49,4 @@ Records:
 - 10_900_first_layout.rst: the 900 MHz grade's first layout, its worst paths by class, and the shift-mode hold cells on the controller inputs
 - 11_release_1_1.rst: the 900 MHz grade from a clean checkout, its record and release runs, and the 800 MHz grade signed off again from the same commit
 - 12_release_1_2.rst: the detector range limit as a functional ECO on both grades' released tops, where it sits, the changed cones, the frozen figures and the slack before and after
+- 13_release_2_0.rst: the second base of both grades with spare cells, revision cells and decap, the banks' clock and the top's pins, the sign-off figures against release 1.2, the pin comparison and the checksums

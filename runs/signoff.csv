@@ -32,37 +32,37 @@ mrc_slice_900,wire_length_um,227010
 petrel_mrc,bench_output_cycles,8960
 petrel_mrc,bench_pass_cycles,1159
 petrel_mrc,bench_positions,4
-petrel_mrc,cell_area_um2,4386.92
+petrel_mrc,cell_area_um2,4338.22
 petrel_mrc,core_area_um2,142676
 petrel_mrc,die_area_um2,143168
 petrel_mrc,excepted_endpoints,480
 petrel_mrc,exceptions,13
-petrel_mrc,hold_slack_ns,0.010387
+petrel_mrc,hold_slack_ns,0.007314
 petrel_mrc,max_delays_ns,1.25
 petrel_mrc,pass_time_ratio,1.03482
 petrel_mrc,period_ns,1.25
-petrel_mrc,power_mw,316.777
-petrel_mrc,setup_slack_ns,0.108071
+petrel_mrc,power_mw,316.689
+petrel_mrc,setup_slack_ns,0.095152
 petrel_mrc,synth_cells,15965
 petrel_mrc,timed_endpoints,21671
-petrel_mrc,wire_length_um,464766
+petrel_mrc,wire_length_um,427465
 petrel_mrc_900,bench_output_cycles,8960
 petrel_mrc_900,bench_pass_cycles,1159
 petrel_mrc_900,bench_positions,4
-petrel_mrc_900,cell_area_um2,4175.74
+petrel_mrc_900,cell_area_um2,4323.77
 petrel_mrc_900,core_area_um2,142676
 petrel_mrc_900,die_area_um2,143168
 petrel_mrc_900,excepted_endpoints,481
 petrel_mrc_900,exceptions,13
-petrel_mrc_900,hold_slack_ns,0.0077
+petrel_mrc_900,hold_slack_ns,0.0081
 petrel_mrc_900,max_delays_ns,1.1111
 petrel_mrc_900,pass_time_ratio,1.03482
 petrel_mrc_900,period_ns,1.1111
-petrel_mrc_900,power_mw,353.372
-petrel_mrc_900,setup_slack_ns,0.020601
-petrel_mrc_900,synth_cells,16246
-petrel_mrc_900,timed_endpoints,21520
-petrel_mrc_900,wire_length_um,430219
+petrel_mrc_900,power_mw,354.57
+petrel_mrc_900,setup_slack_ns,0.01282
+petrel_mrc_900,synth_cells,16268
+petrel_mrc_900,timed_endpoints,21668
+petrel_mrc_900,wire_length_um,431210
 petrel_mrc_900_eco,bench_output_cycles,8960
 petrel_mrc_900_eco,bench_pass_cycles,1159
 petrel_mrc_900_eco,bench_positions,4
