@@ -75,12 +75,12 @@ signoff:
 	done; \
 	exit $$status
 
-# The test inputs must be the model's own output. The floorplan check's sed script sits among the
-# cases but is not generated, so it is left out of the comparison.
+# The test inputs must be the model's own output. The floorplan check's sed script and the metal
+# ECO's edit list sit among the cases but are written by hand, so they are left out of the comparison.
 cases-check:
 	rm -rf $(BUILD)/cases_check
 	$(PYTHON) model/make_cases.py --out $(BUILD)/cases_check > /dev/null
-	diff -r -q -x floorplan_bank_flipped.sed tests/cases $(BUILD)/cases_check
+	diff -r -q -x floorplan_bank_flipped.sed -x metal_eco_revision.txt tests/cases $(BUILD)/cases_check
 
 # 900 MHZ GRADE
 # Any target with -900 added, such as signoff-900 or views-900, runs for the 900 MHz grade.
