@@ -348,7 +348,7 @@ The margins follow from how far the slack moved between stages in the measured r
 - The top keeps 5 ps of hold margin. Its slice pins see about 450 ps of insertion, the early and late derates take about a tenth of that from the port paths, and every ps of hold margin on a port input is paid about three times over in setup at SS (runs/, top to GDS).
 
 With the second setup repair at the tree, the top's tree stage came within 1.1 ps of sign-off (70.2 ps out before).
-The top's placement stage stays 66.5 ps out.
+In releases 1.x the top's placement stage stayed 66.5 ps above sign-off; release 2.0's figures are under Correlation.
 Sign-off's worst paths at the top are the controller inputs, which pay the tree's 5% derates over its whole insertion, because the budgets count from a register's late arrival and the capture takes its early one, and which carry the delay cells of the scan-mode hold repair.
 With ideal clocks neither exists.
 Three changes were tried there (runs/, closure of the top): the ideal latency at the slice clock pins and reports over every path group were kept, and the derates' spread on the ideal clock was dropped, because placement repair then resized 7,226 cells and routing lost 105 ps.
@@ -375,18 +375,21 @@ The estimate is the one the stages optimize with.
 ``flow/correlation.py`` compares each signal net longer than 20 um as routed with sign-off's extraction of the same layout at SS, leaving out clock nets, and also shows the router's own extraction for comparison.
 For the stage slack it reads each stage's worst setup slack at SS from the stage's own report (every path group), takes off the margin that the stage's repair used, and compares the rest with sign-off's worst setup slack.
 
-Results of the release (runs/, release):
+Results of release 2.0 at 800 MHz, from the clean checkout (runs/, release 2.0; release 1.0's figures are in its record):
 
 ==================================  =================================  =================================
 figure                              slice                              top
 ==================================  =================================  =================================
-nets over 20 um within 10%          62.6% of 2,787 (median +2.0%)      36.0% of 7,231 (median +10.2%)
-placement less margin               -24.6 ps                           +66.5 ps
-clock tree less margin              -35.8 ps                           +1.1 ps
-global route less margin            -35.1 ps                           -15.9 ps
-detailed route                      -17.9 ps                           +8.8 ps
-ECO                                 -17.9 ps                           +8.7 ps
+nets over 20 um within 10%          62.2% of 2,772 (median +2.8%)      37.6% of 7,289 (median +8.9%)
+placement less margin               -29.5 ps                           -71.1 ps
+clock tree less margin              -38.0 ps                           -53.8 ps
+global route less margin            -34.0 ps                           -4.4 ps
+detailed route                      -15.7 ps                           -0.3 ps
+ECO                                 -15.7 ps                           -10.2 ps
 ==================================  =================================  =================================
+
+At 900 MHz the slice is within 22.0 ps at every stage and the top reads -66.2 ps at placement and -80.7 ps at global route (``signoff/pending``).
+The tops' early stages now read below sign-off, because the repairs of the later stages take the routed top well past them: at 800 MHz the global-route stage's repair alone raises the worst slack from +32.4 to +100.8 ps, and at 900 MHz the ECO stage repairs the routed top from -25.3 to +9.4 ps.
 
 Attempts.
 For the wire capacitance there were three, each judged at both levels against sign-off's extraction of a rebuilt layout (runs/, wire-capacitance correlation, rebuild and freeze, closure of the top).

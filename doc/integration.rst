@@ -274,6 +274,10 @@ reset to outputs late (6)    0.70 ps      0.42 ps      0.49 ps
 reset to outputs early (6)   -0.12 ps     0.00 ps      0.00 ps
 ===========================  ===========  ===========  ===========
 
+Release 2.0 at 800 MHz (clean checkout of the release) misses at SS instead: the falling and rising setup arcs of ``m_axis_tready`` read -211.67 and -215.31 ps in the model against -208.51 and -210.64 ps in the block, 3.16 and 4.67 ps optimistic, and every other arc at all three corners lies within 1.63 ps.
+It is the same port and class of miss, and was not analysed again; the written SDC lies within 0.31 ps of the committed one.
+The 900 MHz grade's views of release 2.0 pass at all three corners, with every arc within 2.24 ps and the written SDC within 1.43 ps.
+
 Not compared are the clock pins' arcs (pulse width, period and clock tree path), the resets' setup and hold (their paths end at the max delay), and the slew and load dependence of the tables.
 
 Written SDC.

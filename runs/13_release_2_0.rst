@@ -19,6 +19,9 @@ What changed
 - The functional ECO stage deletes only plain fillers and fails if the decap count changes (design review, S1); release 1.2's patch, ECO configurations and CI steps retired.
 - The slice's bank clocks: each bank again hangs on a copy of a leaf buffer fed from that leaf's input net, but the leaf is now chosen by its arrival and its distance to the bank, not by the distance to the leaf's driver (below).
 - The top's slice insertion and ECO margin follow the new slice (below).
+- The top's ports are drawn from each grade's 1.x DEF instead of being placed anew (Pins and outline).
+- A metal-only ECO stage for the next release (``make metal-eco``), tried once on this base (Metal-only ECO trial).
+- The 900 MHz slice's global-route margin was derived again on this release's routed slice: 10 ps puts the stage at -22.0 ps, 18 ps inside the 40 ps band (design review, S3).
 
 Spares and decap
 ----------------
@@ -84,7 +87,7 @@ power, block           316.5 mW                316.7 mW                353.4 mW 
 power, slice           38.2 mW                 38.2 mW                 42.7 mW                 42.9 mW
 IR, slice share        0.23%                   0.22%                   0.25%                   0.25%
 IR, top share          1.47%, 1.35%            1.47%, 1.35%            1.65%, 1.50%            1.65%, 1.51%
-IR, flat               0.956%, 0.756%          0.865%, 0.747%          0.945%, 0.775%          @F9IR@
+IR, flat               0.956%, 0.756%          0.865%, 0.747%          0.945%, 0.775%          0.944%, 0.774%
 =====================  ======================  ======================  ======================  ======================
 
 Two figures moved for a known reason.
@@ -131,7 +134,35 @@ No other check was run on the trial, and its bench would fail on the revision by
 Sign-off and checksums
 ----------------------
 
-@SIGNOFF@
+``make signoff`` and ``make signoff-900`` ran on a clean clone of commit 3dc2e1d with an empty ``build/``, with each whole run also renewing ``runs/signoff.csv`` (``--record``), and ``signoff run --release`` then ran on all four configurations:
+
+===================  ==========================================  ==========================================
+configuration        make signoff                                release run
+===================  ==========================================  ==========================================
+mrc_slice            SIGNOFF PASS, 28 checks (record renewed)    SIGNOFF PASS, 29 checks, record 17/17
+petrel_mrc           SIGNOFF PASS, 29 checks (record renewed)    SIGNOFF PASS, 30 checks, record 19/19
+mrc_slice_900        SIGNOFF PASS, 28 checks (record renewed)    SIGNOFF PASS, 29 checks, record 17/17
+petrel_mrc_900       SIGNOFF PASS, 29 checks (record renewed)    SIGNOFF PASS, 30 checks, record 19/19
+===================  ==========================================  ==========================================
+
+Both makes exit 2, from the two correlation scripts alone; every other own check passed at both grades (flat timing in both modes, flat IR drop, scan shift through 4 slice and 36 top chains, the four-state reset checks on the RTL and the slice netlist, check-cells, check-spares).
+The working build gave the same four DEFs byte for byte.
+
+========================  ==========  ==========
+layout                    DEF md5     GDS md5
+========================  ==========  ==========
+mrc_slice                 abaa3e2a    1f6bae02
+petrel_mrc                9b8724a9    4cd8ad6d
+mrc_slice, 900 MHz        299dd5ce    da27431b
+petrel_mrc, 900 MHz       f904df58    4453e03d
+========================  ==========  ==========
+
+The views: at 800 MHz the arcs of ``m_axis_tready``'s setup read 3.16 and 4.67 ps optimistic at SS against the 3 ps bound (integration notes), so ``make views`` stops there; ``make views-sdc-check`` then passed with the written SDC within 0.31 ps.
+At 900 MHz ``make views-900`` passed: every arc at the three corners lies within 2.24 ps of the routed block (the rising setup arc of ``s_axis_tvalid`` at the worst), and the written SDC within 1.43 ps of the committed one.
+
+Release 2.0 is the commit that holds these records; it differs from 3dc2e1d in documents, records, ``runs/signoff.csv``, the cases check's list of hand-written files, the CI's package list and the metal-only ECO stage with its make target, none of which a base build runs.
+A CI dry run on a clean clone with an empty HOME passed 18 of 19 steps in 997 s of steps; the cases step failed on the metal ECO's edit list, which the check now leaves out.
+
 
 What failed or went unchecked
 -----------------------------
@@ -140,4 +171,7 @@ What failed or went unchecked
 - The functional ECO stage's new filler handling was not run in this release: release 2.0 needs no functional ECO, and the stage's last run is release 1.2's.
 - The decap's capacitance is an estimate (0.6 fF a gate finger, from INVx1's input capacitance), because the kit gives decap cells no Liberty view; no dynamic drop was analysed.
 - The mutant draw put none into the range limit, the tie cells or the revision select; the planted faults stand in.
-@MORE@
+- The correlation items stay open (``signoff/pending``): wire capacitance at both grades (800 MHz 37.6% top, 62.2% slice; 900 MHz 36.0% and 64.2%), and the tops' stage slack (800 MHz placement -71.1 ps and tree -53.8 ps; 900 MHz placement -66.2 ps and global route -80.7 ps); the 900 MHz slice's stage slack now holds (-22.0 ps at global route), and the 800 MHz slice's too (within 38.0 ps).
+- The 900 MHz top has little setup margin: sign-off +12.8 ps and flat timing +8.3 ps, after the ECO stage repaired the routed top from -25.3 ps.
+- The views' arc check misses at SS on ``m_axis_tready`` at 800 MHz, as listed above.
+- The first release 2.0 build placed the top's ports anew; the pin comparison caught it and the ports are now drawn from the 1.x DEFs.
