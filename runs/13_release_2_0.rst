@@ -6,7 +6,7 @@ Releases 1.0 to 1.2 had no spare cells, so the block had no metal-only ECO path,
 The respin mends all three and takes release 1.2's functional ECO into the RTL.
 Outline, pins, pin order, the slice's footprint and pins, straps, bump feed points, constraints, clocks, modes and targets are those of release 1.2.
 
-Release 2.0 is commit 3dc2e1d.
+Release 2.0 is commit 07ca042.
 Every figure below comes from make signoff and make signoff-900 on a clean checkout of commit 3dc2e1d, and from the release runs of the sign-off command that followed them.
 
 What changed
