@@ -161,7 +161,7 @@ The views: at 800 MHz the arcs of ``m_axis_tready``'s setup read 3.16 and 4.67 p
 At 900 MHz ``make views-900`` passed: every arc at the three corners lies within 2.24 ps of the routed block (the rising setup arc of ``s_axis_tvalid`` at the worst), and the written SDC within 1.43 ps of the committed one.
 
 Release 2.0 is the commit that holds these records; it differs from 3dc2e1d in documents, records, ``runs/signoff.csv``, the cases check's list of hand-written files, the CI's package list and the metal-only ECO stage with its make target, none of which a base build runs.
-A CI dry run on a clean clone with an empty HOME passed 18 of 19 steps in 997 s of steps; the cases step failed on the metal ECO's edit list, which the check now leaves out.
+A CI dry run on a clean clone with an empty HOME passed 18 of 19 steps in 997 s of steps; the cases step failed on the metal ECO's edit list, which the check now leaves out, and a second dry run at dd378ab passed all 19 (851 s of steps, 14 minutes of wall time).
 
 
 What failed or went unchecked
