@@ -15,7 +15,7 @@ CHECK_SRAM_MODEL := tb/models/fakeram_256x64.v
 
 # LATEST STAGES
 # Each check reads the last stage of each level that has a database, and names it.
-CHECK_STAGES := final route global_route cts place scan_stitch
+CHECK_STAGES := $(METAL_NAME) final route global_route cts place scan_stitch
 check_latest = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb),$(stage))))
 CHECK_SLICE_STAGE ?= $(call check_latest,mrc_slice)
 CHECK_TOP_STAGE ?= $(call check_latest,petrel_mrc)
@@ -110,7 +110,8 @@ $(CHECK_RESET)/files.f: $(TOP_DESIGN)
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(TOP_DESIGN)"))["files"]))' > $@
 
-CHECK_RESET_DESIGN = $(TOP_DESIGN)
+# With the metal ECO built, the RTL is its patched copy.
+CHECK_RESET_DESIGN = $(if $(TOP_LAST_METAL),$(METAL_DESIGN),$(TOP_DESIGN))
 
 reset-x-rtl: $(CHECK_RESET)/files.f
 	@echo "reset-x-rtl: RTL of $(CHECK_RESET_DESIGN)"
@@ -154,17 +155,21 @@ check-cells-fails:
 	  && echo "check-cells-fails: failed as it must" || { echo "check-cells-fails: the bad input was not caught"; exit 1; }
 
 # SPARE CELLS AND DECAP
-# Each level's final layout, against its routed one: the stages after
-# detailed routing must keep every spare and decap cell.
+# Each level's last layout against an earlier one, which must have the same
+# spare and decap cells: the final layout against the routed one, and the
+# metal-only ECO against the final one.
 CHECK_SPARES := $(CHECKS)/spares
 CHECK_SPARE_LEFS = --tech $(BUILD)/tech --lef $(BUILD)/mrc_slice/views/mrc_slice.lef
 
 check-spares:
 	@mkdir -p $(CHECK_SPARES)
-	@status=0; for level in mrc_slice petrel_mrc; do \
-	  $(CHECK_PYTHON) flow/check_spares.py $(BUILD)/$$level/final/$$level.def --before $(BUILD)/$$level/route/$$level.def \
-	    $(CHECK_SPARE_LEFS) --out $(CHECK_SPARES)/$$level.txt || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(CHECK_PYTHON) flow/check_spares.py $(BUILD)/mrc_slice/final/mrc_slice.def --before $(BUILD)/mrc_slice/route/mrc_slice.def \
+	  $(CHECK_SPARE_LEFS) --out $(CHECK_SPARES)/mrc_slice.txt || status=1; \
+	$(CHECK_PYTHON) flow/check_spares.py $(TOP_LAST)/petrel_mrc.def \
+	  --before $(BUILD)/petrel_mrc/$(if $(TOP_LAST_METAL),final,route)/petrel_mrc.def \
+	  $(CHECK_SPARE_LEFS) --out $(CHECK_SPARES)/petrel_mrc.txt || status=1; \
+	exit $$status
 
 # Copies of the final slice with the spare flops of all clusters but the
 # first removed, and with one decap cell removed.
@@ -188,7 +193,7 @@ CHECK_IR := $(CHECKS)/flat_ir
 CHECK_IR_TOOL ?= openroad
 CHECK_IR_TIMEOUT ?= 1800
 CHECK_IR_LEFS = $(shell cat $(BUILD)/tech/lef.txt) $(CHECK_KIT)/lef/fakeram_256x64.lef
-CHECK_IR_SIGNOFF_TOP = $(SIGNOFF_TOP)
+CHECK_IR_SIGNOFF_TOP = $(SIGNOFF_TOP)$(if $(TOP_LAST_METAL),_metal)
 
 # flat_ir NAME, FOLDER, LOG, MORE ENVIRONMENT
 define flat_ir

@@ -210,18 +210,21 @@ functional-eco picture-eco:
 endif
 
 # METAL-ONLY ECO
-# Pins of existing cells move between nets by the edit list that METAL_EDITS
-# names, on the top's final database; the stage writes its database, DEF and
-# GDS under METAL_NAME.
+# Pins of existing cells change nets by the grade's edit list in eco/ (or the
+# one that METAL_EDITS names), on the top's final layout. The scratch stage
+# routes the touched nets with every other net held, and the next stage
+# splices them into the final DEF and writes its database, DEF and GDS under
+# METAL_NAME.
 METAL_NAME ?= metal_eco
-METAL_EDITS ?=
+METAL_EDITS ?= eco/petrel_mrc$(GRADE_SUFFIX)_metal.edits
 export PNR_METAL_NAME := $(METAL_NAME)
 export PNR_METAL_EDITS := $(abspath $(METAL_EDITS))
 METAL_FINAL = $(BUILD)/petrel_mrc/$(METAL_NAME)
 
 .PHONY: metal-eco
-ifneq ($(METAL_EDITS),)
-$(eval $(call pnr_stage,petrel_mrc,$(METAL_NAME),flow/metal_eco.tcl,$(TOP_FINAL)/petrel_mrc.odb $(METAL_EDITS) $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,$(METAL_NAME)_scratch,flow/metal_eco.tcl,$(TOP_FINAL)/petrel_mrc.odb $(METAL_EDITS),$(TOP_NETLIST),$(TOP_SDC)))
+
+$(eval $(call pnr_stage,petrel_mrc,$(METAL_NAME),flow/metal_splice.tcl,$(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/petrel_mrc.odb flow/metal_splice.py $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 
 $(METAL_FINAL)/petrel_mrc.gds: $(METAL_FINAL)/petrel_mrc.odb flow/merge_gds.py $(SLICE_GDS)
 	$(PNR_PYTHON) flow/merge_gds.py --tech $(PNR_KIT)/KLayout/asap7.lyt --def $(METAL_FINAL)/petrel_mrc.def \
@@ -229,20 +232,25 @@ $(METAL_FINAL)/petrel_mrc.gds: $(METAL_FINAL)/petrel_mrc.odb flow/merge_gds.py $
 	  $(addprefix --gds ,$(PNR_CELL_GDS)) --macro mrc_slice=$(SLICE_GDS) --allow-empty '(mrc_slice_)?fakeram_256x64' --out $@
 
 metal-eco: $(METAL_FINAL)/petrel_mrc.gds
-else
-metal-eco:
-	@echo "$@: name the edit list in METAL_EDITS"; exit 1
-endif
+
+# The used spares, the revision cells and the rerouted nets' wiring
+.PHONY: picture-metal
+picture-metal: $(METAL_FINAL)/petrel_mrc.odb
+	$(PNR_PYTHON) flow/picture.py $(METAL_FINAL)/petrel_mrc.def $(METAL_FINAL)/petrel_mrc_metal_eco.png \
+	  --metal $(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/touched.txt --width 1400 \
+	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
 
 # LAST TOP LAYOUT
-# The own checks read the top's final layout.
-TOP_LAST_STAGE ?= final
+# The own checks read the top's last layout: the metal-only ECO's once it is
+# built, else the final one.
+TOP_LAST_STAGE ?= $(if $(wildcard $(METAL_FINAL)/petrel_mrc.odb),$(METAL_NAME),final)
 TOP_LAST = $(BUILD)/petrel_mrc/$(TOP_LAST_STAGE)
+TOP_LAST_METAL = $(filter $(METAL_NAME),$(TOP_LAST_STAGE))
 
 # FLAT TIMING
 # Both levels' last netlists and parasitics: sign-off's where a whole run left
 # them, else extracted here from the last databases.
-FLAT_DIR = $(BUILD)/petrel_mrc/flat
+FLAT_DIR = $(BUILD)/petrel_mrc/flat$(if $(TOP_LAST_METAL),_metal)
 FLAT_SIGNOFF_TOP ?=
 FLAT_SIGNOFF_SLICE ?=
 FLAT_TOP_NETLIST ?= $(if $(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_TOP)/layout/final.v,$(FLAT_DIR)/petrel_mrc.v)

@@ -124,3 +124,53 @@ $(EQ_DIR)/mrc_slice_scan/pass: $(EQ_DIR)/mrc_slice_scan/inputs.stamp
 .PHONY: equivalence-slice equivalence-slice-scan
 equivalence-slice: eqcheck-slice
 equivalence-slice-scan: eqcheck-slice-scan
+
+# RELEASE 2.1: METAL-ONLY ECO
+# The patched copy of the RTL in build/eco is synthesized as the top's reference for the ECO.
+# Sign-off proves the ECO's layout equal to it, and eqcheck does so here with scan held off.
+METAL_DESIGN := eco/petrel_mrc$(GRADE_SUFFIX).json
+METAL_TOP_RTL = $(filter build/eco/rtl/%,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_DESIGN)))
+METAL_SYNTH ?= $(BUILD)/petrel_mrc/metal_synth
+METAL_SLICE_LIB ?= $(BUILD)/mrc_slice/views/mrc_slice_slow.lib
+EQ_METAL_NETLIST ?= $(BUILD)/petrel_mrc/metal_eco/petrel_mrc.v
+EQ_METAL_LIBERTY = $(shell cat $(TECH)/liberty_slow.txt) $(FAKERAM_LIB) $(realpath $(METAL_SLICE_LIB))
+
+.PHONY: synth-metal eqcheck-metal equivalence-metal
+synth-metal: $(METAL_SYNTH)/petrel_mrc.v
+
+$(METAL_SYNTH)/inputs.stamp: $(TECH_OUTPUTS) build/eco/patched $(METAL_SLICE_LIB) FORCE
+	$(call content_stamp,$@,$(SYNTH_COMMON) $(TOP_SDC) $(METAL_TOP_RTL) $(METAL_SLICE_LIB),$(METAL_TOP_RTL) $(METAL_SLICE_LIB))
+
+$(METAL_SYNTH)/petrel_mrc.v: $(METAL_SYNTH)/inputs.stamp
+	$(call synthesize,petrel_mrc,$(METAL_TOP_RTL),SYNTH_SDC=$(TOP_SDC) SLICE_LIBERTY=$(METAL_SLICE_LIB))
+
+# The reference is written from the synthesized netlist, with the slices and SRAMs as boxes.
+# scan_out is taken off both sides and scan_en is held low, as for the placed slice.
+eqcheck-metal: $(EQ_DIR)/petrel_mrc_metal/pass
+
+$(EQ_DIR)/petrel_mrc_metal/inputs.stamp: $(METAL_SYNTH)/petrel_mrc.v $(EQ_METAL_NETLIST) FORCE
+	$(call content_stamp,$@,tools/synth.mk tools/eqcheck/petrel_mrc_metal.yaml tools/eqcheck/drop_outputs.py $(METAL_SYNTH)/petrel_mrc.v $(EQ_METAL_NETLIST) $(EQ_METAL_LIBERTY),)
+
+$(EQ_DIR)/petrel_mrc_metal/pass: $(EQ_DIR)/petrel_mrc_metal/inputs.stamp
+	rm -f $@
+	work=$$(realpath $(@D)) && rm -rf $$work/in && mkdir -p $$work/in \
+	&& gatesyn ref --top petrel_mrc $(addprefix --lib ,$(EQ_METAL_LIBERTY)) --remove-port scan_out \
+	    -o $$work/in/ref.v --findings $$work/in/ref.found $(METAL_SYNTH)/petrel_mrc.v > $$work/ref.log 2>&1 \
+	&& python3 tools/eqcheck/drop_outputs.py $(EQ_METAL_NETLIST) $$work/in/net.v --top petrel_mrc --port scan_out \
+	&& sed "s|@LIBERTY@|$(subst $(space),$(comma),$(patsubst %,'%',$(EQ_METAL_LIBERTY)))|" tools/eqcheck/petrel_mrc_metal.yaml > $$work/job.yaml \
+	&& cd $$work && /usr/bin/time -f "eqcheck wall %e s, peak %M kB" -o time.txt eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; cd $(CURDIR); tail -1 $(@D)/eqcheck.out | cut -c1-400; cat $(@D)/time.txt; \
+	echo "eqcheck petrel_mrc_metal: exit $$status"; test $$status -eq 0
+	touch $@
+
+equivalence-metal: eqcheck-metal
+
+# Seen to fail: release 2.0's own final netlist is not release 2.1. An undecided proof fails the
+# check as well, so either verdict counts.
+.PHONY: eqcheck-metal-fails
+eqcheck-metal-fails: $(BUILD)/petrel_mrc/metal_eco_scratch/petrel_mrc.odb
+	@if $(MAKE) --no-print-directory eqcheck-metal EQ_DIR=$(BUILD)/eqcheck/metal_fails \
+	    EQ_METAL_NETLIST=$(BUILD)/petrel_mrc/metal_eco_scratch/base.v > $(BUILD)/eqcheck/metal_fails.log 2>&1; then \
+	  echo "eqcheck-metal-fails: the base netlist passed"; exit 1; fi
+	@grep -E -o 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE) \(exit [12]\)' $(BUILD)/eqcheck/metal_fails/petrel_mrc_metal/eqcheck.out \
+	  && echo "eqcheck-metal-fails: failed as it must" || { echo "eqcheck-metal-fails: no verdict of difference"; exit 1; }

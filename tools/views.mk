@@ -177,3 +177,18 @@ views-snapshot-fails:
 	  && grep -q "^FAIL $(VIEWS_TOP)/inputs.sha is older than" $(VIEWS_WORK)/fails/snapshot.txt \
 	  && test ! -e $(VIEWS_WORK)/fails/snapshot \
 	  && echo "views-snapshot-fails: failed as it must" || { echo "views-snapshot-fails: the bad input was not caught"; exit 1; }
+
+# MODEL WRITER CASE
+# A buffered full adder whose worst path from port a takes the adder's own arc
+# from CON to SN. Each timer's written setup arc of a must equal its own
+# figure within 0.5 ps, with the arc on and off. OpenSTA's writer does;
+# laypnr's leaves the path out, which is the views' arc miss at 800 MHz, so
+# the router's case fails until its writer counts such paths.
+MODEL_CASE := $(BUILD)/model_writer
+.PHONY: model-writer-case
+model-writer-case:
+	@mkdir -p $(MODEL_CASE)/laypnr $(MODEL_CASE)/sta
+	@status=0; for tool in laypnr sta; do \
+	  MODEL_OUT=$(MODEL_CASE)/$$tool $$tool -no_init -exit tools/model_writer/adder.tcl > $(MODEL_CASE)/$$tool.log 2>&1 || status=1; \
+	  echo "$$tool:"; $(VIEWS_PYTHON) tools/model_writer/compare.py $(MODEL_CASE)/$$tool.log $(MODEL_CASE)/$$tool || status=1; \
+	done; exit $$status

@@ -1,0 +1,23 @@
+module fa_model (clk, a, b, c, q, r);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output q;
+  output r;
+  wire ab;
+  wire bb;
+  wire cb;
+  wire con;
+  wire sn;
+  wire carry;
+  BUFx2_ASAP7_75t_SL u_in_a (.A(a), .Y(ab));
+  BUFx2_ASAP7_75t_SL u_in_b (.A(b), .Y(bb));
+  BUFx2_ASAP7_75t_SL u_in_c (.A(c), .Y(cb));
+  FAx1_ASAP7_75t_SL u_fa (.A(bb), .B(cb), .CI(ab), .CON(con), .SN(sn));
+  INVx1_ASAP7_75t_SL u_load_0 (.A(con), .Y(carry));
+  BUFx12f_ASAP7_75t_SL u_load_1 (.A(con));
+  BUFx12f_ASAP7_75t_SL u_load_2 (.A(con));
+  DFFHQNx1_ASAP7_75t_R u_sum (.CLK(clk), .D(sn), .QN(q));
+  DFFHQNx1_ASAP7_75t_R u_carry (.CLK(clk), .D(carry), .QN(r));
+endmodule
