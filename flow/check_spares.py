@@ -30,9 +30,11 @@ class Layout:
         # net of each instance pin, and the driver of each net
         self.net_of = {}
         self.driver = {}
+        self.pins = {}
         for net, pins in self.layout["nets"].items():
             if net.endswith(" layers"):
                 continue
+            self.pins[net] = pins
             for inst, pin in pins:
                 if inst == "PIN":
                     self.driver.setdefault(net, ("PIN", pin))
@@ -62,6 +64,27 @@ class Layout:
             net = self.net_of.get((source, inputs[0]))
         return None
 
+    def used(self, name, cluster):
+        # A spare gate is used once an input leaves its cluster's tie nets or
+        # its output drives a load, a spare flop once its D leaves the tie,
+        # and a tie cell once it drives a pin outside its cluster.
+        ties = {f"spare_{cluster}_high", f"spare_{cluster}_low"}
+        master = self.components[name]["master"]
+        if master.startswith("TIE"):
+            net = next((self.net_of[(name, pin)] for pin, direction in self.macros[master]["directions"].items()
+                        if direction == "OUTPUT" and (name, pin) in self.net_of), None)
+            return any(not inst.startswith(f"spare_{cluster}_") for inst, _ in self.pins.get(net, []))
+        for pin, direction in self.macros[master]["directions"].items():
+            net = self.net_of.get((name, pin))
+            if REGISTER.match(master):
+                if pin == "D" and net not in ties:
+                    return True
+            elif direction == "INPUT" and net not in ties:
+                return True
+            elif direction == "OUTPUT" and net is not None and len(self.pins.get(net, [])) > 1:
+                return True
+        return False
+
     def census(self):
         kinds = Counter()
         flops = defaultdict(list)
@@ -69,6 +92,7 @@ class Layout:
         decap = Counter()
         decap_area = 0.0
         registers = defaultdict(list)
+        used = []
         faults = []
         for name, component in self.components.items():
             master = component["master"]
@@ -83,22 +107,28 @@ class Layout:
             if component["x"] is None:
                 faults.append(f"{name} is not placed")
                 continue
+            in_use = False
             if spare:
                 clusters.add(int(spare.group(1)))
                 kind = re.sub(r"_ASAP7_75t_\w+$", "", master)
+                in_use = self.used(name, int(spare.group(1)))
             if REGISTER.match(master):
                 clock = self.clock_of(name)
                 if clock is None:
                     faults.append(f"no clock port found behind {name}")
                     continue
                 if spare:
-                    flops[clock].append((name, centre(component, self.macros)))
                     kind = f"{kind} on {clock}"
+                    # Only free spare flops count for the reach
+                    if not in_use:
+                        flops[clock].append((name, centre(component, self.macros)))
                 else:
                     registers[clock].append((name, centre(component, self.macros)))
             if spare:
                 kinds[kind] += 1
-        return kinds, flops, clusters, decap, decap_area, registers, faults
+                if in_use:
+                    used.append((name, kind))
+        return kinds, flops, clusters, decap, decap_area, registers, used, faults
 
 
 def main():
@@ -107,7 +137,7 @@ def main():
     parser.add_argument("--tech", default=os.path.join(ROOT, "build", "tech"))
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the slice's")
     parser.add_argument("--before", metavar="DEF", help="an earlier stage's layout whose spare and decap counts must stay")
-    parser.add_argument("--reach", type=float, default=40.0, help="um, register to a spare flop of its clock")
+    parser.add_argument("--reach", type=float, default=40.0, help="um, register to a free spare flop of its clock")
     parser.add_argument("--out", help="copy of the report")
     args = parser.parse_args()
 
@@ -118,10 +148,19 @@ def main():
     macros, _ = read_lef(lefs + args.lef)
 
     layout = Layout(args.layout, macros)
-    kinds, flops, clusters, decap, decap_area, registers, faults = layout.census()
-    lines = [f"{args.layout}: {len(clusters)} spare clusters, {sum(kinds.values())} spare cells"]
+    kinds, flops, clusters, decap, decap_area, registers, used, faults = layout.census()
+    lines = [f"{args.layout}: {len(clusters)} spare clusters, {sum(kinds.values())} spare cells, "
+             f"{len(used)} used, {sum(kinds.values()) - len(used)} free"]
+    lines.append(f"  {'kind':28s} {'all':>5s} {'used':>5s} {'free':>5s}")
     for kind, count in sorted(kinds.items()):
-        lines.append(f"  {kind:28s} {count:5d}")
+        taken = sum(1 for _, used_kind in used if used_kind == kind)
+        lines.append(f"  {kind:28s} {count:5d} {taken:5d} {count - taken:5d}")
+    for name, kind in sorted(used):
+        x, y = centre(layout.components[name], macros)
+        reach = [abs(x - ox) + abs(y - oy) for net in {n for (inst, _), n in layout.net_of.items() if inst == name}
+                 for other, _ in layout.pins.get(net, []) if other not in (name, "PIN")
+                 for ox, oy in [centre(layout.components[other], macros)]]
+        lines.append(f"  used {name} ({kind}), farthest pin on its nets {max(reach, default=0.0):.1f} um")
     lines.append(f"decap: {sum(decap.values())} cells, {decap_area:.1f} um2 "
                  f"({', '.join(f'{count} {master}' for master, count in sorted(decap.items()))})")
     if not kinds:
@@ -131,7 +170,7 @@ def main():
     for clock in sorted(registers):
         spares = flops.get(clock, [])
         if not spares:
-            faults.append(f"{len(registers[clock])} registers on {clock} and no spare flop on it")
+            faults.append(f"{len(registers[clock])} registers on {clock} and no free spare flop on it")
             continue
         worst, far, farthest = 0.0, 0, None
         for name, (x, y) in registers[clock]:
@@ -140,10 +179,10 @@ def main():
                 worst, farthest = distance, name
             if distance > args.reach:
                 far += 1
-        lines.append(f"{clock}: {len(registers[clock])} registers, {len(spares)} spare flops, "
+        lines.append(f"{clock}: {len(registers[clock])} registers, {len(spares)} free spare flops, "
                      f"farthest register {worst:.1f} um from one ({farthest}), limit {args.reach:g} um")
         if far:
-            faults.append(f"{far} registers on {clock} farther than {args.reach:g} um from a spare flop of it")
+            faults.append(f"{far} registers on {clock} farther than {args.reach:g} um from a free spare flop of it")
 
     # AGAINST AN EARLIER STAGE
     if args.before:

@@ -8,6 +8,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from check_floorplan import read_def, read_lef
+
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
@@ -28,6 +30,8 @@ parser.add_argument("--eco-mark", default=r"u_east\.u_width_converter\.det_data\
 parser.add_argument("--small-width", type=int, default=900)
 parser.add_argument("--spares", action="store_true",
                     help="draw the level's cells with the spare clusters, revision cells and decap marked")
+parser.add_argument("--metal", metavar="NETS_FILE",
+                    help="draw a metal-only ECO's cells and the nets it rerouted, listed one a line in this file")
 args = parser.parse_args()
 
 
@@ -513,7 +517,204 @@ def draw_spares(path, width):
     picture.save(path, window, width)
 
 
-if args.spares:
+# METAL-ONLY ECO
+METALS = ("M1", "M2", "M3", "M4")
+CUTS = ("V1", "V2", "V3")
+WIRE_COLORS = {"M1": 0x00a0b8, "M2": 0x2e9d2e, "M3": 0xe07800, "M4": 0x9c27b0}
+REVISION = r"u_revision\.cells\[[0-9]+\]\.u_(high|low)"
+SPARE = r"spare_([0-9]+)_.*"
+
+
+def used_spares(connections, macros):
+    # A spare gate is used once an input leaves its cluster's tie nets or its
+    # output drives a load. Spare flops and tie cells are not gates.
+    nets = {}
+    for net, pins in connections["nets"].items():
+        if not net.endswith(" layers"):
+            for component, pin in pins:
+                nets[component, pin] = net
+    used = set()
+    for name, component in connections["components"].items():
+        spare = re.fullmatch(SPARE, name)
+        master = component["master"]
+        if not spare or master.startswith(FLOPS + ("TIE",)):
+            continue
+        ties = {f"spare_{spare.group(1)}_high", f"spare_{spare.group(1)}_low"}
+        for pin, direction in macros[master]["directions"].items():
+            net = nets.get((name, pin))
+            if direction == "INPUT" and net not in ties or \
+                    direction == "OUTPUT" and net and len(connections["nets"][net]) > 1:
+                used.add(name)
+                break
+    return used
+
+
+def draw_metal_eco(path, width):
+    # Rerouted nets and used spares
+    with open(args.metal) as handle:
+        rerouted = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    if not rerouted:
+        sys.exit(f"{args.metal}: no nets")
+    connections = read_def(args.def_file)
+    missing = sorted(rerouted - set(connections["nets"]))
+    if missing:
+        sys.exit(f"{args.def_file}: no net {', '.join(missing)}")
+    macros, _ = read_lef(args.lef)
+    unknown = sorted({component["master"] for component in connections["components"].values()} - set(macros))
+    if unknown:
+        sys.exit(f"{args.def_file}: no LEF for {', '.join(unknown[:5])}")
+    used = used_spares(connections, macros)
+    if not used:
+        sys.exit(f"{args.def_file}: no spare gate is used")
+
+    layout = db.Layout()
+    layout.read(args.def_file, load_options(True))
+    top = layout.top_cell()
+    outline = layout.find_layer(db.LayerInfo(235, 0))
+    if top.bbox().empty() or outline is None:
+        sys.exit(f"{args.def_file}: nothing to draw, check the LEF list")
+    dbu = layout.dbu
+    indexes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.name in METALS + CUTS and info.datatype == 0:
+            indexes[info.name] = index
+
+    # Wiring of the rerouted nets
+    wires = {metal: db.Region() for metal in METALS}
+    wired = set()
+    for metal in METALS:
+        for shape in top.shapes(indexes[metal]).each():
+            if shape.property(1) in rerouted:
+                wires[metal].insert(shape.polygon)
+                wired.add(shape.property(1))
+
+    # Window around the ECO
+    pinned = {component for net in rerouted for component, _ in connections["nets"][net]}
+    window = db.Box()
+    for metal in METALS:
+        window += wires[metal].bbox()
+    for instance in top.each_inst():
+        name = instance.property(1)
+        if not name or instance.cell.name.startswith(("fakeram", "mrc_slice")):
+            continue
+        if name in used or name in pinned or re.fullmatch(REVISION, name):
+            window += instance.bbox()
+    window = window.enlarged(int(3 / dbu), int(3 / dbu))
+    pixel = max(1, int(window.width() / (width * 0.97)))
+    text_height = 18 * pixel
+    gap = text_height // 2
+
+    # Vias of the rerouted nets: those whose pads overlap the nets' wires. A
+    # via stacked on another has no wire of its own on one side, so the
+    # search repeats with the pads found so far added to the wires.
+    vias = [instance for instance in top.each_overlapping_inst(window)
+            if instance.property(1) is None and instance.cell.name.startswith("VIA_")]
+    pads = {metal: {} for metal in METALS}
+    for number, via in enumerate(vias):
+        for metal in METALS:
+            if not via.cell.bbox_per_layer(indexes[metal]).empty():
+                pads[metal].setdefault(via.bbox(indexes[metal]), []).append(number)
+    counts = {metal: wires[metal].count() for metal in METALS}
+    found = set()
+    while True:
+        hits = set()
+        for metal in METALS:
+            candidates = db.Region(list(pads[metal]))
+            candidates.merged_semantics = False
+            for polygon in candidates.overlapping(wires[metal]).each():
+                hits.update(pads[metal][polygon.bbox()])
+        hits -= found
+        if not hits:
+            break
+        found |= hits
+        for number in hits:
+            for metal in METALS:
+                if not vias[number].cell.bbox_per_layer(indexes[metal]).empty():
+                    wires[metal].insert(vias[number].bbox(indexes[metal]))
+
+    # Cells in the window
+    groups = {key: [] for key in ("macros", "cells", "flops", "spares", "revision", "used")}
+    clusters = set()
+    for instance in top.each_overlapping_inst(window):
+        name = instance.property(1)
+        master = instance.cell.name
+        if not name or master.startswith(PHYSICAL_CELLS):
+            continue
+        spare = re.fullmatch(SPARE, name)
+        if spare:
+            clusters.add(int(spare.group(1)))
+            key = "used" if name in used else "spares"
+        elif re.fullmatch(REVISION, name):
+            key = "revision"
+        elif master.startswith(("fakeram", "mrc_slice")):
+            key = "macros"
+        else:
+            key = "flops" if master.startswith(FLOPS) else "cells"
+        groups[key].append(instance.bbox())
+
+    picture = Picture(dbu, pixel)
+    plural = "s" if len(clusters) > 1 else ""
+    styles = (("macros", 0xf4f4f4, 0x909090, "macros"), ("cells", 0xe8e8e8, 0xc8c8c8, "other cells"),
+              ("flops", 0xc8c8c8, 0xa0a0a0, "other flip-flops"),
+              ("spares", 0xf6b8b4, 0xd06060,
+               f"other cells of spare cluster{plural} {', '.join(str(cluster) for cluster in sorted(clusters))}"),
+              ("revision", 0x1e63d0, 0x0d2f6b, "revision tie cells"), ("used", 0xd01010, 0x600000, "used spare gates"))
+    layers = {}
+    for key, fill, frame, label in styles:
+        layers[key] = picture.layer(key, fill, frame)
+        for box in groups[key]:
+            layers[key].insert(box)
+
+    # Wires are one or two pixels wide at this scale, so each is widened by a
+    # pixel on either side and each via cut drawn as a square of three pixels.
+    for metal in METALS:
+        layers[metal] = picture.layer(metal, WIRE_COLORS[metal])
+        layers[metal].insert(wires[metal].sized(pixel))
+    layers["vias"] = picture.layer("vias", 0x000000)
+    for number in found:
+        for cut in CUTS:
+            box = vias[number].bbox(indexes[cut])
+            if not box.empty():
+                layers["vias"].insert(db.Box(box.center(), box.center()).enlarged(pixel * 3 // 2, pixel * 3 // 2))
+
+    # Used gates over the wires
+    frames = picture.layer("used spare outlines", 0x600000, 0x600000, "hollow", 2)
+    for box in groups["used"]:
+        frames.insert(box)
+
+    # Legend and caption
+    entries = [(layers[key], f"{len(groups[key])} {label}") for key, _, _, label in reversed(styles) if groups[key]]
+    entries += [(layers[metal], f"{counts[metal]} {metal} wires" if counts[metal] else f"{metal} via pads")
+                for metal in METALS if not wires[metal].is_empty()]
+    entries.append((layers["vias"], f"{len(found)} vias"))
+    text_layer = picture.layer("legend", 0x000000)
+    x, y = window.left + gap, window.bottom - text_height - gap
+    for shapes, label in entries:
+        if x + text_height + gap + picture.width(label, text_height) > window.right - gap:
+            x, y = window.left + gap, y - int(1.7 * text_height)
+        shapes.insert(db.Box(x, y, x + text_height, y + text_height))
+        x += text_height + gap
+        x += picture.text(text_layer, label, db.Point(x, y), text_height) + 3 * gap
+    caption = (f"{top.name}: metal-only ECO, {len(wired)} nets rerouted, {window.width() * dbu:.0f} x "
+               f"{window.height() * dbu:.0f} um, fill, tap and decap cells and other wiring not drawn")
+    words = caption.split()
+    lines = [words.pop(0)]
+    for word in words:
+        if picture.width(f"{lines[-1]} {word}", text_height) > window.width() - 2 * gap:
+            lines.append(word)
+        else:
+            lines[-1] += f" {word}"
+    for line in lines:
+        y -= int(1.7 * text_height)
+        picture.text(text_layer, line, db.Point(window.left + gap, y), text_height)
+    window = db.Box(window.left, y - gap, window.right, window.top)
+    picture.save(path, window, width)
+
+
+if args.metal:
+    draw_metal_eco(args.png_file, args.width)
+elif args.spares:
     draw_spares(args.png_file, args.width)
 elif args.eco and not args.regions:
     draw_eco(args.eco, args.width, read_top())

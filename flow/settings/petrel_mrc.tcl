@@ -140,6 +140,12 @@ set route(slew_margin) 10                    ;# percent of the slew limits
 set eco(setup_margin) 10                     ;# ps over sign-off's bar, for the stream inputs that hold repair has padded
 set eco(hold_margin) 0
 
+# METAL-ONLY ECO
+# Spare gates lie at most about 15 um from the logic that they join, so the
+# changed nets stay below M5. The nets that they join reach M4 already, and
+# their old wiring goes, so M4 changes in any case.
+set metal(layers) M2-M4
+
 # FLAT TIMING
 set flat(max_skew) 100                       ;# ps, core clock over the registers and banks of both levels
 set flat(spef_corners) {slow SS fast FF}
