@@ -571,3 +571,116 @@ Weaknesses of the release 2.0 checks:
 - The bench sees the revision through the RTL. A metal edit of the layout shows only in gate-level runs of the final netlist, which sign-off makes and which were not run here.
 - Of the range limit's faults, only the width converter of releases 1.0 to 1.1 was run again on release 2.0.
 - The first 800 MHz bench check took 40.2 s, above the 40 s that sign-off notes, and ``low_rail`` adds about 9% to the total.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO of the release 2.0 layouts.
+The revision reads 0x21, and only a STATUS response with code OK carries it (interface specification, sections Response and event packets and Releases).
+The BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words keep STATUS's kind but have zero in bits 15:8.
+The mainline sources stay those of release 2.0.
+``make eco-source`` copies them to ``build/eco`` and applies ``eco/revision_2_1.patch`` there, which changes the revision cells, the response queue's revision select, this bench and the interface specification.
+The design files ``eco/petrel_mrc.json`` and ``eco/petrel_mrc_900.json`` name the copy, and the metal ECO's sign-off configurations read them.
+The patch changes no model file and no case. On the copy, ``make model-test-eco`` passed 12 of 12 tests and ``make eco-cases`` found the cases equal to the model's output.
+
+The 2.1 bench differs from the 2.0 bench in these points:
+
+- It reads the cases from ``build/eco/tests/cases``.
+- It expects revision 0x21, and only in a response of kind 0x89 with code OK. Every other response and event must have zero in bits 15:8, and a word that breaks this stops the run with ``revision NN, expected 00 outside an OK STATUS`` before the spare-bit check.
+- A new job sends every packet that is answered with STATUS's kind before it takes the first answer: opcodes 0x49, 0x89 and 0xC9 in packets of one, two and three words (BAD_OPCODE), a STATUS with tlast one word late (LENGTH) and a STATUS (OK, flags checked).
+- Every run sends these packets once more after its last check, so all nine runs check both the revision and its absence. They come after the run's own sequence, which keeps the random sequence of the 2.0 runs unchanged up to there.
+- The new run ``+test=revision`` sends them after the power-on reset, behind a held ``m_axis_tready`` (the first four answers fill the output register and the queue, so the parser holds the fifth), with a capture armed and then aborted, and after a core reset.
+
+We compared the two benches line by line in the patch's removed lines, and also counted every line of the 2.0 bench in the 2.1 bench.
+Both show the same four lines missing, and the patch adds 84:
+
+==============================================  ===================================================
+2.0 line                                        2.1
+==============================================  ===================================================
+``CASES = "tests/cases"``                       ``"build/eco/tests/cases"``
+``REVISION = 8'h20``                            ``8'h21``
+revision expected when the kind is 0x89         when kind and code are 0x89 and OK, with zero
+                                                required in every other word
+comment on opcode 0x49                          says its response carries no revision
+==============================================  ===================================================
+
+No watchdog, wait limit, count or accepted code changed, so no check was removed or widened.
+
+Runs
+~~~~
+
+Sign-off's bench check of the metal ECO's configurations passed all nine runs at both grades (``make bench-eco`` and ``make bench-eco-900``, ``--out build/signoff/bench_eco`` and ``build/900/signoff/bench_eco``), with ``pass_cycles`` 1,159 and ``output_cycles`` 8,960 as before.
+Each 2.0 run takes 68 cycles more for the packets at its end (``packets`` 67).
+The times are the CPU seconds of each run, at a load average below 8:
+
+===============================  ==========  ==========  ========  ========
+run                              cycles 800  cycles 900  time 800  time 900
+===============================  ==========  ==========  ========  ========
+``workload``                     53,267      58,023      2.4       2.1
+``det_ready``                    146,104     151,006     5.3       5.4
+``reads``                        148,531     153,259     5.5       5.3
+``packets``                      68,640      73,611      2.6       2.9
+``resets``                       58,603      61,210      2.3       2.4
+``late_reset +seed=1``           87,939      97,469      4.1       4.4
+``both_resets +seed=2``          92,755      101,449     3.7       3.9
+``low_rail``                     65,728      70,483      2.4       3.2
+``revision``                     633         651         0.04      0.04
+total                            722,200     767,161     28.4      29.7
+===============================  ==========  ==========  ========  ========
+
+All nine runs also passed at 800 MHz under the four-state simulator (``make bench-four-state TOP_DESIGN=eco/petrel_mrc.json``), with no assertion errors.
+That target hands its seed to the simulator, not to the bench, so ``both_resets`` ran there with the bench's seed 1 and not 2.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Two make targets plant the faults of a wrong release.
+Each runs sign-off's bench check on a design file of its own under ``build/eco_faults`` and passes only when the design check passes and every run of that design file stops with the expected message.
+
+=======================  =====================================  ===========  ==========================================
+target                   fault                                  runs caught  first failure
+=======================  =====================================  ===========  ==========================================
+``bench-eco-fault``      the 2.1 RTL without the code gate, so  9 of 9       ``revision 21, expected 00 outside an OK
+                         0x49, 0x89 and 0xC9 and a long STATUS               STATUS`` at opcode 0x49, in ``packets``
+                         carry the revision as in 2.0                        within its own sequence and in the other
+                                                                             eight in the new packets
+``bench-eco-old-bench``  the 2.0 bench, cases and runs on the   8 of 8       ``STATUS offered as rst_n rose: revision
+                         2.1 RTL                                             21, expected 20``
+=======================  =====================================  ===========  ==========================================
+
+.. code-block:: text
+
+   FAIL  bench        0 of 9 items passed, 45 s
+   BENCH FAIL packets: opcode 49, answered with the STATUS kind: revision 21, expected 00 outside an OK STATUS (word 8902000000002100)
+   bench-eco-fault: 9 of 9 runs failed with "revision 21, expected 00", 9 runs in the design file
+
+Both targets also passed at 900 MHz (``make bench-eco-fault-900`` and ``make bench-eco-old-bench-900``) with the same counts and messages.
+Every check of the two targets was seen to fail once, in copies of the Makefile.
+An edit pattern that matches nothing stopped on the unchanged copy, a design file that does not name the copy stopped before the bench, and a missing bench file failed the design check.
+With only a comment edited the bench passed and the target failed.
+With a message that no run prints the count was 0 of 9, and with one run's log removed it was 8 of 8 against the design file's 9.
+``make eco-source`` stopped on a patch whose context line had changed, which plain ``patch`` applies with fuzz 1, and ``make eco-cases`` stopped on a case file changed in a copy.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``make mutants-eco MUTANT_CORES=8`` (``--only mutants,coverage -j 8 --out build/signoff/mutants_eco``) took 6 min 35 s of wall time, 76 s for coverage and 393 s for mutants:
+
+================  ========================  ========================  ==========
+item              release 2.1               release 2.0               bar
+================  ========================  ========================  ==========
+mutants, all      29 of 30                  29 of 30                  26 of 30
+mutants, control  20 of 20                  20 of 20                  14 of 20
+lines             99.094% (1,312 of 1,324)  99.094% (1,312 of 1,324)  90%
+branches          98.925% (644 of 651)      98.925% (644 of 651)      90%
+================  ========================  ========================  ==========
+
+The draw is release 2.0's. Mutant 94 of the control draw was again proved equivalent and replaced, and the survivor is mutant 12, the east end's final-pass flag (see Not checked).
+Both arms of the new revision select are reached, and the lines and branches left are those listed under Coverage.
+
+Weaknesses of the release 2.1 checks:
+
+- The draw put no mutant into the revision cells or the revision select, so the planted fault stands in for them.
+- Kind 0x89 comes only with the codes OK (0), BAD_OPCODE (2) and LENGTH (3), and bit 1 alone tells OK from both others. A select that compares bit 1 alone, or all eight bits, therefore behaves the same at the ports, and no bench can tell it from the design. We found this by reading the parser and ran no such copy.
+- The bench sees the revision through the RTL. The metal edit shows only in gate-level runs of the ECO's netlist, which sign-off makes and which were not run here.
+- The packets at the end of each run meet the design idle, after the run's last check. Only ``revision`` sends them with a capture armed or behind a held ``m_axis``, and no run sends them while a pass runs.

@@ -38,8 +38,18 @@ step floorplan_check make check-floorplan-slice
 step floorplan_check_fails make check-floorplan-fails
 
 step cases make cases-check
-step mutants make mutants
 step revision_fault make bench-revision-fault
+
+# RELEASE 2.1
+# The patched copy in build/eco: its model, cases, bench, mutants and planted faults. The same
+# mutants on release 2.0's RTL run in make signoff.
+step eco_source make eco-source
+step eco_model make model-test-eco
+step eco_cases make eco-cases
+step bench_eco make bench-eco
+step mutants_eco make mutants-eco
+step eco_fault make bench-eco-fault
+step eco_old_bench make bench-eco-old-bench
 
 # 900 MHZ GRADE
 step bench_900 make bench-900
