@@ -167,10 +167,12 @@ equivalence-metal: eqcheck-metal
 
 # Seen to fail: release 2.0's own final netlist is not release 2.1. An undecided proof fails the
 # check as well, so either verdict counts.
-.PHONY: eqcheck-metal-fails
+.PHONY: eqcheck-metal-fails equivalence-metal-fails
 eqcheck-metal-fails: $(BUILD)/petrel_mrc/metal_eco_scratch/petrel_mrc.odb
 	@if $(MAKE) --no-print-directory eqcheck-metal EQ_DIR=$(BUILD)/eqcheck/metal_fails \
 	    EQ_METAL_NETLIST=$(BUILD)/petrel_mrc/metal_eco_scratch/base.v > $(BUILD)/eqcheck/metal_fails.log 2>&1; then \
 	  echo "eqcheck-metal-fails: the base netlist passed"; exit 1; fi
 	@grep -E -o 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE) \(exit [12]\)' $(BUILD)/eqcheck/metal_fails/petrel_mrc_metal/eqcheck.out \
 	  && echo "eqcheck-metal-fails: failed as it must" || { echo "eqcheck-metal-fails: no verdict of difference"; exit 1; }
+
+equivalence-metal-fails: eqcheck-metal-fails
