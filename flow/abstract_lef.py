@@ -99,8 +99,10 @@ def side(box, die):
 # REWRITE
 # The supply pins take the top's whole straps on the supply layers, in place of
 # the tool's stubs at the die edge and its shapes below them, and those layers
-# leave the obstructions.
+# leave the obstructions. They follow the signal pins, since the tool writes
+# the pins in the database's order, which differs for a layout read from DEF.
 def rewrite(text, layout, supply_layers):
+    blocks = []
     for net, straps in sorted(layout["straps"].items()):
         pin = re.search(rf"^  PIN {net}\n(.*?)^  END {net}\n", text, re.S | re.M)
         if not pin:
@@ -113,7 +115,10 @@ def rewrite(text, layout, supply_layers):
                 if strap_layer == layer:
                     lines.append("        RECT  {:.3f} {:.3f} {:.3f} {:.3f} ;\n".format(*box))
         lines += ["    END\n", f"  END {net}\n"]
-        text = text[:pin.start()] + "".join(lines) + text[pin.end():]
+        blocks.append("".join(lines))
+        text = text[:pin.start()] + text[pin.end():]
+    end = re.search(r"^  OBS\n", text, re.M) or re.search(r"^END (?!UNITS|LIBRARY)\S+\n", text, re.M)
+    text = text[:end.start()] + "".join(blocks) + text[end.start():]
     for layer in supply_layers:
         text = re.sub(rf"^    LAYER {layer} ;\n(     RECT .*\n)+", "", text, flags=re.M)
     return text

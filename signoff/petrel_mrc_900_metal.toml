@@ -9,12 +9,13 @@ gds = "build/900/petrel_mrc/metal_eco/petrel_mrc.gds"
 # RELEASE 2.1 METAL-ONLY ECO
 # The start is release 2.0's final layout of this grade. Spare gates and one
 # revision cell pair change nets; no cell, fill, decap or clock wire changes.
-# The edits' nets lie on M1 to M4 and their vias, so every layer from V4 up,
-# and the contacts, must keep their shapes.
+# The edits' new wiring lies on M1 to M4, but the revision bit's net reached
+# M5 through one via before, and the stage reroutes a touched net whole, so
+# every layer from V5 up, and the contacts, must keep their shapes.
 [frozen]
 start = "build/900/petrel_mrc/final/petrel_mrc.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"
