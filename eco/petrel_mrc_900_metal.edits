@@ -4,9 +4,10 @@
 # AND3 _26533_ of the kind compare and "no capture or pass response". Its only
 # load is rebuffer5038, the head of the buffer tree into the 24 entry bits.
 # The select is gated with "the parser's code is OK", that is code[2:0] zero.
-# The code flops give QN, so three spare gates of cluster 4 (23.5, 89.0 um,
-# about 12 um from the select and its buffer) build select AND QN0 AND QN1
-# AND QN2.
+# The code flops give QN, so three spare gates of cluster 4 (23.5, 89.0 um)
+# build select AND QN0 AND QN1 AND QN2. The select's way through the cluster,
+# from the AND3 to the buffer, is 25 um there and 29 um through cluster 5,
+# which lies nearer the code flops; those paths have over 700 ps of slack.
 
 # First NAND2: code[0] or code[1] is set
 join spare_4_nand2x1_0 A u_parser.code[0]$_DFFE_PP_ QN

@@ -5,7 +5,8 @@
 # load is load_slew16688, the head of the buffer tree into the 24 entry bits.
 # The select is gated with "the parser's code is OK", that is code[2:0] zero.
 # The code flops give QN, so three spare gates of cluster 4 (23.4, 89.2 um,
-# about 9 um from the select) build select AND QN0 AND QN1 AND QN2.
+# 9 um from the select and 10 um from its buffer) build select AND QN0 AND
+# QN1 AND QN2.
 
 # First NAND2: code[0] or code[1] is set
 join spare_4_nand2x1_0 A u_parser.code[0]$_DFFE_PP_ QN
