@@ -79,3 +79,31 @@ S2     Every spare flop is on ``clk``, so a metal-only fix in     medium    Clus
 S3     A 7.5 ps global-route margin would put the 900 MHz         low       The margin is derived again from release 2.0's routed 900     ``make correlation-slice-900``
        slice's stage-slack figure at exactly -40.0 ps.                      MHz slice and set inside the band with room.                  (runs/, release 2.0)
 =====  =========================================================  ========  ============================================================  ==========================================
+
+Release 2.1 review
+------------------
+
+The release 2.1 plan (a metal-only ECO of the 2.0 base that sets the revision to 0x21 and gives it to an OK STATUS only) was read against the metal-only ECO stage and its trial, the interface specification, the response queue and CI.
+
+=====  =========================================================  ========  ============================================================  ==========================================
+case   failing case                                               severity  fix                                                           covered by
+=====  =========================================================  ========  ============================================================  ==========================================
+M1     The stage could only move, join or open pins, and every    high      The stage gains ``new``, which makes a net of open pins with  the 2.1 ECO at both grades: changes
+       spare output starts open, so no chain of spare gates                 exactly one driver, and stops on a used spare with an         report, cone report and the eqcheck
+       could be wired.                                                      undriven input or an unloaded output.                         proof (runs/, release 2.1)
+M2     Moving bit 8's net from its TIELO to its TIEHI left the    medium    A ``swap`` edit exchanges the two pins' nets, so the TIELO    ``petrel_mrc_metal`` and
+       TIELO with no net, which the frozen check counted as a               keeps the TIEHI's former net with no load, as every unused    ``petrel_mrc_900_metal``: frozen check
+       removed cell.                                                        tie cell does.                                                with zero cells added, removed, resized
+                                                                                                                                          and moved
+M3     The 2.0 interface gives bits 15:8 to every response of     medium    The interface change is part of the 2.1 patch. The 2.1 bench  ``make bench-eco``; planted faults
+       kind 0x89, so 2.1 changes what firmware sees; the                    sends 0x49, 0x89, 0xC9 and a two-word STATUS and checks       ``bench-eco-fault`` and
+       planned cases missed opcode 0x89, and a cut one-word                 bits 15:8 of every word.                                      ``bench-eco-old-bench``; gate-level
+       STATUS cannot occur.                                                                                                               bench of the ECO's netlist in sign-off
+M4     A detailed route after the edits also moves neighbours     medium    The scratch session holds every untouched net as special      the splice stage's comparison with the
+       and clock trunks, which the frozen check and the thin                wires and routes the touched nets alone; their wiring is      base DEF; the frozen check with every
+       900 MHz margin cannot absorb.                                        spliced into the base DEF, and the stage fails if any other   layer from V4 up kept
+                                                                            net differs.
+M5     CI no longer installed the tool that applies a patch,      low       ``.ci/run`` installs ``patch``; the edit lists live in        the CI dry run from a clean clone
+       and the trial edit list in tests/cases failed the cases              ``eco/``.
+       check.
+=====  =========================================================  ========  ============================================================  ==========================================

@@ -94,6 +94,8 @@ GDS merge              ``final-slice``, ``final-top``          ``merge_gds.py`` 
 slice views            ``views-slice``                         ``abstract.tcl``                           slice final
 functional ECO         top only, ``functional-eco``            ``functional_eco.tcl``,                    top final, ECO netlist
                                                                ``eco_cones.py``
+metal-only ECO         top only, ``metal-eco``                 ``metal_eco.tcl``, ``metal_splice.tcl``,   top final DEF, grade's edit list
+                                                               ``metal_splice.py``, ``metal_cones.py``
 =====================  ======================================  =========================================  ====================================
 
 Layout scripts are in ``flow/``.
@@ -232,13 +234,49 @@ Release 1.2's configurations and its patch are in its own commit.
 Metal-only ECO
 --------------
 
-The next release changes only metal on this base.
-``make metal-eco METAL_EDITS=<edit list>`` reads the top's final database and applies the list's edits, each of which moves a pin of an existing cell between nets: ``move A P B Q`` puts the net of pin P of A on pin Q of B instead, ``join A P B Q`` puts pin P of A on the net of pin Q of B, and ``open A P`` takes a pin off its net.
-Spare gates, spare flops and revision cells are named as the plan gives them (``spare_K_KIND_I``, ``u_revision.cells[B].u_high`` and ``u_low``); the stage frees an edited cell's dont_touch for the edit and sets it again.
-Only the touched nets lose their wires and are routed again, nothing is placed, and the stage fails on a router marker, a wiring fault or any change to a cell's master, place or orientation.
-It writes ``build/<grade>/petrel_mrc/metal_eco`` (``METAL_NAME`` renames it) with its GDS, and a release built so takes a sign-off configuration whose frozen table starts from the base's final DEF and keeps base_layers, placement, clock_tree, pins, pin_order and outline.
+A metal-only release changes nets on the top's final layout and nothing else: every cell, its place and orientation, the fillers, the decap and the clock tree stay.
+Release 2.1 is built so (runs/, release 2.1).
+``make metal-eco`` applies the grade's edit list, ``eco/petrel_mrc_metal.edits`` or ``eco/petrel_mrc_900_metal.edits`` (``METAL_EDITS`` names another, ``METAL_NAME`` renames the stages), in two stages.
 
-A trial on release 2.0's 800 MHz top set the revision to 0x21 with the one edit in ``tests/cases/metal_eco_revision.txt``: one net routed again without a marker, and sign-off's frozen check passed all six kept items (runs/, release 2.0).
+The edits.
+Each line names pins of existing cells by instance and pin, written without the DEF's escapes, and a comment line above it gives its reason.
+
+==========================  ==================================================================
+edit                        effect
+==========================  ==================================================================
+``move A P B Q``            the net of A/P goes to B/Q, and A/P is left open
+``join A P B Q``            A/P leaves its net, if any, and joins the net of B/Q
+``open A P``                A/P leaves its net
+``new N A P B Q ...``       the listed pins, all open, make the new net N with one driver
+``swap A P B Q``            A/P and B/Q exchange their nets
+``cones PATTERN``           a register pin (regular expression) whose fan-in may change
+==========================  ==================================================================
+
+The stage stops on an instance or pin that does not exist, on an ``open`` of an open pin, on a ``new`` net whose pins are not open or that has no single driver, on a used spare (a ``spare_*`` cell that an edit names) with an undriven input or an output without a load, on a touched net with a load and no single driver, and on any change to a cell.
+A net left with no pin is deleted, which is why the revision pair is swapped and not moved: both tie cells keep a net.
+
+The scratch stage (``flow/metal_eco.tcl``, ``metal_eco_scratch``).
+A session reads the final DEF, not the database, applies the edits and writes the base netlist and the touched nets' names.
+Every other routed net then becomes a special net whose shapes are its former wires and vias, so that the router treats them as fixed metal and routes nothing else.
+The touched nets lose their wires, get the layer range of ``metal(layers)`` (M2 to M4) and are routed by global and detailed routing; a router marker stops the stage.
+
+The splice stage (``flow/metal_splice.tcl`` and ``metal_splice.py``, ``metal_eco``).
+The touched nets' entries of the scratch DEF replace theirs in the final DEF's text, and new nets are appended, so every other byte of the DEF is the base's.
+The result is read into a fresh session, checked for router markers and wiring faults over the whole top, saved, and written again, and that DEF must equal the base in every component, pin, special net, section and untouched net, byte for byte (``changes.rpt`` lists the touched nets' pins and layers).
+``flow/metal_cones.py`` then lists every register pin whose fan-in changed between the base netlist and the ECO's: a net with another driver or a gate with other inputs changes the cones that pass through it, while a load added to a net does not.
+A pin outside the edit list's ``cones`` patterns stops the stage.
+The stage times the result with extracted wires and reports the worst setup and hold path through each touched net (``touched_paths.rpt``), and ``make picture-metal`` draws the used spares and the rerouted wiring.
+
+Equivalence.
+``make synth-metal`` synthesizes the patched RTL, and ``make equivalence-metal`` proves the netlist written from the ECO's layout equal to it, with ``scan_en`` held low and ``scan_out`` taken off both sides, as for the placed slice; ``equivalence-metal-fails`` shows release 2.0's own netlist failing the same proof.
+Sign-off proves the ECO's layout against the same netlist in its equiv check.
+
+Sign-off.
+``signoff/petrel_mrc_metal.toml`` and ``petrel_mrc_900_metal.toml`` take the top's limits, the patched sources' design file, and a frozen table that starts from the grade's release 2.0 final DEF.
+It keeps ports, base_layers, placement, clock_tree, pins, pin_order and outline, and its ``layers`` list names the layers that must keep their shapes: the contacts and every layer from V4 up, since the edits need M1 to M4 (M1 for the vias onto the pins, M4 because the nets they join already reach it and their old wiring goes).
+The goals are zero cells added, removed, resized and moved, and exactly the rerouted nets.
+
+The functional ECO stage of release 1.2 stays beside it for a change that needs new cells.
 
 Reruns
 ------

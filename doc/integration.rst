@@ -8,14 +8,16 @@ The block sits between the read-channel front end (north) and the detector (sout
 Release
 -------
 
-Release 2.0 is the hand-off, at both speed grades.
-It is a new base layout built from the RTL, with the outline, pins, pin order, slice footprint and pins, supply straps, bump feed points, constraints and port budgets of releases 1.x, so the block drops into the same place in the SoC.
-At the ports it differs from release 1.2 in one field: the STATUS response carries the design revision (0x20) in bits 15:8, where releases 1.x send zero (interface specification).
-The detector range limit of release 1.2 is now part of the RTL, so ``det_data`` stays within -127..127 as in release 1.2.
+Release 2.1 is the hand-off, at both speed grades.
+It is release 2.0's layout changed in metal alone, on M1 to M4 and the vias between them (M5 and V4 too at 900 MHz, where one rerouted net had reached M5), so every cell, place, filler, decap cell, clock wire, pin and the outline are release 2.0's, and the slices are untouched.
+At the ports it differs from release 2.0 in the STATUS revision field: bits 15:8 read 0x21, and only in a STATUS response with code OK, so the BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words now have zero there, as every other response and event does (the interface specification as release 2.1's patch changes it, sections Response and event packets and Releases).
+Firmware that reads the revision from an OK STATUS sees no other change.
 
-Inside, each level carries spare-cell clusters for metal-only changes, the top carries the 16 revision tie cells in the west region, and both levels carry decap (design specification, Spare cells, revision cells and decap).
-A later release that changes only metal keeps this base's cells, placement and clock tree, so the views' LEF and the pins do not change, and the Liberty models and SPEF change only by the rerouted nets.
-The views of release 2.0 come from its final layouts, and every figure in these notes holds for release 2.0 unless it is marked otherwise.
+Of the hand-off views, the top's GDS, netlist and SPEF change with the rerouted nets.
+The LEF abstract and the slices' views equal release 2.0's byte for byte.
+The Liberty models keep every arc and table and move by at most 0.07 ps (SS), because the new wires couple to their neighbours, clock nets among them, and shift the output registers' clock arrivals by fractions of a picosecond.
+For the same reason the 900 MHz grade's written SDCs name another reference register for ``clk`` (``u_east.beats_left[6]`` in place of ``[7]``, both within 0.2 ps of the mean arrival), and the 800 MHz SDCs are unchanged.
+Release 2.0's base is described in the design specification (Spare cells, revision cells and decap). The figures in these notes were measured on release 2.0 unless marked otherwise, and release 2.1 moves the block's timing by less than 1.5 ps (runs/, release 2.1).
 
 Outline and pins
 ----------------
@@ -275,8 +277,19 @@ reset to outputs early (6)   -0.12 ps     0.00 ps      0.00 ps
 ===========================  ===========  ===========  ===========
 
 Release 2.0 at 800 MHz (clean checkout of the release) misses at SS instead: the falling and rising setup arcs of ``m_axis_tready`` read -211.67 and -215.31 ps in the model against -208.51 and -210.64 ps in the block, 3.16 and 4.67 ps optimistic, and every other arc at all three corners lies within 1.63 ps.
-It is the same port and class of miss, and was not analysed again; the written SDC lies within 0.31 ps of the committed one.
+The written SDC lies within 0.31 ps of the committed one.
+The cause is the one found at TT before.
+For both edges the block's worst register is ``u_response_queue.count[1]``, reached through the full adder ``_26654_`` from ``CI`` to ``CON`` (28.5 ps) and on by its own arc from ``CON`` to ``SN`` (13.7 ps), and sign-off's SS timing takes the same path (slack 95.2 ps).
+The model holds exactly the next registers, ``out_data[7]`` at -215.31 ps rising and ``out_data[2]`` at -211.67 ps falling.
+With that arc disabled in all 209 full adders on the block's side only, five setup figures move (two at SS on ``m_axis_tready``, ``s_axis_tvalid`` falling at SS and TT, ``m_axis_tready`` rising at TT), each onto the written model's arc within 0.01 ps, and every one of the 532 setup and hold arcs then agrees within 0.01 ps at all three corners.
+OpenSTA's writer on the same netlist, parasitics and SDC follows its own block figures within 0.01 ps with the arc on and off.
+``make model-writer-case`` reproduces the omission on one buffered full adder (tools notes), so the miss is the router's and stays open in ``signoff/pending`` (``views_model_arcs``).
+Raising the tables by the difference, or disabling the arcs in the views sessions, would hide a path that sign-off counts, so neither is done.
 The 900 MHz grade's views of release 2.0 pass at all three corners, with every arc within 2.24 ps and the written SDC within 1.43 ps.
+
+Release 2.1's views, built from the metal ECO's layouts, read the same.
+At 800 MHz the rising setup arc of ``m_axis_tready`` reads 4.73 ps optimistic (-215.37 ps against -210.64 ps) and the falling one 3.16 ps, and every other arc at the three corners lies within 1.63 ps.
+The 900 MHz views pass, every arc within 2.23 ps.
 
 Not compared are the clock pins' arcs (pulse width, period and clock tree path), the resets' setup and hold (their paths end at the max delay), and the slew and load dependence of the tables.
 

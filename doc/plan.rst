@@ -331,6 +331,25 @@ In release 2.0 at 800 MHz that is 2,549 cells (5,536 fingers, about 3.3 pF as es
 The TT power figures are sign-off's, with the SRAM's estimated 2 mW, so the sizing is an estimate.
 The kit's decap cells are spacers, so every stage after placement deletes only plain fillers, and the spare-cell check counts the decap cells of each level's routed and final layouts.
 
+Release 2.1: a metal-only change
+--------------------------------
+
+Release 2.1 changes the release 2.0 top of each grade by metal alone, and the slices are not touched.
+The revision becomes 0x21, and bits 15:8 carry it only in a STATUS response with code OK, so that those bits of every other response stay free for error detail (interface specification of the 2.1 sources).
+In the RTL that is one term: the response queue's STATUS select of bits 15:8 also needs ``parser_code[2:0] == 0``.
+The parser's codes all fit in bits 2:0, and its upper code flops hold zero from the first header on, so three bits decide it.
+The RTL change is a patch on a copy of the 2.0 sources (``eco/revision_2_1.patch``), so the project still builds release 2.0 byte for byte and then changes it.
+
+In both grades' netlists the select is the output of one AND3, which drives a buffer tree into the 24 entry bits 15:8 of the queue, and the code flops give QN, so
+
+    select' = select AND QN(code[0]) AND QN(code[1]) AND QN(code[2])
+            = NOR2(NAND2(QN0, QN1), NAND2(QN2, select))
+
+takes two NAND2 and one NOR2 of one cluster.
+Cluster 4 of the top is the nearest to the select's path at both grades: from the AND3 through the cluster to the buffer is 19 um at 800 MHz and 25 um at 900 MHz.
+Bit 8 of the revision (bit 0 of ``mrc_revision``) swaps nets between its TIELO and its TIEHI, so that both keep a net.
+The paths through the new gates start at the parser's flops and end at the queue entries, with more than 470 ps of setup slack at 800 MHz and 480 ps at 900 MHz, so the ECO cannot reach the binding paths (runs/, release 2.1).
+
 Slice port budgets
 ------------------
 
