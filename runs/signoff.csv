@@ -97,3 +97,20 @@ petrel_mrc_eco,setup_slack_ns,0.059925
 petrel_mrc_eco,synth_cells,16268
 petrel_mrc_eco,timed_endpoints,21519
 petrel_mrc_eco,wire_length_um,419292
+petrel_mrc_metal,bench_output_cycles,8960
+petrel_mrc_metal,bench_pass_cycles,1159
+petrel_mrc_metal,bench_positions,4
+petrel_mrc_metal,cell_area_um2,4338.22
+petrel_mrc_metal,core_area_um2,142676
+petrel_mrc_metal,die_area_um2,143168
+petrel_mrc_metal,excepted_endpoints,480
+petrel_mrc_metal,exceptions,13
+petrel_mrc_metal,hold_slack_ns,0.007314
+petrel_mrc_metal,max_delays_ns,1.25
+petrel_mrc_metal,pass_time_ratio,1.03482
+petrel_mrc_metal,period_ns,1.25
+petrel_mrc_metal,power_mw,316.686
+petrel_mrc_metal,setup_slack_ns,0.09392
+petrel_mrc_metal,synth_cells,16034
+petrel_mrc_metal,timed_endpoints,21671
+petrel_mrc_metal,wire_length_um,427504
