@@ -682,5 +682,5 @@ Weaknesses of the release 2.1 checks:
 
 - The draw put no mutant into the revision cells or the revision select, so the planted fault stands in for them.
 - Kind 0x89 comes only with the codes OK (0), BAD_OPCODE (2) and LENGTH (3), and bit 1 alone tells OK from both others. A select that compares bit 1 alone, or all eight bits, therefore behaves the same at the ports, and no bench can tell it from the design. We found this by reading the parser and ran no such copy.
-- The bench sees the revision through the RTL. The metal edit shows only in gate-level runs of the ECO's netlist, which sign-off makes and which were not run here.
+- The bench sees the revision through the RTL, and the metal edit only in gate-level runs of the ECO's netlist. Sign-off's gatesim check of ``petrel_mrc_metal`` ran the nine runs on the ECO's final netlist from four start states each (all ones and three random seeds), and all 36 passed, ``revision`` included (runs/, release 2.1).
 - The packets at the end of each run meet the design idle, after the run's last check. Only ``revision`` sends them with a capture armed or behind a held ``m_axis``, and no run sends them while a pass runs.
