@@ -80,6 +80,23 @@ petrel_mrc_900_eco,setup_slack_ns,0.0205
 petrel_mrc_900_eco,synth_cells,16238
 petrel_mrc_900_eco,timed_endpoints,21520
 petrel_mrc_900_eco,wire_length_um,430677
+petrel_mrc_900_metal,bench_output_cycles,8960
+petrel_mrc_900_metal,bench_pass_cycles,1159
+petrel_mrc_900_metal,bench_positions,4
+petrel_mrc_900_metal,cell_area_um2,4323.77
+petrel_mrc_900_metal,core_area_um2,142676
+petrel_mrc_900_metal,die_area_um2,143168
+petrel_mrc_900_metal,excepted_endpoints,481
+petrel_mrc_900_metal,exceptions,13
+petrel_mrc_900_metal,hold_slack_ns,0.0081
+petrel_mrc_900_metal,max_delays_ns,1.1111
+petrel_mrc_900_metal,pass_time_ratio,1.03482
+petrel_mrc_900_metal,period_ns,1.1111
+petrel_mrc_900_metal,power_mw,354.567
+petrel_mrc_900_metal,setup_slack_ns,0.012263
+petrel_mrc_900_metal,synth_cells,16007
+petrel_mrc_900_metal,timed_endpoints,21668
+petrel_mrc_900_metal,wire_length_um,431272
 petrel_mrc_eco,bench_output_cycles,8960
 petrel_mrc_eco,bench_pass_cycles,1159
 petrel_mrc_eco,bench_positions,4
