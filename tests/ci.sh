@@ -1,63 +1,91 @@
 #!/bin/bash
 # Landing checks: each step runs even if an earlier one failed, and the last line counts them.
+# After the lock, three groups run side by side, since they share no build folder: the 800 MHz
+# grade, release 2.1's patched copy in build/eco, and the 900 MHz grade. Within a group the steps
+# run in order, and the report lists every step in the order below.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.status
 
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+  echo "$*" > build/ci/$name.command
+  if "$@" >build/ci/$name.log 2>&1; then
+    echo "passed $((SECONDS - start))" > build/ci/$name.status
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/   | /'
+    echo "failed $((SECONDS - start))" > build/ci/$name.status
   fi
 }
 
-step lock make lock
-step model make model-test
-step bench make bench
-step bench_slice make bench-slice
-step synth_slice make synth-slice
-step place_slice make global-place-slice
-step equivalence_slice make equivalence-slice-scan SLICE_SCAN_NETLIST=build/mrc_slice/scan_stitch/mrc_slice.v
-step early_slice make early-slice
-step synth_top make synth-top
-step early_top make early-top
-step floorplan_check make check-floorplan-slice
-step floorplan_check_fails make check-floorplan-fails
-
-step cases make cases-check
-step revision_fault make bench-revision-fault
+grade_800() {
+  step model make model-test
+  step bench make bench
+  step bench_slice make bench-slice
+  step synth_slice make synth-slice
+  step place_slice make global-place-slice
+  step equivalence_slice make equivalence-slice-scan SLICE_SCAN_NETLIST=build/mrc_slice/scan_stitch/mrc_slice.v
+  step early_slice make early-slice
+  step synth_top make synth-top
+  step early_top make early-top
+  step floorplan_check make check-floorplan-slice
+  step floorplan_check_fails make check-floorplan-fails
+  step cases make cases-check
+  step revision_fault make bench-revision-fault
+}
 
 # RELEASE 2.1
-# The patched copy in build/eco: its model, cases, bench, mutants and planted faults. The same
-# mutants on release 2.0's RTL run in make signoff.
-step eco_source make eco-source
-step eco_model make model-test-eco
-step eco_cases make eco-cases
-step bench_eco make bench-eco
-step mutants_eco make mutants-eco
-step eco_fault make bench-eco-fault
-step eco_old_bench make bench-eco-old-bench
+# The patched copy: its model, cases, bench, mutants and planted faults. The same mutants on
+# release 2.0's RTL run in make signoff.
+release_2_1() {
+  step eco_source make eco-source
+  step eco_model make model-test-eco
+  step eco_cases make eco-cases
+  step bench_eco make bench-eco
+  step mutants_eco make mutants-eco
+  step eco_fault make bench-eco-fault
+  step eco_old_bench make bench-eco-old-bench
+}
 
-# 900 MHZ GRADE
-step bench_900 make bench-900
-step place_slice_900 make global-place-slice-900
-step early_slice_900 make early-slice-900
-step early_top_900 make early-top-900
+grade_900() {
+  step bench_900 make bench-900
+  step place_slice_900 make global-place-slice-900
+  step early_slice_900 make early-slice-900
+  step early_top_900 make early-top-900
+}
+
+start=$SECONDS
+step lock make lock
+grade_800 &
+release_2_1 &
+grade_900 &
+wait
+
+# REPORT
+passed=0
+failed=0
+failures=""
+for name in lock model bench bench_slice synth_slice place_slice equivalence_slice early_slice synth_top early_top \
+    floorplan_check floorplan_check_fails cases revision_fault \
+    eco_source eco_model eco_cases bench_eco mutants_eco eco_fault eco_old_bench \
+    bench_900 place_slice_900 early_slice_900 early_top_900; do
+  echo "== $name: $(cat build/ci/$name.command 2>/dev/null)"
+  read -r result seconds 2>/dev/null < build/ci/$name.status || result=missing
+  if [ "$result" = passed ]; then
+    passed=$((passed + 1))
+    echo "   passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAILED ($result), last lines of build/ci/$name.log:"
+    tail -n 30 build/ci/$name.log 2>/dev/null | sed 's/^/   | /'
+  fi
+done
 
 echo
+echo "wall time of the checks: $((SECONDS - start)) s"
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
 fi
