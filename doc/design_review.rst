@@ -35,7 +35,7 @@ R9     The plan's utilization and sign-off's utilisation_pct      medium    The 
 R10    A channel reset that clears the Gray write pointer in one  medium    Pointers are cleared in a handshake and change by more than   bench ``late_reset``, ``both_resets``
        step can be captured as a wrong pointer, so stale words               one Gray step only while the other side is stopped.
        reach the banks.
-R11    Slice 7's region word 70 is never written, and a stale     medium    The loader clears its carry at each track start and writes    bench ``reads``; model tests 
+R11    Slice 7's region word 70 is never written, and a stale     medium    The loader clears its carry at each track start and writes    bench ``reads``; model tests
        carry shifts one track's last bits into the next.                     the zero-padded carry as slice 7's word 70.
 R12    Capture is 0.4 words per channel cycle, not 0.3, and has   low       Capture writes go ahead of decision writes, and decision      bench ``workload`` (decisions loaded
        no back-pressure.                                                     loads are throttled through ``s_axis_tready``.               during captures)
@@ -89,8 +89,8 @@ The release 2.1 plan (a metal-only ECO of the 2.0 base that sets the revision to
 case   failing case                                               severity  fix                                                           covered by
 =====  =========================================================  ========  ============================================================  ==========================================
 M1     The stage could only move, join or open pins, and every    high      The stage gains ``new``, which makes a net of open pins with  the 2.1 ECO at both grades: changes
-       spare output starts open, so no chain of spare gates                 exactly one driver, and stops on a used spare with an         report, cone report and the eqcheck
-       could be wired.                                                      undriven input or an unloaded output.                         proof (runs/, release 2.1)
+       spare output starts open, so no chain of spare gates                 exactly one driver, and stops on a used spare with an         report, cone report and the
+       could be wired.                                                      undriven input or an unloaded output.                         equivalence proof (runs/, release 2.1)
 M2     Moving bit 8's net from its TIELO to its TIEHI left the    medium    A ``swap`` edit exchanges the two pins' nets, so the TIELO    ``petrel_mrc_metal`` and
        TIELO with no net, which the frozen check counted as a               keeps the TIEHI's former net with no load, as every unused    ``petrel_mrc_900_metal``: frozen check
        removed cell.                                                        tie cell does.                                                with zero cells added, removed, resized
