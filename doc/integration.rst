@@ -15,9 +15,9 @@ Firmware that reads the revision from an OK STATUS sees no other change.
 
 Of the hand-off views, the top's GDS, netlist and SPEF change with the rerouted nets.
 The LEF abstract and the slices' views equal release 2.0's byte for byte.
-The Liberty models keep every arc and table and move by at most 0.07 ps (SS), because the new wires couple to their neighbours, clock nets among them, and shift the output registers' clock arrivals by fractions of a picosecond.
+The Liberty models keep every arc and table. At 800 MHz their values move by at most 0.07 ps (SS), because the new wires couple to their neighbours, clock nets among them, and shift the output registers' clock arrivals by fractions of a picosecond. At 900 MHz the setup arcs of ``m_axis_tready`` and ``rst_n`` rise by up to 1.7 ps at SS, since the path from them to the response queue's ``streaming`` flop now runs beside the new wires, and every other value moves by at most 0.05 ps.
 For the same reason the 900 MHz grade's written SDCs name another reference register for ``clk`` (``u_east.beats_left[6]`` in place of ``[7]``, both within 0.2 ps of the mean arrival), and the 800 MHz SDCs are unchanged.
-Release 2.0's base is described in the design specification (Spare cells, revision cells and decap). The figures in these notes were measured on release 2.0 unless marked otherwise, and release 2.1 moves the block's timing by less than 1.5 ps (runs/, release 2.1).
+Release 2.0's base is described in the design specification (Spare cells, revision cells and decap). The figures in these notes were measured on release 2.0 unless marked otherwise, and release 2.1 moves the block's timing by at most 1.7 ps (runs/, release 2.1).
 
 Outline and pins
 ----------------

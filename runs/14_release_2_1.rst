@@ -6,8 +6,8 @@ Firmware sees two things change in the STATUS revision field: it reads 0x21, and
 Release 2.0 put the revision into every response of kind 0x89, so the BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words carried it too; from 2.1 those bits of every other response and event are zero, which keeps them free for error detail later.
 It is the first use of the spare clusters, the revision cells and the metal-only ECO stage that release 2.0 built, and every cell, place, filler, decap cell, clock wire, pin and the outline stay release 2.0's (commit 07ca042).
 
-Release 2.1 is commit @RELEASE@.
-Every figure below comes from ``make signoff`` and ``make signoff-900`` on a clean clone with an empty ``build/``, started at commit cc351ce and moved during the run to 0624d8e (commits that change the 900 MHz frozen layers, the edit lists' comments, documents and the record, and no file that the 800 MHz run had still to read), and from the release runs that followed.
+Release 2.1 is the commit that holds this record.
+Every figure below comes from ``make signoff`` and ``make signoff-900`` on a clean clone with an empty ``build/``, started at commit cc351ce and moved during the run to 0624d8e (commits that change the 900 MHz frozen layers, the edit lists' comments, documents and the record, and no file that the 800 MHz run had still to read), then to 33b1e31 (the 900 MHz record) for the 900 MHz release run, a rerun of the flat IR check and the views.
 
 What changed
 ------------
@@ -54,7 +54,7 @@ spare used             cell         pins it connects (distance, 800 / 900 MHz)  
 =====================  ===========  ==========================================  ==============================
 
 The edits touch 11 nets: the three new ones, the three code nets and the select (a load each more or less), the revision bit's net and the TIEHI's former net (swapped), and the cluster's two tie nets, which lose the used gates' inputs.
-Ten of them carry wire; the TIEHI's former net, now on the TIELO, holds that pin alone, as every unused tie cell's net does.
+Sign-off counts 10 of them as rerouted. The TIEHI's former net, now on the TIELO, holds that pin alone and has no wire before or after, as every unused tie cell's net, and the cluster's tie-high net keeps only its tie cell and loses its wire.
 ``make check-spares`` finds 3 of the top's 505 spares used (503 at 900 MHz), 502 free, and the farthest register 34.9 um from a free spare flop of its clock (35.0 um at 900 MHz), within the 40 um reach.
 
 Wiring and layers
@@ -142,16 +142,16 @@ correlation                        as release 2.0 (listed)                 as re
 Sign-off and checksums
 ----------------------
 
-===================  ==========================================  ==========================================
-configuration        make signoff                                release run
-===================  ==========================================  ==========================================
-mrc_slice            SIGNOFF PASS, 28 checks                     (release 2.0's)
-petrel_mrc           SIGNOFF PASS, 29 checks                     (release 2.0's)
-petrel_mrc_metal     SIGNOFF PASS, 30 checks (record written)    SIGNOFF PASS, 31 checks, record 19/19
-mrc_slice_900        SIGNOFF PASS, 28 checks                     (release 2.0's)
-petrel_mrc_900       SIGNOFF PASS, 29 checks                                       (release 2.0's)
-petrel_mrc_900_metal SIGNOFF PASS, 30 checks (record written)                                       SIGNOFF PASS, 31 checks, record 19/19
-===================  ==========================================  ==========================================
+====================  ========================================  =====================================
+configuration         make signoff                              release run
+====================  ========================================  =====================================
+mrc_slice             SIGNOFF PASS, 28 checks                   (release 2.0's)
+petrel_mrc            SIGNOFF PASS, 29 checks                   (release 2.0's)
+petrel_mrc_metal      SIGNOFF PASS, 30 checks (record written)  SIGNOFF PASS, 31 checks, record 19/19
+mrc_slice_900         SIGNOFF PASS, 28 checks                   (release 2.0's)
+petrel_mrc_900        SIGNOFF PASS, 29 checks                   (release 2.0's)
+petrel_mrc_900_metal  SIGNOFF PASS, 30 checks (record written)  SIGNOFF PASS, 31 checks, record 19/19
+====================  ========================================  =====================================
 
 The frozen check of both metal configurations: 0 cells added, removed, resized and moved, 10 nets rerouted, and ports, base_layers, placement, clock_tree, pins, pin_order, outline and every kept layer unchanged.
 
@@ -181,8 +181,10 @@ GDS (top)              changes with the rerouted nets
 netlist                changes with the edits
 SPEF (top)             changes with the rerouted nets and their neighbours' coupling
 LEF                    equal, byte for byte
-Liberty                same arcs and tables, values within 0.07 ps at SS (0.05 TT, 0.03 FF), in 8% of the
-                       numbers, from the new wires' coupling to the output registers' clock nets
+Liberty                same arcs and tables; at 800 MHz values within 0.07 ps at SS (0.05 TT, 0.03 FF), in
+                       8% of the numbers, from the new wires' coupling to the output registers' clock nets;
+                       at 900 MHz the setup arcs of ``m_axis_tready`` and ``rst_n`` rise by up to 1.7 ps
+                       at SS with the path to ``streaming`` (above), every other value within 0.05 ps
 SDC                    equal at 800 MHz; at 900 MHz the ``clk`` reference register is ``beats_left[6]``
                        in place of ``[7]``, both within 0.2 ps of the mean arrival, for the same reason
 slice views            equal, byte for byte
@@ -214,7 +216,7 @@ Bench and CI
 The 2.1 bench (verification notes, Release 2.1) passed all nine runs at both grades, on the RTL and, in sign-off's gatesim check, on the ECO's final netlist from four start states each.
 The planted 2.0 behaviour fails it in 9 of 9 runs, and the 2.0 bench fails on the 2.1 RTL in 8 of 8.
 Mutants on the patched copy: 29 of 30, 20 of 20 in control, the survivor mutant 12 as before; coverage 99.1% of lines and 98.9% of branches.
-@CI@
+A CI dry run on a clean clone with an empty HOME, at commit 7afca13, passed all 25 steps in 532 s of wall time with the three groups side by side (``mutants_eco`` 387 s the longest). A first dry run of the serial script, at 6dcf791 and on a machine busy with the clean run, had passed all 25 in 1,446 s of steps, over the 20-minute aim, which is why the groups now run side by side.
 
 What failed or went unchecked
 -----------------------------
@@ -223,6 +225,7 @@ What failed or went unchecked
 - The 800 MHz views' arc check misses on ``m_axis_tready`` (above), a fault of the router's model writer.
 - The correlation items stay open as in release 2.0 (``signoff/pending``), with the same figures; the ECO changes no stage figure.
 - The mutant draw puts none into the revision select or the tie cells; the planted faults stand in, and a select on code bit 1 alone could not be told from the design at the ports (verification notes).
-- The clean run's clone moved from cc351ce to 0624d8e while it ran (above).
+- The clean run's clone moved from cc351ce to 0624d8e and 33b1e31 while it ran (above).
+- ``make signoff`` exits 2 at both grades: at 800 MHz from the two correlation scripts alone, at 900 MHz from them and the flat IR read below. ``make views`` at 800 MHz stops at the arc check (``views-sdc-check`` passed before it).
 - In ``make signoff-900`` the flat IR check found no instance power for the ECO: the 900 MHz ECO's release run was started while ``make signoff-900`` was still in its own checks, and a run empties its configuration's folder first. ``make flat-ir-900`` in the same clone after the release run passed (figures above).
 - The functional ECO stage was not run.
