@@ -6,7 +6,7 @@ Firmware sees two things change in the STATUS revision field: it reads 0x21, and
 Release 2.0 put the revision into every response of kind 0x89, so the BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words carried it too; from 2.1 those bits of every other response and event are zero, which keeps them free for error detail later.
 It is the first use of the spare clusters, the revision cells and the metal-only ECO stage that release 2.0 built, and every cell, place, filler, decap cell, clock wire, pin and the outline stay release 2.0's (commit 07ca042).
 
-Release 2.1 is the commit that holds this record.
+Release 2.1 is commit 23f9eb0, which holds this record.
 Every figure below comes from ``make signoff`` and ``make signoff-900`` on a clean clone with an empty ``build/``, started at commit cc351ce and moved during the run to 0624d8e (commits that change the 900 MHz frozen layers, the edit lists' comments, documents and the record, and no file that the 800 MHz run had still to read), then to 33b1e31 (the 900 MHz record) for the 900 MHz release run, a rerun of the flat IR check and the views.
 
 What changed
