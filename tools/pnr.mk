@@ -233,6 +233,30 @@ $(METAL_FINAL)/petrel_mrc.gds: $(METAL_FINAL)/petrel_mrc.odb flow/merge_gds.py $
 
 metal-eco: $(METAL_FINAL)/petrel_mrc.gds
 
+# Seen to fail: the grade's edit list with one spare renamed to a cell that
+# does not exist, and with a used NAND's input opened instead of joined, must
+# each stop the scratch stage with its own message.
+METAL_FAILS := $(BUILD)/metal_fails
+.PHONY: metal-eco-fails
+metal-eco-fails:
+	@mkdir -p $(METAL_FAILS)
+	sed 's/^join spare_4_nand2x1_0 A /join spare_4_nand2x1_9 A /' $(METAL_EDITS) > $(METAL_FAILS)/missing.edits
+	sed 's/^join spare_4_nand2x1_1 A .*/open spare_4_nand2x1_1 A/' $(METAL_EDITS) > $(METAL_FAILS)/undriven.edits
+	@for case in missing undriven; do \
+	  if cmp -s $(METAL_EDITS) $(METAL_FAILS)/$$case.edits; then echo "metal-eco-fails: the $$case copy changed nothing"; exit 1; fi; \
+	done
+	@status=0; for case in missing:"no instance spare_4_nand2x1_9" undriven:"spare_4_nand2x1_1/A is undriven"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(MAKE) --no-print-directory METAL_EDITS=$(METAL_FAILS)/$$name.edits METAL_NAME=metal_fail_$$name \
+	      $(BUILD)/petrel_mrc/metal_fail_$${name}_scratch/petrel_mrc.odb > $(METAL_FAILS)/$$name.log 2>&1; then \
+	    echo "metal-eco-fails: the $$name list passed"; status=1; \
+	  elif grep -q "$$message" $(BUILD)/petrel_mrc/metal_fail_$${name}_scratch/metal_fail_$${name}_scratch.log; then \
+	    echo "metal-eco-fails: the $$name list stopped the stage: $$message"; \
+	  else \
+	    echo "metal-eco-fails: the $$name list stopped without \"$$message\""; status=1; \
+	  fi; \
+	done; exit $$status
+
 # The used spares, the revision cells and the rerouted nets' wiring
 .PHONY: picture-metal
 picture-metal: $(METAL_FINAL)/petrel_mrc.odb
