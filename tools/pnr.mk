@@ -257,6 +257,25 @@ metal-eco-fails:
 	  fi; \
 	done; exit $$status
 
+# Seen to fail: the splice stage's comparison on a copy of the ECO's DEF in
+# which one untouched net's first wire moves by one unit, and the cone report
+# with bit 8 of the entries left out of the allowed registers.
+.PHONY: metal-checks-fails
+metal-checks-fails: $(METAL_FINAL)/petrel_mrc.odb
+	@mkdir -p $(METAL_FAILS)
+	awk -v touched=$(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/touched.txt -f tests/metal/move_wire.awk \
+	  $(METAL_FINAL)/petrel_mrc.def > $(METAL_FAILS)/moved_wire.def
+	@! cmp -s $(METAL_FINAL)/petrel_mrc.def $(METAL_FAILS)/moved_wire.def || { echo "metal-checks-fails: the copy changed nothing"; exit 1; }
+	@if $(PNR_PYTHON) flow/metal_splice.py compare --base $(TOP_FINAL)/petrel_mrc.def --final $(METAL_FAILS)/moved_wire.def \
+	    --touched $(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/touched.txt --report $(METAL_FAILS)/moved_wire.rpt > $(METAL_FAILS)/moved_wire.log 2>&1; then \
+	  echo "metal-checks-fails: the moved wire passed the comparison"; exit 1; fi
+	@grep -q "differences outside the touched nets" $(METAL_FAILS)/moved_wire.log && echo "metal-checks-fails: $$(tail -1 $(METAL_FAILS)/moved_wire.log)"
+	@if $(PNR_PYTHON) flow/metal_cones.py --base $(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/base.v --eco $(METAL_FINAL)/petrel_mrc.v --top petrel_mrc \
+	    $(addprefix --liberty ,$(shell cat $(PNR_TECH)/liberty_slow.txt) $(PNR_KIT)/lib/NLDM/fakeram_256x64.lib $(PNR_VIEWS)/mrc_slice_slow.lib) \
+	    --allow 'u_response_queue\.entry\[\d\]\[(9|1[0-5])\]\$$_DFFE_PP_/D' > $(METAL_FAILS)/cones.log 2>&1; then \
+	  echo "metal-checks-fails: the narrowed cone list passed"; exit 1; fi
+	@grep -q "outside the allowed set" $(METAL_FAILS)/cones.log && echo "metal-checks-fails: $$(tail -1 $(METAL_FAILS)/cones.log)"
+
 # The used spares, the revision cells and the rerouted nets' wiring
 .PHONY: picture-metal
 picture-metal: $(METAL_FINAL)/petrel_mrc.odb
