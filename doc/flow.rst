@@ -254,6 +254,7 @@ edit                        effect
 
 The stage stops on an instance or pin that does not exist, on an ``open`` of an open pin, on a ``new`` net whose pins are not open or that has no single driver, on a used spare (a ``spare_*`` cell that an edit names) with an undriven input or an output without a load, on a touched net with a load and no single driver, and on any change to a cell.
 A net left with no pin is deleted, which is why the revision pair is swapped and not moved: both tie cells keep a net.
+``make metal-eco-fails`` runs the scratch stage on two copies of the grade's list, one naming a spare that does not exist and one opening a used NAND's input instead of joining it, and passes only if each stops the stage with its own message.
 
 The scratch stage (``flow/metal_eco.tcl``, ``metal_eco_scratch``).
 A session reads the final DEF, not the database, applies the edits and writes the base netlist and the touched nets' names.
@@ -265,6 +266,7 @@ The touched nets' entries of the scratch DEF replace theirs in the final DEF's t
 The result is read into a fresh session, checked for router markers and wiring faults over the whole top, saved, and written again, and that DEF must equal the base in every component, pin, special net, section and untouched net, byte for byte (``changes.rpt`` lists the touched nets' pins and layers).
 ``flow/metal_cones.py`` then lists every register pin whose fan-in changed between the base netlist and the ECO's: a net with another driver or a gate with other inputs changes the cones that pass through it, while a load added to a net does not.
 A pin outside the edit list's ``cones`` patterns stops the stage.
+``make metal-checks-fails`` gives both checks a bad input: the comparison a copy of the ECO's DEF with one untouched wire moved by one DEF unit (``tests/metal/move_wire.awk``), and the cone report an allowed set without bit 8 of the entries.
 The stage times the result with extracted wires and reports the worst setup and hold path through each touched net (``touched_paths.rpt``), and ``make picture-metal`` draws the used spares and the rerouted wiring.
 
 Equivalence.

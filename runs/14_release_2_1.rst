@@ -65,6 +65,17 @@ Their wire went from 39.5 to 78.1 um at 800 MHz and from 45.9 to 108.0 um at 900
 Since the stage reroutes a touched net whole, its old wiring counts among the changes: at 800 MHz the edits change M1 (the vias' pads on the pins), V1, M2, V2, M3, V3 and M4, and at 900 MHz also V4 and M5, because the revision bit's net reached M5 through one via.
 Each configuration's ``layers`` list names the layers that must keep their shapes, the contacts and every layer from V4 up (V5 up at 900 MHz), and the frozen check found no change on them.
 The splice stage's comparison found every other net, component, pin and special net equal to the base's, byte for byte, and the router left no marker.
+After the release runs, the checks of the stage were given bad inputs in the clean clone at both grades, with the two make targets that came after the release commit (they change no file that a layout stage reads), and each failed as it must:
+
+.. code-block:: text
+
+   metal-eco-fails: the missing list stopped the stage: no instance spare_4_nand2x1_9
+   metal-eco-fails: the undriven list stopped the stage: spare_4_nand2x1_1/A is undriven
+   metal-checks-fails: metal_splice: 1 differences outside the touched nets, first: net _00001_ differs
+   metal-checks-fails: metal_cones: 3 changed endpoints outside the allowed set, first u_response_queue.entry[0][8]$_DFFE_PP_/D
+   check-base-fails: failed as it must
+   check-spares-fails: failed as it must
+
 
 .. image:: petrel_mrc_metal_eco.png
    :width: 60%
