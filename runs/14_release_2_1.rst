@@ -227,7 +227,7 @@ Bench and CI
 The 2.1 bench (verification notes, Release 2.1) passed all nine runs at both grades, on the RTL and, in sign-off's gatesim check, on the ECO's final netlist from four start states each.
 The planted 2.0 behaviour fails it in 9 of 9 runs, and the 2.0 bench fails on the 2.1 RTL in 8 of 8.
 Mutants on the patched copy: 29 of 30, 20 of 20 in control, the survivor mutant 12 as before; coverage 99.1% of lines and 98.9% of branches.
-A CI dry run on a clean clone with an empty HOME, at commit 7afca13, passed all 25 steps in 532 s of wall time with the three groups side by side (``mutants_eco`` 387 s the longest). A first dry run of the serial script, at 6dcf791 and on a machine busy with the clean run, had passed all 25 in 1,446 s of steps, over the 20-minute aim, which is why the groups now run side by side.
+A CI dry run on a clean clone with an empty HOME, at commit 7afca13, passed all 25 steps in 532 s of wall time with the three groups side by side (``mutants_eco`` 387 s the longest), and another at 92cce48, after the checks that came later, in 560 s. A first dry run of the serial script, at 6dcf791 and on a machine busy with the clean run, had passed all 25 in 1,446 s of steps, over the 20-minute aim, which is why the groups now run side by side.
 
 What failed or went unchecked
 -----------------------------
