@@ -3,16 +3,18 @@ SIGNOFF ?= signoff
 MUTANT_CORES ?= 12
 export TMPDIR ?= /tmp
 
-# SPEED GRADES
-# GRADE is empty for the released 800 MHz grade and 900 for the 900 MHz one. The 900 MHz grade
-# builds under build/900 and reads the constraints, design files and sign-off configurations
-# whose names end in _900.
+# SPEED GRADES AND THE DERIVATIVE
+# GRADE is empty for the 800 MHz grade, 900 for the 900 MHz one and narrow for the narrow
+# derivative. Each builds under build/GRADE and reads the design files, settings and sign-off
+# configurations whose names end in _GRADE. The derivative runs at 800 MHz, so it takes the
+# 800 MHz constraints.
 GRADE ?=
-ifneq ($(filter-out 900,$(GRADE)),)
-$(error GRADE is empty for 800 MHz or 900, not $(GRADE))
+ifneq ($(filter-out 900 narrow,$(GRADE)),)
+$(error GRADE is empty for 800 MHz, 900 or narrow, not $(GRADE))
 endif
 BUILD := build$(if $(GRADE),/$(GRADE))
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+SDC_SUFFIX := $(if $(filter 900,$(GRADE)),_900)
 TOP_DESIGN := $(if $(GRADE),designs/petrel_mrc$(GRADE_SUFFIX).json,design.json)
 SLICE_DESIGN := designs/mrc_slice$(GRADE_SUFFIX).json
 
@@ -60,41 +62,51 @@ clean:
 ci:
 	bash tests/ci.sh
 
+# RELEASED LAYOUTS
+# Releases 2.0 and 2.1 are rebuilt from release 2.1's commit in a folder of their own, one for
+# each grade, so the mainline's sources and scripts can change without touching them. That
+# commit's own make signoff builds both levels, checks the 2.0 base's checksums, signs off the
+# base and the metal-only ECO and runs its own checks; then the base and the ECO'd top are held to
+# the checksums in releases/.
+RELEASE_COMMIT := 23f9eb02abc0145bb1e6ed2741cd3cd2ea1fc5d5
+RELEASE_DIR := $(BUILD)/release_2_1
+RELEASE_SUMS := releases/release_2_0.md5 releases/release_2_1.md5
+RELEASE_LINES = grep -h -E '  build/$(if $(GRADE),$(GRADE)/)(mrc_slice|petrel_mrc)/[a-z_]+/[a-z_]+\.(def|gds)$$' $(RELEASE_SUMS)
+
+.PHONY: release-source release-signoff check-release check-release-fails
+
+release-source: $(RELEASE_DIR)/source.stamp
+
+# A folder left from another commit is emptied first, its build included.
+$(RELEASE_DIR)/source.stamp:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)
+	echo $(RELEASE_COMMIT) > $@
+
+release-signoff: $(RELEASE_DIR)/source.stamp
+	$(MAKE) -C $(RELEASE_DIR) signoff GRADE=$(GRADE) SIGNOFF=$(SIGNOFF) PYTHON=$(PYTHON) MUTANT_CORES=$(MUTANT_CORES)
+
+check-release:
+	@test $$($(RELEASE_LINES) | wc -l) -eq 6 || { echo "check-release: releases/ lacks this grade's six files"; exit 1; }
+	$(RELEASE_LINES) | (cd $(RELEASE_DIR) && md5sum -c)
+
+# One digit of the ECO'd top's DEF checksum changed must fail.
+check-release-fails:
+	@$(RELEASE_LINES) | awk '/metal_eco.petrel_mrc.def$$/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' \
+	  | (cd $(RELEASE_DIR) && md5sum -c) > $(BUILD)/check_release_fails.txt 2>&1; status=$$?; \
+	cat $(BUILD)/check_release_fails.txt; \
+	test $$status -ne 0 && grep -q 'metal_eco/petrel_mrc.def: FAILED' $(BUILD)/check_release_fails.txt \
+	  && echo "check-release-fails: failed as it must" || { echo "check-release-fails: the changed checksum was not caught"; exit 1; }
+
 # FULL SIGN-OFF
-# Every level from the RTL to GDS, which must be release 2.0's layouts byte for
-# byte, then the sign-off command on the slice (whose pass the top's levels
-# check needs) and on the top. Release 2.1's metal-only ECO follows on the
-# top's final layout, with its equivalence proof and its own sign-off, and the
-# project's own checks then read the ECO's layout. Each step runs even if an
-# earlier one failed, and the make fails if any did.
+# The released layouts from their commit, with their checksums. Each step runs even if an earlier
+# one failed, and the make fails if any did.
 signoff:
 	@status=0; \
-	$(MAKE) final-slice views-slice final-top || status=1; \
-	$(MAKE) check-base || status=1; \
-	$(SIGNOFF) run signoff/$(SIGNOFF_SLICE).toml || status=1; \
-	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml || status=1; \
-	$(MAKE) metal-eco synth-metal equivalence-metal || status=1; \
-	$(SIGNOFF) run signoff/$(SIGNOFF_TOP)_metal.toml || status=1; \
-	for check in mutants flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells check-spares correlation-slice correlation-top; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) check-release || status=1; \
 	exit $$status
-
-# The base of each grade is release 2.0's layout, whose checksums eco/release_2_0.md5 holds.
-BASE_SUMS := eco/release_2_0.md5
-BASE_LINES = grep -E '  $(BUILD)/(mrc_slice|petrel_mrc)/final/' $(BASE_SUMS)
-
-.PHONY: check-base check-base-fails
-check-base:
-	@test $$($(BASE_LINES) | wc -l) -eq 4 || { echo "check-base: $(BASE_SUMS) lacks this grade's four files"; exit 1; }
-	$(BASE_LINES) | md5sum -c
-
-# One digit of the top's DEF checksum changed must fail.
-check-base-fails:
-	@$(BASE_LINES) | awk 'NR == 3 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' | md5sum -c > $(BUILD)/check_base_fails.txt 2>&1; status=$$?; \
-	cat $(BUILD)/check_base_fails.txt; \
-	test $$status -ne 0 && grep -q 'petrel_mrc.def: FAILED' $(BUILD)/check_base_fails.txt \
-	  && echo "check-base-fails: failed as it must" || { echo "check-base-fails: the changed checksum was not caught"; exit 1; }
 
 # The test inputs must be the model's own output. The floorplan check's sed script sits among the
 # cases but is written by hand, so it is left out of the comparison.
@@ -195,10 +207,14 @@ bench-eco-old-bench: $(ECO_SOURCE)/patched
 	fi
 	$(fault_bench)
 
-# 900 MHZ GRADE
-# Any target with -900 added, such as signoff-900 or views-900, runs for the 900 MHz grade.
+# 900 MHZ GRADE AND THE DERIVATIVE
+# Any target with -900 added, such as signoff-900 or views-900, runs for the 900 MHz grade, and
+# with -narrow for the narrow derivative.
 %-900:
 	$(MAKE) GRADE=900 $*
+
+%-narrow:
+	$(MAKE) GRADE=narrow $*
 
 # PLANTED FAULT: REVISION BIT
 # A copy of the RTL with bit 8 of the STATUS revision moved to its other tie cell (0x21) must fail
