@@ -233,7 +233,7 @@ define check_parasitics
 	  | tee $(CHECKS)/correlation_$(2).txt; exit 1; }
 	@mkdir -p $(3)
 	@for step in estimate extract; do \
-	  DESIGN=$(2) PNR_NETLIST=$(BUILD)/$(2)/synth/$(2).v PNR_SDC=constraints/$(2)$(GRADE_SUFFIX).sdc PNR_TECH=$(BUILD)/tech \
+	  DESIGN=$(2) PNR_NETLIST=$(BUILD)/$(2)/synth/$(2).v PNR_SDC=constraints/$(2)$(SDC_SUFFIX).sdc PNR_TECH=$(BUILD)/tech \
 	  CORRELATION_DIR=$(3) CORRELATION_STEP=$$step \
 	    $(CHECK_ROUTER) -no_init -exit -log $(3)/$$step.log flow/correlation.tcl > /dev/null \
 	    || { tail -5 $(3)/$$step.log; echo "$(1): $$step failed, see $(3)/$$step.log"; exit 1; }; \

@@ -4,9 +4,9 @@ PNR_TECH ?= $(BUILD)/tech
 PNR_VIEWS = $(BUILD)/mrc_slice/views
 
 SLICE_NETLIST ?= $(BUILD)/mrc_slice/synth/mrc_slice.v
-SLICE_SDC ?= constraints/mrc_slice$(GRADE_SUFFIX).sdc
+SLICE_SDC ?= constraints/mrc_slice$(SDC_SUFFIX).sdc
 TOP_NETLIST ?= $(BUILD)/petrel_mrc/synth/petrel_mrc.v
-TOP_SDC ?= constraints/petrel_mrc$(GRADE_SUFFIX).sdc
+TOP_SDC ?= constraints/petrel_mrc$(SDC_SUFFIX).sdc
 
 # The flow's steps that only laypnr's own commands express
 export PNR_ROUTER_PROCS := $(CURDIR)/tools/router.tcl
@@ -53,7 +53,12 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 endef
 
 # SLICE
-$(eval $(call pnr_stage,mrc_slice,floorplan,flow/slice_floorplan.tcl,,$(SLICE_NETLIST),$(SLICE_SDC)))
+# The narrow derivative places its banks and pins with floorplan scripts of its own.
+FLOORPLAN_SUFFIX := $(if $(filter narrow,$(GRADE)),_narrow)
+SLICE_FLOORPLAN := flow/slice_floorplan$(FLOORPLAN_SUFFIX).tcl
+TOP_FLOORPLAN := flow/top_floorplan$(FLOORPLAN_SUFFIX).tcl
+
+$(eval $(call pnr_stage,mrc_slice,floorplan,$(SLICE_FLOORPLAN),,$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call pnr_stage,mrc_slice,power,flow/slice_power.tcl,$(BUILD)/mrc_slice/floorplan/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call pnr_stage,mrc_slice,scan_swap,flow/scan_swap.tcl,$(BUILD)/mrc_slice/power/mrc_slice.odb $(PNR_RTL),$(SLICE_NETLIST),$(SLICE_SDC)))
 $(eval $(call pnr_stage,mrc_slice,global_place,flow/global_place.tcl,$(BUILD)/mrc_slice/scan_swap/mrc_slice.odb,$(SLICE_NETLIST),$(SLICE_SDC)))
@@ -118,7 +123,7 @@ views-slice abstract-slice: $(PNR_VIEWS)/mrc_slice.lef
 
 # TOP
 PNR_TOP_VIEWS = $(PNR_VIEWS)/mrc_slice.lef $(PNR_VIEWS)/mrc_slice_slow.lib
-$(eval $(call pnr_stage,petrel_mrc,floorplan,flow/top_floorplan.tcl,$(PNR_TOP_VIEWS) flow/settings/petrel_mrc$(GRADE_SUFFIX)_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stage,petrel_mrc,floorplan,$(TOP_FLOORPLAN),$(PNR_TOP_VIEWS) flow/settings/petrel_mrc$(GRADE_SUFFIX)_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,power,flow/top_power.tcl,$(BUILD)/petrel_mrc/floorplan/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,scan_swap,flow/scan_swap.tcl,$(BUILD)/petrel_mrc/power/petrel_mrc.odb $(PNR_RTL) $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call pnr_stage,petrel_mrc,global_place,flow/global_place.tcl,$(BUILD)/petrel_mrc/scan_swap/petrel_mrc.odb $(PNR_TOP_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
@@ -137,7 +142,7 @@ $(eval $(call pnr_stage,petrel_mrc,cts,flow/top_clock_tree.tcl,$(BUILD)/petrel_m
 
 # Scan shift times paths that the functional constraints leave out, so its
 # hold is repaired in a stage of its own.
-TOP_SHIFT_SDC ?= constraints/petrel_mrc_shift$(GRADE_SUFFIX).sdc
+TOP_SHIFT_SDC ?= constraints/petrel_mrc_shift$(SDC_SUFFIX).sdc
 $(eval $(call pnr_stage,petrel_mrc,hold_shift,flow/mode_hold.tcl,$(BUILD)/petrel_mrc/cts/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SHIFT_SDC)))
 
 $(eval $(call pnr_stage,petrel_mrc,global_route,flow/global_route.tcl,$(BUILD)/petrel_mrc/hold_shift/petrel_mrc.odb $(PNR_TOP_CORNER_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
