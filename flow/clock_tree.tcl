@@ -122,6 +122,9 @@ report_clock_skew -digits 1 > $reports/skew_tree.rpt
 report_clock_arrivals $reports/latency_tree.rpt
 
 # REPAIR
+if {[info exists cts(electrical_repair)] && $cts(electrical_repair)} {
+  repair_electrical
+}
 repair_timing -setup -setup_margin $cts(setup_margin) -skip_pin_swap
 set before {}
 foreach inst [$block getInsts] {

@@ -653,6 +653,37 @@ proc report_corner_summary {file} {
   close $channel
 }
 
+# Worst setup and hold of every path group at each corner, appended as one
+# line per corner after a step of a stage, to find the step that moves them
+proc report_step_slack {file step} {
+  set channel [open $file a]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set figures {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack] 0]
+      lappend figures [format %.1f [sta::time_sta_ui [$path slack]]]
+    }
+    set line [format "%-24s %-5s setup %8s ps  hold %8s ps" $step $corner {*}$figures]
+    puts "PNR: step: $line"
+    puts $channel $line
+  }
+  close $channel
+}
+
+# The global-route stage's electrical repair, with the same limits and slew
+# margin, for the stages that run it ahead of global routing
+proc repair_electrical {} {
+  global route
+  set_dont_use $tech::hold_cells
+  repair_design
+  if {[info exists route(slew_margin)]} {
+    repair_design_free -slew_margin $route(slew_margin)
+  }
+  unset_dont_use $tech::hold_cells
+}
+
 # Clock arrival at register and bank clock pins, per corner
 proc report_clock_arrivals {file {macro_clock clk}} {
   set channel [open $file w]

@@ -10,6 +10,9 @@ improve_placement
 # Ideal clocks at the slow corner, wires estimated from the placement
 model_tree_latency
 estimate_parasitics -placement
+if {[info exists place(electrical_repair)] && $place(electrical_repair)} {
+  repair_electrical
+}
 repair_timing -setup -setup_margin $place(setup_margin) -skip_pin_swap
 detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose

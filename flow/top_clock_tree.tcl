@@ -374,6 +374,9 @@ report_clock_arrivals $reports/latency_tree.rpt
 # Hold repair pads the port inputs by up to 150 ps at SS, and a setup repair
 # ahead of it would leave those paths short, so setup is repaired again after
 # it with the pads kept.
+if {[info exists cts(electrical_repair)] && $cts(electrical_repair)} {
+  repair_electrical
+}
 set_dont_use $tech::hold_cells
 repair_timing -setup -setup_margin $cts(setup_margin) -skip_pin_swap
 unset_dont_use $tech::hold_cells
