@@ -18,9 +18,10 @@ SDC_SUFFIX := $(if $(filter 900,$(GRADE)),_900)
 TOP_DESIGN := $(if $(GRADE),designs/petrel_mrc$(GRADE_SUFFIX).json,design.json)
 SLICE_DESIGN := designs/mrc_slice$(GRADE_SUFFIX).json
 
-# The sign-off command keeps each configuration's runs in build/signoff, in a folder named after
-# the file, for every grade.
-SIGNOFF_RUNS := build/signoff
+# A run made by hand keeps its folder in build/signoff, named after the configuration. The whole
+# runs of make signoff go to $(BUILD)/signoff_runs, which the project's own checks read, so that a
+# run made by hand meanwhile cannot empty a folder that those checks still read.
+SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_SLICE := mrc_slice$(GRADE_SUFFIX)
 SIGNOFF_TOP := petrel_mrc$(GRADE_SUFFIX)
 
@@ -55,8 +56,7 @@ mutants:
 	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml --only mutants,coverage -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants
 
 clean:
-	rm -rf $(BUILD)/mrc_slice $(BUILD)/petrel_mrc $(BUILD)/tech $(BUILD)/signoff \
-	  $(if $(GRADE),$(SIGNOFF_RUNS)/$(SIGNOFF_SLICE) $(SIGNOFF_RUNS)/$(SIGNOFF_TOP))
+	rm -rf $(BUILD)/mrc_slice $(BUILD)/petrel_mrc $(BUILD)/tech $(SIGNOFF_RUNS)
 
 # LANDING CHECKS
 ci:
@@ -100,13 +100,29 @@ check-release-fails:
 	  && echo "check-release-fails: failed as it must" || { echo "check-release-fails: the changed checksum was not caught"; exit 1; }
 
 # FULL SIGN-OFF
-# The released layouts from their commit, with their checksums. Each step runs even if an earlier
-# one failed, and the make fails if any did.
+# For the main product, the released layouts from their commit with their checksums. For the
+# derivative, both levels from the RTL to GDS, the sign-off command on the slice (whose pass the
+# top's levels check needs) and on the top, then the project's own checks. Each step runs even if
+# an earlier one failed, and the make fails if any did.
+NARROW_CHECKS := check-floorplan flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells check-spares \
+    correlation-slice correlation-top
+
 signoff:
+ifeq ($(GRADE),narrow)
+	@status=0; \
+	$(MAKE) final-slice views-slice final-top || status=1; \
+	$(SIGNOFF) run signoff/$(SIGNOFF_SLICE).toml --out $(SIGNOFF_RUNS)/$(SIGNOFF_SLICE) || status=1; \
+	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml --out $(SIGNOFF_RUNS)/$(SIGNOFF_TOP) -D runs=$(SIGNOFF_RUNS) || status=1; \
+	for check in $(NARROW_CHECKS); do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+else
 	@status=0; \
 	$(MAKE) release-signoff || status=1; \
 	$(MAKE) check-release || status=1; \
 	exit $$status
+endif
 
 # The test inputs must be the model's own output. The floorplan check's sed script sits among the
 # cases but is written by hand, so it is left out of the comparison.

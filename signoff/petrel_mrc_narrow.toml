@@ -1,6 +1,11 @@
 include = ["signoff/petrel_mrc_narrow.limits.toml", "signoff/petrel_mrc_narrow_power.toml"]
 design = "designs/petrel_mrc_narrow.json"
 
+# Whole runs of make signoff-narrow keep their folders apart from runs made by hand, so that
+# neither empties a folder whose files the other still reads.
+[vars]
+runs = "build/signoff"
+
 [files]
 synth = "build/narrow/petrel_mrc/synth/petrel_mrc.v"
 def = "build/narrow/petrel_mrc/final/petrel_mrc.def"
@@ -22,7 +27,7 @@ name = "mrc_slice"
 lef = "build/narrow/mrc_slice/views/mrc_slice.lef"
 gds = "build/narrow/mrc_slice/final/mrc_slice.gds"
 lib = { slow = "build/narrow/mrc_slice/views/mrc_slice_slow.lib", typical = "build/narrow/mrc_slice/views/mrc_slice_typical.lib", fast = "build/narrow/mrc_slice/views/mrc_slice_fast.lib" }
-report = "build/signoff/mrc_slice_narrow/report.json"
+report = "$runs/mrc_slice_narrow/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
