@@ -110,13 +110,10 @@ $(CHECK_RESET)/files.f: $(TOP_DESIGN)
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(TOP_DESIGN)"))["files"]))' > $@
 
-# With the metal ECO built, the RTL is its patched copy.
-CHECK_RESET_DESIGN = $(if $(TOP_LAST_METAL),$(METAL_DESIGN),$(TOP_DESIGN))
-
 reset-x-rtl: $(CHECK_RESET)/files.f
-	@echo "reset-x-rtl: RTL of $(CHECK_RESET_DESIGN)"
-	$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(CHECK_RESET_DESIGN)"))["files"]))' > $(CHECK_RESET)/rtl_files.f
-	$(call check_sim,reset-x-rtl,$(CHECK_RESET)/rtl.log,RESET-X,--top reset_x_tb -f $(CHECK_RESET)/rtl_files.f $(CHECK_RESET_FILES))
+	@echo "reset-x-rtl: RTL of $(TOP_DESIGN)"
+	$(call check_sim,reset-x-rtl,$(CHECK_RESET)/rtl.log,RESET-X,--top reset_x_tb $(call define_options,$(TOP_DEFINES)) \
+	  -f $(CHECK_RESET)/files.f $(CHECK_RESET_FILES))
 
 reset-x-slice: scan-netlist-slice
 	$(call check_sim,reset-x-slice,$(CHECK_RESET)/slice.log,RESET-X,--top reset_x_slice_tb tests/reset/reset_x_slice_tb.sv \
@@ -130,7 +127,7 @@ reset-x-fails: $(CHECK_RESET)/files.f
 	sed 's|^rtl/mrc_response_queue.sv$$|$(CHECK_RESET)/fails/mrc_response_queue.sv|' $(CHECK_RESET)/files.f > $(CHECK_RESET)/fails/files.f
 	@! cmp -s $(CHECK_RESET)/files.f $(CHECK_RESET)/fails/files.f || { echo "reset-x-fails: the file list names no response queue"; exit 1; }
 	$(call check_sim_fails,reset-x-fails,$(CHECK_RESET)/fails/rtl.log,control output unknown: .*m_axis_tvalid x,--top reset_x_tb \
-	  -f $(CHECK_RESET)/fails/files.f $(CHECK_RESET_FILES))
+	  $(call define_options,$(TOP_DEFINES)) -f $(CHECK_RESET)/fails/files.f $(CHECK_RESET_FILES))
 
 # CELLS AND CHANNELS
 CHECK_CELL_VIEWS = --tech $(BUILD)/tech --slice-lef $(BUILD)/mrc_slice/views/mrc_slice.lef

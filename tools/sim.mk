@@ -13,4 +13,4 @@ bench-four-state: $(FOUR_STATE)/files.f
 	@test -n "$(FOUR_STATE_PERIOD)" || { echo "bench-four-state: no clock period in $(TOP_DESIGN)"; exit 1; }
 	poppy sim -f $(FOUR_STATE)/files.f $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v tb/models/fakeram_256x64.v \
-	    --top petrel_mrc_tb --seed $(SEED) +test=$(TEST) +period_ns=$(FOUR_STATE_PERIOD)
+	    $(call define_options,$(TOP_DEFINES) $(TOP_BENCH_DEFINES)) --top petrel_mrc_tb --seed $(SEED) +test=$(TEST) +period_ns=$(FOUR_STATE_PERIOD)

@@ -40,6 +40,11 @@ set rtl_options [list -top $level]
 foreach module $blackboxes {
     lappend rtl_options -blackbox $module
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend rtl_options -define $define
+    }
+}
 read_rtl {*}$rtl_options $sources
 set_register_policy keep
 set_keep_registers
