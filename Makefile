@@ -131,55 +131,25 @@ cases-check:
 	$(PYTHON) model/make_cases.py --out $(BUILD)/cases_check > /dev/null
 	diff -r -q -x floorplan_bank_flipped.sed tests/cases $(BUILD)/cases_check
 
-# ECO: RELEASE 2.1
-# Release 2.1 is a metal-only ECO of the 2.0 layouts. Its RTL, testbench and interface
-# specification are a patch on a copy of the 2.0 sources in build/eco, which serves both grades,
-# and the design files in eco/ name that copy. The mainline sources stay those of release 2.0.
-ECO_SOURCE := build/eco
-ECO_PATCH := eco/revision_2_1.patch
-ECO_COPIED := rtl model tb tests/cases doc/interface.rst
-ECO_CONFIG := signoff/$(SIGNOFF_TOP)_metal.toml
-ECO_FAULTS := $(BUILD)/eco_faults
+# PLANTED REVISION FAULTS
+# Each target writes a design file and a configuration with the locked limits into FAULT_DIR and
+# runs the design and bench checks there.
+REVISION_FAULTS := $(BUILD)/revision_faults
 
-.PHONY: eco-source model-test-eco eco-cases bench-eco mutants-eco bench-eco-fault bench-eco-old-bench
+.PHONY: revision-define-fails bench-revision-fault bench-code-gate-fault
 
-eco-source: $(ECO_SOURCE)/patched
-
-$(ECO_SOURCE)/inputs.stamp: FORCE
-	$(call content_stamp,$@,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | sort),$(ECO_COPIED))
-
-# Everything in the folder but the stamp goes first, so nothing of an older copy is left. A hunk
-# whose context lines have changed stops the make, because patch would otherwise apply it by fuzz.
-$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.stamp
-	find $(ECO_SOURCE) -mindepth 1 -maxdepth 1 ! -name inputs.stamp -exec rm -rf {} +
-	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 -s -F 0 -d $(ECO_SOURCE) < $(ECO_PATCH)
-	touch $@
-
-model-test-eco: $(ECO_SOURCE)/patched
-	$(PYTHON) $(ECO_SOURCE)/model/test_model.py
-
-eco-cases: $(ECO_SOURCE)/patched
-	rm -rf $(ECO_SOURCE)/cases_check
-	$(PYTHON) $(ECO_SOURCE)/model/make_cases.py --out $(ECO_SOURCE)/cases_check > /dev/null
-	diff -r -q -x floorplan_bank_flipped.sed $(ECO_SOURCE)/tests/cases $(ECO_SOURCE)/cases_check
-
-bench-eco: $(ECO_SOURCE)/patched
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_eco
-
-mutants-eco: $(ECO_SOURCE)/patched
-	$(SIGNOFF) run $(ECO_CONFIG) --only mutants,coverage -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants_eco
-
-# PLANTED FAULTS OF RELEASE 2.1
-# Each target writes a design file and a configuration with the locked limits into FAULT_DIR, runs
-# the bench check there, and passes only when the design check passes and every run of the design
-# file stops on FAULT_MESSAGE. A run stops at its first failure, so its one BENCH FAIL line is read.
-define fault_bench
+define fault_run
 	printf '%s\n' 'include = ["signoff/petrel_mrc$(GRADE_SUFFIX).limits.toml"]' 'design = "$(FAULT_DIR)/petrel_mrc.json"' \
 	  '' '[[macro]]' 'name = "fakeram_256x64"' '' '[[macro]]' 'name = "mrc_slice"' > $(FAULT_DIR)/petrel_mrc_fault.toml
 	$(SIGNOFF) run $(FAULT_DIR)/petrel_mrc_fault.toml --only lock,design,bench --out $(FAULT_DIR)/bench \
 	  > $(FAULT_DIR)/signoff.log 2>&1 || true
 	@cat $(FAULT_DIR)/signoff.log
+endef
+
+# A bench fault passes only when the design check passes and every run of the design file stops on
+# FAULT_MESSAGE. A run stops at its first failure, so its one BENCH FAIL line is read.
+define fault_bench
+	$(fault_run)
 	@grep -q '^PASS  design' $(FAULT_DIR)/signoff.log || { echo "$@: the copy did not pass the design check"; exit 1; }
 	@grep -q '^FAIL  bench' $(FAULT_DIR)/signoff.log || { echo "$@: the bench did not fail"; exit 1; }
 	@expected=$$($(PYTHON) -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
@@ -190,36 +160,49 @@ define fault_bench
 	test $$runs -eq $$expected && test $$caught -eq $$runs
 endef
 
-# The 2.1 RTL with the response queue's code gate taken out, which gives 2.0's revision in every
-# response of kind 0x89, against the 2.1 bench
-bench-eco-fault: FAULT_DIR := $(ECO_FAULTS)/code_gate
-bench-eco-fault: FAULT_MESSAGE := revision 21, expected 00
-bench-eco-fault: $(ECO_SOURCE)/patched
+# The top's design file without MRC_REVISION must stop the build on the undefined macro.
+revision-define-fails: FAULT_DIR := $(REVISION_FAULTS)/no_define
+revision-define-fails:
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
-	cp -r $(ECO_SOURCE)/rtl $(FAULT_DIR)/rtl
-	sed -i 's/ && parser_code\[2:0\] == CODE_OK\[2:0\])/)/' $(FAULT_DIR)/rtl/mrc_response_queue.sv
-	@if cmp -s $(ECO_SOURCE)/rtl/mrc_response_queue.sv $(FAULT_DIR)/rtl/mrc_response_queue.sv; then \
-	  echo "$@: the edit left the copy of mrc_response_queue.sv unchanged"; exit 1; \
+	sed '/"MRC_REVISION":/d' $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
+	@if cmp -s $(TOP_DESIGN) $(FAULT_DIR)/petrel_mrc.json || grep -q MRC_REVISION $(FAULT_DIR)/petrel_mrc.json; then \
+	  echo "$@: the copy still defines MRC_REVISION"; exit 1; \
 	fi
-	sed 's#"$(ECO_SOURCE)/rtl/#"$(FAULT_DIR)/rtl/#' eco/petrel_mrc$(GRADE_SUFFIX).json > $(FAULT_DIR)/petrel_mrc.json
-	@if grep -q '"$(ECO_SOURCE)/rtl/' $(FAULT_DIR)/petrel_mrc.json || \
-	  ! grep -q '"$(FAULT_DIR)/rtl/mrc_response_queue.sv"' $(FAULT_DIR)/petrel_mrc.json; then \
-	  echo "$@: the design file does not name the copied RTL"; exit 1; \
-	fi
+	$(fault_run)
+	@grep -q '^SIGNOFF FAIL' $(FAULT_DIR)/signoff.log || { echo "$@: the run did not fail"; exit 1; }
+	@grep -Eq '^(FAIL|ERROR) +design ' $(FAULT_DIR)/signoff.log || { echo "$@: the design check did not fail"; exit 1; }
+	@grep -Eq 'not defined: .*MRC_REVISION' $(FAULT_DIR)/signoff.log \
+	  && echo "$@: the build stopped on the undefined MRC_REVISION, as it must" \
+	  || { echo "$@: no check names the undefined MRC_REVISION"; exit 1; }
+
+# The bench told to expect 0x22 from the design file against the RTL's 0x21
+bench-revision-fault: FAULT_DIR := $(REVISION_FAULTS)/bench_define
+bench-revision-fault: FAULT_MESSAGE := revision 21, expected 22
+bench-revision-fault:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	sed "s/\"EXPECTED_REVISION\": \"8'h21\"/\"EXPECTED_REVISION\": \"8'h22\"/" $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
+	@grep -q "\"MRC_REVISION\": \"8'h21\"" $(FAULT_DIR)/petrel_mrc.json && grep -q "\"EXPECTED_REVISION\": \"8'h22\"" $(FAULT_DIR)/petrel_mrc.json \
+	  || { echo "$@: the copy does not give the RTL 8'h21 and the bench 8'h22"; exit 1; }
 	$(fault_bench)
 
-# The 2.0 bench, cases and runs against the 2.1 RTL
-bench-eco-old-bench: FAULT_DIR := $(ECO_FAULTS)/old_bench
-bench-eco-old-bench: FAULT_MESSAGE := revision 21, expected 20
-bench-eco-old-bench: $(ECO_SOURCE)/patched
+# Release 2.0's select, with the response queue's code gate taken out, so every response of kind
+# 0x89 carries the revision
+bench-code-gate-fault: FAULT_DIR := $(REVISION_FAULTS)/code_gate
+bench-code-gate-fault: FAULT_MESSAGE := revision 21, expected 00
+bench-code-gate-fault:
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
-	sed 's#"rtl/#"$(ECO_SOURCE)/rtl/#' $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
+	cp -r rtl $(FAULT_DIR)/rtl
+	sed -i 's/ && parser_code\[2:0\] == CODE_OK\[2:0\])/)/' $(FAULT_DIR)/rtl/mrc_response_queue.sv
+	@if cmp -s rtl/mrc_response_queue.sv $(FAULT_DIR)/rtl/mrc_response_queue.sv; then \
+	  echo "$@: the edit left the copy of mrc_response_queue.sv unchanged"; exit 1; \
+	fi
+	sed 's#"rtl/#"$(FAULT_DIR)/rtl/#' $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
 	@if grep -q '"rtl/' $(FAULT_DIR)/petrel_mrc.json || \
-	  ! grep -q '"$(ECO_SOURCE)/rtl/mrc_revision.sv"' $(FAULT_DIR)/petrel_mrc.json || \
-	  ! grep -q '"tb/petrel_mrc_tb.sv"' $(FAULT_DIR)/petrel_mrc.json; then \
-	  echo "$@: the design file does not name the patched RTL and the mainline bench"; exit 1; \
+	  ! grep -q '"$(FAULT_DIR)/rtl/mrc_response_queue.sv"' $(FAULT_DIR)/petrel_mrc.json; then \
+	  echo "$@: the design file does not name the copied RTL"; exit 1; \
 	fi
 	$(fault_bench)
 
@@ -231,38 +214,3 @@ bench-eco-old-bench: $(ECO_SOURCE)/patched
 
 %-narrow:
 	$(MAKE) GRADE=narrow $*
-
-# PLANTED FAULT: REVISION BIT
-# A copy of the RTL with bit 8 of the STATUS revision moved to its other tie cell (0x21) must fail
-# the bench on the revision check. The copy's design file names the copied RTL and the same bench,
-# and its configuration includes the locked limits as the top's does.
-REVISION_FAULT := build/revision_fault
-
-.PHONY: bench-revision-fault
-
-bench-revision-fault:
-	rm -rf $(REVISION_FAULT)
-	mkdir -p $(REVISION_FAULT)
-	cp -r rtl $(REVISION_FAULT)/rtl
-	sed -i "s/REVISION = 8'h20;/REVISION = 8'h21;/" $(REVISION_FAULT)/rtl/mrc_revision.sv
-	@if cmp -s rtl/mrc_revision.sv $(REVISION_FAULT)/rtl/mrc_revision.sv; then \
-	  echo "bench-revision-fault: the edit left the copy of mrc_revision.sv unchanged"; exit 1; \
-	fi
-	sed 's#"rtl/#"$(REVISION_FAULT)/rtl/#' design.json > $(REVISION_FAULT)/petrel_mrc.json
-	@if grep -q '"rtl/' $(REVISION_FAULT)/petrel_mrc.json || ! grep -q '"$(REVISION_FAULT)/rtl/mrc_revision.sv"' $(REVISION_FAULT)/petrel_mrc.json; then \
-	  echo "bench-revision-fault: the design file does not name the copied RTL"; exit 1; \
-	fi
-	printf '%s\n' 'include = ["signoff/petrel_mrc.limits.toml"]' 'design = "$(REVISION_FAULT)/petrel_mrc.json"' \
-	  '' '[[macro]]' 'name = "fakeram_256x64"' '' '[[macro]]' 'name = "mrc_slice"' \
-	  > $(REVISION_FAULT)/petrel_mrc_revision_fault.toml
-	$(SIGNOFF) run $(REVISION_FAULT)/petrel_mrc_revision_fault.toml --only lock,design,bench \
-	  --out $(REVISION_FAULT)/bench > $(REVISION_FAULT)/signoff.log 2>&1 || true
-	@cat $(REVISION_FAULT)/signoff.log
-	@grep -q '^PASS  design' $(REVISION_FAULT)/signoff.log || \
-	  { echo "bench-revision-fault: the copy did not pass the design check"; exit 1; }
-	@grep -q '^FAIL  bench' $(REVISION_FAULT)/signoff.log || \
-	  { echo "bench-revision-fault: the bench did not fail on the fault"; exit 1; }
-	@runs=$$(ls $(REVISION_FAULT)/bench/bench/run.*.log | wc -l); \
-	caught=$$(grep -l 'BENCH FAIL .*revision 21, expected 20' $(REVISION_FAULT)/bench/bench/run.*.log | wc -l); \
-	echo "bench-revision-fault: $$caught of $$runs runs failed on the revision"; \
-	test $$runs -gt 0 && test $$caught -eq $$runs

@@ -17,6 +17,9 @@
     "rtl/mrc_slice.sv"
   ],
   "inc": [],
+  "defines": {
+    "MRC_REVISION": "8'h21"
+  },
   "clocks": [
     {
       "port": "clk",
@@ -53,6 +56,9 @@
       "tb/petrel_mrc_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "EXPECTED_REVISION": "8'h21"
+    },
     "data": [
       "tests/cases"
     ],
@@ -64,7 +70,9 @@
       "+test=packets",
       "+test=resets",
       "+test=late_reset +seed=1",
-      "+test=both_resets +seed=2"
+      "+test=both_resets +seed=2",
+      "+test=low_rail",
+      "+test=revision"
     ],
     "instance": "dut.u_slice_0"
   },

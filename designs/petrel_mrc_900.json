@@ -35,6 +35,9 @@
     "rtl/petrel_mrc.sv"
   ],
   "inc": [],
+  "defines": {
+    "MRC_REVISION": "8'h21"
+  },
   "clocks": [
     {
       "port": "clk",
@@ -65,6 +68,9 @@
       "tb/petrel_mrc_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "EXPECTED_REVISION": "8'h21"
+    },
     "data": [
       "tests/cases"
     ],
@@ -77,7 +83,8 @@
       "+test=resets",
       "+test=late_reset +seed=1",
       "+test=both_resets +seed=2",
-      "+test=low_rail"
+      "+test=low_rail",
+      "+test=revision"
     ]
   },
   "spec": "doc/plan.rst",

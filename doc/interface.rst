@@ -101,12 +101,14 @@ bits     field
 47       capture armed or active
 32       pass running (from ADAPT or COMBINE acceptance to its response)
 27:16    capture end: sample words written to the banks (0 to 3,584)
-15:8     kind 0x89 (STATUS) only: design revision, major in 15:12 and minor in 11:8 (see Releases)
+15:8     STATUS with code OK only: design revision, major in 15:12 and minor in 11:8 (see Releases)
 1:0      capture end: read index
 =======  ==========================================================================
 
 Other bits are zero. After a READ_TAPS response with code OK, ten words follow in the LOAD_TAPS layout, each tap sign-extended to 16 bits.
-The revision goes with the kind, not the code, so the BAD_OPCODE response to an unknown opcode whose bits 5:0 are 9 (0x49, 0x89, 0xC9) carries it too.
+Only a STATUS response with code OK carries the revision.
+The BAD_OPCODE response to an unknown opcode whose bits 5:0 are 9 (0x49, 0x89, 0xC9) and the LENGTH response to a STATUS packet of two or more words have the STATUS kind, but bits 15:8 are zero in them as in every other response and event.
+Release 2.0 put the revision into every response of kind 0x89, whatever its code.
 The flags show the state after the response or event has taken effect: a CAPTURE response shows the capture armed, ADAPT and COMBINE responses show no pass running, and the pass-end event, whose code is always OK, shows the pass still running.
 
 =====  ==============  =====================================================================
@@ -222,14 +224,15 @@ Releases
 All releases have the same ports and packets.
 They differ in the detector output and in the revision that STATUS returns:
 
-=======  ==========================================================  =========
+=======  ==========================================================  ====================================
 release  ``det_data``                                                bits 15:8
-=======  ==========================================================  =========
+=======  ==========================================================  ====================================
 1.0      rounded sum, can be -128 (0x80)                             0x00
 1.0.1    as 1.0                                                      0x00
 1.1      as 1.0 (the 900 MHz grade)                                  0x00
 1.2      limited to -127..127 by an ECO on the 1.x layouts           0x00
-2.0      limited to -127..127 in the RTL                             0x20
-=======  ==========================================================  =========
+2.0      limited to -127..127 in the RTL                             0x20 in every response of kind 0x89
+2.1      as 2.0 (a metal-only ECO on the 2.0 layouts)                0x21 in a STATUS with code OK only
+=======  ==========================================================  ====================================
 
 From 2.0 each revision bit is wired to one of a pair of tie cells, so a metal-only release can change the revision.

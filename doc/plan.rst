@@ -335,10 +335,10 @@ Release 2.1: a metal-only change
 --------------------------------
 
 Release 2.1 changes the release 2.0 top of each grade by metal alone, and the slices are not touched.
-The revision becomes 0x21, and bits 15:8 carry it only in a STATUS response with code OK, so that those bits of every other response stay free for error detail (interface specification of the 2.1 sources).
+The revision becomes 0x21, and bits 15:8 carry it only in a STATUS response with code OK, so that those bits of every other response stay free for error detail (interface specification).
 In the RTL that is one term: the response queue's STATUS select of bits 15:8 also needs ``parser_code[2:0] == 0``.
 The parser's codes all fit in bits 2:0, and its upper code flops hold zero from the first header on, so three bits decide it.
-The RTL change is a patch on a copy of the 2.0 sources (``eco/revision_2_1.patch``), so the project still builds release 2.0 byte for byte and then changes it.
+The RTL change was first made on a copy of the 2.0 sources, so that the project could still build release 2.0 byte for byte, and the mainline sources now hold it.
 
 In both grades' netlists the select is the output of one AND3, which drives a buffer tree into the 24 entry bits 15:8 of the queue, and the code flops give QN, so
 

@@ -8,6 +8,7 @@ Every run is self-checking. It ends with ``BENCH PASS``, or stops at the first m
 
 The bench follows the sign-off rules for a top-level bench.
 It instantiates the design once as ``dut``, overrides no parameter, makes no hierarchical reference, uses no DPI and writes no file.
+The revision it expects is its own define, ``EXPECTED_REVISION``, set in the bench entry of the design file, and it never reads the RTL's ``MRC_REVISION``.
 It reads the cases under ``tests/cases`` with ``$readmemh``, and a short or missing case file stops the run.
 Each run has a watchdog of 120 to 250 us of simulated time.
 
@@ -66,8 +67,8 @@ responses and events                   kind, code, read index, tlast on the last
                                        ``tvalid`` low; the pass-end event before the ADAPT response; the capture
                                        end before the ABORT response
 flags                                  every STATUS response against the bench's copy of the flags
-revision                               bits 15:8 of every response of kind 0x89 equal to 0x20, whatever its
-                                       code
+revision                               bits 15:8 of every STATUS response with code OK equal to
+                                       ``EXPECTED_REVISION``, and zero in every other response and event
 detector range                         no sample of 0x80 in any beat taken, checked before the comparison with
                                        the model, in every run and every COMBINE
 capture end                            OK with 3,584 words; CHANNEL_RESET from ``ch_rst_n`` alone with exactly
@@ -126,7 +127,7 @@ run                               what it checks                                
                                   ``weight_bits_3``, ``read1_alone`` to ``read3_alone``).
 ``+test=packets``                 Every NOT_READY case, unknown opcodes from 0x00 to 0xFF in packets of one  S3, response
                                   to four words and one whose last word is a READ_TAPS header, opcode 0x49   codes
-                                  (answered with STATUS's kind, so with the revision), LOAD_TAPS
+                                  (answered with STATUS's kind, but without the revision), LOAD_TAPS
                                   cut short and one word long (the taps written are read back, and the word
                                   at the error is new taps, which must not be written), LOAD_TAPS and
                                   LOAD_DECISIONS headers alone with tlast (nothing written, track not
@@ -179,6 +180,11 @@ run                               what it checks                                
                                   -127.496, and 5,284 outputs are -127 only through the limit. Toggling
                                   passes raised samples through the skid word as well as the output
                                   register.
+``+test=revision``                Every packet answered with STATUS's kind (opcodes 0x49, 0x89 and 0xC9 in   revision
+                                  packets of one to three words, a STATUS with tlast one word late and a
+                                  STATUS) after the power-on reset, behind a held ``m_axis_tready``, with a
+                                  capture armed and after a core reset. The other runs send the same
+                                  packets once more after their last check.
 ================================  =========================================================================  ==============
 
 Together the two late-reset runs put the channel reset in each of the eight channel cycles of the last three words (samples 35,810 to 35,839).
@@ -242,14 +248,16 @@ For our own runs we build with Verilator directly in ``build/bench/``:
 .. code-block:: sh
 
    verilator --binary --timing -j 4 -Wno-fatal --Mdir build/bench/obj \
+       -DMRC_REVISION=8\'h21 -DEXPECTED_REVISION=8\'h21 \
        -f build/bench/files.f --top-module petrel_mrc_tb
    ./build/bench/obj/Vpetrel_mrc_tb +test=workload +period_ns=1.25
 
 ``files.f`` lists ``rtl/mrc_pkg.sv``, the other RTL files, models of the kit's clock gate and SRAM, and ``tb/petrel_mrc_tb.sv``.
+The two defines must take the values of the design file, and the RTL does not build without ``MRC_REVISION``.
 The kit's SRAM model ORs a write into the old word, and the bench rewrites bank words (repeated captures and decision loads), so local runs need a model with a plain write, as sign-off uses.
 We keep such models in the build folder only.
 ``+trace`` prints every word taken on ``s_axis`` and ``m_axis``.
-The four-state simulator runs the same files through ``make bench-four-state TEST=NAME`` (tools/sim.mk).
+The four-state simulator runs the same files, with the design file's defines, through ``make bench-four-state TEST=NAME`` (tools/sim.mk).
 
 The cases must be generated at the package's POSITIONS, because the adapted taps and the outputs that follow from them depend on it.
 With stale cases the adaptation checks fail at the first READ_TAPS.
@@ -490,14 +498,15 @@ Revision
 --------
 
 STATUS responses carry the design revision in bits 15:8 (interface specification, section Response and event packets).
-The bench checks these bits against 0x20 in every response of kind 0x89, and every other spare bit against zero as before.
-Every run offers a STATUS in the first cycle after ``rst_n`` rises, so all eight runs check the revision.
-``packets`` also checks it while a final pass and an adaptation pass run and in the BAD_OPCODE response to opcode 0x49, ``resets`` after every core reset, and ``low_rail`` in mid-output.
+This section records release 2.0's checks, and Release 2.1 below gives the checks of the current sources.
+The release 2.0 bench checked these bits against 0x20 in every response of kind 0x89, and every other spare bit against zero as before.
+Every run offers a STATUS in the first cycle after ``rst_n`` rises, so all eight runs checked the revision.
+``packets`` also checked it while a final pass and an adaptation pass run and in the BAD_OPCODE response to opcode 0x49, ``resets`` after every core reset, and ``low_rail`` in mid-output.
 
-``make bench-revision-fault`` plants the fault that a wrong metal edit would make.
-It copies the RTL to ``build/revision_fault``, moves bit 8 to its other tie cell (``REVISION`` 0x21), and runs sign-off's bench check on a design file that names the copy.
-The target passes only when the design check passes, the bench check fails and every run stops on the revision.
-It stops with an error when the edit leaves the copy unchanged.
+Release 2.0's ``make bench-revision-fault`` planted the fault that a wrong metal edit would make.
+It copied the RTL to ``build/revision_fault``, moved bit 8 to its other tie cell (``REVISION`` 0x21), and ran sign-off's bench check on a design file that named the copy.
+The target passed only when the design check passed, the bench check failed and every run stopped on the revision.
+It stopped with an error when the edit left the copy unchanged.
 The target passed, with all eight runs stopped at the first STATUS:
 
 .. code-block:: text
@@ -578,38 +587,57 @@ Release 2.1
 Release 2.1 is a metal-only ECO of the release 2.0 layouts.
 The revision reads 0x21, and only a STATUS response with code OK carries it (interface specification, sections Response and event packets and Releases).
 The BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words keep STATUS's kind but have zero in bits 15:8.
-The mainline sources stay those of release 2.0.
-``make eco-source`` copies them to ``build/eco`` and applies ``eco/revision_2_1.patch`` there, which changes the revision cells, the response queue's revision select, this bench and the interface specification.
-The design files ``eco/petrel_mrc.json`` and ``eco/petrel_mrc_900.json`` name the copy, and the metal ECO's sign-off configurations read them.
-The patch changes no model file and no case. On the copy, ``make model-test-eco`` passed 12 of 12 tests and ``make eco-cases`` found the cases equal to the model's output.
 
-The 2.1 bench differs from the 2.0 bench in these points:
+The mainline sources hold release 2.1's function.
+For the release, the RTL, this bench and the interface specification were a patch on a copy of the 2.0 sources, which changed the revision cells, the response queue's revision select, the bench and the specification, and the metal ECO's design files named that copy.
+The patch has since been applied to the mainline sources and removed, together with the copy and its make targets, and releases 2.0 and 2.1 are rebuilt from release 2.1's own commit.
+The patch changed no model file and no case, and on the copy the model passed 12 of 12 tests and the cases equalled the model's output.
 
-- It reads the cases from ``build/eco/tests/cases``.
-- It expects revision 0x21, and only in a response of kind 0x89 with code OK. Every other response and event must have zero in bits 15:8, and a word that breaks this stops the run with ``revision NN, expected 00 outside an OK STATUS`` before the spare-bit check.
+The bench differs from the 2.0 bench in these points:
+
+- It expects the revision of its own define ``EXPECTED_REVISION`` (see Revision define), and only in a response of kind 0x89 with code OK. Every other response and event must have zero in bits 15:8, and a word that breaks this stops the run with ``revision NN, expected 00 outside an OK STATUS`` before the spare-bit check.
 - A new job sends every packet that is answered with STATUS's kind before it takes the first answer: opcodes 0x49, 0x89 and 0xC9 in packets of one, two and three words (BAD_OPCODE), a STATUS with tlast one word late (LENGTH) and a STATUS (OK, flags checked).
 - Every run sends these packets once more after its last check, so all nine runs check both the revision and its absence. They come after the run's own sequence, which keeps the random sequence of the 2.0 runs unchanged up to there.
 - The new run ``+test=revision`` sends them after the power-on reset, behind a held ``m_axis_tready`` (the first four answers fill the output register and the queue, so the parser holds the fifth), with a capture armed and then aborted, and after a core reset.
 
-We compared the two benches line by line in the patch's removed lines, and also counted every line of the 2.0 bench in the 2.1 bench.
-Both show the same four lines missing, and the patch adds 84:
+We compared the two benches line by line.
+Three lines of the 2.0 bench are gone, and 83 are added:
 
 ==============================================  ===================================================
-2.0 line                                        2.1
+2.0 line                                        now
 ==============================================  ===================================================
-``CASES = "tests/cases"``                       ``"build/eco/tests/cases"``
-``REVISION = 8'h20``                            ``8'h21``
+``REVISION = 8'h20``                            the ``EXPECTED_REVISION`` define
 revision expected when the kind is 0x89         when kind and code are 0x89 and OK, with zero
                                                 required in every other word
 comment on opcode 0x49                          says its response carries no revision
 ==============================================  ===================================================
 
+The patched copy also read its cases from the copy's folder. The bench reads ``tests/cases`` again, as release 2.0's did.
+
 No watchdog, wait limit, count or accepted code changed, so no check was removed or widened.
+
+Revision define
+~~~~~~~~~~~~~~~
+
+The revision is a define of each design file, because sign-off's bench overrides no parameter and a design file can give only defines.
+The RTL and the bench each read their own:
+
+=====================  ==================================  =========================================
+define                 set in                              read by
+=====================  ==================================  =========================================
+``MRC_REVISION``       the design file's ``defines``       ``mrc_revision``, which has no default
+``EXPECTED_REVISION``  the ``defines`` of its bench entry  the bench alone
+=====================  ==================================  =========================================
+
+Every design file sets both to ``8'h21``: the top's at 800 MHz, at 900 MHz and for the narrow derivative, and the slice's three, whose bench builds the top's RTL around the slice.
+A design file without ``MRC_REVISION`` stops every build of the RTL.
+Sign-off passes the design file's defines to each build it makes, and synthesis, the equivalence reference and the four-state runs of the bench and of the reset check take them from the same design file.
+Because the bench never reads ``MRC_REVISION``, a revision changed in the RTL or in its define alone fails against the bench's own define.
 
 Runs
 ~~~~
 
-Sign-off's bench check of the metal ECO's configurations passed all nine runs at both grades (``make bench-eco`` and ``make bench-eco-900``, ``--out build/signoff/bench_eco`` and ``build/900/signoff/bench_eco``), with ``pass_cycles`` 1,159 and ``output_cycles`` 8,960 as before.
+On the patched copy, sign-off's bench check of the metal ECO's configurations passed all nine runs at both grades, with ``pass_cycles`` 1,159 and ``output_cycles`` 8,960 as before.
 Each 2.0 run takes 68 cycles more for the packets at its end (``packets`` 67).
 The times are the CPU seconds of each run, at a load average below 8:
 
@@ -628,54 +656,88 @@ run                              cycles 800  cycles 900  time 800  time 900
 total                            722,200     767,161     28.4      29.7
 ===============================  ==========  ==========  ========  ========
 
-All nine runs also passed at 800 MHz under the four-state simulator (``make bench-four-state TOP_DESIGN=eco/petrel_mrc.json``), with no assertion errors.
+On the mainline sources, sign-off's bench check (``--only lock,design,bench``, on four cores) passed all nine runs of every design file, with the copy's cycles at both grades and ``pass_cycles`` 1,159 and ``output_cycles`` 8,960 again.
+The slice's design files gained ``low_rail`` and ``revision``, so both levels now run the same nine.
+The load average of the shared machine was 12 to 29 during these runs, and ``rtl_simulation_s`` followed it:
+
+========================  ========================  ======  ====================
+design file               make target               runs    ``rtl_simulation_s``
+========================  ========================  ======  ====================
+top, 800 MHz              ``bench``                 9 of 9  34.3
+top, 900 MHz              ``bench-900``             9 of 9  38.4
+top, narrow derivative    ``bench-narrow``          9 of 9  42.5, then 40.0
+slice, 800 MHz            ``bench-slice``           9 of 9  30.5
+slice, 900 MHz            ``bench-slice-900``       9 of 9  31.5
+slice, narrow derivative  ``bench-slice-narrow``    9 of 9  34.6
+========================  ========================  ======  ====================
+
+The first run of the narrow top, and two later runs of the 800 MHz top with the same cycles (42.3 and 44.3 s), took over the 40 s that sign-off notes, at a load average of 20 to 29.
+With the cycles unchanged from the copy's 28.4 s at low load, we take the excess to be the machine's load.
+
+All nine runs also passed at 800 MHz under the four-state simulator (``make bench-four-state``), with the design file's defines and no assertion errors, and so did the reset check from all-X (``make reset-x-rtl``).
 That target hands its seed to the simulator, not to the bench, so ``both_resets`` ran there with the bench's seed 1 and not 2.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-Two make targets plant the faults of a wrong release.
-Each runs sign-off's bench check on a design file of its own under ``build/eco_faults`` and passes only when the design check passes and every run of that design file stops with the expected message.
+Three make targets plant revision faults in the mainline sources.
+Each writes a design file and a configuration with the locked limits under ``build/revision_faults`` (``build/GRADE/revision_faults`` for the other grades) and runs sign-off's design and bench checks there.
+A bench fault passes only when the design check passes and every run of its design file stops with the expected message.
 
-=======================  =====================================  ===========  ==========================================
-target                   fault                                  runs caught  first failure
-=======================  =====================================  ===========  ==========================================
-``bench-eco-fault``      the 2.1 RTL without the code gate, so  9 of 9       ``revision 21, expected 00 outside an OK
-                         0x49, 0x89 and 0xC9 and a long STATUS               STATUS`` at opcode 0x49, in ``packets``
-                         carry the revision as in 2.0                        within its own sequence and in the other
-                                                                             eight in the new packets
-``bench-eco-old-bench``  the 2.0 bench, cases and runs on the   8 of 8       ``STATUS offered as rst_n rose: revision
-                         2.1 RTL                                             21, expected 20``
-=======================  =====================================  ===========  ==========================================
+===========================  =====================================  ===========  ==========================================
+target                       fault                                  runs caught  first failure
+===========================  =====================================  ===========  ==========================================
+``revision-define-fails``    the top's design file without          design and   the undefined macro ``MRC_REVISION``, in
+                             ``MRC_REVISION``                       bench        both checks' builds of the RTL
+                                                                    checks
+``bench-revision-fault``     ``EXPECTED_REVISION`` 8'h22 against    9 of 9       ``STATUS offered as rst_n rose: revision
+                             the RTL's 8'h21                                     21, expected 22``
+``bench-code-gate-fault``    release 2.0's select: a copy of the    9 of 9       ``revision 21, expected 00 outside an OK
+                             RTL without the response queue's code               STATUS`` at opcode 0x49, in ``packets``
+                             gate, so 0x49, 0x89 and 0xC9 and a                  within its own sequence, in ``revision``
+                             long STATUS carry the revision                      after the power-on reset, and in the
+                                                                                 other seven in the packets at their end
+===========================  =====================================  ===========  ==========================================
 
 .. code-block:: text
 
-   FAIL  bench        0 of 9 items passed, 45 s
+   ERROR design       11 of 12 items passed, 4 s
+           error ports: the RTL does not elaborate: %Error: rtl/mrc_revision.sv:6:37: Define or directive not defined: '`MRC_REVISION'
+   revision-define-fails: the build stopped on the undefined MRC_REVISION, as it must
+   bench-revision-fault: 9 of 9 runs failed with "revision 21, expected 22", 9 runs in the design file
    BENCH FAIL packets: opcode 49, answered with the STATUS kind: revision 21, expected 00 outside an OK STATUS (word 8902000000002100)
-   bench-eco-fault: 9 of 9 runs failed with "revision 21, expected 00", 9 runs in the design file
+   bench-code-gate-fault: 9 of 9 runs failed with "revision 21, expected 00", 9 runs in the design file
 
-Both targets also passed at 900 MHz (``make bench-eco-fault-900`` and ``make bench-eco-old-bench-900``) with the same counts and messages.
-Every check of the two targets was seen to fail once, in copies of the Makefile.
-An edit pattern that matches nothing stopped on the unchanged copy, a design file that does not name the copy stopped before the bench, and a missing bench file failed the design check.
-With only a comment edited the bench passed and the target failed.
-With a message that no run prints the count was 0 of 9, and with one run's log removed it was 8 of 8 against the design file's 9.
-``make eco-source`` stopped on a patch whose context line had changed, which plain ``patch`` applies with fuzz 1, and ``make eco-cases`` stopped on a case file changed in a copy.
+The three targets passed with the same counts and messages at 800 MHz, at 900 MHz and for the narrow derivative (``make NAME-900`` and ``make NAME-narrow``).
+
+Release 2.1 had two planted faults on the patched copy, and release 2.0 one on its own sources:
+
+- Release 2.0's select against the 2.1 bench (``bench-eco-fault``) is now ``bench-code-gate-fault``, on a copy of the mainline RTL with the mainline bench.
+- The 2.0 bench against 2.1's revision (``bench-eco-old-bench``) is replaced by the define mismatch of ``bench-revision-fault``, because the bench no longer holds a revision of its own. A 2.0 bench would not take the design file's ``EXPECTED_REVISION`` at all.
+- Release 2.0's ``bench-revision-fault`` (bit 8 moved in a copy of the RTL) gave the RTL and the bench unequal revisions. The define mismatch does the same from the design file and keeps the name.
+
+On the copy both of release 2.1's targets passed at both grades, with 9 of 9 and 8 of 8 runs caught, and their own checks were seen to fail in copies of the Makefile.
+The checks of the new targets were seen to fail in the same way.
+An edit pattern that matches nothing stopped each target before sign-off ran (the copy still defines ``MRC_REVISION``, the copy does not give the RTL 8'h21 and the bench 8'h22, the edit left the response queue unchanged).
+With the top's design file copied unchanged, ``revision-define-fails`` reported that the run did not fail and ``bench-revision-fault`` that the bench did not fail, after all nine runs passed.
+The count of runs and messages is unchanged from the copy's targets, where it was seen to fail.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-``make mutants-eco MUTANT_CORES=8`` (``--only mutants,coverage -j 8 --out build/signoff/mutants_eco``) took 6 min 35 s of wall time, 76 s for coverage and 393 s for mutants:
+Sign-off's mutant and coverage checks of the mainline sources (``signoff run signoff/petrel_mrc.toml --only mutants,coverage -j 4 --out build/signoff/mutants_main``) took 578 s of wall time on four cores, 88 s of it for coverage and 576 s for mutants.
+The patched copy's run (``-j 8``) had taken 6 min 35 s:
 
-================  ========================  ========================  ==========
-item              release 2.1               release 2.0               bar
-================  ========================  ========================  ==========
-mutants, all      29 of 30                  29 of 30                  26 of 30
-mutants, control  20 of 20                  20 of 20                  14 of 20
-lines             99.094% (1,312 of 1,324)  99.094% (1,312 of 1,324)  90%
-branches          98.925% (644 of 651)      98.925% (644 of 651)      90%
-================  ========================  ========================  ==========
+================  ========================  ========================  ========================  ==========
+item              mainline                  release 2.1 copy          release 2.0               bar
+================  ========================  ========================  ========================  ==========
+mutants, all      29 of 30                  29 of 30                  29 of 30                  26 of 30
+mutants, control  20 of 20                  20 of 20                  20 of 20                  14 of 20
+lines             99.094% (1,312 of 1,324)  99.094% (1,312 of 1,324)  99.094% (1,312 of 1,324)  90%
+branches          98.925% (644 of 651)      98.925% (644 of 651)      98.925% (644 of 651)      90%
+================  ========================  ========================  ========================  ==========
 
-The draw is release 2.0's. Mutant 94 of the control draw was again proved equivalent and replaced, and the survivor is mutant 12, the east end's final-pass flag (see Not checked).
+The draw is release 2.0's. Mutant 94 of the control draw was again proved equivalent and replaced, and the survivor is mutant 12, the east end's final-pass flag, which no port sequence can show (see Not checked).
 Both arms of the new revision select are reached, and the lines and branches left are those listed under Coverage.
 
 Weaknesses of the release 2.1 checks:
@@ -684,3 +746,5 @@ Weaknesses of the release 2.1 checks:
 - Kind 0x89 comes only with the codes OK (0), BAD_OPCODE (2) and LENGTH (3), and bit 1 alone tells OK from both others. A select that compares bit 1 alone, or all eight bits, therefore behaves the same at the ports, and no bench can tell it from the design. We found this by reading the parser and ran no such copy.
 - The bench sees the revision through the RTL, and the metal edit only in gate-level runs of the ECO's netlist. Sign-off's gatesim check of ``petrel_mrc_metal`` ran the nine runs on the ECO's final netlist from four start states each (all ones and three random seeds), and all 36 passed, ``revision`` included (runs/, release 2.1).
 - The packets at the end of each run meet the design idle, after the run's last check. Only ``revision`` sends them with a capture armed or behind a held ``m_axis``, and no run sends them while a pass runs.
+- The planted faults act on the top's design files. A copy of the slice's design file without ``MRC_REVISION`` passed the design check and stopped the bench build on the undefined macro in one run by hand, but no target plants it.
+- On the mainline sources we ran the benches, the four-state runs, the reset check from all-X, the mutant and coverage checks, synthesis of the top and the slice's equivalence proof, the last two in folders of their own. No layout stage, gate-level run or whole sign-off run was made on them here.

@@ -97,7 +97,9 @@ module mrc_response_queue
     end else begin
       word_in[63:56] = parser_kind;
       word_in[55:48] = parser_code;
-      if (parser_kind == (KIND_RESPONSE | OP_STATUS)) begin
+      // Only code bits 2:0 are compared, as in the metal fix. The parser's codes fit in them, and its
+      // upper code flops are zero from the first header on.
+      if (parser_kind == (KIND_RESPONSE | OP_STATUS) && parser_code[2:0] == CODE_OK[2:0]) begin
         word_in[15:8] = revision;
       end
     end

@@ -1,7 +1,9 @@
 // Design revision byte, one metal-programmable tie cell pair per bit.
 module mrc_revision (output logic [7:0] revision);
 
-  localparam logic [7:0] REVISION = 8'h20;   // major 2, minor 0
+  // Major in 7:4 and minor in 3:0, from the design file's defines. There is no default, so a
+  // design file without MRC_REVISION stops the build.
+  localparam logic [7:0] REVISION = `MRC_REVISION;
 
   logic [7:0] high;
   logic [7:0] low;

@@ -9,7 +9,7 @@ module petrel_mrc_tb;
   localparam int RESET_SETTLE = 48;                   // rst_n rise to the ports taking transfers
   localparam int ARMING_CH_CYCLES = 8;
   localparam string CASES = "tests/cases";
-  localparam logic [7:0] REVISION = 8'h20;            // STATUS bits 15:8, release 2.0
+  localparam logic [7:0] REVISION = `EXPECTED_REVISION;  // STATUS bits 15:8 with code OK
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -659,10 +659,12 @@ module petrel_mrc_tb;
     logic [63:0] spare;
     spare = 64'h0000_00fe_f000_fffc;
     if (word[63:56] != KIND_CAPTURE_END) spare |= 64'h0000_0000_0fff_0003;
-    if (word[63:56] == (KIND_RESPONSE | OP_STATUS)) begin
+    if (word[63:48] == {KIND_RESPONSE | OP_STATUS, CODE_OK}) begin
       spare &= ~64'h0000_0000_0000_ff00;
       if (word[15:8] !== REVISION)
         fail($sformatf("%s: revision %02h, expected %02h (word %016h)", what, word[15:8], REVISION, word));
+    end else if (word[15:8] !== 8'h00) begin
+      fail($sformatf("%s: revision %02h, expected 00 outside an OK STATUS (word %016h)", what, word[15:8], word));
     end
     if ((word & spare) != 0) fail($sformatf("%s: word %016h sets bits that must be zero", what, word));
   endfunction
@@ -803,6 +805,7 @@ module petrel_mrc_tb;
   localparam int JOB_ADAPT = 7;
   localparam int JOB_FINISH_COMBINE = 8;
   localparam int JOB_SCENARIO = 9;
+  localparam int JOB_STATUS_KINDS = 10;
 
   int job_kind = 0;
   int job_first = 0;
@@ -976,6 +979,28 @@ module petrel_mrc_tb;
 
       JOB_SCENARIO: read_scenario(job_text);
 
+      // Every packet answered with STATUS's kind: opcodes 0x49, 0x89 and 0xC9 in packets of one to three words,
+      // a STATUS with tlast one word late and a STATUS, all sent before the first answer is taken.
+      JOB_STATUS_KINDS: begin
+        for (int i = 1; i <= 3; i++) begin
+          words.delete();
+          words.push_back(header({i[1:0], 6'h09}, '0));
+          repeat (i - 1) words.push_back(header(OP_STATUS, '0));
+          send_packet(words);
+        end
+        words.delete();
+        repeat (2) words.push_back(header(OP_STATUS, '0));
+        send_packet(words);
+        words.delete();
+        words.push_back(header(OP_STATUS, '0));
+        send_packet(words);
+        for (int i = 1; i <= 3; i++)
+          expect_response(OP_STATUS, CODE_BAD_OPCODE, $sformatf("opcode %02h %s", {i[1:0], 6'h09}, job_text), packet);
+        expect_response(OP_STATUS, CODE_LENGTH, {"STATUS with tlast one word late ", job_text}, packet);
+        expect_response(OP_STATUS, CODE_OK, {"STATUS ", job_text}, packet);
+        check_flags(packet.word, {"STATUS ", job_text});
+      end
+
       default: fail($sformatf("unknown bench job %0d", job_kind));
     endcase
     job_done = job_posted;
@@ -1016,6 +1041,10 @@ module petrel_mrc_tb;
 
   task automatic load_scenario(input string name);
     perform(JOB_SCENARIO, 0, 0, CODE_OK, name);
+  endtask
+
+  task automatic check_status_kinds(input string what);
+    perform(JOB_STATUS_KINDS, 0, 0, CODE_OK, what);
   endtask
 
   // CAPTURE
@@ -1525,7 +1554,7 @@ module petrel_mrc_tb;
     send_packet(words);
     expect_response(8'h2a, CODE_BAD_OPCODE, "opcode 2a with a READ_TAPS header as its last word", packet);
     expect_quiet("after an unknown opcode with a READ_TAPS header inside", 100);
-    // Opcode 0x49 answers with STATUS's kind, so its response carries the revision as well.
+    // Opcode 0x49 answers with STATUS's kind, but with BAD_OPCODE its response carries no revision.
     words.delete();
     words.push_back({8'h49, 56'h0});
     send_packet(words);
@@ -1996,6 +2025,48 @@ module petrel_mrc_tb;
     expect_quiet("after both resets", 200);
   endtask
 
+  // The packets answered with STATUS's kind after the power-on reset, behind a held m_axis, with a capture
+  // armed and after a core reset. Every run sends them once more at its end.
+  task automatic run_revision();
+    packet_t packet;
+    packet_t capture_end;
+    check_status_kinds("after the power-on reset");
+
+    // BEHIND A HELD M_AXIS
+    // The first four answers fill the output register and the queue, so the parser holds the fifth.
+    m_pattern = M_LOW;
+    wait_cycles(2);
+    join_count[8] = 0;
+    fork
+      begin
+        check_status_kinds("behind a held m_axis");
+        join_count[8]++;
+      end
+      begin
+        begin
+          wait_cycles(300);
+          m_pattern = M_RANDOM;
+        end
+        join_count[8]++;
+      end
+    join_none
+    wait (join_count[8] == 2);
+
+    // WITH A CAPTURE ARMED
+    arm_capture(1);
+    check_status_kinds("with a capture armed");
+    send_command(OP_ABORT);
+    capture_on = 1'b0;
+    expect_event(KIND_CAPTURE_END, CODE_ABORTED, "ABORT after the STATUS kinds", capture_end);
+    check_capture_end(capture_end.word, 1, 0, "ABORT after the STATUS kinds");
+    expect_response(OP_ABORT, CODE_OK, "ABORT after the STATUS kinds", packet);
+    if (packet.number < capture_end.number) fail("ABORT response before its capture end");
+
+    // AFTER A CORE RESET
+    core_reset();
+    check_status_kinds("after a core reset");
+  endtask
+
   // MAIN
   bit run_started = 1'b0;
   bit run_finished = 1'b0;
@@ -2043,6 +2114,8 @@ module petrel_mrc_tb;
     run_started = 1'b1;
     wait (run_finished);
     expect_quiet("at the end of the run");
+    check_status_kinds("at the end of the run");
+    expect_quiet("after the STATUS kinds at the end of the run");
     if (!failed) begin
       $display("RUN %s finished at %0.1f us, %0d clk cycles", test_name, $realtime / 1000.0, cycle);
       $display("BENCH PASS");
@@ -2065,6 +2138,7 @@ module petrel_mrc_tb;
       "late_reset": run_number = 5;
       "both_resets": run_number = 6;
       "low_rail": run_number = 7;
+      "revision": run_number = 8;
       default: fail({"unknown test ", test_name});
     endcase
   end
@@ -2115,6 +2189,12 @@ module petrel_mrc_tb;
   initial begin
     wait (run_number == 7);
     run_low_rail();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 8);
+    run_revision();
     run_finished = 1'b1;
   end
 

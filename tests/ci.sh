@@ -1,8 +1,8 @@
 #!/bin/bash
 # Landing checks: each step runs even if an earlier one failed, and the last line counts them.
 # After the lock, three groups run side by side, since they share no build folder: the 800 MHz
-# grade, release 2.1's patched copy in build/eco, and the 900 MHz grade. Within a group the steps
-# run in order, and the report lists every step in the order below.
+# grade, the mutants and revision faults, and the 900 MHz grade. Within a group the steps run in
+# order, and the report lists every step in the order below.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -36,17 +36,11 @@ grade_800() {
   step revision_fault make bench-revision-fault
 }
 
-# RELEASE 2.1
-# The patched copy: its model, cases, bench, mutants and planted faults. The same mutants on
-# release 2.0's RTL run in make signoff.
-release_2_1() {
-  step eco_source make eco-source
-  step eco_model make model-test-eco
-  step eco_cases make eco-cases
-  step bench_eco make bench-eco
-  step mutants_eco make mutants-eco
-  step eco_fault make bench-eco-fault
-  step eco_old_bench make bench-eco-old-bench
+# MUTANTS AND REVISION FAULTS
+revision() {
+  step mutants make mutants
+  step code_gate_fault make bench-code-gate-fault
+  step define_fault make revision-define-fails
 }
 
 grade_900() {
@@ -59,7 +53,7 @@ grade_900() {
 start=$SECONDS
 step lock make lock
 grade_800 &
-release_2_1 &
+revision &
 grade_900 &
 wait
 
@@ -69,7 +63,7 @@ failed=0
 failures=""
 for name in lock model bench bench_slice synth_slice place_slice equivalence_slice early_slice synth_top early_top \
     floorplan_check floorplan_check_fails cases revision_fault \
-    eco_source eco_model eco_cases bench_eco mutants_eco eco_fault eco_old_bench \
+    mutants code_gate_fault define_fault \
     bench_900 place_slice_900 early_slice_900 early_top_900; do
   echo "== $name: $(cat build/ci/$name.command 2>/dev/null)"
   read -r result seconds 2>/dev/null < build/ci/$name.status || result=missing
