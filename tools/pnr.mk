@@ -215,8 +215,9 @@ functional-eco picture-eco:
 endif
 
 # METAL-ONLY ECO
-# Pins of existing cells change nets by the grade's edit list in eco/ (or the
-# one that METAL_EDITS names), on the top's final layout. The scratch stage
+# Pins of existing cells change nets by an edit list in eco/ (or the one that
+# METAL_EDITS names), on the top's final layout. Release 2.1's lists live in
+# its own commit. The scratch stage
 # routes the touched nets with every other net held, and the next stage
 # splices them into the final DEF and writes its database, DEF and GDS under
 # METAL_NAME.
@@ -237,49 +238,6 @@ $(METAL_FINAL)/petrel_mrc.gds: $(METAL_FINAL)/petrel_mrc.odb flow/merge_gds.py $
 	  $(addprefix --gds ,$(PNR_CELL_GDS)) --macro mrc_slice=$(SLICE_GDS) --allow-empty '(mrc_slice_)?fakeram_256x64' --out $@
 
 metal-eco: $(METAL_FINAL)/petrel_mrc.gds
-
-# Seen to fail: the grade's edit list with one spare renamed to a cell that
-# does not exist, and with a used NAND's input opened instead of joined, must
-# each stop the scratch stage with its own message.
-METAL_FAILS := $(BUILD)/metal_fails
-.PHONY: metal-eco-fails
-metal-eco-fails:
-	@mkdir -p $(METAL_FAILS)
-	sed 's/^join spare_4_nand2x1_0 A /join spare_4_nand2x1_9 A /' $(METAL_EDITS) > $(METAL_FAILS)/missing.edits
-	sed 's/^join spare_4_nand2x1_1 A .*/open spare_4_nand2x1_1 A/' $(METAL_EDITS) > $(METAL_FAILS)/undriven.edits
-	@for case in missing undriven; do \
-	  if cmp -s $(METAL_EDITS) $(METAL_FAILS)/$$case.edits; then echo "metal-eco-fails: the $$case copy changed nothing"; exit 1; fi; \
-	done
-	@status=0; for case in missing:"no instance spare_4_nand2x1_9" undriven:"spare_4_nand2x1_1/A is undriven"; do \
-	  name=$${case%%:*}; message=$${case#*:}; \
-	  if $(MAKE) --no-print-directory METAL_EDITS=$(METAL_FAILS)/$$name.edits METAL_NAME=metal_fail_$$name \
-	      $(BUILD)/petrel_mrc/metal_fail_$${name}_scratch/petrel_mrc.odb > $(METAL_FAILS)/$$name.log 2>&1; then \
-	    echo "metal-eco-fails: the $$name list passed"; status=1; \
-	  elif grep -q "$$message" $(BUILD)/petrel_mrc/metal_fail_$${name}_scratch/metal_fail_$${name}_scratch.log; then \
-	    echo "metal-eco-fails: the $$name list stopped the stage: $$message"; \
-	  else \
-	    echo "metal-eco-fails: the $$name list stopped without \"$$message\""; status=1; \
-	  fi; \
-	done; exit $$status
-
-# Seen to fail: the splice stage's comparison on a copy of the ECO's DEF in
-# which one untouched net's first wire moves by one unit, and the cone report
-# with bit 8 of the entries left out of the allowed registers.
-.PHONY: metal-checks-fails
-metal-checks-fails: $(METAL_FINAL)/petrel_mrc.odb
-	@mkdir -p $(METAL_FAILS)
-	awk -v touched=$(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/touched.txt -f tests/metal/move_wire.awk \
-	  $(METAL_FINAL)/petrel_mrc.def > $(METAL_FAILS)/moved_wire.def
-	@! cmp -s $(METAL_FINAL)/petrel_mrc.def $(METAL_FAILS)/moved_wire.def || { echo "metal-checks-fails: the copy changed nothing"; exit 1; }
-	@if $(PNR_PYTHON) flow/metal_splice.py compare --base $(TOP_FINAL)/petrel_mrc.def --final $(METAL_FAILS)/moved_wire.def \
-	    --touched $(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/touched.txt --report $(METAL_FAILS)/moved_wire.rpt > $(METAL_FAILS)/moved_wire.log 2>&1; then \
-	  echo "metal-checks-fails: the moved wire passed the comparison"; exit 1; fi
-	@grep -q "differences outside the touched nets" $(METAL_FAILS)/moved_wire.log && echo "metal-checks-fails: $$(tail -1 $(METAL_FAILS)/moved_wire.log)"
-	@if $(PNR_PYTHON) flow/metal_cones.py --base $(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/base.v --eco $(METAL_FINAL)/petrel_mrc.v --top petrel_mrc \
-	    $(addprefix --liberty ,$(shell cat $(PNR_TECH)/liberty_slow.txt) $(PNR_KIT)/lib/NLDM/fakeram_256x64.lib $(PNR_VIEWS)/mrc_slice_slow.lib) \
-	    --allow 'u_response_queue\.entry\[\d\]\[(9|1[0-5])\]\$$_DFFE_PP_/D' > $(METAL_FAILS)/cones.log 2>&1; then \
-	  echo "metal-checks-fails: the narrowed cone list passed"; exit 1; fi
-	@grep -q "outside the allowed set" $(METAL_FAILS)/cones.log && echo "metal-checks-fails: $$(tail -1 $(METAL_FAILS)/cones.log)"
 
 # The used spares, the revision cells and the rerouted nets' wiring
 .PHONY: picture-metal
