@@ -235,8 +235,9 @@ Metal-only ECO
 --------------
 
 A metal-only release changes nets on the top's final layout and nothing else: every cell, its place and orientation, the fillers, the decap and the clock tree stay.
-Release 2.1 is built so (runs/, release 2.1).
+Release 2.1 is built so (runs/, release 2.1), and its edit lists, patched design files and metal sign-off configurations are in its own commit, from which ``make signoff`` rebuilds it.
 ``make metal-eco`` applies the grade's edit list, ``eco/petrel_mrc_metal.edits`` or ``eco/petrel_mrc_900_metal.edits`` (``METAL_EDITS`` names another, ``METAL_NAME`` renames the stages), in two stages.
+The mainline holds no edit list today.
 
 The edits.
 Each line names pins of existing cells by instance and pin, written without the DEF's escapes, and a comment line above it gives its reason.
@@ -254,7 +255,7 @@ edit                        effect
 
 The stage stops on an instance or pin that does not exist, on an ``open`` of an open pin, on a ``new`` net whose pins are not open or that has no single driver, on a used spare (a ``spare_*`` cell that an edit names) with an undriven input or an output without a load, on a touched net with a load and no single driver, and on any change to a cell.
 A net left with no pin is deleted, which is why the revision pair is swapped and not moved: both tie cells keep a net.
-``make metal-eco-fails`` runs the scratch stage on two copies of the grade's list, one naming a spare that does not exist and one opening a used NAND's input instead of joining it, and passes only if each stops the stage with its own message.
+Release 2.1's ``make metal-eco-fails`` ran the scratch stage on two copies of the grade's list, one naming a spare that does not exist and one opening a used NAND's input instead of joining it, and each stopped the stage with its own message (runs/, release 2.1). The target left the mainline with the edit lists, because it names release 2.0's spares.
 
 The scratch stage (``flow/metal_eco.tcl``, ``metal_eco_scratch``).
 A session reads the final DEF, not the database, applies the edits and writes the base netlist and the touched nets' names.
@@ -266,15 +267,15 @@ The touched nets' entries of the scratch DEF replace theirs in the final DEF's t
 The result is read into a fresh session, checked for router markers and wiring faults over the whole top, saved, and written again, and that DEF must equal the base in every component, pin, special net, section and untouched net, byte for byte (``changes.rpt`` lists the touched nets' pins and layers).
 ``flow/metal_cones.py`` then lists every register pin whose fan-in changed between the base netlist and the ECO's: a net with another driver or a gate with other inputs changes the cones that pass through it, while a load added to a net does not.
 A pin outside the edit list's ``cones`` patterns stops the stage.
-``make metal-checks-fails`` gives both checks a bad input: the comparison a copy of the ECO's DEF with one untouched wire moved by one DEF unit (``tests/metal/move_wire.awk``), and the cone report an allowed set without bit 8 of the entries.
+Release 2.1's ``make metal-checks-fails`` gave both checks a bad input, the comparison a copy of the ECO's DEF with one untouched wire moved by one DEF unit and the cone report an allowed set without bit 8 of the entries, and both failed (runs/, release 2.1). It left the mainline with the edit lists.
 The stage times the result with extracted wires and reports the worst setup and hold path through each touched net (``touched_paths.rpt``), and ``make picture-metal`` draws the used spares and the rerouted wiring.
 
 Equivalence.
-``make synth-metal`` synthesizes the patched RTL, and ``make equivalence-metal`` proves the netlist written from the ECO's layout equal to it, with ``scan_en`` held low and ``scan_out`` taken off both sides, as for the placed slice; ``equivalence-metal-fails`` shows release 2.0's own netlist failing the same proof.
+In release 2.1's commit, ``make synth-metal`` synthesizes the patched RTL, and ``make equivalence-metal`` proves the netlist written from the ECO's layout equal to it, with ``scan_en`` held low and ``scan_out`` taken off both sides, as for the placed slice; ``equivalence-metal-fails`` showed release 2.0's own netlist failing the same proof.
 Sign-off proves the ECO's layout against the same netlist in its equiv check.
 
 Sign-off.
-``signoff/petrel_mrc_metal.toml`` and ``petrel_mrc_900_metal.toml`` take the top's limits, the patched sources' design file, and a frozen table that starts from the grade's release 2.0 final DEF.
+Release 2.1's ``signoff/petrel_mrc_metal.toml`` and ``petrel_mrc_900_metal.toml`` take the top's limits, the patched sources' design file, and a frozen table that starts from the grade's release 2.0 final DEF.
 It keeps ports, base_layers, placement, clock_tree, pins, pin_order and outline, and its ``layers`` list names the layers that must keep their shapes: the contacts and every layer from V4 up, since the edits need M1 to M4 (M1 for the vias onto the pins, M4 because the nets they join already reach it and their old wiring goes).
 The goals are zero cells added, removed, resized and moved, and exactly the rerouted nets.
 
