@@ -154,6 +154,24 @@ proc drive_port {name net} {
   $buffer setPlacementStatus PLACED
 }
 
+# Where the settings ask for it, a buffer at each scan input keeps the port
+# off the first flop's pin, since placement buffers no unloaded input and a
+# chain may start far from its port.
+proc buffer_input {name net} {
+  set block [ord::get_db_block]
+  set label [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech::port_driver] ${label}_buffer]
+  set chain_net [odb::dbNet_create $block ${label}_chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  lassign [port_centre $name] x y
+  set die [$block getDieArea]
+  set x [expr {min(max($x, [$die xMin]), [$die xMax] - [[$buffer getMaster] getWidth])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $chain_net
+}
+
 set report [open [stage_dir scan_stitch]/chains.rpt w]
 set chain $scan(first_chain)
 dict for {clock count} $scan(chains) {
@@ -181,6 +199,9 @@ dict for {clock count} $scan(chains) {
     set members [lmap item [lrange $flops $first $last] {lindex $item 0}]
     set order [order_chain $members "$scan(in_port)\[$index\]" "$scan(out_port)\[$index\]"]
     set net [port_net "$scan(in_port)\[$index\]"]
+    if {[info exists scan(input_buffers)] && $scan(input_buffers)} {
+      set net [buffer_input "$scan(in_port)\[$index\]" $net]
+    }
     set length 0
     set previous [port_centre "$scan(in_port)\[$index\]"]
     foreach inst $order {

@@ -23,6 +23,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# Gap straps. Where no row crosses between the banks, M4 straps in the gaps
+# join the straps over the banks to the rest of the grid.
+if {[info exists power(m4_pitch)]} {
+  add_pdn_stripe -grid core -layer M4 -width $power(m4_width) -spacing $power(m4_spacing) \
+    -pitch $power(m4_pitch) -offset $power(m4_offset)
+  add_pdn_connect -grid core -layers {M4 M5}
+}
+
 # BANKS
 # The banks' supply pins are M4 bars across the macro; the M5 straps land on
 # them.
@@ -31,5 +39,32 @@ define_pdn_grid -name banks -macro -cells $kit(sram) -voltage_domains CORE \
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# The gap straps end at the die edges, where the grid makes pins of them too.
+# Only the shapes on the pin layer are kept as supply pins.
+if {[info exists power(m4_pitch)]} {
+  foreach net {VDD VSS} {
+    foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+      set kept {}
+      foreach shape [$bpin getBoxes] {
+        if {[[$shape getTechLayer] getName] eq $power(pin_layer)} {
+          lappend kept [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+      if {[llength $kept] == [llength [$bpin getBoxes]]} {
+        continue
+      }
+      set bterm [$bpin getBTerm]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set pin [odb::dbBPin_create $bterm]
+      foreach item $kept {
+        odb::dbBox_create $pin {*}$item
+      }
+      $pin setPlacementStatus $status
+    }
+  }
+}
+
 check_supplies
 save_stage power
