@@ -1,7 +1,7 @@
 #!/bin/bash
 # Landing checks: each step runs even if an earlier one failed, and the last line counts them.
-# After the lock, three groups run side by side, since they share no build folder: the 800 MHz
-# grade, the mutants and revision faults, and the 900 MHz grade. Within a group the steps run in
+# After the lock, four groups run side by side, since they share no build folder: the 800 MHz
+# grade, the mutants and revision faults, the 900 MHz grade and the narrow derivative. Within a group the steps run in
 # order, and the report lists every step in the order below.
 set -u
 cd "$(dirname "$0")/.."
@@ -50,11 +50,23 @@ grade_900() {
   step early_top_900 make early-top-900
 }
 
+grade_narrow() {
+  step bench_narrow make bench-narrow
+  step place_slice_narrow make global-place-slice-narrow
+  step equivalence_slice_narrow make equivalence-slice-scan-narrow SLICE_SCAN_NETLIST=build/narrow/mrc_slice/scan_stitch/mrc_slice.v
+  step early_slice_narrow make early-slice-narrow
+  step floorplan_check_narrow make check-floorplan-slice-narrow
+  step floorplan_check_fails_narrow make check-floorplan-fails-narrow
+  step synth_top_narrow make synth-top-narrow
+  step early_top_narrow make early-top-narrow
+}
+
 start=$SECONDS
 step lock make lock
 grade_800 &
 revision &
 grade_900 &
+grade_narrow &
 wait
 
 # REPORT
@@ -64,7 +76,9 @@ failures=""
 for name in lock model bench bench_slice synth_slice place_slice equivalence_slice early_slice synth_top early_top \
     floorplan_check floorplan_check_fails cases revision_fault \
     mutants code_gate_fault define_fault \
-    bench_900 place_slice_900 early_slice_900 early_top_900; do
+    bench_900 place_slice_900 early_slice_900 early_top_900 \
+    bench_narrow place_slice_narrow equivalence_slice_narrow early_slice_narrow floorplan_check_narrow \
+    floorplan_check_fails_narrow synth_top_narrow early_top_narrow; do
   echo "== $name: $(cat build/ci/$name.command 2>/dev/null)"
   read -r result seconds 2>/dev/null < build/ci/$name.status || result=missing
   if [ "$result" = passed ]; then
