@@ -10,7 +10,7 @@ Release
 
 Release 2.1 is the hand-off, at both speed grades.
 It is release 2.0's layout changed in metal alone, on M1 to M4 and the vias between them (M5 and V4 too at 900 MHz, where one rerouted net had reached M5), so every cell, place, filler, decap cell, clock wire, pin and the outline are release 2.0's, and the slices are untouched.
-At the ports it differs from release 2.0 in the STATUS revision field: bits 15:8 read 0x21, and only in a STATUS response with code OK, so the BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words now have zero there, as every other response and event does (the interface specification as release 2.1's patch changes it, sections Response and event packets and Releases).
+At the ports it differs from release 2.0 in the STATUS revision field: bits 15:8 read 0x21, and only in a STATUS response with code OK, so the BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words now have zero there, as every other response and event does (interface specification, sections Response and event packets and Releases).
 Firmware that reads the revision from an OK STATUS sees no other change.
 
 Of the hand-off views, the top's GDS, netlist and SPEF change with the rerouted nets.
@@ -184,9 +184,11 @@ These figures rest on that view and are estimates:
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layouts into ``build/views/``.
-The sessions read a copy of both levels' final databases and of the slice views, taken when the run starts.
-The run stops if the top's final stage was built on other slice views, if the slice views come from another slice, or if a GDS is older than its database, since a rebuild may be under way.
+``make views`` writes the hand-off views into ``build/views/``, and ``make views-900`` into ``build/900/views/``.
+Both grades hand off release 2.1, so their views come from release 2.1's layouts with the metal ECO's top, as ``make release-signoff`` rebuilds them from the release's commit in the release folder.
+The narrow derivative's views come from its own build.
+The sessions read a copy of both levels' last databases and of the slice views, taken when the run starts.
+The run stops if the top's last stage was built on other slice views, if the slice views come from another slice, or if a GDS is older than its database, since a rebuild may be under way.
 
 ==================================================  ===============================================================
 file                                                contents
@@ -208,7 +210,7 @@ The supply pins take the whole M8 and M9 straps from the DEF, and M1 to M7 stay 
 The result is then checked against the DEF for its size, the 277 pins with their direction, layer and edge, the supply straps one for one, and the blocked layers.
 
 Timing model.
-Each corner's model is written in a session with that corner alone, from the routed top on its extracted parasitics (the handed-over SPEF) with the built clock tree, so the clock insertion is part of every arc.
+Each corner's model is written by the router in a session with that corner alone, from the routed top on its extracted parasitics (the handed-over SPEF) with the built clock tree, so the clock insertion is part of every arc.
 The slices enter by their own Liberty of the same corner, and the functional SDC is read without its ``set_driving_cell``.
 We read the model as follows, from the comparison below:
 
@@ -246,12 +248,40 @@ written SDC against the       ``views-sdc-check``       3 ps on worst slack with
 committed one                                           credit
 ============================  ========================  ===============================================  ======================
 
-The bad inputs are a slice view that the top's final stage did not record with a stage record older than the top's GDS, a LEF whose ``clk`` pin has moved to M5, an SS model whose rising setup arc of ``det_ready`` starts 5 ps late, and a functional SDC with the stream budgets at 780 ps in place of 680.
+The bad inputs are a slice view that the top's last stage did not record with a stage record older than the top's GDS, a LEF whose ``clk`` pin has moved to M5, an SS model whose rising setup arc of ``det_ready`` starts 5 ps late, and a functional SDC with the stream budgets at 780 ps in place of 680.
+The model's own arc must pass for the third case to show anything, and ``views-compare-fails`` stops if it does not.
 
 Model arcs.
 The block is timed alone at each corner, on the same parasitics and constraints, with no driving cells and no load beyond the port's own.
-For each port and edge, the worst register's setup or hold is compared with the first point of the model's table (no slew), and the latest and earliest path to each output with its clock-to-output arc (no slew, no load).
-Only rounding and the router's own modelling separate the two.
+For each port and edge, the worst register's setup or hold is compared with the model's arc at no slew, and the latest and earliest path to each output with its clock-to-output arc at no slew and no load beyond the port's own.
+OpenSTA's tables are read at the port's own capacitance on their load axis, and its one delay arc stands for the earliest path too, as a timer reads it.
+
+OpenSTA's writer.
+The router's writer leaves out the paths from an input through a cell's arc from one output pin to another, which is the one miss below (``make model-writer-case`` shows it on one full adder).
+OpenSTA's writer counts those paths, so we gave it the same netlist, SPEF and SDC (without ``set_driving_cell`` and ``set_load``), one corner a session, and held its models to the same check (``make views-model-sta``, on release 2.1's layouts as the release folder rebuilds them).
+They fail at every corner of both grades, and we hand off the router's model.
+
+=============================  ========  ========  ========  ========  ========  ========
+OpenSTA's model less block     800 SS    800 TT    800 FF    900 SS    900 TT    900 FF
+=============================  ========  ========  ========  ========  ========  ========
+input setup (266 arcs)         -55.90    -40.84    -32.48    -52.51    -39.21    -31.82
+input hold (266)               -58.54    -42.77    -33.40    -47.29    -34.80    -27.86
+clock-to-output late (272)     -5.42     -3.73     -2.84     -6.13     -4.34     -3.37
+clock-to-output early (272)    142.49    99.43     74.47     97.04     65.30     49.23
+reset to outputs late (6)      -4.22     -2.88     -2.29     -3.75     -2.95     -2.49
+reset to outputs early (6)     27.41     19.71     15.04     28.83     21.50     18.21
+=============================  ========  ========  ========  ========  ========  ========
+
+Figures are in ps, worst of each class.
+Timed by hand in OpenSTA without derates on the same inputs, the block agrees with OpenSTA's model within 0.01 ps on every setup, hold and late arc (800 MHz, SS), ``m_axis_tready``'s path through the full adder's arc from ``CON`` to ``SN`` included.
+The misses have three causes, and each makes that model optimistic for the SoC:
+
+- The writer sets the SDC's derates aside, so the setup and hold arcs lack the block's 5% on the data path and on the clock insertion.
+- It writes the latest path to each output alone, so each early arc lies above the block's earliest path by the spread between the two, which is largest on ``m_axis_tvalid``.
+- The router's timer delays a cell whose inputs switch together, and OpenSTA's does not. The reset synchronizer's path to ``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` passes such a cell (the OA222 ``_16627_`` at 800 MHz and ``_16916_`` at 900 MHz, by hand 5.3 and 6.0 ps slower at SS in the router's timer), which leaves their late arcs below the block's.
+
+The router's model.
+Only rounding and its own modelling separated the two.
 On the closing layout the late clock-to-output arcs come out 0.9 to 1.6 ps above the block's paths, and every other arc at SS and FF within 0.7 ps.
 At TT one arc misses the bound: the falling setup arc of ``m_axis_tready`` reads -169.88 ps in the model against -166.34 ps in the block, 3.54 ps optimistic, so ``make views`` ends with the compare failing.
 The cause lies in the router's model writer, and no input of the session changes it.

@@ -45,22 +45,48 @@ def parse_liberty(text):
     return group("file", [])[3][0]
 
 
-def first_value(table, templates, capacitance):
+# The value at no slew and at the port's own capacitance. The router's
+# tables start there; OpenSTA's load axis is the driver's, so the value is
+# interpolated on it, or extrapolated from its first two points, as a timer
+# reads the table.
+def table_value(table, templates, capacitance):
     attributes = dict(templates.get(table[1][0], {}) if table[1] else {})
     attributes.update(table[2])
+    rows = [[float(value) for value in row.split(",")] for row in attributes["values"]]
+    axes = []
     for axis in ("1", "2"):
         variable, index = attributes.get(f"variable_{axis}"), attributes.get(f"index_{axis}")
         if variable is None:
             continue
-        start = float(index[0].split(",")[0])
-        expected = 0.0 if variable in SLEWS else capacitance
-        if variable not in SLEWS and variable != "total_output_net_capacitance" or abs(start - expected) > 0.001:
-            raise SystemExit(f"compare_views: a table on {variable} starts at {start}, not at {expected}")
-    return float(attributes["values"][0].split(",")[0])
+        points = [float(point) for point in ",".join(index).split(",")]
+        if variable in SLEWS:
+            if abs(points[0]) > 0.001:
+                raise SystemExit(f"compare_views: a table on {variable} starts at {points[0]}, not at 0")
+            axes.append((points, 0.0))
+        elif variable == "total_output_net_capacitance":
+            if capacitance > points[-1]:
+                raise SystemExit(f"compare_views: a table on {variable} ends at {points[-1]}, below {capacitance}")
+            axes.append((points, capacitance))
+        else:
+            raise SystemExit(f"compare_views: a table on {variable}, which this check does not read")
+
+    def along(points, target, values):
+        if len(points) == 1:
+            return values[0]
+        low = max(0, min(len(points) - 2, sum(point <= target for point in points) - 1))
+        share = (target - points[low]) / (points[low + 1] - points[low])
+        return values[low] + share * (values[low + 1] - values[low])
+
+    if not axes:
+        return rows[0][0]
+    if len(axes) == 1:
+        return along(*axes[0], rows[0] if len(rows) == 1 else [row[0] for row in rows])
+    return along(*axes[0], [along(*axes[1], row) for row in rows])
 
 
-# The first point of each table: no slew at the pins and, for outputs, no load
-# beyond the port's own.
+# Each table at no slew at the pins and, for outputs, no load beyond the
+# port's own. A delay arc without an early twin serves both sides, as a timer
+# reads a model with one arc.
 def liberty_arcs(path):
     with open(path) as handle:
         library = parse_liberty(handle.read())
@@ -92,8 +118,13 @@ def liberty_arcs(path):
                 continue
             for table in timing[3]:
                 if table[0] in TABLES:
-                    arcs[key[:2] + (TABLES[table[0]],) + key[2:]] = (first_value(table, templates, capacitance), related)
-    return arcs, ports
+                    arcs[key[:2] + (TABLES[table[0]],) + key[2:]] = (table_value(table, templates, capacitance), related)
+    shared = 0
+    for key, arc in list(arcs.items()):
+        if key[0] == "output" and key[3] == "late" and key[:3] + ("early",) + key[4:] not in arcs:
+            arcs[key[:3] + ("early",) + key[4:]] = arc
+            shared += 1
+    return arcs, ports, shared
 
 
 # The block's own figures, from flow/views_ports.tcl
@@ -114,7 +145,7 @@ def block_figures(path):
 
 
 def compare_arcs(args):
-    arcs, ports = liberty_arcs(args.liberty)
+    arcs, ports, shared = liberty_arcs(args.liberty)
     figures, exceptions = block_figures(args.block)
     failed, rows = [], {}
     checked = set()
@@ -142,6 +173,8 @@ def compare_arcs(args):
     print(f"{'arcs':<22} {'count':>5} {'worst view - block':>20}  at")
     for group, (count, difference, where) in sorted(rows.items()):
         print(f"{group:<22} {count:>5} {difference:>17.2f} ps  {where}")
+    if shared:
+        print(f"early delay arcs read from the late ones: {shared}")
     unchecked = sorted(set(ports) - checked)
     print(f"not compared: {' '.join(unchecked) or 'none'}"
           + (f" (their paths end at set_max_delay: {' '.join(sorted(exceptions))})" if exceptions else ""))

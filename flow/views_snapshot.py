@@ -18,6 +18,9 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder of the copy; its sources.sha lists what it holds")
+    parser.add_argument("--root", required=True, help="build folder that holds the files; each is copied to OUT under its path there")
+    parser.add_argument("--recorded-root", required=True, metavar="NAME",
+                        help="the name under which the stage records of ROOT list its files, such as build/900")
     parser.add_argument("--recorded", nargs="*", default=[], metavar="RECORD:FILE",
                         help="FILE must be the version whose hash the stage record RECORD holds")
     parser.add_argument("--newer", nargs="*", default=[], metavar="LATER:EARLIER",
@@ -25,6 +28,10 @@ def main():
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
+    outside = [path for path in args.files if os.path.relpath(path, args.root).startswith("..")]
+    if outside:
+        print(f"views_snapshot: {' '.join(outside)} not under {args.root}")
+        return 1
     missing = [path for path in args.files if not os.path.isfile(path)]
     if missing:
         print(f"views_snapshot: missing {' '.join(missing)}; build the final layouts first")
@@ -43,15 +50,16 @@ def main():
     staging = args.out.rstrip("/") + ".new"
     shutil.rmtree(staging, ignore_errors=True)
     for path in args.files:
-        copy = os.path.join(staging, path)
+        copy = os.path.join(staging, os.path.relpath(path, args.root))
         os.makedirs(os.path.dirname(copy), exist_ok=True)
         shutil.copy2(path, copy)
         if digest(copy) != hashes[path]:
             faults.append(f"{path} changed while it was copied")
     for pair in args.recorded:
         stage, path = pair.split(":")
-        with open(os.path.join(staging, stage)) as handle:
-            if f"{hashes[path]}  {path}" not in handle.read().splitlines():
+        name = os.path.join(args.recorded_root, os.path.relpath(path, args.root))
+        with open(os.path.join(staging, os.path.relpath(stage, args.root))) as handle:
+            if f"{hashes[path]}  {name}" not in handle.read().splitlines():
                 faults.append(f"{path} is not the version recorded in {stage}")
     for pair in args.newer:
         later, earlier = pair.split(":")
