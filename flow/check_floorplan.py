@@ -238,11 +238,17 @@ class Checker:
                 self.fail(f"placement: {name} is not placed")
 
     def utilization(self):
-        # The core is the extent of the rows, which the macros' cuts leave intact
+        # The core is the extent of the rows and the macros, since the macros'
+        # cuts leave the rows' extent intact unless the macros stand at its edge
         rows, units = self.layout["rows"], self.layout["units"]
         row_height = float(self.settings["kit"]["row_height"])
-        core = (max(r[2] for r in rows) - min(r[0] for r in rows)) / units * \
-            (max(r[1] for r in rows) / units + row_height - min(r[1] for r in rows) / units)
+        extent = [min(r[0] for r in rows) / units, min(r[1] for r in rows) / units,
+                  max(r[2] for r in rows) / units, max(r[1] for r in rows) / units + row_height]
+        for component in self.blocks().values():
+            placed = box(component, self.master(component))
+            extent = [min(extent[0], placed[0]), min(extent[1], placed[1]),
+                      max(extent[2], placed[2]), max(extent[3], placed[3])]
+        core = (extent[2] - extent[0]) * (extent[3] - extent[1])
         cells = blocks = 0.0
         for name, component in self.layout["components"].items():
             macro = self.master(component)
@@ -390,6 +396,15 @@ def check_slice(checker):
             banks[int(match.group(1))] = (name, component)
     if sorted(banks) != sorted(slots):
         checker.fail(f"macros: banks {sorted(banks)}, planned {sorted(slots)}")
+    if "bank_y" in floorplan:
+        check_columns(checker, slots, banks)
+    else:
+        check_halves(checker, slots, banks, width)
+    check_slice_pins(checker)
+
+
+def check_halves(checker, slots, banks, width):
+    settings, floorplan, die = checker.settings, checker.settings["floorplan"], checker.layout["die"]
     sram = float(settings["kit"]["sram_width"])
     channel = float(floorplan["pin_channel"])
     column_x = [0.0, sram + channel, width - 2 * sram - channel, width - sram]
@@ -423,6 +438,10 @@ def check_slice(checker):
                 checker.fail(f"macros: pin channel between {west_name} and {east_name} is {gap:.3f} um, "
                              f"planned {channel:g}")
 
+
+def check_slice_pins(checker):
+    layout, floorplan, die = checker.layout, checker.settings["floorplan"], checker.layout["die"]
+
     # Inputs west and outputs east, on the pin layer
     layer = tcl_list(floorplan["pin_layers"])[0]
     sides = {"INPUT": floorplan["input_edge"], "OUTPUT": floorplan["output_edge"]}
@@ -436,6 +455,73 @@ def check_slice(checker):
             checker.fail(f"pins: {name} ({pin['direction']}) on the {side} edge, planned {sides.get(pin['direction'])}")
         if pin["layer"] != layer:
             checker.fail(f"pins: {name} on {pin['layer']}, planned {layer}")
+
+
+def check_columns(checker, slots, banks):
+    # Banks in two columns at the west and east edges, all facing the band,
+    # with the ports in the gaps below, between and above them
+    layout, settings = checker.layout, checker.settings
+    floorplan, kit = settings["floorplan"], settings["kit"]
+    die = layout["die"]
+    sram_width, sram_height = float(kit["sram_width"]), float(kit["sram_height"])
+    grid = float(floorplan["pin_grid"])
+    rows = [die[1] + float(y) for y in tcl_list(floorplan["bank_y"])]
+    column_x = {"west": die[0], "east": die[2] - sram_width}
+    for index, (column, row) in slots.items():
+        if index not in banks:
+            continue
+        name, component = banks[index]
+        orient = ORIENTATIONS.get(component["orient"])
+        planned = "MY" if column == "west" else "R0"
+        if orient != planned:
+            checker.fail(f"macros: {name} is {orient}, planned {planned}")
+        x, y = column_x[column], rows[int(row)]
+        if abs(component["x"] - x) > 0.001 or abs(component["y"] - y) > 0.001:
+            checker.fail(f"macros: {name} at ({component['x']}, {component['y']}), planned ({x:.3f}, {y:.3f})")
+        side = pin_side(checker.master(component), component["orient"])
+        if side != {"west": "east", "east": "west"}[column]:
+            checker.fail(f"macros: {name} in the {column} column has its pins {side}, away from the band")
+        if abs(component["y"] / grid - round(component["y"] / grid)) > 1e-3:
+            checker.fail(f"macros: {name} at y {component['y']} um is off the {grid:g} um M4 grid")
+
+    # Gaps and outline
+    gaps, bottom = [], die[1]
+    for y in rows + [die[3] + 0.0]:
+        if y < bottom:
+            checker.fail(f"macros: bank rows {rows} overlap or leave the outline")
+        gaps.append((bottom, y))
+        bottom = y + sram_height
+    for size, name in ((die[2] - die[0], "width"), (die[3] - die[1], "height")):
+        if abs(size / grid - round(size / grid)) > 1e-3:
+            checker.fail(f"outline: {name} {size:.3f} um is off the {grid:g} um grid")
+    checker.note("gaps: " + ", ".join(f"{high - low:.3f}" for low, high in gaps) + " um from the south")
+
+    # Ports in the gaps, the planned number of tracks apart
+    spacing = int(floorplan["pin_pitch"]) * grid
+    for side in ("west", "east"):
+        ports = sorted((pin["y"], name) for name, pin in layout["pins"].items()
+                       if pin["use"] not in ("POWER", "GROUND") and edge(pin, die) == side)
+        counts = [0] * len(gaps)
+        for y, name in ports:
+            inside = [k for k, (low, high) in enumerate(gaps) if low < y < high]
+            if inside:
+                counts[inside[0]] += 1
+            else:
+                checker.fail(f"pins: {name} on the {side} edge at y {y:.3f} um lies in front of a bank")
+        for (y0, name0), (y1, name1) in zip(ports, ports[1:]):
+            if y1 - y0 < spacing - 1e-6:
+                checker.fail(f"pins: {name0} and {name1} are {y1 - y0:.3f} um apart, planned {spacing:.3f} um or more")
+        checker.note(f"pins: {side} edge, " + ", ".join(str(count) for count in counts) + " ports in the gaps")
+
+    # The gaps over the columns hold no cells, so the port wires cross there
+    halo = float(floorplan["halo"])
+    for name, component in layout["components"].items():
+        macro = checker.master(component)
+        if not macro["class"].startswith("CORE") or component["x"] is None:
+            continue
+        x0, _, x1, _ = box(component, macro)
+        if x0 < die[0] + sram_width + halo - 1e-6 or x1 > die[2] - sram_width - halo + 1e-6:
+            checker.fail(f"band: {name} stands over a bank column")
 
 
 def slice_chain_pipelines(checker, slices, channels):
@@ -542,6 +628,23 @@ def check_top(checker):
                     checker.fail(f"hops: {name} lies outside channel {index}")
 
         slice_chain_pipelines(checker, slices, channels)
+
+        # The end regions outside channels 0 and 8, to within the site and grid snapping
+        ends = {"west": edges[0][0] - channel - die[0], "east": die[2] - edges[-1][2] - channel}
+        for side, found in ends.items():
+            planned = float(floorplan[side])
+            if abs(found - planned) > 0.5:
+                checker.fail(f"regions: the {side} region is {found:.3f} um wide, planned {planned:g}")
+        checker.note(f"regions: west {ends['west']:.3f} um, {len(channels)} channels of {channel:g} um, "
+                     f"east {ends['east']:.3f} um")
+
+    # Outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    checker.note(f"outline {width:.3f} x {height:.3f} um, {width * height:.0f} um2, {width / height:.2f} to 1")
+    if "aspect" in floorplan:
+        planned, band = float(floorplan["aspect"]), float(floorplan["aspect_band"])
+        if abs(width / height - planned) > band:
+            checker.fail(f"outline: {width / height:.2f} to 1, planned {planned:g} +/- {band:g}")
 
     # Ports by edge, side third and layer
     across, along = tcl_list(floorplan["pin_layers"])

@@ -29,6 +29,21 @@ mrc_slice_900,setup_slack_ns,0.028961
 mrc_slice_900,synth_cells,28173
 mrc_slice_900,timed_endpoints,14496
 mrc_slice_900,wire_length_um,227010
+mrc_slice_narrow,bench_output_cycles,8960
+mrc_slice_narrow,bench_pass_cycles,1159
+mrc_slice_narrow,bench_positions,4
+mrc_slice_narrow,cell_area_um2,4324.98
+mrc_slice_narrow,core_area_um2,7356.48
+mrc_slice_narrow,die_area_um2,13880.2
+mrc_slice_narrow,excepted_endpoints,0
+mrc_slice_narrow,exceptions,2
+mrc_slice_narrow,hold_slack_ns,0.009401
+mrc_slice_narrow,period_ns,1.25
+mrc_slice_narrow,power_mw,38.2105
+mrc_slice_narrow,setup_slack_ns,0.05821
+mrc_slice_narrow,synth_cells,26654
+mrc_slice_narrow,timed_endpoints,14480
+mrc_slice_narrow,wire_length_um,228984
 petrel_mrc,bench_output_cycles,8960
 petrel_mrc,bench_pass_cycles,1159
 petrel_mrc,bench_positions,4
@@ -131,3 +146,20 @@ petrel_mrc_metal,setup_slack_ns,0.09392
 petrel_mrc_metal,synth_cells,16034
 petrel_mrc_metal,timed_endpoints,21671
 petrel_mrc_metal,wire_length_um,427504
+petrel_mrc_narrow,bench_output_cycles,8960
+petrel_mrc_narrow,bench_pass_cycles,1159
+petrel_mrc_narrow,bench_positions,4
+petrel_mrc_narrow,cell_area_um2,4403.93
+petrel_mrc_narrow,core_area_um2,146210
+petrel_mrc_narrow,die_area_um2,146623
+petrel_mrc_narrow,excepted_endpoints,481
+petrel_mrc_narrow,exceptions,13
+petrel_mrc_narrow,hold_slack_ns,0.008887
+petrel_mrc_narrow,max_delays_ns,1.25
+petrel_mrc_narrow,pass_time_ratio,1.03482
+petrel_mrc_narrow,period_ns,1.25
+petrel_mrc_narrow,power_mw,316.445
+petrel_mrc_narrow,setup_slack_ns,0.125954
+petrel_mrc_narrow,synth_cells,16329
+petrel_mrc_narrow,timed_endpoints,21700
+petrel_mrc_narrow,wire_length_um,415362
