@@ -25,7 +25,7 @@ PNR_RTL = $(wildcard rtl/*.sv)
 .PHONY: floorplan-slice global-place-slice place-slice abstract-slice cts-slice global-route-slice route-slice eco-slice final-slice views-slice \
         floorplan-top global-place-top place-top cts-top global-route-top route-top eco-top final-top flat-timing flat-timing-fails \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-fails \
-        check-floorplan-fails-top check-power-sources picture-slice picture-top picture-top-regions early-slice early-top pnr-force
+        check-floorplan-fails-top check-floorplan-fails-columns check-floorplan-fails-outline check-power-sources picture-slice picture-top picture-top-regions early-slice early-top pnr-force
 
 pnr-force:
 
@@ -359,6 +359,29 @@ check-floorplan-fails-top: $(BUILD)/petrel_mrc/place/petrel_mrc.odb
 	  $(BUILD)/petrel_mrc/place/stage_moved.def \
 	  > $(BUILD)/petrel_mrc/place/stage_moved.rpt; status=$$?; cat $(BUILD)/petrel_mrc/place/stage_moved.rpt; \
 	  test $$status -eq 1 && grep -q "FAIL scan: chain 12 in: stages in channels \[0, 1, None, 3\]" $(BUILD)/petrel_mrc/place/stage_moved.rpt
+
+# The narrow derivative's column checks must fail on a placed slice whose clk
+# port stands in front of a bank (y 70 um, inside the second row of banks).
+check-floorplan-fails-columns: $(BUILD)/mrc_slice/place/mrc_slice.odb
+	@awk '/^    - clk / { pin = 1 } pin && /FIXED \( [0-9]+ [0-9]+ \)/ { sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 42 70000 )"); pin = 0 } { print }' \
+	  $(BUILD)/mrc_slice/place/mrc_slice.def > $(BUILD)/mrc_slice/place/clk_moved.def
+	@cmp -s $(BUILD)/mrc_slice/place/mrc_slice.def $(BUILD)/mrc_slice/place/clk_moved.def \
+	  && { echo "check-floorplan-fails-columns: the case changed nothing"; exit 1; } || true
+	@$(PNR_PYTHON) flow/check_floorplan.py $(PNR_CHECK_SETTINGS) mrc_slice $(BUILD)/mrc_slice/place/clk_moved.def \
+	  > $(BUILD)/mrc_slice/place/clk_moved.rpt; status=$$?; cat $(BUILD)/mrc_slice/place/clk_moved.rpt; \
+	  test $$status -eq 1 && grep -q "FAIL pins: clk on the west edge at y 70.000 um lies in front of a bank" $(BUILD)/mrc_slice/place/clk_moved.rpt \
+	  && echo "check-floorplan-fails-columns: failed as it must" || { echo "check-floorplan-fails-columns: the bad input was not caught"; exit 1; }
+
+# The top's outline check must fail on a placed top made 262 um tall (2.9 to 1).
+check-floorplan-fails-outline: $(BUILD)/petrel_mrc/place/petrel_mrc.odb
+	@awk '/^DIEAREA/ { $$8 = 262000 } { print }' $(BUILD)/petrel_mrc/place/petrel_mrc.def > $(BUILD)/petrel_mrc/place/outline_tall.def
+	@cmp -s $(BUILD)/petrel_mrc/place/petrel_mrc.def $(BUILD)/petrel_mrc/place/outline_tall.def \
+	  && { echo "check-floorplan-fails-outline: the case changed nothing"; exit 1; } || true
+	@$(PNR_PYTHON) flow/check_floorplan.py $(PNR_CHECK_SETTINGS) --slice-lef $(PNR_VIEWS)/mrc_slice.lef petrel_mrc \
+	  $(BUILD)/petrel_mrc/place/outline_tall.def > $(BUILD)/petrel_mrc/place/outline_tall.rpt; status=$$?; \
+	  grep -v "FAIL pins" $(BUILD)/petrel_mrc/place/outline_tall.rpt; \
+	  test $$status -eq 1 && grep -q "FAIL outline: 2.92 to 1, planned 4 +/- 0.3" $(BUILD)/petrel_mrc/place/outline_tall.rpt \
+	  && echo "check-floorplan-fails-outline: failed as it must" || { echo "check-floorplan-fails-outline: the bad input was not caught"; exit 1; }
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed slice, and the top's constraints on its
