@@ -95,9 +95,9 @@ M2     Moving bit 8's net from its TIELO to its TIEHI left the    medium    A ``
        TIELO with no net, which the frozen check counted as a               keeps the TIEHI's former net with no load, as every unused    ``petrel_mrc_900_metal``: frozen check
        removed cell.                                                        tie cell does.                                                with zero cells added, removed, resized
                                                                                                                                           and moved
-M3     The 2.0 interface gives bits 15:8 to every response of     medium    The interface change is part of the 2.1 patch. The 2.1 bench  ``make bench-eco``; planted faults
-       kind 0x89, so 2.1 changes what firmware sees; the                    sends 0x49, 0x89, 0xC9 and a two-word STATUS and checks       ``bench-eco-fault`` and
-       planned cases missed opcode 0x89, and a cut one-word                 bits 15:8 of every word.                                      ``bench-eco-old-bench``; gate-level
+M3     The 2.0 interface gives bits 15:8 to every response of     medium    The interface change is part of the 2.1 patch. The 2.1 bench  the 2.1 bench (``make bench``, in the
+       kind 0x89, so 2.1 changes what firmware sees; the                    sends 0x49, 0x89, 0xC9 and a two-word STATUS and checks       mainline since 2.1.1); planted fault
+       planned cases missed opcode 0x89, and a cut one-word                 bits 15:8 of every word.                                      ``bench-code-gate-fault``; gate-level
        STATUS cannot occur.                                                                                                               bench of the ECO's netlist in sign-off
 M4     A detailed route after the edits also moves neighbours     medium    The scratch session holds every untouched net as special      the splice stage's comparison with the
        and clock trunks, which the frozen check and the thin                wires and routes the touched nets alone; their wiring is      base DEF; the frozen check with every
@@ -106,4 +106,31 @@ M4     A detailed route after the edits also moves neighbours     medium    The 
 M5     CI no longer installed the tool that applies a patch,      low       ``.ci/run`` installs ``patch``; the edit lists live in        the CI dry run from a clean clone
        and the trial edit list in tests/cases failed the cases              ``eco/``.
        check.
+=====  =========================================================  ========  ============================================================  ==========================================
+
+Release 2.1.1 and narrow derivative review
+------------------------------------------
+
+The plan for release 2.1.1 (release 2.1's function in the mainline, the revision per configuration, the top's timing models) and for the narrow derivative was read against the eco source step, the floorplan and views scripts, the stage settings and the sign-off command's notes on benches.
+
+=====  =========================================================  ========  ============================================================  ==========================================
+case   failing case                                               severity  fix                                                           covered by
+=====  =========================================================  ========  ============================================================  ==========================================
+N1     A top parameter with no default gets no value, because     high      The revision is the macro ``MRC_REVISION``, which every top   ``make revision-define-fails`` (a design
+       sign-off builds the bench and the RTL with no parameter              design file sets under its defines with no fallback in the    file without it stops the build) and
+       override, so every bench, gate, mutant and equivalence               RTL; the bench expects the value of its own                   ``make bench-revision-fault`` (a bench
+       run of a top configuration would stop.                               ``EXPECTED_REVISION`` from the bench defines.                 define of 0x22 fails all 9 runs)
+N2     A patch on a copy of the moving mainline cannot rebuild    high      Releases 2.0 and 2.1 are rebuilt from release 2.1's commit    ``make signoff`` and ``make
+       2.0 and 2.1 once the derivative changes shared scripts               in a folder of each grade, and ``make check-release`` holds   signoff-900`` with ``check-release``
+       or RTL: the base checksums or the 2.1 equivalence would              the bases and the ECO'd tops to their checksums.              (runs/, release 2.1.1)
+       break.
+N3     Writing the slice's timing model with another writer       medium    OpenSTA writes only the top's hand-off Liberty, where the     ``make views-compare`` at SS, TT and
+       changes the input of every top build, so the 2.1                     router's writer was seen to fail (``make                      FF at both grades on views rebuilt
+       layouts would no longer rebuild.                                     model-writer-case``); the slice's model stays the router's.   from the 2.1 layouts
+N4     The outline counted seven channels where the design has    medium    Nine channels; the regions narrow for their unchanged         the derivative's floorplan check and
+       nine (channels 0 and 8 hold hops 0 and 8), so the width              contents, about 780 x 190 um, inside the locked 150,500 um2.  sign-off's die area goal
+       and area were wrong and past the locked bound.                                                                                     (runs/, narrow derivative)
+N5     One setup repair target per stage changes nothing,         medium    The global-route stage reports its worst slack after each     ``global_route/steps.txt`` of both
+       because no setup repair acted in the stages that read                step, and the derivative runs the same electrical repair at   levels and the stage figures against
+       low.                                                                 placement and after the tree.                                 release 2.0's (runs/, narrow derivative)
 =====  =========================================================  ========  ============================================================  ==========================================

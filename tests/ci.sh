@@ -57,6 +57,7 @@ grade_narrow() {
   step early_slice_narrow make early-slice-narrow
   step floorplan_check_narrow make check-floorplan-slice-narrow
   step floorplan_check_fails_narrow make check-floorplan-fails-narrow
+  step floorplan_columns_fails_narrow make check-floorplan-fails-columns-narrow
   step synth_top_narrow make synth-top-narrow
   step early_top_narrow make early-top-narrow
 }
@@ -78,7 +79,7 @@ for name in lock model bench bench_slice synth_slice place_slice equivalence_sli
     mutants code_gate_fault define_fault \
     bench_900 place_slice_900 early_slice_900 early_top_900 \
     bench_narrow place_slice_narrow equivalence_slice_narrow early_slice_narrow floorplan_check_narrow \
-    floorplan_check_fails_narrow synth_top_narrow early_top_narrow; do
+    floorplan_check_fails_narrow floorplan_columns_fails_narrow synth_top_narrow early_top_narrow; do
   echo "== $name: $(cat build/ci/$name.command 2>/dev/null)"
   read -r result seconds 2>/dev/null < build/ci/$name.status || result=missing
   if [ "$result" = passed ]; then
