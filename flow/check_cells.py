@@ -49,14 +49,24 @@ def census(layout, macros):
     return counts, cell_area, block_area, extra
 
 
-def core_area(layout):
-    # The core is the extent of the rows; the macros cut rows but leave the extent.
+def core_area(layout, macros):
+    # The core is the extent of the rows and the macros. Macros that cut rows
+    # leave the rows' extent; macros at the edge of the core, as in columns at
+    # the slice's sides, widen it.
     rows, units = layout["rows"], layout["units"]
     heights = sorted({y for _, y, _ in rows})
     pitch = min(b - a for a, b in zip(heights, heights[1:]))
-    width = max(end for _, _, end in rows) - min(x for x, _, _ in rows)
-    height = heights[-1] + pitch - heights[0]
-    return width * height / units / units
+    extent = [min(x for x, _, _ in rows), heights[0], max(end for _, _, end in rows), heights[-1] + pitch]
+    for component in layout["components"].values():
+        macro = macros[component["master"]]
+        if not macro["class"].startswith("BLOCK"):
+            continue
+        width, height = (size * units for size in macro["size"])
+        if ORIENTATIONS.get(component["orient"], "R0") in ("R90", "R270", "MX90", "MY90"):
+            width, height = height, width
+        x, y = component["x"] * units, component["y"] * units
+        extent = [min(extent[0], x), min(extent[1], y), max(extent[2], x + width), max(extent[3], y + height)]
+    return (extent[2] - extent[0]) * (extent[3] - extent[1]) / units / units
 
 
 def share(counts):
@@ -121,7 +131,7 @@ def main():
 
     # SLICE UTILIZATION
     layout, _, cells, blocks, extra = levels["mrc_slice"]
-    core = core_area(layout)
+    core = core_area(layout, macros)
     utilization = 100.0 * cells / (core - blocks)
     added = sum(area for _, area in extra.values())
     lines.append(f"mrc_slice utilization {utilization:.1f} % (target {args.utilization_target:g} %): "
