@@ -171,6 +171,7 @@ The nets are routed, and the design is repaired on the global-route estimate, sl
 The hold cells are barred from the slew and setup repairs, because a delay cell used as a buffer leaves slow edges, above all on the scan enable, which the functional mode holds constant and never times.
 At the top a second slew pass keeps 10% off the slew limits for extraction.
 The nets are then routed again in full and the guides are written for detailed routing.
+After the first global route and after each repair the stage appends the worst setup and hold at each corner to ``steps.txt``, which shows the step that moved a level's slack.
 
 Detailed route.
 The router reads the global-route stage's guides, so the routes are the ones timed there.
@@ -318,6 +319,85 @@ A grade's settings file holds only what differs from the level's, each value wit
 The top's sets the path to the grade's own slice chains and leaves the scan flops' D pins out of the shift-mode hold repair, and the slice's holds nothing.
 Our own checks read the grade's build folder and sign-off runs.
 ``make clean`` removes the 800 MHz grade's folders and every sign-off run, and ``make clean-900`` the 900 MHz grade's alone.
+
+Narrow derivative
+-----------------
+
+The narrow derivative (design specification, Narrow derivative) runs the same stages as the main product, with floorplan scripts and settings of its own.
+``make GRADE=narrow TARGET``, or ``make TARGET-narrow``, builds it at 800 MHz, so it reads the 800 MHz grade's constraints:
+
+=======================  ======================================================================
+item                     narrow derivative
+=======================  ======================================================================
+build folder             ``build/narrow/``
+settings                 ``flow/settings/LEVEL.tcl``, then ``LEVEL_narrow.tcl``
+floorplan scripts        ``slice_floorplan_narrow.tcl``, ``top_floorplan_narrow.tcl``
+the top's pin plan       ``flow/settings/petrel_mrc_narrow_pins.tcl``
+design files             ``designs/petrel_mrc_narrow.json``, ``designs/mrc_slice_narrow.json``
+sign-off configurations  ``signoff/LEVEL_narrow.toml``
+bump feed points         ``signoff/petrel_mrc_narrow_power.toml``
+whole sign-off runs      ``build/narrow/signoff_runs/LEVEL_narrow``
+=======================  ======================================================================
+
+Slice floorplan.
+``flow/slice_floorplan_narrow.tcl`` places each bank in its slot of ``floorplan(bank_slots)``, mirrored in the west column, and stops if the bank rows overlap or leave the outline or if the banks found differ from the slots.
+A partial blockage caps the density over ``floorplan(pin_channel)`` um of band beside each column.
+The taps take the widest gap as their halo above and below the banks, so no row crosses a column.
+In each gap the ports stand ``floorplan(pin_pitch)`` M4 tracks apart, ``floorplan(pin_clearance)`` tracks clear of the bank and die edges and 1.5 pitches clear of the gap straps. They go in name order, shared out by room, with ``clk`` in the middle gap.
+The script stops if a gap cannot hold its share, and prints one line a gap with its room and its ports.
+
+Top floorplan.
+``flow/top_floorplan_narrow.tcl`` derives the outline from the slice LEF, the region widths and the margin, and places the slices on the M4/M5 grid (design specification, Narrow derivative).
+It builds a placement region for each hop over its channel and one for the east region, ``floorplan(east_gap)`` um east of channel 8.
+The ports come from the pin plan, one ``pin_row`` line for each run of ports: layer, the first port's centre along its edge (``end-N`` counts from the far corner) and the step.
+Each port takes the first free track at or after its centre, at least two track pitches and half a strap width from the power stage's straps of its layer, and the next centre is one step further on.
+The script stops on a port planned twice, on one that runs off its edge and on any port the plan leaves out.
+
+Shared scripts.
+Every change the derivative needed in a shared script is guarded by a setting that the main product's settings leave unset, so the released layouts do not change:
+
+============================  ================================  ========================================================
+setting                       script                            effect
+============================  ================================  ========================================================
+``power(m4_pitch)`` and its   ``slice_power.tcl``               M4 VDD/VSS straps in the gaps, joined to M5, with only
+width, spacing and offset                                       the M5 shapes kept as supply pins, because the grid
+                                                                also makes pins of the gap straps at the die edge
+``scan(input_buffers)``       ``scan_stitch.tcl``               a port buffer at each scan input, placed at the port,
+                                                                so that no chain's first flop hangs on the port
+``place(lift_regions)``       ``detail_place.tcl``              placement regions removed for the repairs and put back
+                                                                before legalizing, where a new cell inside a region's
+                                                                box joins that region
+``place(electrical_repair)``  ``detail_place.tcl``              the global-route stage's electrical repair (slew,
+                                                                capacitance and fanout, then the slew margin where
+                                                                the level has one), hold cells barred, ahead of the
+                                                                placement's setup repair
+``cts(electrical_repair)``    ``clock_tree.tcl``,               the same ahead of the tree's setup repair
+                              ``top_clock_tree.tcl``
+============================  ================================  ========================================================
+
+The legalizer keeps every cell that is not a member out of a region.
+In channels 190 um tall, repair buffers on a hop's nets were therefore placed up to 95 um above or below the slices until the regions were lifted (runs/, narrow derivative).
+In the narrow top 3,010 new cells joined their regions when they were put back.
+
+The global-route stage's ``steps.txt`` (Stages) gave the derivative's correlation its step figures (runs/, narrow derivative).
+
+Sign-off.
+``make signoff-narrow`` builds both levels to GDS and the slice's views, runs the sign-off command on ``mrc_slice_narrow`` and then on ``petrel_mrc_narrow`` into ``build/narrow/signoff_runs``, and runs the floorplan check, flat timing, flat IR drop, scan shift at both levels, the four-state reset check, the cell and spare checks and both correlation checks there.
+Each step runs even if an earlier one failed, and the make fails if any did.
+The top's configuration reads the slice's report through the variable ``runs``, which the make sets to the same folder.
+The derivative has no released base, so no checksum is compared.
+
+The floorplan check reads the derivative's settings.
+In the slice it checks each bank's column, row, orientation and grid, that every bank faces the band, the gaps, each port inside a gap at the planned spacing and no cell over a column.
+At the top it checks the end regions' widths and the outline's aspect against ``floorplan(aspect)`` within ``floorplan(aspect_band)``.
+
+=================================  =============================================================
+bad-input case                     failure
+=================================  =============================================================
+``check-floorplan-fails-columns``  the placed slice with ``clk`` moved to y = 70 um, in front of
+                                   a bank
+``check-floorplan-fails-outline``  the placed top made 262 um tall (2.92 to 1, planned 4 +/- 0.3)
+=================================  =============================================================
 
 Clock tree at the top
 ---------------------

@@ -352,3 +352,135 @@ IR drop, top and slice, VDD            1.47% and 0.23%      1.65% and 0.25%
 
 The channel samples, the controller streams and the detector keep their budgets in picoseconds (600, 680 and 500 ps), and ``ch_clk`` and scan shift are unchanged.
 The grade's views passed the same checks as the 800 MHz grade's, and at all three corners: the arcs lie within 1.55 ps of the routed block (late clock-to-output at SS), and the written SDC within 1.21 ps of the committed one (release 1.1, runs/).
+
+Narrow derivative
+-----------------
+
+The narrow derivative is the same block laid out again for a slot about four times as wide as it is tall, between the same neighbours.
+It has release 2.1's function and revision (0x21, in a STATUS response with code OK only), runs ``clk`` at 800 MHz and ``ch_clk`` at 750 MHz, and keeps release 2.1's ports, port budgets, constraints, resets, scan ports and supply pair.
+Only the layout differs: the slices are a new layout with new pins inside the block, and the top has a new outline, pin positions, supply straps and bump feed points.
+``make views-narrow`` writes its views to ``build/narrow/views`` from the derivative's own build, with the file names and checks of the hand-off views above.
+The figures in this section come from the sign-off runs of ``mrc_slice_narrow`` and ``petrel_mrc_narrow`` and from ``make views-narrow`` (runs/, narrow derivative).
+
+Outline and pins.
+The block is 764.856 x 191.700 um (146,623 um2), with its origin at the south-west corner.
+The pins keep release 2.1's sides, layers, sizes and order along each edge: M4 on the west edge (0.084 x 0.024 um), M7 on the north and south edges (0.032 x 0.069 um), and none on the east edge.
+The channel samples stand in the west third of the north edge and the detector ports in the east third of the south edge.
+The positions are the pins' centres along their edges, as in Outline and pins:
+
+======================  =====  =====  =====  ====================
+pins                    dir    side   layer  position (um)
+======================  =====  =====  =====  ====================
+scan_in[35:0]           in     west   M4     1.212 to 7.932
+rst_n                   in     west   M4     8.988
+test_mode               in     west   M4     66.012
+scan_out[35:32]         out    west   M4     66.204 to 66.780
+m_axis_tready           in     west   M4     74.988
+m_axis_tvalid           out    west   M4     75.372
+m_axis_tlast            out    west   M4     75.756
+m_axis_tdata[63:0]      out    west   M4     76.140 to 100.332
+clk                     in     west   M4     102.012
+scan_en                 in     west   M4     105.996
+s_axis_tready           out    west   M4     116.988
+s_axis_tvalid           in     west   M4     117.276
+s_axis_tlast            in     west   M4     117.564
+s_axis_tdata[63:0]      in     west   M4     117.852 to 135.996
+scan_out[31:0]          out    west   M4     183.708 to 189.660
+ch_clk                  in     north  M7     13.968
+ch_rst_n                in     north  M7     14.224
+ch_valid                in     north  M7     15.888
+ch_sector[3:0]          in     north  M7     16.144 to 16.912
+ch_sample[23:0]         in     north  M7     17.168 to 24.400
+det_data[31:0]          out    south  M7     750.288 to 759.568
+det_valid               out    south  M7     761.104
+det_ready               in     south  M7     761.360
+======================  =====  =====  =====  ====================
+
+Supplies.
+The layers over the block and the strap widths and pitches are release 2.1's, and M8 and M9 again hold nothing but the supply straps.
+On M9 VDD has 15 straps at x = 35 to 735 um and VSS 16 straps at x = 10 to 760 um.
+On M8 VDD has 23 straps at y = 10.27 to 186.27 um and VSS 24 straps at y = 6.27 to 190.27 um.
+The block expects bumps on the M9 straps at a 50 um pitch in three rows centred at y = 45.85, 95.85 and 145.85 um, which the committed feed points model (225 for VDD and 240 for VSS).
+The block draws 316.4 mW at TT on the workload (estimate), 305.7 mW of it in the eight slices at their own run's 38.2 mW.
+
+==============================================================  ==========  ==========  ============
+static IR drop (TT, workload, estimate)                         VDD         VSS         limit
+==============================================================  ==========  ==========  ============
+slice, from its pins (``mrc_slice_narrow``)                     0.12%       0.15%       0.6%
+top, from the bumps to the slice pins (``petrel_mrc_narrow``)   1.867%      1.891%      1.9%
+sum of the two levels                                           1.99%       2.04%       2.5%
+==============================================================  ==========  ==========  ============
+
+The top's share is thin. At 0.7 V, 1.891% is 13.236 mV of the 13.3 mV that 1.9% allows.
+The worst points are the load rows of the middle slices at y = 95.8 um (slice 4 on VDD, slice 5 on VSS), because the narrow slice has about 14 M5 strap pairs there against 17.
+The drop grows with the current, so about half a per cent more current in the slices would take the top's share past 1.9%.
+The flat IR check has not been run on the derivative.
+
+Clocks.
+The port budgets count from the mean clock arrival at the block's registers, as in release 2.1:
+
+=====================================================  ==============  ==========  ==============
+top                                                    SS              TT          FF
+=====================================================  ==============  ==========  ==============
+clk pin to slice clock pins, tree stage                402 to 421 ps   -           237 to 249 ps
+clk pin to registers, mean                             607 ps          461 ps      378 ps
+ch_clk pin to registers, mean                          131 ps          92 ps       71 ps
+=====================================================  ==============  ==========  ==============
+
+The means are sign-off's, and the slice-pin range comes from the tree stage of the same layout.
+Sign-off reads 39.6 ps of ``clk`` skew over the top's 5,137 clock pins (the slice clock pins among them), 11.7 ps of port skew and 37 ps of clock slew.
+The flat skew over both levels has not been measured on the derivative.
+
+Scan.
+The 36 chains keep their ports, clocks and modes.
+Chains 0 to 31 hold 833 or 834 flops in the slice and k+1 channel flops in and k+2 out for slice k (836 to 851 in all), chain 32 holds 739 flops on ``ch_clk``, and chains 33 to 35 hold 1,345 or 1,346.
+The scan shift check has not been run on the derivative's layout.
+
+Against release 2.1 at 800 MHz:
+
+=====================================  ===============================  ===============================
+item                                   release 2.1, 800 MHz             narrow derivative
+=====================================  ===============================  ===============================
+outline                                911.088 x 157.140 um (5.8:1)     764.856 x 191.700 um (4.0:1)
+slice                                  92.88 x 149.04 um                75.6 x 183.6 um
+pin positions                          release 1.0.1's                  the derivative's own
+M9 straps, VDD and VSS                 18 and 19                        15 and 16
+M8 straps, VDD and VSS                 19 and 19                        23 and 24
+bump rows (y)                          28.57, 78.57 and 128.57 um       45.85, 95.85 and 145.85 um
+power at TT on the workload            316.7 mW                         316.4 mW
+IR drop, top share, VDD and VSS        1.47% and 1.35%                  1.867% and 1.891%
+=====================================  ===============================  ===============================
+
+Views.
+The derivative's views passed every check at all three corners.
+The LEF holds 277 pins (275 signal, 2 supply) and agrees with the DEF.
+The three corner files of the top's SPEF are alike in all 34,872 nets, and the slice's in 35,334 of 35,412, the rest within 1e-6 fF in total.
+The written SDC lies within 1.90 ps of the committed one without reconvergence credit (scan shift, SS, setup from the inputs).
+The router's model lies within 1.17 ps of the routed block, and the writer's omission of paths through a cell's arc from one output to another (Checks of the views) moves no arc of this layout by more than 0.01 ps:
+
+===========================  ===========  ===========  ===========
+model less block, worst      SS           TT           FF
+===========================  ===========  ===========  ===========
+input setup (266 arcs)       -0.01 ps     0.01 ps      0.01 ps
+input hold (266)             0.01 ps      0.01 ps      -0.01 ps
+clock-to-output late (272)   1.17 ps      0.99 ps      0.86 ps
+clock-to-output early (272)  -0.03 ps     0.00 ps      0.01 ps
+reset to outputs late (6)    0.78 ps      0.44 ps      0.42 ps
+reset to outputs early (6)   -0.13 ps     -0.01 ps     0.00 ps
+===========================  ===========  ===========  ===========
+
+OpenSTA's models of the same layout (``make views-model-sta-narrow``) fail at every corner, 818 arcs at SS and 812 at TT and FF, for the causes given under Checks of the views, so the hand-off keeps the router's model:
+
+=============================  ========  ========  ========
+OpenSTA's model less block     SS        TT        FF
+=============================  ========  ========  ========
+input setup (266 arcs)         -55.39    -40.18    -31.56
+input hold (266)               -43.13    -31.71    -25.32
+clock-to-output late (272)     -6.45     -4.47     -3.53
+clock-to-output early (272)    119.42    83.97     64.87
+reset to outputs late (6)      -3.75     -2.99     -2.48
+reset to outputs early (6)     25.26     18.76     15.59
+=============================  ========  ========  ========
+
+Figures are in ps, worst of each class.
+The timing, power and IR figures of the derivative rest on the SRAM's typical-only view and are estimates, as listed under Estimates.

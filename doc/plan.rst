@@ -350,6 +350,116 @@ Cluster 4 of the top is the nearest to the select's path at both grades: from th
 Bit 8 of the revision (bit 0 of ``mrc_revision``) swaps nets between its TIELO and its TIEHI, so that both keep a net.
 The paths through the new gates start at the parser's flops and end at the queue entries, with more than 470 ps of setup slack at 800 MHz and 480 ps at 900 MHz, so the ECO cannot reach the binding paths (runs/, release 2.1).
 
+Narrow derivative
+-----------------
+
+A second SoC has a slot about four times as wide as it is tall, between the same neighbours: the read-channel front end to the north and the detector to the south.
+The narrow derivative fills it with release 2.1's function, built from the mainline RTL with the revision 0x21 that each design file sets in ``MRC_REVISION``, at 800 MHz.
+Its levels are ``mrc_slice_narrow`` and ``petrel_mrc_narrow`` (modules ``mrc_slice`` and ``petrel_mrc``).
+The die area may be at most 14,500 um2 for the slice and 150,500 um2 for the top, and every other target is release 2.0's.
+Ports, budgets, clocks, resets, scan, spare cells and decap follow the sections above, and this section fixes what changes: the floorplan of both levels, the pins, the supply grid's detail and the clock insertion aim.
+
+Slice
+~~~~~
+
+The slice is 75.6 x 183.6 um (1,400 sites by 680 rows, 13,880 um2).
+Its eight banks (16.72 x 42.0 um) stand in two columns of four at the west and east edges, and the standard cells fill the 42.16 um band between the columns.
+The west column is mirrored so that its pins face east, and the east column keeps its pins west, so every bank faces the band.
+The decision bank feeds the widest window registers, so it stands in a middle row.
+
+======  =======  ===========  ====================
+column  x (um)   orientation  banks from the south
+======  =======  ===========  ====================
+west    0        MY           0, 2, 4, 6
+east    58.88    R0           1, 3, 7, 5
+======  =======  ===========  ====================
+
+The bank rows are at y = 2.64, 48.0, 93.36 and 138.72 um, 45.36 um apart.
+That pitch is 21 times 2.16 um, a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so the bank pins sit on M4 tracks and every gap meets the rails alike.
+The rows stop at the columns, and the gaps below, between and above the banks hold no row, so the ports' wires cross the columns there.
+
+A port takes every second M4 track of a gap, keeps three tracks from a bank edge and from the die edge, and stays 1.5 pitches from each strap of the gap's supply pair.
+That leaves room for 23 to 29 ports a gap, 134 on each edge.
+The 121 inputs and 57 outputs are shared out in name order by room, and ``clk`` goes to the middle gap (y = 91.5 um), nearest the centre of the band:
+
+===  ================  ======  =========  ====  ======  =======
+gap  y (um)            height  M4 tracks  room  inputs  outputs
+===  ================  ======  =========  ====  ======  =======
+0    0 to 2.64         2.64    55         23    20      9
+1    44.64 to 48.00    3.36    70         29    26      13
+2    90.00 to 93.36    3.36    70         29    27      12
+3    135.36 to 138.72  3.36    70         29    26      12
+4    180.72 to 183.60  2.88    60         24    22      11
+===  ================  ======  =========  ====  ======  =======
+
+Inputs are on the west edge (x = 0) and outputs on the east edge (x = 75.6 um), all on M4 and only inside these bands.
+Each port's wire crosses one column, so a middle gap carries at most 27 wires across it, under a fifth of its 70 M4 and 87 M2 tracks.
+
+The banks and gaps set the height, and the utilization sets the band's width.
+The first placement, at 1,440 sites (77.76 um), held 4,310 um2 of cells and taps, 49.8% of the die less the banks' footprints (8,658.8 um2).
+At 1,400 sites the same cells read 4,309.5 um2 over 8,262.2 um2, 52.2% against the 52% target.
+The width is also a multiple of 0.432 um, so that the east pins sit on the top's M4/M5 grid.
+The core of this utilization is the whole die less the banks, because the gaps over the columns belong to it.
+Sign-off's utilisation_pct counts only the rows' extent as core and reads 135.8%, which is not a bar.
+
+The bank pins enter the band along the whole height of each column.
+A partial blockage caps the placer's density at 35% over a 6 um strip of band beside each column, for the cells nearest the bank pins and the banks' hold buffers.
+
+The supply pins are the M5 straps alone, at the main slice's 5.4 um pitch, which gives 14 VDD straps across the width against 17.
+The band's rails do not reach under the straps over the banks, since no row crosses a column.
+One M4 VDD/VSS pair in each gap (0.024 um wide, 0.072 um apart, repeated at the bank pitch from y = 0.924 um) joins those straps to the band's grid.
+
+The four chains hold 833 to 834 flops each.
+The scan inputs come late in name order and share the north gap, so a chain can start some 90 um from its port, and each scan input drives a port buffer placed at the port.
+
+The band is one spare-cell strip of 40.2 x 183.6 um.
+Five clusters would leave a register 20.1 + 18.4 = 38.5 um from a spare flop, so the strip takes six (20.1 + 15.3 = 35.4 um): 90 cells with 12 flops.
+
+Top
+~~~
+
+The top keeps one row of eight slices and the nine 12 um channels.
+The end regions keep their contents in a taller outline, so they narrow to about 35 um in the west and 17 um in the east.
+Slice 0 starts after the west region and channel 0 (47.0 um), placed on the 0.048 um M4/M5 grid at 47.04 um, and the slices follow at 87.6 um (a slice and a channel, 1,825 grid steps), so every channel is exactly 12 um.
+The width is slice 7's east edge plus channel 8 and the east region, 764.84 um, rounded up to the site.
+The height is the slice with 4 um above and below, 191.6 um, rounded up to the row.
+
+==================  ===================================
+item                value
+==================  ===================================
+outline             764.856 x 191.700 um, 146,623 um2
+                    (limit 150,500), 3.99 to 1
+slices              x = 47.04 + 87.6 k um, y = 4.032 um
+west region         0 to 35.04 um
+channel k           35.04 + 87.6 k to 47.04 + 87.6 k um
+east region         747.84 to 764.856 um (17.016 um)
+==================  ===================================
+
+Each hop has a placement region over its channel, as in the main product.
+The east region's placement region starts 2.0 um east of channel 8 and holds the output FIFO, the width converter and the detector port's reset synchronizer.
+The logic that hop 8 and the FIFO share belongs to neither region, and with the two boxes touching it went above and below slice 7.
+
+The pins keep the main product's sides and layers.
+The channel samples and ``ch_clk`` are on M7 over the west region, in the west third of the north edge, and the detector ports on M7 over the east region, in the east third of the south edge.
+Every other port is on M4 on the west edge in release 1.0.1's order from south to north, and the east edge has none.
+A port takes the first free track at or after its planned place, at least two track pitches and half a strap width from every M7 supply strap.
+The integration notes (Narrow derivative) give the positions.
+
+The clock tree is the main product's.
+The narrow slice's registers sit 178.8 ps (SS) and 103.6 ps (FF) behind its clock pin when it is timed alone, so ``cts(slice_insertion)`` aims at 179 and 95 ps, the fast aim 9 ps lower as release 2.0's flat timing read it.
+Each register group of the top then lands at the mean slice-pin arrival plus the aim.
+
+The top's spare-cell strips are 191.1 um tall, so the west region with channel 0 (46.0 um wide) takes 8 clusters, each of channels 1 to 7 takes 4 and channel 8 with the east region (28.1 um) takes 5, 41 in all (623 cells, 8 of the flops on ``ch_clk``).
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The top's grid keeps the main product's layers and pitches, and the bumps stand at a 50 um pitch in three rows.
+The IR budget keeps its split of 0.6% in a slice and 1.9% at the top.
+Sign-off loads each slice on one row of its M5 straps at mid height, and the narrow slice has about 14 strap pairs there against 17, so each pair carries more of the slice's current.
+The top's share reads 1.891% of its 1.9% (an estimate, from the sign-off run of ``petrel_mrc_narrow``), and with the slice's 0.15% the two levels come to about 2.04% of the 2.5% budget.
+The drop grows with the current, so about half a percent more current in the slices would take the top's share past its limit.
+
 Slice port budgets
 ------------------
 

@@ -35,6 +35,8 @@ release 2.0, 900 MHz slice              sign-off         +29.0       0          
 release 2.0, 900 MHz top                sign-off         +12.8       0           +8.1        0            0      16,268 syn  143,168
 release 2.1, metal ECO, 800 MHz top     sign-off         +93.9       0           +7.3        0            0      16,034 syn  143,168
 release 2.1, metal ECO, 900 MHz top     sign-off         +12.3       0           +8.1        0            0      16,007 syn  143,168
+narrow derivative, slice                sign-off         +58.2       0           +9.4        0            0      26,654 syn  13,880
+narrow derivative, top                  sign-off         +126.0      0           +8.9        0            0      16,329 syn  146,623
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -53,3 +55,4 @@ Records:
 - 12_release_1_2.rst: the detector range limit as a functional ECO on both grades' released tops, where it sits, the changed cones, the frozen figures and the slack before and after
 - 13_release_2_0.rst: the second base of both grades with spare cells, revision cells and decap, the banks' clock and the top's pins, the sign-off figures against release 1.2, the pin comparison and the checksums
 - 14_release_2_1.rst: the metal-only ECO of both grades (revision 0x21 on an OK STATUS only): edits, spares, wiring and layers, equivalence and cones, the touched paths' slack, the own checks, views and the model writer's omission behind the views' arc miss
+- 16_narrow_derivative.rst: the narrow derivative's two levels: the slice's bank columns and gaps, the top's outline, east gap and pin plan, the lifted placement regions, the stage figures against release 2.0, the correlation's fourth attempt with the global-route stage's steps, the views and the thin IR share
