@@ -55,4 +55,5 @@ Records:
 - 12_release_1_2.rst: the detector range limit as a functional ECO on both grades' released tops, where it sits, the changed cones, the frozen figures and the slack before and after
 - 13_release_2_0.rst: the second base of both grades with spare cells, revision cells and decap, the banks' clock and the top's pins, the sign-off figures against release 1.2, the pin comparison and the checksums
 - 14_release_2_1.rst: the metal-only ECO of both grades (revision 0x21 on an OK STATUS only): edits, spares, wiring and layers, equivalence and cones, the touched paths' slack, the own checks, views and the model writer's omission behind the views' arc miss
+- 15_release_2_1_1.rst: releases 2.0 and 2.1 rebuilt from release 2.1's commit with their checksums, release 2.1's function and the revision define in the mainline, OpenSTA's timing models against the router's, runs side by side, and the global-route stage step by step
 - 16_narrow_derivative.rst: the narrow derivative's two levels: the slice's bank columns and gaps, the top's outline, east gap and pin plan, the lifted placement regions, the stage figures against release 2.0, the correlation's fourth attempt with the global-route stage's steps, the views and the thin IR share
