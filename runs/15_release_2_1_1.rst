@@ -5,7 +5,7 @@ Release 2.1.1 changes no layout.
 Its 800 and 900 MHz layouts are release 2.1's, rebuilt byte for byte from release 2.1's own commit, and it brings the mainline to where the next base and the narrow derivative start from.
 Firmware sees nothing new: the STATUS revision reads 0x21, on an OK STATUS only, as in release 2.1.
 
-Release 2.1.1 is commit @RELEASE@, which holds this record.
+Release 2.1.1 is commit 005e66c, which holds this record.
 The release rebuilds below ran in the working checkout at commits 1ac05cf to d8b5449, whose Makefile's release targets are unchanged since 1ac05cf, each grade's release folder holding a fresh ``git archive`` of commit 23f9eb0.
 
 What changed
