@@ -414,7 +414,7 @@ sum of the two levels                                           1.99%       2.04
 The top's share is thin. At 0.7 V, 1.891% is 13.236 mV of the 13.3 mV that 1.9% allows.
 The worst points are the load rows of the middle slices at y = 95.8 um (slice 4 on VDD, slice 5 on VSS), because the narrow slice has about 14 M5 strap pairs there against 17.
 The drop grows with the current, so about half a per cent more current in the slices would take the top's share past 1.9%.
-The flat IR check has not been run on the derivative.
+Flat, with both levels' cells drawing their sign-off power from the committed feed points, the drop is 0.849% on VDD and 0.740% on VSS against 2.5% (``make flat-ir-narrow`` in ``make signoff-narrow`` on a clean clone), because the flat model spreads each slice's current over its own grid where the top's run loads each slice on one row of straps.
 
 Clocks.
 The port budgets count from the mean clock arrival at the block's registers, as in release 2.1:
@@ -429,7 +429,7 @@ ch_clk pin to registers, mean                          131 ps          92 ps    
 
 The means are sign-off's, and the slice-pin range comes from the tree stage of the same layout.
 Sign-off reads 39.6 ps of ``clk`` skew over the top's 5,137 clock pins (the slice clock pins among them), 11.7 ps of port skew and 37 ps of clock slew.
-The flat skew over both levels has not been measured on the derivative.
+Flat over both levels, the ``clk`` skew is 40.9 ps at SS and 34.5 ps at FF over 31,116 clock pins (``make flat-timing-narrow``, clean clone), against 100 ps.
 
 Scan.
 The 36 chains keep their ports, clocks and modes.

@@ -747,4 +747,6 @@ Weaknesses of the release 2.1 checks:
 - The bench sees the revision through the RTL, and the metal edit only in gate-level runs of the ECO's netlist. Sign-off's gatesim check of ``petrel_mrc_metal`` ran the nine runs on the ECO's final netlist from four start states each (all ones and three random seeds), and all 36 passed, ``revision`` included (runs/, release 2.1).
 - The packets at the end of each run meet the design idle, after the run's last check. Only ``revision`` sends them with a capture armed or behind a held ``m_axis``, and no run sends them while a pass runs.
 - The planted faults act on the top's design files. A copy of the slice's design file without ``MRC_REVISION`` passed the design check and stopped the bench build on the undefined macro in one run by hand, but no target plants it.
-- On the mainline sources we ran the benches, the four-state runs, the reset check from all-X, the mutant and coverage checks, synthesis of the top and the slice's equivalence proof, the last two in folders of their own. No layout stage, gate-level run or whole sign-off run was made on them here.
+- On the mainline sources we ran the benches, the four-state runs, the reset check from all-X, the mutant and coverage checks, synthesis of the top and the slice's equivalence proof, the last two in folders of their own.
+  The narrow derivative is laid out from the same sources, so its whole sign-off runs are the gate-level, equivalence, mutant and coverage runs of the mainline RTL: both levels passed, the gate-level bench on each level's synthesized and final netlists from four start states, mutants 30 and 19 of the slice's draws and 29 and 20 of the top's, coverage as above (runs/, narrow derivative).
+  The main product's next base has no layout yet.

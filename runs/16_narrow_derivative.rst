@@ -248,13 +248,36 @@ The slice's survivor is control mutant 101 (``u_fetch.read_track``) and the top'
 
 The sign-off command's DRC deck passed on the windows it judged (36 of the slice's 152, 308 of the top's 1,540), and left unjudged the markers of the rules that stock blocks break too (14,151 in the slice, 427,680 at the top), as in release 2.0.
 
+From a clean checkout
+---------------------
+
+``make signoff-narrow`` on a clean clone at commit d8b5449 with an empty ``build/`` rebuilt both levels with the working build's DEF and GDS to the byte (``releases/release_2_1_narrow.md5``), gave SIGNOFF PASS for ``mrc_slice_narrow`` (29 checks) and ``petrel_mrc_narrow`` (30 checks, the slice's report read from the make's own run folder), and ran the project's checks:
+
+.. code-block:: text
+
+   FLAT: func  slow  setup wns     41.4 ps  tns        0.0 ps  failing      0  ok
+   FLAT: func  fast  hold  wns      9.1 ps  tns        0.0 ps  failing      0  ok
+   FLAT: func  slow  skew    40.9 ps over 31116 clock pins, 583.7 at u_slice_4/u_window.c_plus[63]$_DFF_P_/CLK to 624.6 at u_hop_3.bc_out[37]$_DFF_P_/CLK  ok
+   FLAT: func  fast  skew    34.5 ps over 31116 clock pins
+   FLAT: shift meets every limit
+   FLAT IR: VDD all 0.849 % against 2.5 % PASS
+   FLAT IR: VSS all 0.740 % against 2.5 % PASS
+   SCAN PASS: 4 chains, 833 to 834 cycles
+   SCAN PASS: 36 chains, 739 to 1346 cycles
+   RESET-X PASS: 563 clk cycles
+   check_cells: PASS (0 failures)
+   check_spares: PASS (0 failures)
+
+The floorplan checks passed at both levels, and the make ended on the correlation scripts alone, with the figures above.
+That clone's cell check still had the rows-only core and read 251.0%; at commit 64f0a53 the same clone's ``make check-cells-narrow`` reads 52.8% and passes.
+The release runs, ``signoff run --release`` on both configurations in the working build with the same layouts, gave SIGNOFF PASS with every record item within its band (runs/excerpts/mrc_slice_narrow_signoff.txt and petrel_mrc_narrow_signoff.txt).
+
 What failed or went unchecked
 -----------------------------
 
 - The top's IR share reads 1.891% of its 1.9%, 0.064 mV from the limit (estimate).
 - The stage slack misses at the top (placement -96.6 ps, tree -105.1 ps) and, just, in the slice (tree 2.3 ps and global route 1.1 ps beyond the 40 ps band), and the fourth attempt did not close it.
 - Wire capacitance within 10% on 61.5% of the slice's and 32.3% of the top's nets, against 90%.
-- Flat timing, the flat IR drop, scan shift at both levels and the four-state reset check were not run on the derivative's working build, so the flat skew and the flat drop are unknown here.
 - The derivative's own floorplan checks were seen to fail on bad placed DEFs (``make check-floorplan-fails-columns``, ``check-floorplan-fails-outline``).
 - The before figures of the lifted regions, the east gap and the pin plan's 26 markers come from earlier runs of the derivative whose reports the later runs replaced.
-- The clean-clone ``make signoff-narrow`` and the release runs of both configurations are not part of this record.
+- Two bench runs of the derivative's top took 49 s together on a loaded machine (sign-off's note), over the 40 s that the sign-off notes ask for.
