@@ -5,6 +5,7 @@ A second SoC has a slot about four times as wide as it is tall, between the same
 The narrow derivative fills it with release 2.1's function, built from the mainline RTL (revision 0x21 through the design files' ``MRC_REVISION``) at 800 MHz, as the levels ``mrc_slice_narrow`` and ``petrel_mrc_narrow``.
 Both give SIGNOFF PASS, the slice with 28 checks and the top with 29, at 13,880 and 146,623 um2 against locked limits of 14,500 and 150,500 um2.
 The design specification (Narrow derivative) fixes the floorplan, and the flow notes (Narrow derivative) give the scripts and settings.
+Release 2.1-narrow is commit 9293f68, which holds this record.
 
 The figures below come from the derivative's runs in the working build: the layout stages of both levels, the whole sign-off runs of ``mrc_slice_narrow`` and ``petrel_mrc_narrow`` (made by hand, in ``build/signoff``), ``make correlation-slice-narrow`` and ``correlation-top-narrow``, ``make check-floorplan-narrow``, ``check-cells-narrow`` and ``check-spares-narrow``, ``make views-narrow`` and the pictures.
 Timing, power and IR figures rest on the SRAM's typical-only view and are estimates.
