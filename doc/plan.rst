@@ -350,6 +350,21 @@ Cluster 4 of the top is the nearest to the select's path at both grades: from th
 Bit 8 of the revision (bit 0 of ``mrc_revision``) swaps nets between its TIELO and its TIEHI, so that both keep a net.
 The paths through the new gates start at the parser's flops and end at the queue entries, with more than 470 ps of setup slack at 800 MHz and 480 ps at 900 MHz, so the ECO cannot reach the binding paths (runs/, release 2.1).
 
+Release 2.1.1: the mainline after the metal ECO
+-----------------------------------------------
+
+Release 2.1.1 changes no layout.
+The mainline sources take release 2.1's function, and releases 2.0 and 2.1 are rebuilt from release 2.1's commit, each grade in a folder of its own, and held to their DEF and GDS checksums.
+The mainline's flow, settings and RTL can then change for the next base and the derivative without moving a released layout.
+
+The revision is the macro ``MRC_REVISION``, which each top design file sets under its defines (``8'h21`` for every configuration today), and ``mrc_revision`` has no default for it, so a design file without it stops the build.
+The bench compares the revision with its own ``EXPECTED_REVISION`` from the bench defines, never with the RTL's value.
+A later base or derivative sets its revision in its design file alone.
+
+The top's hand-off Liberty stays the router's model.
+OpenSTA's writer was tried for it, because the router's leaves out paths through a cell's arc from one output to another, but OpenSTA's sets the SDC's derates aside and writes no early arcs, which misses the arc check by far more (integration notes, Hand-off views).
+The slice's model, which every build of the top reads, is the router's in any case.
+
 Narrow derivative
 -----------------
 
