@@ -118,6 +118,11 @@ At placement (+24.1 ps against a 0 ps margin) and after the tree (+56.4 ps again
 The plan took the electrical repair for the cause; it only triggers the lift.
 The narrow derivative carries the planned attempt, the same electrical repair at placement and after the tree (runs/16_narrow_derivative.rst).
 
+Landing checks
+--------------
+
+The CI dry run (``.ci/run`` on a clean clone with an empty HOME), with the narrow derivative's group beside the others, passed all 30 steps in 648 s at commit 005e66c and in 472 s at c4e1412.
+
 What failed or went unchecked
 -----------------------------
 
