@@ -38,6 +38,8 @@ At 900 MHz: flat timing +8.3 ps setup and +8.3 ps hold in both modes, skew 72.9 
 These are release 2.1's figures to the digit.
 Both makes then stop on the correlation scripts alone, whose misses are listed in ``signoff/pending`` with release 2.0's figures.
 
+``make signoff`` then ran again on a clean clone at commit bba9984 with an empty ``build/``: the same three SIGNOFF PASS verdicts, the equivalence proof, the own checks with the same figures, and ``check-release`` with all six checksums OK.
+
 Revision define and planted faults
 ----------------------------------
 
@@ -127,5 +129,5 @@ What failed or went unchecked
 -----------------------------
 
 - The correlation misses stand as in release 2.0 (``signoff/pending``), and ``views_model_arcs`` stays open.
-- The release rebuilds ran in the working checkout, not a clean clone; each release folder is a fresh archive of commit 23f9eb0 with its own empty build, which is what a clean clone's ``make signoff`` runs.
+- The 900 MHz rebuild ran in the working checkout only; its release folder is a fresh archive of commit 23f9eb0 with its own empty build, which is what a clean clone's ``make signoff-900`` runs.
 - Two 800 MHz bench runs took 42.3 and 44.3 s together at a load of 20 to 29 on 15 cores, over the 40 s that the sign-off notes ask for; at low load release 2.1's took 28.4 s.
