@@ -8,6 +8,7 @@ ir_drop_pct = 0.6              # the slice's share of 2.5% per rail; the top kee
 
 [power]
 macro_mw.fakeram_256x64 = 2.0  # estimated power of each SRAM macro
+workload = "test=workload"     # the whole workload run, as in release 2.1
 
 [routing]
 top_layer = "M5"
@@ -30,3 +31,8 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "die_area_um2"        # fixed at RTL freeze with the block outline
 max = 13843
+
+# POWER
+[[goal]]
+figure = "power_mw"            # TT on the workload, from release 3.0: 38.2 mW in release 2.1
+max = 23.0

@@ -7,6 +7,9 @@ cells = 28000                  # ceiling: twice the top's own estimate of 14,000
 ir_drop_pct = 1.9              # the top's share of 2.5% per rail; each slice keeps 0.6%
                                # the SRAM power (2 mW a macro) is counted in each slice's own run
 
+[power]
+workload = "test=workload"     # the whole workload run, as in release 2.1
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
@@ -82,3 +85,8 @@ max = 9050
 [[goal]]
 figure = "die_area_um2"        # fixed at RTL freeze: 911.088 x 157.140 um
 max = 143169
+
+# POWER
+[[goal]]
+figure = "power_mw"            # TT on the workload, from release 3.0: 316.7 mW in release 2.1
+max = 195
