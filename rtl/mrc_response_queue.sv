@@ -57,6 +57,9 @@ module mrc_response_queue
   logic             room;
   logic             enqueue;
   logic             dequeue;
+  logic             dequeue_ready;
+  logic [2:0]       count_kept;
+  logic [2:0]       count_drained;
   logic [63:0]      word_in;
   logic             taps_in;
 
@@ -106,7 +109,12 @@ module mrc_response_queue
   end
 
   // QUEUE BEHIND THE OUTPUT REGISTER
-  assign dequeue = !streaming && (count != 3'd0) && out_free;
+  // Both next counts are formed from the count alone, and m_axis_tready only selects between them,
+  // so no adder sits behind the port and the top's timing model keeps the port's arc.
+  assign dequeue_ready = !streaming && (count != 3'd0);
+  assign dequeue = dequeue_ready && out_free;
+  assign count_kept = count + {2'd0, enqueue};
+  assign count_drained = count + {2'd0, enqueue} - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -114,7 +122,7 @@ module mrc_response_queue
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
     end else begin
-      count <= count + {2'd0, enqueue} - {2'd0, dequeue};
+      count <= dequeue ? count_drained : count_kept;
       if (enqueue) begin
         write_pointer <= (write_pointer == 2'(ENTRIES - 1)) ? 2'd0 : write_pointer + 2'd1;
       end

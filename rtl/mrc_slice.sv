@@ -234,75 +234,83 @@ module mrc_slice
 
   // BANKS
   mrc_bank u_bank_0 (
-    .clk        (clk),
-    .enable     (bank_enable[0]),
-    .write      (bank_write_enable[0]),
-    .address    (bank_address[0]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[0])
+    .clk         (clk),
+    .enable      (bank_enable[0]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[0]),
+    .address     (bank_address[0]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[0])
   );
 
   mrc_bank u_bank_1 (
-    .clk        (clk),
-    .enable     (bank_enable[1]),
-    .write      (bank_write_enable[1]),
-    .address    (bank_address[1]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[1])
+    .clk         (clk),
+    .enable      (bank_enable[1]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[1]),
+    .address     (bank_address[1]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[1])
   );
 
   mrc_bank u_bank_2 (
-    .clk        (clk),
-    .enable     (bank_enable[2]),
-    .write      (bank_write_enable[2]),
-    .address    (bank_address[2]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[2])
+    .clk         (clk),
+    .enable      (bank_enable[2]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[2]),
+    .address     (bank_address[2]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[2])
   );
 
   mrc_bank u_bank_3 (
-    .clk        (clk),
-    .enable     (bank_enable[3]),
-    .write      (bank_write_enable[3]),
-    .address    (bank_address[3]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[3])
+    .clk         (clk),
+    .enable      (bank_enable[3]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[3]),
+    .address     (bank_address[3]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[3])
   );
 
   mrc_bank u_bank_4 (
-    .clk        (clk),
-    .enable     (bank_enable[4]),
-    .write      (bank_write_enable[4]),
-    .address    (bank_address[4]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[4])
+    .clk         (clk),
+    .enable      (bank_enable[4]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[4]),
+    .address     (bank_address[4]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[4])
   );
 
   mrc_bank u_bank_5 (
-    .clk        (clk),
-    .enable     (bank_enable[5]),
-    .write      (bank_write_enable[5]),
-    .address    (bank_address[5]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[5])
+    .clk         (clk),
+    .enable      (bank_enable[5]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[5]),
+    .address     (bank_address[5]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[5])
   );
 
   mrc_bank u_bank_6 (
-    .clk        (clk),
-    .enable     (bank_enable[6]),
-    .write      (bank_write_enable[6]),
-    .address    (bank_address[6]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[6])
+    .clk         (clk),
+    .enable      (bank_enable[6]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[6]),
+    .address     (bank_address[6]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[6])
   );
 
   mrc_bank u_bank_7 (
-    .clk        (clk),
-    .enable     (bank_enable[7]),
-    .write      (bank_write_enable[7]),
-    .address    (bank_address[7]),
-    .write_data (bc_data_q),
-    .read_data  (bank_data[7])
+    .clk         (clk),
+    .enable      (bank_enable[7]),
+    .test_enable (scan_en),
+    .write       (bank_write_enable[7]),
+    .address     (bank_address[7]),
+    .write_data  (bc_data_q),
+    .read_data   (bank_data[7])
   );
 
   // Sample words hold ten samples in bits 59:0.
