@@ -280,6 +280,36 @@ proc macros {} {
   return $result
 }
 
+# A bank's own clock gate: the one cell that drives the bank's clock pin, and
+# drives nothing else
+proc bank_gate {inst} {
+  global cts
+  set net [[$inst findITerm $cts(sram_clock_pin)] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 0 || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [regexp $cts(bank_gate_pattern) [$master getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc check_bank_gates {} {
+  set missing {}
+  foreach inst [macros] {
+    if {[bank_gate $inst] eq ""} {
+      lappend missing [$inst getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] bank clock pins not on a gate of their own: $missing"
+  }
+  puts "PNR: every one of [llength [macros]] bank clock pins is on its own gate"
+}
+
 # Legal macros: placed and fixed, inside the core, on the manufacturing grid,
 # and clear of each other.
 proc check_macros {} {
@@ -655,7 +685,7 @@ proc report_corner_summary {file} {
 
 # Worst setup and hold of every path group at each corner, appended as one
 # line per corner after a step of a stage, to find the step that moves them
-proc report_step_slack {file step} {
+proc report_step_slack {file step {changes ""}} {
   set channel [open $file a]
   foreach scene [sta::scenes] {
     set corner [$scene name]
@@ -666,10 +696,50 @@ proc report_step_slack {file step} {
       lappend figures [format %.1f [sta::time_sta_ui [$path slack]]]
     }
     set line [format "%-24s %-5s setup %8s ps  hold %8s ps" $step $corner {*}$figures]
+    if {$changes ne ""} {
+      append line "  cells: $changes"
+    }
     puts "PNR: step: $line"
     puts $channel $line
   }
   close $channel
+}
+
+# Cell masters by instance name, to count what a step changed
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc cell_changes {before after} {
+  set counts [dict create resized 0 added 0 removed 0]
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      dict incr counts added
+    } elseif {[dict get $before $name] ne $master} {
+      dict incr counts resized
+    }
+  }
+  dict for {name master} $before {
+    if {![dict exists $after $name]} {
+      dict incr counts removed
+    }
+  }
+  return [format "%d resized, %d added, %d removed" \
+    [dict get $counts resized] [dict get $counts added] [dict get $counts removed]]
+}
+
+# Total power at SS with the timer's default activity, in mW: a figure to
+# compare steps by, not the workload's
+proc stage_power {} {
+  with_output_to_variable text {report_power -scene slow -digits 5}
+  if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+    error "no total in the power report: $text"
+  }
+  return [format %.3f [expr {$total * 1e3}]]
 }
 
 # The global-route stage's electrical repair, with the same limits and slew

@@ -20,20 +20,40 @@ report_step_slack $steps "global route"
 # slow edges, on the scan enable above all, whose net is constant in the
 # functional mode and so never timed here. The slew pass after hold repair
 # keeps a margin for extraction.
+# Each step's line gives the cells that it changed, and the power before and
+# after the repairs is logged.
+set power_before [stage_power]
+set masters [cell_masters]
+proc step_done {step} {
+  global steps masters
+  set now [cell_masters]
+  report_step_slack $steps "$step" [cell_changes $masters $now]
+  set masters $now
+}
+
 set_dont_use $tech::hold_cells
 repair_design
-report_step_slack $steps "repair_design"
-repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap
-report_step_slack $steps "setup repair"
+step_done "repair_design"
+
+# The setup repair takes only the ends below the margin, one small change at a
+# time. Its closing steps otherwise sized every cell of the level once one end
+# fell below the margin (462 cells at the top in release 2.1).
+repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap -few_cells -skip_last_gasp -skip_cell_moves
+step_done "setup repair"
 unset_dont_use $tech::hold_cells
 repair_timing -hold -hold_margin $route(hold_margin)
-report_step_slack $steps "hold repair"
+step_done "hold repair"
 if {[info exists route(slew_margin)]} {
   set_dont_use $tech::hold_cells
   repair_design_free -slew_margin $route(slew_margin)
   unset_dont_use $tech::hold_cells
-  report_step_slack $steps "slew margin repair"
+  step_done "slew margin repair"
 }
+set power_after [stage_power]
+set channel [open $steps a]
+puts $channel "power at SS with default activity: $power_before mW before the repairs, $power_after mW after"
+close $channel
+puts "PNR: global route: power $power_before mW before the repairs, $power_after mW after"
 detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
 global_connect

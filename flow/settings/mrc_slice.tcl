@@ -75,6 +75,15 @@ set spare(min_strip) 8.0                 ;# um, narrower gaps between macros hol
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(sram_clock_pin) clk
+set cts(gate_clock_pin) CLK
+set cts(gate_output_pin) GCLK
+set cts(bank_gate_pattern) {^ICGx}          ;# any clock gate of the kit, after repairs may have sized it
+# The gates of the DC kind are the fast ones: only ICGx8DC comes near a leaf
+# buffer's 46 ps into a bank pin at SS, where ICGx5 takes 72 to 83 ps.
+set cts(bank_gate_cells) {
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx2p67DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+}
 set cts(bank_wire_weight) 0.5                ;# ps per um to a bank clock pin, against a leaf's arrival
 set cts(max_skew) 40
 set cts(max_slew) 50
@@ -97,3 +106,7 @@ set route(hold_margin) 10
 # ECO
 set eco(setup_margin) 0                      ;# ps, sign-off's own bar
 set eco(hold_margin) 5                       ;# ps, hold inside a slice reads up to 5 ps worse in flat timing
+# The recovery gives back all setup slack above this margin: the largest
+# difference measured between the routed stage and sign-off (10.2 ps, top)
+# and between a level alone and flat timing (6 ps), rounded up.
+set eco(recovery_margin) 17
