@@ -59,6 +59,12 @@ log_line $log [format "before: setup %.1f ps (slow), hold %.1f ps (fast), %d sle
   [dict get $found setup] [dict get $found hold] [dict get $found slew] [dict get $found capacitance] [dict get $found fanout]]
 set items [open_items $found]
 
+# Where the level sets a recovery margin, the slack above it is given back for
+# power on every run, so the stage never passes the database on unchanged.
+if {[info exists eco(recovery_margin)]} {
+  set items [linsert $items 0 power]
+}
+
 # NOTHING LEFT
 # The routed database is passed on as it is, byte for byte, so the later
 # stages see unchanged inputs. The copies take the time of writing to the
@@ -92,6 +98,23 @@ set before [cell_table]
 # REPAIR
 # Repairs run on the extracted wires.
 global_route -start_incremental
+
+# POWER RECOVERY
+# The recovery sizes cells down and out of SLVT where slack stays above its
+# own margin, and repairs nothing, so the hold and limit repairs below follow
+# it on what it leaves.
+if {"power" in $items} {
+  set power_before [stage_power]
+  repair_timing -recover_power 100 -setup_margin $eco(recovery_margin)
+  set power_after [stage_power]
+  log_line $log [format "power recovery to %.1f ps: %s of SS power with default activity, %s mW before" \
+    $eco(recovery_margin) "$power_after mW" $power_before]
+  set found [misses]
+  log_line $log [format "after recovery: setup %.1f ps (slow), hold %.1f ps (fast), %d slew, %d capacitance, %d fanout violations" \
+    [dict get $found setup] [dict get $found hold] [dict get $found slew] [dict get $found capacitance] [dict get $found fanout]]
+  set items [linsert [open_items $found] 0 power]
+  log_line $log "repairing after recovery: [join $items {, }]"
+}
 if {"slew" in $items || "capacitance" in $items || "fanout" in $items} {
   set_dont_use $tech::hold_cells
   free_constants
