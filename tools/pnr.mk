@@ -246,6 +246,25 @@ picture-metal: $(METAL_FINAL)/petrel_mrc.odb
 	  --metal $(BUILD)/petrel_mrc/$(METAL_NAME)_scratch/touched.txt --width 1400 \
 	  $(addprefix --lef ,$(shell cat $(PNR_TECH)/lef.txt) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PNR_VIEWS)/mrc_slice.lef)
 
+# BANK GATES
+# Every bank clock pin of the slice's clock-tree database must be on a gate of
+# its own, and the check must fail with one bank clocked ahead of its gate.
+BANK_GATES_RUN = DESIGN=mrc_slice PNR_NETLIST=$(SLICE_NETLIST) PNR_SDC=$(SLICE_SDC) PNR_TECH=$(PNR_TECH) \
+  BANK_GATES_STAGE=$(BANK_GATES_STAGE) $(PNR_ROUTER) -no_init -exit
+BANK_GATES_STAGE ?= cts
+
+.PHONY: check-bank-gates check-bank-gates-fails
+check-bank-gates: $(BUILD)/mrc_slice/$(BANK_GATES_STAGE)/mrc_slice.odb
+	$(BANK_GATES_RUN) -log $(BUILD)/mrc_slice/bank_gates.log flow/bank_gates.tcl > /dev/null \
+	  || { tail -3 $(BUILD)/mrc_slice/bank_gates.log; exit 1; }
+	@grep '^PNR:' $(BUILD)/mrc_slice/bank_gates.log
+
+check-bank-gates-fails: $(BUILD)/mrc_slice/$(BANK_GATES_STAGE)/mrc_slice.odb
+	@BANK_GATES_FAULT=bypass $(BANK_GATES_RUN) -log $(BUILD)/mrc_slice/bank_gates_fault.log flow/bank_gates.tcl > /dev/null; \
+	status=$$?; grep '^PNR:\|not on a gate' $(BUILD)/mrc_slice/bank_gates_fault.log; \
+	test $$status -ne 0 && grep -q '1 bank clock pins not on a gate of their own' $(BUILD)/mrc_slice/bank_gates_fault.log \
+	  && echo "check-bank-gates-fails: failed as it must" || { echo "check-bank-gates-fails: the bypassed bank was not caught"; exit 1; }
+
 # LAST TOP LAYOUT
 # The own checks read the top's last layout: the metal-only ECO's once it is
 # built, else the final one.
