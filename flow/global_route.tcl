@@ -35,10 +35,34 @@ set_dont_use $tech::hold_cells
 repair_design
 step_done "repair_design"
 
-# The setup repair takes only the ends below the margin, one small change at a
-# time. Its closing steps otherwise sized every cell of the level once one end
-# fell below the margin (462 cells at the top in release 2.1).
-repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap -few_cells -skip_last_gasp -skip_cell_moves
+# The setup repair takes only the ends below the margin. Before detailed
+# routing the repair sizes every cell of the level together once one end
+# fails (462 cells at the top in release 2.1), and its mode that changes a
+# few cells at a time left det_valid 304 ps short, so every cell off the
+# worst paths into those ends is held while it runs.
+set free {}
+set paths [find_timing_paths -path_delay max -slack_max [sta::time_ui_sta $route(setup_margin)] \
+  -group_path_count 10000 -endpoint_path_count 10]
+foreach path_end $paths {
+  foreach pin [[$path_end path] pins] {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells] > 0} {
+      dict set free [get_full_name $cells] 1
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "PNR: global route: setup repair on [llength $paths] paths below the margin, [dict size $free] cells free, [llength $held] held"
+repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 step_done "setup repair"
 unset_dont_use $tech::hold_cells
 repair_timing -hold -hold_margin $route(hold_margin)
