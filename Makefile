@@ -63,17 +63,32 @@ ci:
 	bash tests/ci.sh
 
 # RELEASED LAYOUTS
-# Releases 2.0 and 2.1 are rebuilt from release 2.1's commit in a folder of their own, one for
-# each grade, so the mainline's sources and scripts can change without touching them. That
-# commit's own make signoff builds both levels, checks the 2.0 base's checksums, signs off the
-# base and the metal-only ECO and runs its own checks; then the base and the ECO'd top are held to
-# the checksums in releases/.
+# Earlier releases are rebuilt from their own commit in a folder of their own, so the mainline's
+# sources and scripts can change under them: releases 2.0 and 2.1 of each grade from release 2.1's
+# commit, and 2.1-narrow from its own. That commit's own make signoff builds the levels, signs them
+# off and runs its checks; then the layouts are held to the checksums in releases/.
+ifeq ($(GRADE),narrow)
+RELEASE_COMMIT := 9293f6809b0724971b411ae07d47d7545fa4f1fc
+RELEASE_DIR := $(BUILD)/release_2_1_narrow
+RELEASE_SUMS := releases/release_2_1_narrow.md5
+RELEASE_FILES := 4
+RELEASE_FAULT := final/petrel_mrc.def
+else
 RELEASE_COMMIT := 23f9eb02abc0145bb1e6ed2741cd3cd2ea1fc5d5
 RELEASE_DIR := $(BUILD)/release_2_1
 RELEASE_SUMS := releases/release_2_0.md5 releases/release_2_1.md5
+RELEASE_FILES := 6
+RELEASE_FAULT := metal_eco/petrel_mrc.def
+endif
 RELEASE_LINES = grep -h -E '  build/$(if $(GRADE),$(GRADE)/)(mrc_slice|petrel_mrc)/[a-z_]+/[a-z_]+\.(def|gds)$$' $(RELEASE_SUMS)
 
-.PHONY: release-source release-signoff check-release check-release-fails
+.PHONY: release release-source release-signoff check-release check-release-fails
+
+release:
+	@status=0; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) check-release || status=1; \
+	exit $$status
 
 release-source: $(RELEASE_DIR)/source.stamp
 
@@ -88,41 +103,52 @@ release-signoff: $(RELEASE_DIR)/source.stamp
 	$(MAKE) -C $(RELEASE_DIR) signoff GRADE=$(GRADE) SIGNOFF=$(SIGNOFF) PYTHON=$(PYTHON) MUTANT_CORES=$(MUTANT_CORES)
 
 check-release:
-	@test $$($(RELEASE_LINES) | wc -l) -eq 6 || { echo "check-release: releases/ lacks this grade's six files"; exit 1; }
+	@test $$($(RELEASE_LINES) | wc -l) -eq $(RELEASE_FILES) || { echo "check-release: releases/ lacks this grade's $(RELEASE_FILES) files"; exit 1; }
 	$(RELEASE_LINES) | (cd $(RELEASE_DIR) && md5sum -c)
 
-# One digit of the ECO'd top's DEF checksum changed must fail.
+# One digit of the last top layout's DEF checksum changed must fail.
 check-release-fails:
-	@$(RELEASE_LINES) | awk '/metal_eco.petrel_mrc.def$$/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' \
+	@$(RELEASE_LINES) | awk '/$(subst /,.,$(RELEASE_FAULT))$$/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' \
 	  | (cd $(RELEASE_DIR) && md5sum -c) > $(BUILD)/check_release_fails.txt 2>&1; status=$$?; \
 	cat $(BUILD)/check_release_fails.txt; \
-	test $$status -ne 0 && grep -q 'metal_eco/petrel_mrc.def: FAILED' $(BUILD)/check_release_fails.txt \
+	test $$status -ne 0 && grep -q '$(RELEASE_FAULT): FAILED' $(BUILD)/check_release_fails.txt \
 	  && echo "check-release-fails: failed as it must" || { echo "check-release-fails: the changed checksum was not caught"; exit 1; }
 
 # FULL SIGN-OFF
-# For the main product, the released layouts from their commit with their checksums. For the
-# derivative, both levels from the RTL to GDS, the sign-off command on the slice (whose pass the
-# top's levels check needs) and on the top, then the project's own checks. Each step runs even if
-# an earlier one failed, and the make fails if any did.
-NARROW_CHECKS := check-floorplan flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells check-spares \
+# Both levels from the RTL to GDS, the sign-off command on the slice (whose pass the top's levels
+# check needs) and on the top, then the project's own checks and, for release 3.0, its layouts'
+# checksums. Each step runs even if an earlier one failed, and the make fails if any did. The
+# 900 MHz grade and the derivative build the mainline's RTL too, but are released only from their
+# own commits (make release-900, make release-narrow).
+OWN_CHECKS := check-floorplan mutants flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells check-spares \
     correlation-slice correlation-top
 
+LAYOUT_SUMS := releases/release_3_0.md5
+LAYOUT_LINES = grep -h -E '  build/(mrc_slice|petrel_mrc)/final/[a-z_]+\.(def|gds)$$' $(LAYOUT_SUMS)
+
+.PHONY: check-layouts check-layouts-fails
+
 signoff:
-ifeq ($(GRADE),narrow)
 	@status=0; \
 	$(MAKE) final-slice views-slice final-top || status=1; \
 	$(SIGNOFF) run signoff/$(SIGNOFF_SLICE).toml --out $(SIGNOFF_RUNS)/$(SIGNOFF_SLICE) || status=1; \
 	$(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml --out $(SIGNOFF_RUNS)/$(SIGNOFF_TOP) -D runs=$(SIGNOFF_RUNS) || status=1; \
-	for check in $(NARROW_CHECKS); do \
+	for check in $(OWN_CHECKS) $(if $(GRADE),,check-layouts); do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
-else
-	@status=0; \
-	$(MAKE) release-signoff || status=1; \
-	$(MAKE) check-release || status=1; \
-	exit $$status
-endif
+
+check-layouts:
+	@test -f $(LAYOUT_SUMS) || { echo "check-layouts: no $(LAYOUT_SUMS)"; exit 1; }
+	@test $$($(LAYOUT_LINES) | wc -l) -eq 4 || { echo "check-layouts: $(LAYOUT_SUMS) lacks the four layouts"; exit 1; }
+	$(LAYOUT_LINES) | md5sum -c
+
+check-layouts-fails:
+	@$(LAYOUT_LINES) | awk '/petrel_mrc.def$$/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' \
+	  | md5sum -c > $(BUILD)/check_layouts_fails.txt 2>&1; status=$$?; \
+	cat $(BUILD)/check_layouts_fails.txt; \
+	test $$status -ne 0 && grep -q 'final/petrel_mrc.def: FAILED' $(BUILD)/check_layouts_fails.txt \
+	  && echo "check-layouts-fails: failed as it must" || { echo "check-layouts-fails: the changed checksum was not caught"; exit 1; }
 
 # The test inputs must be the model's own output. The floorplan check's sed script sits among the
 # cases but is written by hand, so it is left out of the comparison.
@@ -176,21 +202,21 @@ revision-define-fails:
 	  && echo "$@: the build stopped on the undefined MRC_REVISION, as it must" \
 	  || { echo "$@: no check names the undefined MRC_REVISION"; exit 1; }
 
-# The bench told to expect 0x22 from the design file against the RTL's 0x21
+# The bench told to expect 0x31 from the design file against the RTL's 0x30
 bench-revision-fault: FAULT_DIR := $(REVISION_FAULTS)/bench_define
-bench-revision-fault: FAULT_MESSAGE := revision 21, expected 22
+bench-revision-fault: FAULT_MESSAGE := revision 30, expected 31
 bench-revision-fault:
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
-	sed "s/\"EXPECTED_REVISION\": \"8'h21\"/\"EXPECTED_REVISION\": \"8'h22\"/" $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
-	@grep -q "\"MRC_REVISION\": \"8'h21\"" $(FAULT_DIR)/petrel_mrc.json && grep -q "\"EXPECTED_REVISION\": \"8'h22\"" $(FAULT_DIR)/petrel_mrc.json \
-	  || { echo "$@: the copy does not give the RTL 8'h21 and the bench 8'h22"; exit 1; }
+	sed "s/\"EXPECTED_REVISION\": \"8'h30\"/\"EXPECTED_REVISION\": \"8'h31\"/" $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
+	@grep -q "\"MRC_REVISION\": \"8'h30\"" $(FAULT_DIR)/petrel_mrc.json && grep -q "\"EXPECTED_REVISION\": \"8'h31\"" $(FAULT_DIR)/petrel_mrc.json \
+	  || { echo "$@: the copy does not give the RTL 8'h30 and the bench 8'h31"; exit 1; }
 	$(fault_bench)
 
 # Release 2.0's select, with the response queue's code gate taken out, so every response of kind
 # 0x89 carries the revision
 bench-code-gate-fault: FAULT_DIR := $(REVISION_FAULTS)/code_gate
-bench-code-gate-fault: FAULT_MESSAGE := revision 21, expected 00
+bench-code-gate-fault: FAULT_MESSAGE := revision 30, expected 00
 bench-code-gate-fault:
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)

@@ -1,6 +1,11 @@
 include = ["signoff/petrel_mrc.limits.toml", "signoff/petrel_mrc_power.toml"]
 design = "design.json"
 
+# Whole runs of make signoff keep their folders apart from runs made by hand, so that
+# neither empties a folder whose files the other still reads.
+[vars]
+runs = "build/signoff"
+
 [files]
 synth = "build/petrel_mrc/synth/petrel_mrc.v"
 def = "build/petrel_mrc/final/petrel_mrc.def"
@@ -22,6 +27,7 @@ name = "mrc_slice"
 lef = "build/mrc_slice/views/mrc_slice.lef"
 gds = "build/mrc_slice/final/mrc_slice.gds"
 lib = { slow = "build/mrc_slice/views/mrc_slice_slow.lib", typical = "build/mrc_slice/views/mrc_slice_typical.lib", fast = "build/mrc_slice/views/mrc_slice_fast.lib" }
+report = "$runs/mrc_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,6 +1,11 @@
 include = ["signoff/petrel_mrc_900.limits.toml", "signoff/petrel_mrc_900_power.toml"]
 design = "designs/petrel_mrc_900.json"
 
+# Whole runs of make signoff keep their folders apart from runs made by hand, so that
+# neither empties a folder whose files the other still reads.
+[vars]
+runs = "build/signoff"
+
 [files]
 synth = "build/900/petrel_mrc/synth/petrel_mrc.v"
 def = "build/900/petrel_mrc/final/petrel_mrc.def"
@@ -22,7 +27,7 @@ name = "mrc_slice"
 lef = "build/900/mrc_slice/views/mrc_slice.lef"
 gds = "build/900/mrc_slice/final/mrc_slice.gds"
 lib = { slow = "build/900/mrc_slice/views/mrc_slice_slow.lib", typical = "build/900/mrc_slice/views/mrc_slice_typical.lib", fast = "build/900/mrc_slice/views/mrc_slice_fast.lib" }
-report = "build/signoff/mrc_slice_900/report.json"
+report = "$runs/mrc_slice_900/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -27,6 +27,7 @@ grade_800() {
   step synth_slice make synth-slice
   step place_slice make global-place-slice
   step equivalence_slice make equivalence-slice-scan SLICE_SCAN_NETLIST=build/mrc_slice/scan_stitch/mrc_slice.v
+  step bank_gates_fails make check-bank-gates-fails BANK_GATES_STAGE=global_place
   step early_slice make early-slice
   step synth_top make synth-top
   step early_top make early-top
@@ -74,7 +75,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in lock model bench bench_slice synth_slice place_slice equivalence_slice early_slice synth_top early_top \
+for name in lock model bench bench_slice synth_slice place_slice equivalence_slice bank_gates_fails early_slice synth_top early_top \
     floorplan_check floorplan_check_fails cases revision_fault \
     mutants code_gate_fault define_fault \
     bench_900 place_slice_900 early_slice_900 early_top_900 \
