@@ -14,12 +14,13 @@ VIEWS_PYTHON ?= $(or $(PYTHON),python3)
 VIEWS_ROUTER ?= $(PNR_ROUTER)
 VIEWS_STA ?= sta
 
-# The released grades hand off release 2.1, whose layouts, netlists, slice
-# views and technology set-up are rebuilt in the release folder, where the
-# top's last stage is the metal ECO. The narrow derivative hands off its own
-# build. Stage records there name their files under $(BUILD).
-VIEWS_FROM ?= $(if $(filter narrow,$(GRADE)),$(BUILD),$(RELEASE_DIR)/build$(if $(GRADE),/$(GRADE)))
-VIEWS_STAGE ?= $(if $(filter narrow,$(GRADE)),final,metal_eco)
+# The main product hands off its own build. The 900 MHz grade hands off release
+# 2.1 and the derivative release 2.1-narrow, whose layouts, netlists, slice
+# views and technology set-up are rebuilt in their release folders; the 900
+# MHz top's last stage there is the metal ECO. Stage records there name their
+# files under $(BUILD).
+VIEWS_FROM ?= $(if $(GRADE),$(RELEASE_DIR)/build/$(GRADE),$(BUILD))
+VIEWS_STAGE ?= $(if $(filter 900,$(GRADE)),metal_eco,final)
 VIEWS_TECH = $(VIEWS_FROM)/tech
 VIEWS_SLICE_NETLIST = $(VIEWS_FROM)/mrc_slice/synth/mrc_slice.v
 VIEWS_TOP_NETLIST = $(VIEWS_FROM)/petrel_mrc/synth/petrel_mrc.v
