@@ -24,6 +24,8 @@ module mrc_input_buffer (
   logic        last [2];
   logic [1:0]  count;
   logic [1:0]  count_next;
+  logic [1:0]  count_pushed;
+  logic [1:0]  count_kept;
   logic        write_pointer;
   logic        read_pointer;
   logic        push;
@@ -48,8 +50,12 @@ module mrc_input_buffer (
   end
 
   // STORAGE
+  // Both next counts are formed from the count alone, and s_axis_tvalid only selects between them,
+  // so no adder sits behind the port and the top's timing model keeps the port's arc.
   assign push = in_valid && in_enable;
-  assign count_next = count + {1'b0, push} - {1'b0, head_pop};
+  assign count_pushed = count + 2'd1 - {1'b0, head_pop};
+  assign count_kept = count - {1'b0, head_pop};
+  assign count_next = push ? count_pushed : count_kept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
