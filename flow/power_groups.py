@@ -10,7 +10,7 @@ import sys
 
 TOLERANCE = 1e-3
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
-REPAIR = r"^(rebuffer|hold|load_slew|input|output|max_length|wire)\d+$"
+REPAIR = r"^(rebuffer|hold|hold_end|load_slew|input|output|max_length|wire)\d+$"
 SCAN = [r"^scan_enable_\d+_\d+$", r"^scan_out_\d+_driver$"]
 SPARES = [r"^spare_\d+_", r"^decap_\d+$"]
 FILL = [r"^FILLER_", r"^PHY_EDGE_ROW_", r"^TAP_TAPCELL_ROW_"]
@@ -33,7 +33,7 @@ GROUPS = {
         ("taps, tap read", [r"^u_taps\.", r"^u_tap_read\."]),
         ("weighting", [r"^u_weighting\."]),
         ("input and bus registers", [r"^(bc_\w+|rt_\w+|slice_id|rst_n)_q(\[\d+\])?\$"]),
-        ("logic without a hierarchical name", [r"^_\d+_$"]),
+        ("logic without a hierarchical name", [r"^_\d+_(_\d+)?$"]),
         ("repair buffers", [REPAIR]),
         ("scan enable and outputs", SCAN),
         ("spares and decap", SPARES),
@@ -52,7 +52,7 @@ GROUPS = {
         ("fill and tap cells", FILL),
         ("other: pass control, loader", [r"^u_pass_control\.", r"^u_decision_loader\."]),
         ("other: resets, revision, ties", [r"^u_\w+_reset_sync\.", r"^u_revision\.", r"^u_slice_\d+_\d+$"]),
-        ("other: logic without a name", [r"^_\d+_$"]),
+        ("other: logic without a name", [r"^_\d+_(_\d+)?$"]),
         ("other: repair buffers", [REPAIR]),
         ("other: scan enable and outputs", SCAN),
     ],
