@@ -272,3 +272,28 @@ correlation-fails:
 $(BUILD)/mrc_slice/scan_stitch/mrc_slice.v: $(BUILD)/mrc_slice/scan_stitch/mrc_slice.odb
 	CHECK_ODB=$< CHECK_NETLIST=$@ $(CHECK_ROUTER) -no_init -exit -log $(BUILD)/mrc_slice/scan_stitch/netlist.log \
 	  tests/scan/write_netlist.tcl > /dev/null
+
+# PORT CONES
+# The clocks, resets and test controls have no arc in the top's timing model:
+# the resets end at their set_max_delay and the test controls are constant in
+# the functional mode. PORT_CONES_NETLIST=... checks another netlist; release
+# 2.1's, whose m_axis_tready reaches a full adder, must fail.
+PORT_CONES_SKIP := clk ch_clk rst_n ch_rst_n scan_en test_mode
+PORT_CONES_NETLIST ?= $(TOP_NETLIST)
+PORT_CONES_BAD ?= $(RELEASE_DIR)/build$(if $(GRADE),/$(GRADE))/petrel_mrc/synth/petrel_mrc.v
+PORT_CONES_RUN = DESIGN=petrel_mrc PNR_SDC=$(TOP_SDC) PNR_TECH=$(PNR_TECH) PORT_CONES_SKIP="$(PORT_CONES_SKIP)" \
+  $(CHECK_ROUTER) -no_init -exit
+
+.PHONY: check-port-cones check-port-cones-fails
+check-port-cones: $(TOP_NETLIST)
+	@mkdir -p $(CHECKS)
+	@PNR_NETLIST=$(PORT_CONES_NETLIST) $(PORT_CONES_RUN) -log $(CHECKS)/port_cones.log flow/port_cones.tcl > /dev/null; \
+	status=$$?; grep '^PNR: port cones\|^Error' $(CHECKS)/port_cones.log; exit $$status
+
+check-port-cones-fails:
+	@test -f $(PORT_CONES_BAD) || { echo "$@: no netlist $(PORT_CONES_BAD)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@PNR_NETLIST=$(PORT_CONES_BAD) $(PORT_CONES_RUN) -log $(CHECKS)/port_cones_fault.log flow/port_cones.tcl > /dev/null; \
+	status=$$?; grep '^PNR: port cones\|^Error' $(CHECKS)/port_cones_fault.log; \
+	test $$status -ne 0 && grep -q 'port cones: m_axis_tready reaches' $(CHECKS)/port_cones_fault.log \
+	  && echo "$@: failed as it must" || { echo "$@: release 2.1's m_axis_tready was not caught"; exit 1; }
