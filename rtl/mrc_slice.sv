@@ -127,6 +127,21 @@ module mrc_slice
   logic                                          gradient_clk;
   logic                                          weight_clock_enable;
   logic                                          weight_clk;
+  logic                                          bank_access;
+  logic                                          read_clock_enable;
+  logic                                          read_clk;
+  logic                                          held_clock_enable;
+  logic                                          held_clk;
+  logic                                          word_clock_enable;
+  logic                                          word_clk;
+  logic                                          window_loaded;
+  logic [2:0]                                    issue_history;
+  logic                                          stage_c_clock_enable;
+  logic                                          stage_c_clk;
+  logic                                          stage_c_loaded;
+  logic                                          tap_loaded;
+  logic                                          cancel_clock_enable;
+  logic                                          cancel_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -320,8 +335,62 @@ module mrc_slice
   end
 
   // F1 AND F2
+  // A bank's outputs change only after an access, so the read registers load the cycle after
+  // any access, and in reset so that they start equal to the outputs.
+  always_ff @(posedge clk) begin
+    bank_access <= |bank_enable;
+  end
+
+  assign read_clock_enable = reset || bank_access;
+
+  mrc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  assign held_clock_enable = f2_valid && f2_fetch;
+
+  mrc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  assign word_clock_enable = land_valid || (f2_valid && f2_shift);
+
+  mrc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // The stage C registers load the cycle after any input of the window select can have changed,
+  // because a final pass start clocks the weighting with the errors formed from them. The F2
+  // fields settle three edges after a pass start or a group issue, the other inputs one edge
+  // after their own enables.
+  always_ff @(posedge clk) begin
+    window_loaded <= read_clock_enable || held_clock_enable || word_clock_enable || pass_start;
+    issue_history <= {issue_history[1:0], pass_start || f0_valid};
+  end
+
+  assign stage_c_clock_enable = reset || window_loaded || issue_history[2];
+
+  mrc_clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (stage_c_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clk)
+  );
+
   mrc_slice_window u_window (
-    .clk             (clk),
+    .read_clk        (read_clk),
+    .held_clk        (held_clk),
+    .word_clk        (word_clk),
+    .stage_c_clk     (stage_c_clk),
     .pass_mask       (pass_mask),
     .pass_final      (pass_final),
     .first_slice     (slice_id_q == 3'd0),
@@ -330,7 +399,6 @@ module mrc_slice
     .decision_data   (bank_data[DECISION_BANK]),
     .f2_valid        (f2_valid),
     .f2_phase        (f2_phase),
-    .f2_fetch        (f2_fetch),
     .f2_rotation     (f2_rotation),
     .f2_offset       (f2_offset),
     .f2_shift        (f2_shift),
@@ -347,8 +415,24 @@ module mrc_slice
   );
 
   // C
+  // The errors and stage G registers follow the stage C registers and the taps, so they load
+  // the cycle after either has loaded.
+  always_ff @(posedge clk) begin
+    stage_c_loaded <= stage_c_clock_enable;
+    tap_loaded <= tap_clock_enable;
+  end
+
+  assign cancel_clock_enable = reset || stage_c_loaded || tap_loaded;
+
+  mrc_clock_gate u_cancel_gate (
+    .clk         (clk),
+    .enable      (cancel_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cancel_clk)
+  );
+
   mrc_slice_cancel u_cancel (
-    .clk             (clk),
+    .clk             (cancel_clk),
     .taps            (tap),
     .c_sample        (c_sample),
     .c_plus          (c_plus),

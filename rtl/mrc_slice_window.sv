@@ -7,7 +7,10 @@ module mrc_slice_window
   localparam int WINDOW = POSITIONS + 4,           // neighbour decisions gP-2 .. gP+P+1
   localparam int OWN = POSITIONS + 2               // own decisions gP-1 .. gP+P
 ) (
-  input  logic                                               clk,
+  input  logic                                               read_clk,
+  input  logic                                               held_clk,
+  input  logic                                               word_clk,
+  input  logic                                               stage_c_clk,
 
   // pass
   input  logic [READS-1:0]                                   pass_mask,
@@ -22,7 +25,6 @@ module mrc_slice_window
   // group at F2
   input  logic                                               f2_valid,
   input  logic [PHASE_W-1:0]                                 f2_phase,
-  input  logic                                               f2_fetch,
   input  logic [2:0]                                         f2_rotation,
   input  logic [5:0]                                         f2_offset,
   input  logic                                               f2_shift,
@@ -65,7 +67,7 @@ module mrc_slice_window
   logic [POSITIONS-1:0][3:0]                      plus_count;
 
   // READ REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_sample <= sample_data;
     read_decision <= decision_data;
   end
@@ -84,10 +86,8 @@ module mrc_slice_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f2_valid && f2_fetch) begin
-      held <= fresh;
-    end
+  always_ff @(posedge held_clk) begin
+    held <= fresh;
   end
 
   // SAMPLE SELECT
@@ -108,7 +108,7 @@ module mrc_slice_window
   end
 
   // DECISION WORDS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     for (int track = 0; track < 3; track++) begin
       if (land_valid && land_track == 2'(track)) begin
         next_word[track] <= read_decision;
@@ -173,7 +173,7 @@ module mrc_slice_window
 
   // STAGE C REGISTERS
   // Every read gets its own copy of the decision window to split the fan-out.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_c_clk) begin
     c_sample <= sample;
     c_reference_row <= reference_row;
     c_plus_count <= plus_count;
