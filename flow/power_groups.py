@@ -33,6 +33,7 @@ GROUPS = {
         ("taps, tap read", [r"^u_taps\.", r"^u_tap_read\."]),
         ("weighting", [r"^u_weighting\."]),
         ("input and bus registers", [r"^(bc_\w+|rt_\w+|slice_id|rst_n)_q(\[\d+\])?\$"]),
+        ("clock gate enables", [r"^(bank_access|window_loaded|issue_history|stage_c_loaded|tap_loaded)(\[\d+\])?\$"]),
         ("logic without a hierarchical name", [r"^_\d+_(_\d+)?$"]),
         ("repair buffers", [REPAIR]),
         ("scan enable and outputs", SCAN),
