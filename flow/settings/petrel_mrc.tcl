@@ -139,10 +139,10 @@ set route(slew_margin) 10                    ;# percent of the slew limits
 # ECO
 set eco(setup_margin) 10                     ;# ps over sign-off's bar, for the stream inputs that hold repair has padded
 set eco(hold_margin) 0
-# The recovery gives back all setup slack above this margin: the largest
-# difference measured between the routed stage and sign-off (10.2 ps, top)
-# and between a level alone and flat timing (6 ps), rounded up.
-set eco(recovery_margin) 17
+# No power recovery at the top. Where the routed slack stood under its margin
+# the recovery sized 8,522 cells over the level, and sign-off then read
+# rst_n to det_valid 37.8 ps below the stage (-19.4 ps); the top's own cells
+# draw 10.8 of the block's 180.8 mW.
 
 # METAL-ONLY ECO
 # Spare gates lie at most about 15 um from the logic that they join, so the
