@@ -10,7 +10,7 @@ import sys
 
 TOLERANCE = 1e-3
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
-REPAIR = r"^(rebuffer|hold|hold_end|load_slew|input|output|max_length|wire)\d+$"
+REPAIR = r"^(rebuffer|hold|hold_end|max_cap|load_slew|input|output|max_length|wire)\d+$"
 SCAN = [r"^scan_enable_\d+_\d+$", r"^scan_out_\d+_driver$"]
 SPARES = [r"^spare_\d+_", r"^decap_\d+$"]
 FILL = [r"^FILLER_", r"^PHY_EDGE_ROW_", r"^TAP_TAPCELL_ROW_"]
