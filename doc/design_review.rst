@@ -134,3 +134,37 @@ N5     One setup repair target per stage changes nothing,         medium    The 
        because no setup repair acted in the stages that read                step, and the derivative runs the same electrical repair at   levels and the stage figures against
        low.                                                                 placement and after the tree.                                 release 2.0's (runs/, narrow derivative)
 =====  =========================================================  ========  ============================================================  ==========================================
+
+Release 3.0 review
+------------------
+
+The release 3.0 plan (a clock gate for each bank, clock gates at the top and in the hops, and power recovery in the layout stages) was read against the slice's and the top's tree stages, the hops' RTL, the global-route stage and the ECO stage.
+
+=====  =========================================================  ========  ============================================================  ==========================================
+case   failing case                                               severity  fix                                                           covered by
+=====  =========================================================  ========  ============================================================  ==========================================
+P1     The slice's tree stage took each bank's clock pin off the  high      Each bank's gate, not the bank, leaves the tree and goes      ``make check-bank-gates`` and
+       tree and hung it on a copy of a leaf buffer, so a gated              back beside its bank on a register leaf's input net, sized    ``check-bank-gates-fails``; equivalence of
+       bank would be clocked straight from the leaf and its gate            among the kit's gates to the leaf buffer's delay, which       the final slice netlist in sign-off; flat
+       would drive nothing.                                                 counts in the choice of leaf. The stage fails if a bank       skew with the bank pins; hold into the
+                                                                            clock pin is not on its own gate.                             banks at FF; the slice's power (runs/,
+                                                                                                                                          release 3.0)
+P2     The top's tree stage stops on a clock pin that is not a    high      No clock gate at the top in 3.0. Gating the hops' data        the top's power against its goal (runs/,
+       register's, so no clock gate in a hop or an end region               fields would save at most about 1.3 mW of the 195 mW goal     release 3.0)
+       can be built into its tree.                                          and needs a tree stage that takes gates as sinks, so it is
+                                                                            deferred.
+P3     Gating a whole hop stage by its valid bit also stops       medium    No hop is gated in 3.0.                                       the hops' RTL unchanged from release 2.1;
+       ``res_busy`` and the reset stage that pass through the                                                                             the bench, 9 of 9 runs at both levels
+       hop, so busy and the slices' reset would freeze while no
+       beat passes.
+P4     The global-route stage's setup repair sizes cells over     medium    The repair takes only the ends below the margin, with every   ``global_route/steps.txt`` of both levels
+       the whole level once one end fails: on the 3.0 top, with             cell off the worst paths into them held under dont_touch      (runs/, release 3.0)
+       ``det_valid`` at -304.3 ps after the electrical repair               while it runs. ``steps.txt`` gives each step's cell changes
+       had buffered the reset net, it resized 643 cells to mend             and the power before and after the repairs.
+       that one path.
+P5     The router's power recovery gives away every ps of setup   medium    Recovery against its own 17 ps margin in the slice, ahead of  sign-off and flat timing on the recovered
+       slack above its margin, so at a 0 ps margin it would                 the stage's hold and limit repairs (flow notes, Stage         layouts (runs/, release 3.0)
+       leave nothing for the spread between the routed stage and            margins). The top takes none: there the recovery sized the
+       sign-off or between a level alone and flat timing.                   whole level and sign-off read ``det_valid`` 37.8 ps below
+                                                                            the stage.
+=====  =========================================================  ========  ============================================================  ==========================================

@@ -152,7 +152,13 @@ The trial targets in the settings (-62 ps on ``clk``) are only reported.
 From this stage on, every timing report covers all path groups, as sign-off does, because the reset inputs' bounded paths form a group of their own and can be the worst at the top.
 
 Clock tree.
-In the slice, the banks' clock pins are taken off while the tree is built, then each bank gets a copy of a leaf buffer that no clock gate feeds, on that leaf's input net; the leaf is the one whose arrival lies nearest the mean leaf arrival, each um from the leaf to the bank counting 0.5 ps (runs/, release 2.0).
+In the slice, each bank is clocked through a gate of its own from release 3.0 (design specification, Release 3.0).
+The gates, not the banks' clock pins, are taken off while the tree is built, and each gate then goes beside its bank on the input net of a register leaf that no clock gate feeds.
+The gate is sized among the kit's gates (``cts(bank_gate_cells)``) to the leaf buffer's own delay into a bank pin, and that delay counts when the leaf is chosen, by the least of abs(leaf input arrival + gate delay - mean leaf arrival) + 0.5 ps for each um from the leaf to the bank.
+Only the kit's fastest gate, ICGx8DC, comes near a leaf buffer's 46 ps into a bank pin at SS, and ICGx5 takes 72 to 83 ps.
+With the plain ICGx1 to ICGx5 alone the banks landed at 205 to 216 ps against the leaves' mean of 179 ps at SS, and with the whole set at 181 to 192 ps (runs/, release 3.0).
+The stage fails if any bank clock pin is not on a gate of its own, before and after the tree.
+Releases 2.x hung each bank on a copy of a leaf buffer instead (runs/, release 2.0).
 The tree aims at 40 ps skew and 50 ps slew.
 The SDC is read again once the tree exists, because the port budgets count from the registers' mean arrival, and setup and then hold are repaired.
 The top's tree is described below (Clock tree at the top).
@@ -171,7 +177,14 @@ The nets are routed, and the design is repaired on the global-route estimate, sl
 The hold cells are barred from the slew and setup repairs, because a delay cell used as a buffer leaves slow edges, above all on the scan enable, which the functional mode holds constant and never times.
 At the top a second slew pass keeps 10% off the slew limits for extraction.
 The nets are then routed again in full and the guides are written for detailed routing.
-After the first global route and after each repair the stage appends the worst setup and hold at each corner to ``steps.txt``, which shows the step that moved a level's slack.
+After the first global route and after each repair the stage appends to ``steps.txt`` the worst setup and hold at each corner and the cells that the step resized, added and removed, and it logs the SS power with the timer's default activity before and after the repairs.
+
+The setup repair takes only the ends below the margin.
+While it runs, every cell off the worst paths into those ends (up to 10 paths an end) is held under dont_touch, and released after.
+On the 3.0 top the electrical repair took ``det_valid`` from -9.3 to -304.3 ps by buffering the long reset net over the slices (7,584 buffers added in all).
+That path runs from ``rst_n`` through the output reset synchronizer's test-mode select and is bounded by the 1,250 ps reset max delay less the 500 ps output budget.
+The repair's mode that changes a few cells at a time left it at -304.3 ps with 27 cells resized, and the plain repair fixed it (+84.5 ps) by sizing 643 cells over the whole level.
+With the cells off those paths held it reached +20.3 ps with 72 cells resized, 16 added and 23 removed (52 paths, 150 free cells, 40,419 held, runs/, release 3.0).
 
 Detailed route.
 The router reads the global-route stage's guides, so the routes are the ones timed there.
@@ -236,7 +249,7 @@ Metal-only ECO
 --------------
 
 A metal-only release changes nets on the top's final layout and nothing else: every cell, its place and orientation, the fillers, the decap and the clock tree stay.
-Release 2.1 is built so (runs/, release 2.1), and its edit lists, patched design files and metal sign-off configurations are in its own commit, from which ``make signoff`` rebuilds it.
+Release 2.1 is built so (runs/, release 2.1), and its edit lists, patched design files and metal sign-off configurations are in its own commit, from which ``make release`` and ``make release-900`` rebuild it (Releases).
 ``make metal-eco`` applies the grade's edit list, ``eco/petrel_mrc_metal.edits`` or ``eco/petrel_mrc_900_metal.edits`` (``METAL_EDITS`` names another, ``METAL_NAME`` renames the stages), in two stages.
 The mainline holds no edit list today.
 
@@ -290,6 +303,23 @@ Its ``inputs.sha`` holds the sha256 of the common flow files, the level's settin
 Make recomputes it every time, writes it only when it differs, and the stage's database depends on that file alone, while earlier stages are order-only prerequisites.
 Synthesis, equivalence and the technology set-up work the same way with an md5 stamp.
 A stage that writes the same bytes again therefore stops the rebuild there, because the next stage sees unchanged inputs.
+
+Releases
+--------
+
+``make signoff`` builds and signs off release 3.0 from the mainline: both levels from RTL to GDS, both sign-off runs, our own checks, and ``make check-layouts``, which holds the 3.0 layouts (the final DEF and GDS of both levels) to their checksums in ``releases/release_3_0.md5``.
+Earlier releases are rebuilt from their own commits, each in a folder of its own, by that commit's ``make signoff``, and each target ends with ``make check-release`` against the checksums in ``releases/``:
+
+==========================  ==========================  ===========  ======================================
+target                      releases                    commit       folder
+==========================  ==========================  ===========  ======================================
+``make release``            2.0 and 2.1 at 800 MHz      23f9eb0      ``build/release_2_1``
+``make release-900``        2.0 and 2.1 at 900 MHz      23f9eb0      ``build/900/release_2_1``
+``make release-narrow``     2.1-narrow                  9293f68      ``build/narrow/release_2_1_narrow``
+==========================  ==========================  ===========  ======================================
+
+The mainline's 900 MHz and narrow configurations build the 3.0 RTL (revision 0x30), but no release is made from them.
+The hand-off views of the main product come from its own build (final stage), those of the 900 MHz grade from release 2.1's folder (metal ECO stage) and those of the derivative from its release folder (integration notes, Hand-off views).
 
 Speed grades
 ------------
@@ -385,7 +415,7 @@ Sign-off.
 ``make signoff-narrow`` builds both levels to GDS and the slice's views, runs the sign-off command on ``mrc_slice_narrow`` and then on ``petrel_mrc_narrow`` into ``build/narrow/signoff_runs``, and runs the floorplan check, flat timing, flat IR drop, scan shift at both levels, the four-state reset check, the cell and spare checks and both correlation checks there.
 Each step runs even if an earlier one failed, and the make fails if any did.
 The top's configuration reads the slice's report through the variable ``runs``, which the make sets to the same folder.
-The derivative has no released base, so no checksum is compared.
+No checksum is compared there, because the mainline builds the 3.0 RTL. Release 2.1-narrow is rebuilt from its own commit and held to its checksums by ``make release-narrow`` (Releases).
 
 The floorplan check reads the derivative's settings.
 In the slice it checks each bank's column, row, orientation and grid, that every bank faces the band, the gaps, each port inside a gap at the planned spacing and no cell over a column.
@@ -426,8 +456,18 @@ ECO
 The ECO stage (``flow/eco.tcl``) runs on the routed database.
 It reads it at the slow and fast corners with the built tree and the functional SDC, extracts with the kit's rules, and looks for what routing left: setup below ``eco(setup_margin)`` at SS, hold below ``eco(hold_margin)`` at FF, and any slew, capacitance or fanout violation.
 
-- With nothing left, it copies the routed database and DEF unchanged, byte for byte, so the final stage sees the same content.
+- With nothing left, it copies the routed database and DEF unchanged, byte for byte, so the final stage sees the same content. A level with a recovery margin never takes this branch.
 - Otherwise it repairs slew, capacitance and fanout, then setup with the hold cells barred, then hold, with incremental routing. Cells that did not change are locked while the new and resized ones are legalized, the nets at each added, resized or moved cell lose their wires, and the router routes them again. The stage fails on any router marker or wiring fault.
+
+From release 3.0 the slice sets ``eco(recovery_margin)``, and the stage first recovers power (``repair_timing -recover_power 100`` against that margin), then runs its usual hold and limit repairs on what the recovery leaves.
+The recovery is meant to size cells down and out of SLVT wherever setup slack stays above the margin.
+On the slice it changed no cell, although 35.5 ps of setup slack was left.
+That held on the routed and on the global-routed slice, at margins of 17 and 0 ps, and with and without its settings for spending slack and pricing power.
+It still dropped the detailed wires of 62 nets, which the stage routes again.
+It acted only where the routed slack stood below its margin: on the top, at +15.3 ps, it sized 8,522 cells over the level, took the SS power with the timer's default activity from 27.35 to 25.43 mW and setup to +17.1 ps, and sign-off then read ``rst_n`` to ``det_valid`` at -19.4 ps, 37.8 ps below the stage.
+The top's own cells draw 10.8 mW, so the top sets no recovery margin.
+OpenROAD's own recovery was tried as a stand-in on the routed slice's DEF and crashed in the global router's callback at its first resize (signal 11 in ``addDirtyNet``).
+On the same DEF with its wires left out it ran, but it had resized 1,113 cells in 2,800 iterations and not finished after 15 minutes, so no stand-in runs in the flow (runs/, release 3.0).
 
 Slew, capacitance and fanout are counted and repaired with the constraints' constant ports set free (``constant_ports``, as in the design repair of the scan stitch and global route stages), because both modes hold the scan enable constant, so no timing session sees an edge on its tree, while sign-off holds every net to the slew limit.
 
@@ -457,6 +497,7 @@ global route (route)   10 ps               10 ps slice, 5 ps     slice -35.1 ps,
                                            top
 detailed route         no repair           no repair             slice -17.9 ps, top +8.8 ps
 ECO (eco)              0 ps, top 10 ps     5 ps slice, 0 top     slice -17.9 ps, top +8.7 ps
+power recovery (eco)   17 ps, slice only   -                     runs/, release 3.0
 =====================  ==================  ====================  =============================
 
 The margins follow from how far the slack moved between stages in the measured runs:
@@ -466,6 +507,7 @@ The margins follow from how far the slack moved between stages in the measured r
 - Global route's 10 ps covers the fall from global route to the routed, extracted level: 6.1 ps in the slice (+24.9 to +18.8 ps, runs/, slice to GDS) and 11.5 ps at the top (+40.7 to +29.2 ps, runs/, top to GDS). With the extraction rules in the estimates the routed slack rose instead in the last whole runs, by 7.2 ps in the slice and 3.2 ps at the top.
 - The slice's ECO repairs to 0 ps, sign-off's own bar, because sign-off has read at or above the routed stage at both levels in every measured run: +18.2 and +17.9 ps in the slice, +3.3 and +0.9 ps at the top (runs/, slice to GDS, top to GDS, rebuild and freeze).
 - The slice keeps 10 ps of hold margin at the tree and global route, and 5 ps at the ECO, because flat timing at the top reads the slice's hold a few ps worse than the slice alone (design specification, Stage margins).
+- The slice's ECO power recovery (release 3.0) gives away every ps of setup slack above its margin, so it keeps 17 ps: the largest difference measured between the routed stage and sign-off, 10.2 ps at the top (runs/, release 2.0), plus the 6 ps by which flat timing reads a level worse than the level alone, rounded up, and at least the 10 ps that the slice needs.
 - The top keeps 5 ps of hold margin. Its slice pins see about 450 ps of insertion, the early and late derates take about a tenth of that from the port paths, and every ps of hold margin on a port input is paid about three times over in setup at SS (runs/, top to GDS).
 
 With the second setup repair at the tree, the top's tree stage came within 1.1 ps of sign-off (70.2 ps out before).
@@ -559,7 +601,7 @@ Our own checks cover what the sign-off command does not.
 Each has a case with a bad input that must make it fail.
 Once the functional ECO is built, flat timing, flat IR drop, scan shift at the top and the cell counts read the ECO's layout, the four-state reset check reads the patched RTL, and each check names what it read.
 The correlation figures stay on the released stages, since the ECO adds no stage that they measure.
-The last column names what runs each check: ``make signoff`` after both levels' sign-off runs, ``make ci`` with the landing checks, or ``make final-top``.
+The last column names what runs each check: ``make signoff`` after both levels' sign-off runs, ``make ci`` with the landing checks, ``make final-top``, or the slice's tree stage, which runs the bank-gate check before and after it builds the tree.
 
 ===========================  ===============================================  ==========================  ===========
 target                       what it checks                                   bad-input case              run by
@@ -590,10 +632,19 @@ target                       what it checks                                   ba
                              own cells
 ``check-power-sources``      the committed bump feed points equal those       a feed point moved by       final-top
                              written from the final layout of the top         hand (runs/, closure)
+``check-bank-gates``         the slice's tree-stage database: every bank      ``check-bank-gates-fails``  tree stage
+                             clock pin on a clock gate of its own             (bank 0 clocked ahead of
+                                                                              its gate, also on the
+                                                                              global-placement
+                                                                              database)
+``check-layouts``            the 3.0 layouts (final DEF and GDS of both       ``check-layouts-fails``     signoff,
+                             levels) against ``releases/release_3_0.md5``     (a digit of the top's DEF   800 MHz
+                                                                              checksum changed)
 ===========================  ===============================================  ==========================  ===========
 
 The power-source check compares ``signoff/petrel_mrc_power.toml``, which sign-off reads, with ``build/petrel_mrc/final/power_sources.toml``, which ``flow/power_sources.py`` writes from the final DEF, and fails on any difference.
 It was seen to fail once on a copy with one feed point moved by 0.5 um.
+The bank-gate check failed as it must with bank 0 reconnected ahead of its gate, with ``1 bank clock pins not on a gate of their own``.
 ``check-power-sources-eco`` compares the same committed file with the points written from the ECO's DEF, less the first line, which names the DEF; it failed on a copy with one feed point moved by 1 um.
 The flat IR check runs in OpenROAD's own binary, because the router cannot set an instance's power (tools notes, Steps).
 The flat timing check takes sign-off's netlists and parasitics when ``FLAT_SIGNOFF_TOP`` and ``FLAT_SIGNOFF_SLICE`` name a whole run, and otherwise extracts both final databases itself.

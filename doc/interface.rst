@@ -233,6 +233,8 @@ release  ``det_data``                                                bits 15:8
 1.2      limited to -127..127 by an ECO on the 1.x layouts           0x00
 2.0      limited to -127..127 in the RTL                             0x20 in every response of kind 0x89
 2.1      as 2.0 (a metal-only ECO on the 2.0 layouts)                0x21 in a STATUS with code OK only
+3.0      as 2.0 (a new base at 800 MHz on less power)                0x30 in a STATUS with code OK only
 =======  ==========================================================  ====================================
 
 From 2.0 each revision bit is wired to one of a pair of tie cells, so a metal-only release can change the revision.
+The 900 MHz grade stays at release 2.1 and the narrow derivative at release 2.1-narrow, both with the revision 0x21.

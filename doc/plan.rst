@@ -238,7 +238,7 @@ Clock tree
 From there a balanced tree with equal wire length and equal buffer count on every branch reaches the eight slice clock pins, the channels and both end regions, with its buffers in the channels.
 A trunk tapped in turn from the west would spread the slice pins by about 400 ps at SS and would not track across corners.
 The skew target is 100 ps over every core-clock register and macro clock pin of both levels, measured flat: about 40 ps inside a slice, 30 ps between slice clock pins, and the top's own registers balanced to the slices' insertion delay.
-The banks stay on the slice's balanced tree, and hold repair pads their address, data and control inputs with delay cells in the pin channels.
+The banks stay on the slice's balanced tree (from release 3.0 each through a clock gate of its own), and hold repair pads their address, data and control inputs with delay cells in the pin channels.
 ``ch_clk`` enters on the north edge and stays in the capture region.
 
 Port budgets count from the mean clock arrival at the block's registers.
@@ -357,7 +357,7 @@ Release 2.1.1 changes no layout.
 The mainline sources take release 2.1's function, and releases 2.0 and 2.1 are rebuilt from release 2.1's commit, each grade in a folder of its own, and held to their DEF and GDS checksums.
 The mainline's flow, settings and RTL can then change for the next base and the derivative without moving a released layout.
 
-The revision is the macro ``MRC_REVISION``, which each top design file sets under its defines (``8'h21`` for every configuration today), and ``mrc_revision`` has no default for it, so a design file without it stops the build.
+The revision is the macro ``MRC_REVISION``, which each top design file sets under its defines (``8'h21`` in release 2.1.1, ``8'h30`` in every configuration from release 3.0), and ``mrc_revision`` has no default for it, so a design file without it stops the build.
 The bench compares the revision with its own ``EXPECTED_REVISION`` from the bench defines, never with the RTL's value.
 A later base or derivative sets its revision in its design file alone.
 
@@ -369,7 +369,7 @@ Narrow derivative
 -----------------
 
 A second SoC has a slot about four times as wide as it is tall, between the same neighbours: the read-channel front end to the north and the detector to the south.
-The narrow derivative fills it with release 2.1's function, built from the mainline RTL with the revision 0x21 that each design file sets in ``MRC_REVISION``, at 800 MHz.
+The narrow derivative fills it with release 2.1's function, built from the mainline RTL of its release (2.1-narrow) with the revision 0x21 that each design file then set in ``MRC_REVISION``, at 800 MHz.
 Its levels are ``mrc_slice_narrow`` and ``petrel_mrc_narrow`` (modules ``mrc_slice`` and ``petrel_mrc``).
 The die area may be at most 14,500 um2 for the slice and 150,500 um2 for the top, and every other target is release 2.0's.
 Ports, budgets, clocks, resets, scan, spare cells and decap follow the sections above, and this section fixes what changes: the floorplan of both levels, the pins, the supply grid's detail and the clock insertion aim.
@@ -475,6 +475,81 @@ Sign-off loads each slice on one row of its M5 straps at mid height, and the nar
 The top's share reads 1.891% of its 1.9% (an estimate, from the sign-off run of ``petrel_mrc_narrow``), and with the slice's 0.15% the two levels come to about 2.04% of the 2.5% budget.
 The drop grows with the current, so about half a percent more current in the slices would take the top's share past its limit.
 
+Release 3.0: a lower-power base
+-------------------------------
+
+Release 3.0 is the third base of the main product at 800 MHz.
+It does release 2.1's work on less power and is a drop-in for it: the outline (911.088 x 157.140 um), pins, slice footprint, supplies, bumps, clocks, modes, port budgets, scan chains, spare cells, decap and targets are release 2.1's, and the revision is 0x30.
+The specification locks two power goals at TT over the whole workload run: at most 195 mW for the block and 23.0 mW for a slice, where release 2.1 drew 316.7 and 38.2 mW.
+
+Release 2.1's sign-off runs split a slice's power as follows (``flow/power_groups.py``, from each run's instance report and activity):
+
+==================================  ===============
+slice group                         mW
+==================================  ===============
+banks' clock pins                   17.22
+banks' fixed estimate               16.00
+window                              1.35
+banks' other pins and leakage       1.06
+clock tree                          0.94
+unnamed logic                       0.58
+cancel, canceller and CSA           0.34
+repair buffers                      0.31
+every other group                   under 0.13 each
+slice                               38.21
+==================================  ===============
+
+The block's 316.69 mW is the eight slices' 305.69 mW and the top's own 10.99 mW, of which the clock tree takes 3.32, the repair buffers 2.26, the hop bus registers 1.34, capture 1.09, the east end 1.08, and the parser and response queue 0.87.
+
+Each bank's Liberty view charges 1.345 pJ on every clock edge whatever ``ce_in`` does, which is 2.152 mW a bank at 800 MHz and 17.22 mW for the eight.
+The fixed 16.00 mW is the limits' 2.0 mW a macro and does not follow activity, so the clock pins are what can move.
+The workload runs 66,499 ns (53,200 cycles), and every bank clock pin toggles 106,399 times in it, but a sample bank is accessed in only 1,280 cycles and the decision bank in 1,065.
+Clocked only in its access cycles, the slice's banks take 7 x 1,280 + 1,065 = 10,025 cycles of two edges at 1.345 pJ over 66,499 ns, 0.41 mW.
+A slice then draws 38.21 - 17.22 + 0.41 = 21.4 mW and the block 8 x 21.4 + 11.0 = 182.2 mW, 1.6 and 12.8 mW inside the goals.
+These are estimates: they rest on the SRAM's typical-only view and leave out the gate cells.
+The 3.0 layouts, with the datapath gates below as well, draw 19.33 mW a slice and 165.8 mW for the block (runs/, release 3.0).
+
+Bank clock gates.
+Each bank (``mrc_bank``) clocks its SRAM through a gate of its own (``mrc_clock_gate``), enabled by the bank's ``ce_in`` from F0, with ``scan_en`` as the test enable.
+A cycle without an access has no edge at the bank, an access is unchanged, and the read data holds until the next access instead of going unknown.
+In the slice's tree each gate takes its bank's place as a sink, beside the bank on a register leaf's input net and sized to the leaf buffer's delay, so the bank pins stay in the skew budget (flow notes, Stages).
+
+Datapath clock gates.
+With the banks gated, the slice's next terms were the window (1.31 mW), the clock tree (0.85 mW) and the cancel stage (0.34 mW), whose registers were clocked in every cycle although they load only around an access or a group.
+Five more gates, each with ``scan_en`` as the test enable, clock them only when they can load:
+
+==================  ======================================================  ==================================================
+gate                registers                                               enable
+==================  ======================================================  ==================================================
+``u_read_gate``     bank read registers (484 flops)                         reset, or any bank enabled in the cycle before
+``u_held_gate``     held samples (192)                                      a fetching group at F2, the register's own load
+``u_word_gate``     decision words (383)                                    a word landing, or a shifting group at F2
+``u_stage_c_gate``  stage C registers                                       reset, the cycle after any window input has
+                                                                            loaded, or three cycles after a pass start or issue
+``u_cancel_gate``   errors and stage G registers (318)                      reset, or the cycle after stage C or the taps
+                                                                            have loaded
+==================  ======================================================  ==================================================
+
+A bank's output now changes only at an edge where its ``ce_in`` is high, so loading the read registers in the cycle after any access keeps them exactly one cycle behind the banks, as before.
+The stage C registers must keep following their inputs between passes, because a final pass start clocks the weighting with the errors formed from them, and its result reaches ``res_data`` a cycle later with ``res_valid`` low.
+Their enable therefore covers every input of the window select: the read, held and word registers and the pass settings one edge after their own enables, and the F2 fields three edges after a pass start or an issue.
+The argument takes ``slice_id`` as constant, which the top ties.
+
+Response queue.
+The queue's count forms both next values from the count alone (the count plus the enqueue, and that less one), and ``m_axis_tready`` only selects between them.
+No input port then reaches an adder ahead of its first register.
+The router's timing-model writer drops arcs from one cell output to another, such as a full adder's carry to sum, and that arc was behind the ``m_axis_tready`` miss in the views' arc check (integration notes, Checks of the views).
+
+The top.
+The top's own cells draw 11.0 mW, 1.34 mW of it in the hop bus registers.
+Gating the hops' data fields would need a top tree stage that takes gates as sinks, and it could save at most about 1.3 mW of the 195 mW goal, which the slices' gates meet without it.
+The hops and the top's tree are therefore unchanged in release 3.0 (design review, P2 and P3).
+
+Layout.
+The global-route stage's setup repair takes only the ends below its margin, and the slice's ECO stage gives setup slack above its own 17 ps margin back for power; the top sets no recovery margin, because there the router's recovery sized the whole level and cost 37.8 ps on ``det_valid`` at sign-off (flow notes, ECO).
+``make signoff`` builds and signs off release 3.0 from the mainline.
+The mainline's 900 MHz and narrow configurations build the same RTL with revision 0x30, but no release is made from them, and releases 2.0, 2.1 and 2.1-narrow are rebuilt from their own commits (flow notes, Releases).
+
 Slice port budgets
 ------------------
 
@@ -504,8 +579,10 @@ placement          0 ps, ideal clocks                none
 clock tree         15 ps                             10 ps slice, 5 ps top
 global route       10 ps                             10 ps slice, 5 ps top
 detailed route     0 ps (no repair)                  none
+ECO recovery       17 ps, slice (release 3.0)        none
 =================  ================================  =================================
 
 Placement keeps no extra margin because its ideal clocks already leave out the skew and the wire of the clock tree.
 The clock-tree and global-route margins cover the detour and the coupling that only detailed routing shows.
 The slice keeps 10 ps of hold margin because flat timing at the top sees block hold 4 to 6 ps worse than the slice alone.
+The ECO stage's power recovery gives away every ps of setup slack above its margin, so it keeps its own (flow notes, Stage margins).

@@ -248,7 +248,7 @@ For our own runs we build with Verilator directly in ``build/bench/``:
 .. code-block:: sh
 
    verilator --binary --timing -j 4 -Wno-fatal --Mdir build/bench/obj \
-       -DMRC_REVISION=8\'h21 -DEXPECTED_REVISION=8\'h21 \
+       -DMRC_REVISION=8\'h30 -DEXPECTED_REVISION=8\'h30 \
        -f build/bench/files.f --top-module petrel_mrc_tb
    ./build/bench/obj/Vpetrel_mrc_tb +test=workload +period_ns=1.25
 
@@ -629,7 +629,7 @@ define                 set in                              read by
 ``EXPECTED_REVISION``  the ``defines`` of its bench entry  the bench alone
 =====================  ==================================  =========================================
 
-Every design file sets both to ``8'h21``: the top's at 800 MHz, at 900 MHz and for the narrow derivative, and the slice's three, whose bench builds the top's RTL around the slice.
+Every design file sets both to ``8'h30`` from release 3.0 (``8'h21`` in release 2.1.1): the top's at 800 MHz, at 900 MHz and for the narrow derivative, and the slice's three, whose bench builds the top's RTL around the slice.
 A design file without ``MRC_REVISION`` stops every build of the RTL.
 Sign-off passes the design file's defines to each build it makes, and synthesis, the equivalence reference and the four-state runs of the bench and of the reset check take them from the same design file.
 Because the bench never reads ``MRC_REVISION``, a revision changed in the RTL or in its define alone fails against the bench's own define.
@@ -681,6 +681,7 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Three make targets plant revision faults in the mainline sources.
+The table and the excerpt give their runs in release 2.1.1, with the revision 0x21 (release 3.0 under Release 3.0).
 Each writes a design file and a configuration with the locked limits under ``build/revision_faults`` (``build/GRADE/revision_faults`` for the other grades) and runs sign-off's design and bench checks there.
 A bench fault passes only when the design check passes and every run of its design file stops with the expected message.
 
@@ -749,4 +750,37 @@ Weaknesses of the release 2.1 checks:
 - The planted faults act on the top's design files. A copy of the slice's design file without ``MRC_REVISION`` passed the design check and stopped the bench build on the undefined macro in one run by hand, but no target plants it.
 - On the mainline sources we ran the benches, the four-state runs, the reset check from all-X, the mutant and coverage checks, synthesis of the top and the slice's equivalence proof, the last two in folders of their own.
   The narrow derivative is laid out from the same sources, so its whole sign-off runs are the gate-level, equivalence, mutant and coverage runs of the mainline RTL: both levels passed, the gate-level bench on each level's synthesized and final netlists from four start states, mutants 30 and 19 of the slice's draws and 29 and 20 of the top's, coverage as above (runs/, narrow derivative).
-  The main product's next base has no layout yet.
+  The main product's next base is release 3.0 (see Release 3.0).
+
+Release 3.0
+-----------
+
+Release 3.0 changes the function at the ports only in the revision, which reads 0x30 in an OK STATUS (interface specification, Releases).
+Its RTL changes lower the power and fix the paths behind the views' arc miss, and none should change what the bench sees:
+
+- Each bank clocks its SRAM through a gate of its own, enabled by the bank's ``ce_in`` with ``scan_en`` as the test enable. An access is unchanged, and the read data now holds until the bank's next access instead of going unknown.
+- Five more gates clock the slice's read, held, decision-word, stage C and error registers only when they can load (design specification, Release 3.0).
+- The response queue and the input buffer form both next counts from the count alone, and ``m_axis_tready`` and ``s_axis_tvalid`` only select between them.
+
+The bench is unchanged, and its design files' defines expect 0x30.
+All nine runs passed on these sources at both levels.
+In the release runs the bench check read 1,159 cycles a pass, 4 positions and 8,960 output cycles at both levels, coverage 99.3% of lines and 99.0% of branches in the slice and 99.1% and 98.9% at the top, mutants 30 of 30 (control 18 of 20) in the slice and 29 of 30 (control 20 of 20) at the top, and the gate-level runs passed on both netlists (runs/, release 3.0).
+
+``bench-revision-fault`` now gives the bench 8'h31 against the RTL's 8'h30 and expects ``revision 30, expected 31``, and ``bench-code-gate-fault`` expects ``revision 30, expected 00``.
+On the 3.0 sources ``bench-revision-fault`` and ``bench-code-gate-fault`` each failed all 9 runs with their messages, and ``revision-define-fails`` stopped the build on the undefined macro.
+
+The datapath gates were also checked against release 3.0's first RTL, with the bank gates alone, in ways the bench cannot:
+
+- The slice unit test (``tests/slice``), which logs every output of the slice in every cycle, gave byte-identical logs before and after the gates for all 15 scenario runs at P = 4, 5 and 6, ``res_data`` in the cycles with ``res_valid`` low included.
+- The same logs caught three wrong enables planted by hand: without the stage C enable's window term 18 of 18 runs failed, a held enable of ``f2_valid`` alone failed 13 of 18, and without the error registers' tap term ``res_data`` changed only in cycles with ``res_valid`` low, which the logs show and the test's own checks do not.
+- An equivalence proof of the old slice against the new, with a stand-in bank model, ``slice_id`` held constant and both reset, ran out of its 900 s budget twice without an answer, so it is not a pass.
+- The drawn mutants were the same 50 before and after with the same result for each (all 29 of 30, control 20 of 20), and none lies in the new enable logic.
+
+The slice unit test is run by no make target, and it fails 5 of its 18 runs at release 3.0 as it did before the datapath gates: the lint at each P stops on two ``PROCASSINIT`` warnings from the slice's assertion counters, which the installed Verilator raises, and two scenarios expect the model's limited output 0x81 where the slice sends 0x80, because the detector range limit sits in the top's width converter since release 2.0.
+These are listed misses of the test, not of the design.
+
+Weaknesses of the release 3.0 checks:
+
+- A bank or datapath gate held open behaves at the ports as the ungated design did, so an RTL fault that keeps a gate enabled passes every run. Only the slice's power figure shows it (runs/, release 3.0). We found this by reasoning and ran no such copy.
+- The read registers also load after a bank write, which no run needs: loading after reads alone gave the same logs, so a fault in the write term would pass.
+- The bench cannot see the read data that a bank now holds between accesses, because the slice uses a bank's word only in the cycle after its read. We found this by reading the window logic.

@@ -37,6 +37,10 @@ release 2.1, metal ECO, 800 MHz top     sign-off         +93.9       0          
 release 2.1, metal ECO, 900 MHz top     sign-off         +12.3       0           +8.1        0            0      16,007 syn  143,168
 narrow derivative, slice                sign-off         +58.2       0           +9.4        0            0      26,654 syn  13,880
 narrow derivative, top                  sign-off         +126.0      0           +8.9        0            0      16,329 syn  146,623
+3.0 top, first (bank gates)             sign-off         +14.4       0           +6.7        0            0      15,987 syn  143,168
+3.0 top, recovery at the ECO            sign-off         -19.4       -19.4       -           0            0      16,058 syn  143,168
+3.0 slice, released                     sign-off         +52.8       0           +9.7        0            0      27,078 syn  13,843
+3.0 top, released                       sign-off         +20.2       0           +6.5        0            0      16,058 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -57,3 +61,4 @@ Records:
 - 14_release_2_1.rst: the metal-only ECO of both grades (revision 0x21 on an OK STATUS only): edits, spares, wiring and layers, equivalence and cones, the touched paths' slack, the own checks, views and the model writer's omission behind the views' arc miss
 - 15_release_2_1_1.rst: releases 2.0 and 2.1 rebuilt from release 2.1's commit with their checksums, release 2.1's function and the revision define in the mainline, OpenSTA's timing models against the router's, runs side by side, and the global-route stage step by step
 - 16_narrow_derivative.rst: the narrow derivative's two levels: the slice's bank columns and gaps, the top's outline, east gap and pin plan, the lifted placement regions, the stage figures against release 2.0, the correlation's fourth attempt with the global-route stage's steps, the views and the thin IR share
+- 17_release_3_0.rst: release 3.0, the banks and the slice's datapath clocked only when they load: power by group before and after, the tree stage's bank gates, the ports that reached an adder, the global-route stage's setup repair on failing paths only, the router's power recovery, sign-off, own checks, correlation and views

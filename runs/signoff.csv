@@ -2,18 +2,18 @@ name,figure,value
 mrc_slice,bench_output_cycles,8960
 mrc_slice,bench_pass_cycles,1159
 mrc_slice,bench_positions,4
-mrc_slice,cell_area_um2,4306.92
+mrc_slice,cell_area_um2,4324.17
 mrc_slice,core_area_um2,13842.8
 mrc_slice,die_area_um2,13842.8
 mrc_slice,excepted_endpoints,0
 mrc_slice,exceptions,2
-mrc_slice,hold_slack_ns,0.009122
+mrc_slice,hold_slack_ns,0.00974
 mrc_slice,period_ns,1.25
-mrc_slice,power_mw,38.2117
-mrc_slice,setup_slack_ns,0.05339
-mrc_slice,synth_cells,26654
-mrc_slice,timed_endpoints,14496
-mrc_slice,wire_length_um,224944
+mrc_slice,power_mw,19.3303
+mrc_slice,setup_slack_ns,0.052768
+mrc_slice,synth_cells,27078
+mrc_slice,timed_endpoints,14550
+mrc_slice,wire_length_um,231904
 mrc_slice_900,bench_output_cycles,8960
 mrc_slice_900,bench_pass_cycles,1159
 mrc_slice_900,bench_positions,4
@@ -47,20 +47,20 @@ mrc_slice_narrow,wire_length_um,228984
 petrel_mrc,bench_output_cycles,8960
 petrel_mrc,bench_pass_cycles,1159
 petrel_mrc,bench_positions,4
-petrel_mrc,cell_area_um2,4338.22
+petrel_mrc,cell_area_um2,4515.54
 petrel_mrc,core_area_um2,142676
 petrel_mrc,die_area_um2,143168
-petrel_mrc,excepted_endpoints,480
+petrel_mrc,excepted_endpoints,481
 petrel_mrc,exceptions,13
-petrel_mrc,hold_slack_ns,0.007314
+petrel_mrc,hold_slack_ns,0.006464
 petrel_mrc,max_delays_ns,1.25
 petrel_mrc,pass_time_ratio,1.03482
 petrel_mrc,period_ns,1.25
-petrel_mrc,power_mw,316.689
-petrel_mrc,setup_slack_ns,0.095152
-petrel_mrc,synth_cells,15965
-petrel_mrc,timed_endpoints,21671
-petrel_mrc,wire_length_um,427465
+petrel_mrc,power_mw,165.798
+petrel_mrc,setup_slack_ns,0.020234
+petrel_mrc,synth_cells,16058
+petrel_mrc,timed_endpoints,21672
+petrel_mrc,wire_length_um,531011
 petrel_mrc_900,bench_output_cycles,8960
 petrel_mrc_900,bench_pass_cycles,1159
 petrel_mrc_900,bench_positions,4
