@@ -5,7 +5,7 @@ Release 3.0 is the third base of the main product at 800 MHz.
 It does release 2.1's work on the same workload at 165.8 mW for the block and 19.33 mW for a slice, against locked goals of 195 and 23.0 mW and release 2.1's 316.7 and 38.2 mW.
 It is a drop-in for release 2.1: outline, pins, slice footprint, supplies and bumps, clocks, modes, budgets, scan chains, spares, decap and targets are unchanged, and the STATUS revision reads 0x30.
 Both levels give SIGNOFF PASS, the slice with 28 checks and the top with 29, and pass their release runs (29 and 30, with the record).
-Release 3.0 is the commit that adds this record, and the README's releases table gives its hash.
+Release 3.0 is commit d8ebb78, which added this record.
 
 The figures come from the working build at commits 8189031 to 9d46168 and the layouts of aca0be7 to 0ad8e6d: the layout stages of both levels, the whole sign-off runs of ``mrc_slice`` and ``petrel_mrc`` (a first run each, then a run with ``--record`` and one with ``--release``), the project's own checks and ``make views``.
 Power, timing and IR figures rest on the SRAM's typical-only view and are estimates.
@@ -195,7 +195,9 @@ Earlier releases
 ----------------
 
 ``make check-release`` and ``make check-release-900`` held releases 2.0 and 2.1 in their existing release folders to all six checksums of each grade, and ``check-release-fails`` failed on one changed digit; their whole rebuilds, with release 2.1's own sign-off, were last run in release 2.1.1 (runs/, release 2.1.1) and were not run again here.
-``make release-narrow`` archives commit 9293f68 into ``build/narrow/release_2_1_narrow`` and runs that commit's ``make signoff-narrow`` there; its result follows below once the run ends.
+``make release-narrow`` archived commit 9293f68 into a new ``build/narrow/release_2_1_narrow`` and ran that commit's ``make signoff-narrow`` there.
+Both levels gave SIGNOFF PASS (28 and 29 checks, the lock check not applicable in the folder), the own checks passed with release 2.1-narrow's figures (flat timing +41.4 ps at SS and +9.1 ps at FF, flat skew 40.9 and 34.5 ps, flat IR 0.849% and 0.740%, 36 chains, reset, cells, spares), and its make ended on the correlation scripts alone, whose misses are the listed ones.
+``make check-release`` then held all four layouts to ``releases/release_2_1_narrow.md5``, and ``check-release-fails-narrow`` failed on one changed digit.
 
 What failed or went unchecked
 -----------------------------
