@@ -166,6 +166,8 @@ All of the project's own checks pass on the released layouts, except the correla
 - spares: 150 a slice and 505 at the top, none used, farthest register 33.0 um in the slice and 34.7 um at the top (27.7 um on ``ch_clk``); 2,963 and 14,712 decap cells
 - floorplan, bank gates (every bank clock pin on its own gate) and port cones (none of 133 inputs reaches a cell with two outputs before a register)
 - release checksums: ``make check-layouts`` holds the four 3.0 layouts to ``releases/release_3_0.md5``, and ``check-layouts-fails`` fails on one changed digit
+- from a clean clone of commit d8ebb78 with an empty build folder, ``make final-slice views-slice final-top check-layouts`` rebuilt all four layouts byte for byte
+- CI from a clean clone of commit d8ebb78 with an empty HOME (``.ci/run``): 31 of 31 steps passed, 598 s of checks
 
 Correlation, the fifth attempt at the stage slack:
 
@@ -194,7 +196,10 @@ The ``views_model_arcs`` item leaves ``signoff/pending``: the main product's vie
 Earlier releases
 ----------------
 
-``make check-release`` and ``make check-release-900`` held releases 2.0 and 2.1 in their existing release folders to all six checksums of each grade, and ``check-release-fails`` failed on one changed digit; their whole rebuilds, with release 2.1's own sign-off, were last run in release 2.1.1 (runs/, release 2.1.1) and were not run again here.
+``make release`` ran release 2.1's own ``make signoff`` again in ``build/release_2_1``, the folder release 2.1.1 had filled from a ``git archive`` of commit 23f9eb0, whose layout stages were up to date.
+The slice, the base top and the metal ECO gave SIGNOFF PASS (28, 29 and 30 checks), the own checks passed with release 2.1's figures (flat timing +37.6 ps at SS and +7.5 ps at FF, flat IR 0.865% and 0.747%, 4 and 36 chains, reset, cells, spares), the make ended on the correlation scripts alone, and ``check-release`` held all six layouts to their checksums.
+At 900 MHz ``make check-release-900`` held the six layouts of ``build/900/release_2_1`` to their checksums, and ``check-release-fails`` failed on one changed digit; the 900 MHz release's whole sign-off was last run in release 2.1.1 (runs/, release 2.1.1) and was not run again here.
+
 ``make release-narrow`` archived commit 9293f68 into a new ``build/narrow/release_2_1_narrow`` and ran that commit's ``make signoff-narrow`` there.
 Both levels gave SIGNOFF PASS (28 and 29 checks, the lock check not applicable in the folder), the own checks passed with release 2.1-narrow's figures (flat timing +41.4 ps at SS and +9.1 ps at FF, flat skew 40.9 and 34.5 ps, flat IR 0.849% and 0.740%, 36 chains, reset, cells, spares), and its make ended on the correlation scripts alone, whose misses are the listed ones.
 ``make check-release`` then held all four layouts to ``releases/release_2_1_narrow.md5``, and ``check-release-fails-narrow`` failed on one changed digit.
