@@ -202,21 +202,21 @@ revision-define-fails:
 	  && echo "$@: the build stopped on the undefined MRC_REVISION, as it must" \
 	  || { echo "$@: no check names the undefined MRC_REVISION"; exit 1; }
 
-# The bench told to expect 0x31 from the design file against the RTL's 0x30
+# The bench told to expect 0x32 from the design file against the RTL's 0x31
 bench-revision-fault: FAULT_DIR := $(REVISION_FAULTS)/bench_define
-bench-revision-fault: FAULT_MESSAGE := revision 30, expected 31
+bench-revision-fault: FAULT_MESSAGE := revision 31, expected 32
 bench-revision-fault:
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
-	sed "s/\"EXPECTED_REVISION\": \"8'h30\"/\"EXPECTED_REVISION\": \"8'h31\"/" $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
-	@grep -q "\"MRC_REVISION\": \"8'h30\"" $(FAULT_DIR)/petrel_mrc.json && grep -q "\"EXPECTED_REVISION\": \"8'h31\"" $(FAULT_DIR)/petrel_mrc.json \
-	  || { echo "$@: the copy does not give the RTL 8'h30 and the bench 8'h31"; exit 1; }
+	sed "s/\"EXPECTED_REVISION\": \"8'h31\"/\"EXPECTED_REVISION\": \"8'h32\"/" $(TOP_DESIGN) > $(FAULT_DIR)/petrel_mrc.json
+	@grep -q "\"MRC_REVISION\": \"8'h31\"" $(FAULT_DIR)/petrel_mrc.json && grep -q "\"EXPECTED_REVISION\": \"8'h32\"" $(FAULT_DIR)/petrel_mrc.json \
+	  || { echo "$@: the copy does not give the RTL 8'h31 and the bench 8'h32"; exit 1; }
 	$(fault_bench)
 
 # Release 2.0's select, with the response queue's code gate taken out, so every response of kind
 # 0x89 carries the revision
 bench-code-gate-fault: FAULT_DIR := $(REVISION_FAULTS)/code_gate
-bench-code-gate-fault: FAULT_MESSAGE := revision 30, expected 00
+bench-code-gate-fault: FAULT_MESSAGE := revision 31, expected 00
 bench-code-gate-fault:
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)

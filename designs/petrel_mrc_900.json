@@ -36,7 +36,7 @@
   ],
   "inc": [],
   "defines": {
-    "MRC_REVISION": "8'h30"
+    "MRC_REVISION": "8'h31"
   },
   "clocks": [
     {
@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "defines": {
-      "EXPECTED_REVISION": "8'h30"
+      "EXPECTED_REVISION": "8'h31"
     },
     "data": [
       "tests/cases"

@@ -119,7 +119,7 @@ code   name            meaning
 2      BAD_OPCODE      unknown opcode, packet dropped
 3      LENGTH          tlast not on the packet's last word
 4      BAD_ARGUMENT    decision track 3
-5      NOT_READY       refused: empty read mask, a read in it not valid, a track not loaded, or a capture armed or active
+5      NOT_READY       refused: empty read mask, a read in it not valid, a track not loaded, or a capture armed or active (ADAPT, COMBINE); the channel side in reset (CAPTURE)
 6      EARLY_MARK      capture end: a new sync mark before the last sample
 7      CHANNEL_RESET   capture end: ch_rst_n or rst_n seen during the capture
 8      ABORTED         capture end: ABORT
@@ -133,7 +133,7 @@ SET_OFFSETS stores the four servo offsets. They take effect at the next COMBINE.
 LOAD_TAPS loads the 40 taps into every slice.
 
 LOAD_DECISIONS writes one track's 35,840 decisions into the slices and marks the track loaded.
-A track is unmarked when its load starts.
+A track is unmarked when its load starts, that is when its header is taken and not refused, so a LOAD_DECISIONS cut at its header word leaves its track unmarked.
 
 CAPTURE arms capture of read r and clears that read's valid bit; the response is sent once the capture is armed.
 When the capture ends, a capture-end event follows, with code OK after the 3,584th word is in the banks, and the read becomes valid only then.
@@ -172,6 +172,12 @@ READ_TAPS         BUSY                          OK                            OK
 STATUS            OK                            OK                            OK
 ================  ============================  ============================  =======================
 
+While ``ch_rst_n`` holds the channel side in reset, a CAPTURE that would otherwise be armed waits 32 ``clk`` cycles for the reset to end, then gets NOT_READY and changes nothing.
+Every other command is answered as the table says.
+A CAPTURE whose header moves on ``s_axis`` while ``ch_rst_n`` is high, or at most 16 ``clk`` cycles before it rises, is armed once the FIFO handshake has ended and starts a clean capture.
+One whose header moves when ``ch_rst_n`` has been low for 16 ``clk`` cycles or more, with ``ch_rst_n`` low until its response, gets NOT_READY, at most 40 ``clk`` cycles after the header moves if the parser is free.
+In the cycles between, either outcome can occur.
+
 Capture writes take the slices' write bus ahead of decision writes, and a decision load is slowed through ``s_axis_tready`` while a capture writes.
 Sample and decision writes never happen while a pass runs.
 
@@ -179,6 +185,7 @@ A packet whose tlast comes before its last word is cut there, or whose last word
 A one-word command with LENGTH is not carried out, and the words up to tlast are dropped.
 A LOAD_TAPS or LOAD_DECISIONS with LENGTH keeps the data words before the error and drops the word that carries the early tlast, or the last word that lacks it, and its track is not marked loaded.
 A command that is refused (BUSY, NOT_READY, BAD_ARGUMENT) drops its whole packet, whatever its length, and gets that code rather than LENGTH.
+BUSY comes before NOT_READY and BAD_ARGUMENT.
 A packet with an unknown opcode is dropped up to its tlast and gets BAD_OPCODE.
 
 Responses wait in a queue of four entries when ``m_axis_tready`` is low; the parser holds ``s_axis_tready`` low rather than lose one.
@@ -193,11 +200,12 @@ That covers the reset synchronizers, the nine hop stages and the capture FIFO's 
 reset      effect
 =========  ==================================================================================================
 rst_n      Clears the parser, response queue, offsets, taps, flags (valid reads, loaded tracks), the slices' control and the output gather. The channel side stops any capture and its FIFO side is cleared through the handshake. Bank contents are kept but no longer count as valid.
-ch_rst_n   Clears capture on the channel side. The core side ends an armed or active capture with a CHANNEL_RESET event. Everything else runs on.
+ch_rst_n   Clears capture on the channel side. The core side ends an armed or active capture with a CHANNEL_RESET event, and refuses a CAPTURE with NOT_READY while the reset is held (see Requests that meet). Everything else runs on.
 =========  ==================================================================================================
 
 No port takes a transfer while the logic behind it is in reset.
-``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` are low from the assertion of ``rst_n`` until the core reset has reached every slice and the FIFO handshake has ended, at most 48 ``clk`` cycles after ``rst_n`` rises.
+``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` are low from the assertion of ``rst_n`` until the core reset has reached every slice and either the FIFO handshake has ended or the core side waits for a channel side held in reset by ``ch_rst_n``.
+That is at most 48 ``clk`` cycles after ``rst_n`` rises, whatever ``ch_rst_n`` does.
 Samples that arrive while ``ch_rst_n`` is low, or while the channel side is still in its handshake, are dropped.
 A CAPTURE accepted after a channel reset starts a clean capture.
 

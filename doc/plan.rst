@@ -228,6 +228,8 @@ The core reset travels with one register per channel, so slice k leaves reset k+
 Capture FIFO reset handshake.
 Both Gray pointers leave every reset at zero and equal.
 A reset of either side starts a handshake: the side in reset stops, the other side sees this through ``mrc_sync``, stops, clears its own pointers and acknowledges; the side in reset then clears its pointers and, once its reset has ended, releases; the other side waits two cycles more so that its pointer synchronizer has settled, and resumes.
+A side holds its pointers at zero for as long as it waits for the other side's release, so a side that powers up waiting, and is not reset itself, still resumes from zero.
+The core side waiting for a channel side held in reset opens ``s_axis`` all the same, and the parser holds a CAPTURE for 31 cycles of that wait before it refuses it, so a CAPTURE sent as the channel reset ends is still armed.
 A pointer changes by more than one Gray step only while the other side is stopped and ignores it, so the single-step rule holds at every sampled instant.
 A capture in progress when either reset is seen ends with an error event, and no word written before the reset reaches a bank after it.
 

@@ -17,7 +17,8 @@ module mrc_capture_fifo #(
   input  logic        read_enable,
   output logic [63:0] read_data,
   output logic        read_empty,
-  output logic        core_running
+  output logic        core_running,
+  output logic        core_channel_held   // the core side waits for a channel side in reset
 );
 
   localparam int ADDR_W = $clog2(DEPTH);
@@ -65,7 +66,8 @@ module mrc_capture_fifo #(
     .halt        (ch_halt),
     .ready       (ch_ready),
     .clear       (ch_clear),
-    .running     (ch_running)
+    .running     (ch_running),
+    .other_held  ()
   );
 
   mrc_fifo_handshake u_core_handshake (
@@ -76,7 +78,8 @@ module mrc_capture_fifo #(
     .halt        (core_halt),
     .ready       (core_ready),
     .clear       (core_clear),
-    .running     (core_running)
+    .running     (core_running),
+    .other_held  (core_channel_held)
   );
 
   // WRITE SIDE

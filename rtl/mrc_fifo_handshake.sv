@@ -7,7 +7,8 @@ module mrc_fifo_handshake (
   output logic halt,          // stopped: the other side's pointer is ignored
   output logic ready,         // pointers cleared and reset over, or running
   output logic clear,         // hold this side's pointers at zero
-  output logic running
+  output logic running,
+  output logic other_held     // waiting for the other side, which is still in reset
 );
 
   typedef enum logic [2:0] {
@@ -73,7 +74,9 @@ module mrc_fifo_handshake (
     ready <= (state_next == WAITING) || (state_next == SETTLE) || (state_next == RUN);
   end
 
-  assign clear = (state == CLEARED);
+  // A side that powers up waiting, with no reset of its own, has passed no CLEARED
+  assign clear = (state == CLEARED) || (state == WAITING);
   assign running = (state == RUN);
+  assign other_held = (state == WAITING) && !other_ready;
 
 endmodule

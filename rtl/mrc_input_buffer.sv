@@ -3,6 +3,7 @@ module mrc_input_buffer (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        fifo_running,    // capture FIFO handshake over
+  input  logic        channel_held,    // or the FIFO waits for a channel side in reset
 
   // STREAM IN
   input  logic [63:0] in_data,
@@ -44,7 +45,7 @@ module mrc_input_buffer (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       open <= 1'b0;
-    end else if (open_count == 4'd0 && fifo_running) begin
+    end else if (open_count == 4'd0 && (fifo_running || channel_held)) begin
       open <= 1'b1;
     end
   end

@@ -17,6 +17,7 @@ module mrc_parser
   input  logic                   capture_armed,
   input  logic                   capture_idle,
   input  logic                   fifo_running,
+  input  logic                   channel_held,    // the capture FIFO waits for a channel side in reset
   input  logic [READS-1:0]       valid_reads,
   input  logic                   tap_buffer_free,
   output logic [2:0]             loaded,
@@ -58,6 +59,7 @@ module mrc_parser
 
   localparam int TAP_WORDS = TAPS / 4;
   localparam int DRAIN_CYCLES = 16;     // last write to slice 7, with margin
+  localparam int HELD_CYCLES = 31;      // a channel reset's release seen by the FIFO handshake, with margin
 
   typedef enum logic [3:0] {
     HEADER         = 4'd0,
@@ -86,6 +88,12 @@ module mrc_parser
   logic       multi_word;
   logic       not_ready;
   logic       last_payload;
+  logic [7:0] refusal;
+  logic       header_wait;
+  logic       unmark;
+  logic       capture_pending;
+  logic       held_over;
+  logic [4:0] held_count;
 
   assign header_opcode = head_data[63:56];
   assign known = (header_opcode >= OP_SET_OFFSETS) && (header_opcode <= OP_STATUS);
@@ -94,6 +102,47 @@ module mrc_parser
                   || (head_data[3:0] == 4'd0)
                   || ((head_data[3:0] & ~valid_reads) != 4'd0)
                   || (loaded != 3'b111);
+
+  // REFUSALS
+  // A refused command gets its code whatever its length, so refusals are decided ahead of the length checks.
+  always_comb begin
+    refusal = CODE_OK;
+    header_wait = 1'b0;
+    case (header_opcode)
+      OP_CAPTURE: begin
+        if (pass_running || capture_armed) begin
+          refusal = CODE_BUSY;
+        end else if (channel_held && held_over) begin
+          refusal = CODE_NOT_READY;
+        end else if (channel_held) begin
+          header_wait = 1'b1;
+        end
+      end
+      OP_ADAPT, OP_COMBINE: begin
+        if (pass_running) begin
+          refusal = CODE_BUSY;
+        end else if (!pass_idle) begin
+          header_wait = 1'b1;
+        end else if (not_ready) begin
+          refusal = CODE_NOT_READY;
+        end
+      end
+      OP_READ_TAPS, OP_LOAD_TAPS: begin
+        if (pass_running) begin
+          refusal = CODE_BUSY;
+        end
+      end
+      OP_LOAD_DECISIONS: begin
+        if (pass_running) begin
+          refusal = CODE_BUSY;
+        end else if (head_data[1:0] == 2'd3) begin
+          refusal = CODE_BAD_ARGUMENT;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   // HEADER DECODE AND PAYLOAD
   always_comb begin
@@ -106,6 +155,7 @@ module mrc_parser
     start_combine = 1'b0;
     start_read_taps = 1'b0;
     loader_start = 1'b0;
+    unmark = 1'b0;
     loader_word_valid = 1'b0;
     tap_valid = 1'b0;
     last_payload = 1'b0;
@@ -119,19 +169,22 @@ module mrc_parser
           if (!known) begin
             code_next = CODE_BAD_OPCODE;
             state_next = head_last ? RESPOND : DROP;
+          end else if (header_wait) begin
+            head_pop = 1'b0;
+            state_next = HEADER;
+          end else if (refusal != CODE_OK) begin
+            code_next = refusal;
+            state_next = head_last ? RESPOND : DROP;
           end else if (!multi_word && !head_last) begin
             code_next = CODE_LENGTH;
             state_next = DROP;
           end else if (multi_word && head_last) begin
             code_next = CODE_LENGTH;
+            unmark = (header_opcode == OP_LOAD_DECISIONS);
           end else begin
             case (header_opcode)
               OP_CAPTURE: begin
-                if (pass_running || capture_armed) begin
-                  code_next = CODE_BUSY;
-                end else begin
-                  state_next = CAPTURE_WAIT;
-                end
+                state_next = CAPTURE_WAIT;
               end
               OP_ABORT: begin
                 if (capture_armed) begin
@@ -140,23 +193,12 @@ module mrc_parser
                 end
               end
               OP_ADAPT, OP_COMBINE: begin
-                if (pass_running) begin
-                  code_next = CODE_BUSY;
-                end else if (!pass_idle) begin
-                  head_pop = 1'b0;
-                  state_next = HEADER;
-                end else if (not_ready) begin
-                  code_next = CODE_NOT_READY;
-                end else begin
-                  start_adapt = (header_opcode == OP_ADAPT);
-                  start_combine = (header_opcode == OP_COMBINE);
-                  state_next = HEADER;
-                end
+                start_adapt = (header_opcode == OP_ADAPT);
+                start_combine = (header_opcode == OP_COMBINE);
+                state_next = HEADER;
               end
               OP_READ_TAPS: begin
-                if (pass_running) begin
-                  code_next = CODE_BUSY;
-                end else if (tap_buffer_free && pass_idle) begin
+                if (tap_buffer_free && pass_idle) begin
                   start_read_taps = 1'b1;
                   state_next = READ_TAPS_WAIT;
                 end else begin
@@ -165,24 +207,11 @@ module mrc_parser
                 end
               end
               OP_LOAD_TAPS: begin
-                if (pass_running) begin
-                  code_next = CODE_BUSY;
-                  state_next = DROP;
-                end else begin
-                  state_next = TAPS_WORDS;
-                end
+                state_next = TAPS_WORDS;
               end
               OP_LOAD_DECISIONS: begin
-                if (pass_running) begin
-                  code_next = CODE_BUSY;
-                  state_next = DROP;
-                end else if (head_data[1:0] == 2'd3) begin
-                  code_next = CODE_BAD_ARGUMENT;
-                  state_next = DROP;
-                end else begin
-                  loader_start = 1'b1;
-                  state_next = DECISION_WORDS;
-                end
+                loader_start = 1'b1;
+                state_next = DECISION_WORDS;
               end
               default: begin
               end
@@ -254,8 +283,12 @@ module mrc_parser
         end
       end
 
+      // A refused capture never reaches the channel side
       CAPTURE_WAIT: begin
-        if (capture_idle && fifo_running) begin
+        if (channel_held && held_over) begin
+          code_next = CODE_NOT_READY;
+          state_next = RESPOND;
+        end else if (capture_idle && fifo_running) begin
           arm = 1'b1;
           state_next = RESPOND;
         end
@@ -329,6 +362,20 @@ module mrc_parser
     end
   end
 
+  // CHANNEL RESET HELD
+  // A CAPTURE waits a while for a channel reset to end, so one sent just after ch_rst_n rises is
+  // armed, and is refused only if the reset is still held.
+  assign capture_pending = (state == CAPTURE_WAIT) || (state == HEADER && head_valid && header_opcode == OP_CAPTURE);
+  assign held_over = (held_count == 5'(HELD_CYCLES));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !channel_held || !capture_pending) begin
+      held_count <= 5'd0;
+    end else if (!held_over) begin
+      held_count <= held_count + 5'd1;
+    end
+  end
+
   // PAYLOAD POSITION
   always_ff @(posedge clk) begin
     if (state == HEADER) begin
@@ -351,7 +398,7 @@ module mrc_parser
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loaded <= 3'd0;
-    end else if (loader_start) begin
+    end else if (loader_start || unmark) begin
       loaded[head_data[1:0]] <= 1'b0;
     end else if (state == DRAIN && drain_count == 4'd0 && opcode == OP_LOAD_DECISIONS) begin
       loaded[track] <= 1'b1;

@@ -63,6 +63,7 @@ module petrel_mrc
   logic [63:0]           fifo_read_data;
   logic                  fifo_empty;
   logic                  fifo_core_running;
+  logic                  fifo_channel_held;
   logic                  arm_toggle;
   logic                  abort_toggle;
   logic                  capture_write_valid;
@@ -224,7 +225,8 @@ module petrel_mrc
     .read_enable  (fifo_read),
     .read_data    (fifo_read_data),
     .read_empty   (fifo_empty),
-    .core_running (fifo_core_running)
+    .core_running (fifo_core_running),
+    .core_channel_held (fifo_channel_held)
   );
 
   mrc_capture_writer u_capture_writer (
@@ -261,6 +263,7 @@ module petrel_mrc
     .clk          (clk),
     .reset_n      (core_reset_n),
     .fifo_running (fifo_core_running),
+    .channel_held (fifo_channel_held),
     .in_data      (s_axis_tdata),
     .in_last      (s_axis_tlast),
     .in_valid     (s_axis_tvalid),
@@ -286,6 +289,7 @@ module petrel_mrc
     .capture_armed     (capture_armed),
     .capture_idle      (capture_idle),
     .fifo_running      (fifo_core_running),
+    .channel_held      (fifo_channel_held),
     .valid_reads       (valid_reads),
     .tap_buffer_free   (tap_buffer_free),
     .loaded            (loaded),
