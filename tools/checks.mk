@@ -1,5 +1,5 @@
 .PHONY: check-spares check-spares-fails flat-ir flat-ir-fails scan-netlist-slice scan-netlist-top scan-shift-slice scan-shift-top scan-shift-slice-fails \
-        scan-shift-top-fails reset-x reset-x-rtl reset-x-slice reset-x-fails check-cells check-cells-fails \
+        scan-shift-top-fails reset-x reset-x-rtl reset-x-slice reset-x-fails fifo-start fifo-start-fails check-cells check-cells-fails \
         correlation correlation-slice correlation-top correlation-fails
 
 CHECKS := $(BUILD)/checks
@@ -101,8 +101,8 @@ scan-shift-top-fails: scan-netlist-top
 # The RTL instantiates the kit's ICG and, for the revision, its tie cells, whose models are in the
 # sequential and simple files.
 CHECK_RESET := $(CHECKS)/reset_x
-CHECK_RESET_FILES = tests/reset/reset_x_tb.sv $(addprefix $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) \
-    $(CHECK_SRAM_MODEL)
+CHECK_RESET_MODELS = $(addprefix $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(CHECK_SRAM_MODEL)
+CHECK_RESET_FILES = tests/reset/reset_x_tb.sv $(CHECK_RESET_MODELS)
 
 reset-x: reset-x-rtl reset-x-slice
 
@@ -128,6 +128,49 @@ reset-x-fails: $(CHECK_RESET)/files.f
 	@! cmp -s $(CHECK_RESET)/files.f $(CHECK_RESET)/fails/files.f || { echo "reset-x-fails: the file list names no response queue"; exit 1; }
 	$(call check_sim_fails,reset-x-fails,$(CHECK_RESET)/fails/rtl.log,control output unknown: .*m_axis_tvalid x,--top reset_x_tb \
 	  $(call define_options,$(TOP_DEFINES)) -f $(CHECK_RESET)/fails/files.f $(CHECK_RESET_FILES))
+
+# CAPTURE FIFO START STATES
+# Each run deposits a start state into one side of the capture FIFO and resets the other side alone.
+# Run 3 never asserts rst_n, so its registers start at zero rather than unknown.
+CHECK_FIFO_START := $(CHECKS)/fifo_start
+FIFO_STARTS := 1 2 3
+FIFO_START_RUNS := $(addprefix fifo-start-,$(FIFO_STARTS))
+fifo_start_options = --top fifo_start_tb $(call define_options,$(TOP_DEFINES)) $(if $(filter 3,$(1)),--x-initial 0) +start=$(1)
+
+.PHONY: $(FIFO_START_RUNS)
+
+fifo-start:
+	@status=0; \
+	for start in $(FIFO_STARTS); do \
+	  $(MAKE) --no-print-directory fifo-start-$$start || status=1; \
+	done; \
+	exit $$status
+
+$(FIFO_START_RUNS): fifo-start-%: $(CHECK_RESET)/files.f
+	@mkdir -p $(CHECK_FIFO_START)
+	@echo "$@: RTL of $(TOP_DESIGN)"
+	$(call check_sim,$@,$(CHECK_FIFO_START)/start_$*.log,FIFO-START,$(call fifo_start_options,$*) \
+	  -f $(CHECK_RESET)/files.f tests/reset/fifo_start_tb.sv $(CHECK_RESET_MODELS))
+
+# A copy of the handshake that holds its pointers at zero in CLEARED alone, so a side that powers up
+# waiting and is not reset keeps its pointers. Start state 1 must then miss a word and never end, and
+# start states 2 and 3 must end with old words at the head of the read.
+CHECK_FIFO_START_FAILS := $(CHECK_FIFO_START)/fails
+
+# fifo_start_fails START, EXPECTED LINE
+fifo_start_fails = $(call check_sim_fails,fifo-start-fails,$(CHECK_FIFO_START_FAILS)/start_$(1).log,$(2),$(call fifo_start_options,$(1)) \
+  -f $(CHECK_FIFO_START_FAILS)/files.f tests/reset/fifo_start_tb.sv $(CHECK_RESET_MODELS))
+
+fifo-start-fails: $(CHECK_RESET)/files.f
+	@mkdir -p $(CHECK_FIFO_START_FAILS)
+	sed 's/assign clear = (state == CLEARED) || (state == WAITING);/assign clear = (state == CLEARED);/' rtl/mrc_fifo_handshake.sv \
+	  > $(CHECK_FIFO_START_FAILS)/mrc_fifo_handshake.sv
+	@! cmp -s rtl/mrc_fifo_handshake.sv $(CHECK_FIFO_START_FAILS)/mrc_fifo_handshake.sv || { echo "fifo-start-fails: the copy changed nothing"; exit 1; }
+	sed 's|^rtl/mrc_fifo_handshake.sv$$|$(CHECK_FIFO_START_FAILS)/mrc_fifo_handshake.sv|' $(CHECK_RESET)/files.f > $(CHECK_FIFO_START_FAILS)/files.f
+	@! cmp -s $(CHECK_RESET)/files.f $(CHECK_FIFO_START_FAILS)/files.f || { echo "fifo-start-fails: the file list names no handshake"; exit 1; }
+	$(call fifo_start_fails,1,^FIFO-START FAIL start 1 .*: capture end: no capture-end event)
+	$(call fifo_start_fails,2,^FIFO-START FAIL start 2 .*: read in the banks: read 2 word 0 )
+	$(call fifo_start_fails,3,^FIFO-START FAIL start 3 .*: read in the banks: read 3 word 0 )
 
 # CELLS AND CHANNELS
 CHECK_CELL_VIEWS = --tech $(BUILD)/tech --slice-lef $(BUILD)/mrc_slice/views/mrc_slice.lef
