@@ -84,7 +84,9 @@
       "+test=late_reset +seed=1",
       "+test=both_resets +seed=2",
       "+test=low_rail",
-      "+test=revision"
+      "+test=revision",
+      "+test=refusals",
+      "+test=channel_held"
     ]
   },
   "spec": "doc/plan.rst",

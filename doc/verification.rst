@@ -94,7 +94,7 @@ Runs
 ----
 
 Sign-off runs each line below from the project's root, with ``+period_ns=1.25`` added.
-Every run starts with both resets asserted together for 32 cycles of each clock and released in a random order, with a STATUS offered from the first cycle after ``rst_n`` rises.
+Every run but ``channel_held`` starts with both resets asserted together for 32 cycles of each clock and released in a random order, with a STATUS offered from the first cycle after ``rst_n`` rises; ``channel_held`` starts with ``rst_n`` alone and a CAPTURE offered as it rises.
 Decision tracks are loaded with ``tvalid`` held high, except one load of ``packets`` that has random gaps.
 In every run but ``late_reset`` at least one load runs while a capture writes, so the capture takes the write bus first and ``s_axis_tready`` throttles the load (a load then takes about 930 cycles for 561 words).
 Outside ``workload``, header bits that no field uses carry random data, and LOAD_TAPS words have random gaps.
@@ -185,6 +185,21 @@ run                               what it checks                                
                                   STATUS) after the power-on reset, behind a held ``m_axis_tready``, with a
                                   capture armed and after a core reset. The other runs send the same
                                   packets once more after their last check.
+``+test=refusals``                Packets that end at the header word, or one word later with a READ_TAPS    response codes
+                                  header that must be dropped. LOAD_DECISIONS of track 3 gets BAD_ARGUMENT.
+                                  ADAPT and COMBINE get NOT_READY with nothing loaded, no read valid, a
+                                  capture armed or a track unmarked. CAPTURE with a capture armed or active
+                                  gets BUSY, as does every loading, pass, READ_TAPS and CAPTURE packet
+                                  during a pass, track 3 and an empty mask included. A loaded track cut at
+                                  its header is unmarked in the LENGTH response and the next STATUS.
+``+test=channel_held``            Power-up with ``rst_n`` alone and a CAPTURE offered as it rises.           reset rules
+                                  ``ch_rst_n`` held alone: CAPTURE refused within 40 cycles, STATUS and
+                                  ABORT behind it answered with the flags unchanged, a CAPTURE whose header
+                                  moves 15 to 16 cycles before the release armed, and an armed capture
+                                  ended with CHANNEL_RESET. Both resets with ``ch_rst_n`` held 300 cycles
+                                  past ``rst_n``: a STATUS taken within 48 cycles and a CAPTURE refused.
+                                  The reads captured at power-up, at the release and after both resets
+                                  are combined against the model.
 ================================  =========================================================================  ==============
 
 Together the two late-reset runs put the channel reset in each of the eight channel cycles of the last three words (samples 35,810 to 35,839).
@@ -248,7 +263,7 @@ For our own runs we build with Verilator directly in ``build/bench/``:
 .. code-block:: sh
 
    verilator --binary --timing -j 4 -Wno-fatal --Mdir build/bench/obj \
-       -DMRC_REVISION=8\'h30 -DEXPECTED_REVISION=8\'h30 \
+       -DMRC_REVISION=8\'h31 -DEXPECTED_REVISION=8\'h31 \
        -f build/bench/files.f --top-module petrel_mrc_tb
    ./build/bench/obj/Vpetrel_mrc_tb +test=workload +period_ns=1.25
 

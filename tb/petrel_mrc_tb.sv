@@ -230,6 +230,12 @@ module petrel_mrc_tb;
     for (int i = 0; i < TAPS; i++) taps_now[i] = '0;
   endtask
 
+  // A decision load unmarks its track as soon as its header is taken and not refused, even if the packet is cut
+  // at the header.
+  function automatic void start_decision_load(int track);
+    if (!pass_on && track < 3) loaded_tracks[track] = 1'b0;
+  endfunction
+
   // RESPONSE MONITOR
   typedef struct packed {
     logic [63:0] word;
@@ -806,6 +812,8 @@ module petrel_mrc_tb;
   localparam int JOB_FINISH_COMBINE = 8;
   localparam int JOB_SCENARIO = 9;
   localparam int JOB_STATUS_KINDS = 10;
+  localparam int JOB_PACKET = 11;
+  localparam int JOB_HELD = 12;
 
   int job_kind = 0;
   int job_first = 0;
@@ -853,10 +861,19 @@ module petrel_mrc_tb;
             taps_initial[4 * index + 1][15:0], taps_initial[4 * index][15:0]};
   endfunction
 
+  function automatic void mark_armed(int read);
+    arming_ch_cycle = ch_cycle + ARMING_CH_CYCLES + 1;
+    valid_reads[read] = 1'b0;
+    capture_on = 1'b1;
+    capture_read = read;
+  endfunction
+
   initial forever begin
     logic [63:0] words [$];
     packet_t packet;
     packet_t pass_end;
+    packet_t status_answer;
+    packet_t abort_answer;
     string what;
     longint unsigned start;
     longint unsigned accepted;
@@ -908,7 +925,7 @@ module petrel_mrc_tb;
         what = $sformatf("LOAD_DECISIONS track %0d from set %0d", job_second, job_first);
         words.push_back(header(OP_LOAD_DECISIONS, job_second));
         for (int i = 0; i < TRACK_WORDS; i++) words.push_back(track_word(job_first, job_second, i));
-        if (job_code == CODE_OK) loaded_tracks[job_second] = 1'b0;
+        start_decision_load(job_second);
         start = cycle;
         during_capture = capture_on && channel_mode == CH_SECTOR;
         send_packet(words, -1, int'(job_fields));
@@ -923,12 +940,7 @@ module petrel_mrc_tb;
         words.push_back(header(OP_CAPTURE, job_first));
         send_packet(words);
         if (core_epoch == epoch) expect_response(OP_CAPTURE, CODE_OK, $sformatf("CAPTURE %0d", job_first), packet);
-        if (packet.number != ABANDONED) begin
-          arming_ch_cycle = ch_cycle + ARMING_CH_CYCLES + 1;
-          valid_reads[job_first] = 1'b0;
-          capture_on = 1'b1;
-          capture_read = job_first;
-        end
+        if (packet.number != ABANDONED) mark_armed(job_first);
       end
 
       JOB_FINISH_CAPTURE: begin
@@ -1001,6 +1013,57 @@ module petrel_mrc_tb;
         check_flags(packet.word, {"STATUS ", job_text});
       end
 
+      // opcode job_first in a packet of job_second words, with READ_TAPS headers after its own header that
+      // must be dropped with it, answered with job_code and the flags
+      JOB_PACKET: begin
+        words.push_back(header(job_first[7:0], job_fields));
+        while (words.size() < job_second) words.push_back(header(OP_READ_TAPS, 56'(random_64())));
+        if (job_first[7:0] == OP_LOAD_DECISIONS) start_decision_load(int'(job_fields[1:0]));
+        send_packet(words);
+        if (core_epoch == epoch) expect_response(job_first[7:0], job_code, job_text, packet);
+        if (packet.number != ABANDONED) check_flags(packet.word, job_text);
+      end
+
+      // CAPTURE of read job_first, STATUS and ABORT back to back while ch_rst_n holds the channel side, which has
+      // been low for 16 cycles or more and stays low until all three are answered
+      JOB_HELD: begin
+        accepted = 0;
+        join_count[9] = 0;
+        fork
+          begin
+            send_command(OP_CAPTURE, job_first);
+            accepted = header_cycle;
+            send_command(OP_STATUS);
+            send_command(OP_ABORT);
+            join_count[9]++;
+          end
+          begin
+            what = {"CAPTURE ", job_text};
+            expect_response(OP_CAPTURE, CODE_NOT_READY, what, packet, 150);
+            if (packet.number != ABANDONED) check_flags(packet.word, what);
+            what = {"STATUS after a CAPTURE ", job_text};
+            expect_response(OP_STATUS, CODE_OK, what, status_answer, 150);
+            if (status_answer.number != ABANDONED) check_flags(status_answer.word, what);
+            what = {"ABORT after a CAPTURE ", job_text};
+            expect_response(OP_ABORT, CODE_OK, what, abort_answer, 150);
+            if (abort_answer.number != ABANDONED) check_flags(abort_answer.word, what);
+            join_count[9]++;
+          end
+        join_none
+        wait (join_count[9] == 2);
+        if (core_epoch == epoch) begin
+          if (packet.cycle > accepted + 40)
+            fail($sformatf("CAPTURE %s: NOT_READY %0d clk cycles after the header moved, at most 40", job_text,
+                           packet.cycle - accepted));
+          if (abort_answer.cycle > accepted + 150)
+            fail($sformatf("CAPTURE %s: STATUS and ABORT answered %0d clk cycles after the CAPTURE header moved",
+                           job_text, abort_answer.cycle - accepted));
+          note($sformatf("CAPTURE %s: NOT_READY after %0d clk cycles, STATUS and ABORT after %0d and %0d", job_text,
+                         packet.cycle - accepted, status_answer.cycle - accepted, abort_answer.cycle - accepted));
+          expect_quiet({"after a CAPTURE ", job_text}, 50);
+        end
+      end
+
       default: fail($sformatf("unknown bench job %0d", job_kind));
     endcase
     job_done = job_posted;
@@ -1045,6 +1108,15 @@ module petrel_mrc_tb;
 
   task automatic check_status_kinds(input string what);
     perform(JOB_STATUS_KINDS, 0, 0, CODE_OK, what);
+  endtask
+
+  task automatic sized_command(input logic [7:0] opcode, input logic [55:0] fields, input int length,
+                               input logic [7:0] code, input string what);
+    perform(JOB_PACKET, opcode, length, code, what, fields);
+  endtask
+
+  task automatic held_capture(input int read, input string what);
+    perform(JOB_HELD, read, 0, CODE_NOT_READY, what);
   endtask
 
   // CAPTURE
@@ -1207,6 +1279,26 @@ module petrel_mrc_tb;
     expect_response(OP_STATUS, CODE_OK, "STATUS offered as rst_n rose", packet, 100);
     check_flags(packet.word, "STATUS offered as rst_n rose");
     if (events.size() != 0) fail($sformatf("event %s after a core reset", describe(events[0].word)));
+  endtask
+
+  // Releases rst_n with a one-word command offered from the first cycle after, which must be taken within
+  // RESET_SETTLE cycles whatever ch_rst_n does.
+  task automatic open_after_reset(input logic [63:0] word, input string what);
+    int edges;
+    rst_n = 1'b1;
+    s_axis_tdata = word;
+    s_axis_tlast = 1'b1;
+    s_axis_tvalid = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (s_axis_tready !== 1'b1 && edges < RESET_SETTLE);
+    if (s_axis_tready !== 1'b1)
+      fail($sformatf("%s: s_axis_tready still low %0d clk cycles after rst_n rose", what, RESET_SETTLE));
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    note($sformatf("%s: taken %0d clk edges after rst_n rose", what, edges));
   endtask
 
   task automatic core_reset();
@@ -2025,6 +2117,191 @@ module petrel_mrc_tb;
     expect_quiet("after both resets", 200);
   endtask
 
+  // Refused commands whose packets end at the header word or one word after it, and a decision load cut at its
+  // header. Every refusal drops the READ_TAPS headers that follow in its packet.
+  task automatic run_refusals();
+    packet_t packet;
+    packet_t pass_end;
+    packet_t capture_end;
+
+    // NOTHING LOADED
+    sized_command(OP_LOAD_DECISIONS, 56'h3, 1, CODE_BAD_ARGUMENT, "LOAD_DECISIONS of track 3, header alone");
+    sized_command(OP_LOAD_DECISIONS, 56'h3, 2, CODE_BAD_ARGUMENT, "LOAD_DECISIONS of track 3 cut after one word");
+    sized_command(OP_ADAPT, 56'h702, 2, CODE_NOT_READY, "two-word ADAPT with nothing loaded");
+    sized_command(OP_COMBINE, 56'h2, 2, CODE_NOT_READY, "two-word COMBINE with nothing loaded");
+    check_status("STATUS after refusals with nothing loaded");
+
+    // NO READ VALID
+    load_tracks(0);
+    check_status("STATUS with the three tracks loaded");
+    sized_command(OP_ADAPT, 56'h700, 2, CODE_NOT_READY, "two-word ADAPT with an empty mask");
+    sized_command(OP_ADAPT, 56'h702, 2, CODE_NOT_READY, "two-word ADAPT of a read not captured");
+    sized_command(OP_COMBINE, 56'h2, 2, CODE_NOT_READY, "two-word COMBINE of a read not captured");
+    check_status("STATUS after refusals with no read valid");
+
+    // CAPTURE ARMED, THEN ACTIVE
+    arm_capture(1);
+    sized_command(OP_CAPTURE, 56'h2, 2, CODE_BUSY, "two-word CAPTURE with a capture armed");
+    start_sector(1, -1, 20);
+    wait_sector_beat(300);
+    sized_command(OP_CAPTURE, 56'h3, 2, CODE_BUSY, "two-word CAPTURE with a capture active");
+    finish_capture(1);
+    check_status("STATUS after the capture of read 1");
+
+    // VALID READ, CAPTURE ARMED
+    arm_capture(2);
+    sized_command(OP_ADAPT, 56'h702, 2, CODE_NOT_READY, "two-word ADAPT of a valid read with a capture armed");
+    sized_command(OP_COMBINE, 56'h2, 2, CODE_NOT_READY, "two-word COMBINE of a valid read with a capture armed");
+    send_command(OP_ABORT);
+    capture_on = 1'b0;
+    expect_event(KIND_CAPTURE_END, CODE_ABORTED, "ABORT after refusals with a capture armed", capture_end);
+    check_capture_end(capture_end.word, 2, 0, "ABORT after refusals with a capture armed");
+    expect_response(OP_ABORT, CODE_OK, "ABORT after refusals with a capture armed", packet);
+    if (packet.number < capture_end.number) fail("ABORT response before its capture end");
+    check_status("STATUS after ABORT");
+
+    // DECISION LOAD CUT AT ITS HEADER
+    // The load starts when its header is taken, so track 2 is unmarked in the LENGTH response and after it.
+    sized_command(OP_LOAD_DECISIONS, 56'h2, 1, CODE_LENGTH, "LOAD_DECISIONS of loaded track 2, header alone");
+    check_status("STATUS after a LOAD_DECISIONS of track 2 cut at its header");
+    sized_command(OP_ADAPT, 56'h702, 2, CODE_NOT_READY, "two-word ADAPT with track 2 not loaded");
+    sized_command(OP_COMBINE, 56'h2, 2, CODE_NOT_READY, "two-word COMBINE with track 2 not loaded");
+    load_track(0, 2);
+
+    // WHILE AN ADAPTATION PASS RUNS
+    // BUSY comes before the other refusals, so track 3 and an empty mask get BUSY here as well.
+    send_command(OP_ADAPT, {4'd7, 4'b0, 4'b0010});
+    pass_on = 1'b1;
+    sized_command(OP_LOAD_TAPS, '0, 1, CODE_BUSY, "LOAD_TAPS header alone with a pass running");
+    sized_command(OP_LOAD_DECISIONS, 56'h1, 1, CODE_BUSY,
+                  "LOAD_DECISIONS of track 1, header alone, with a pass running");
+    sized_command(OP_LOAD_DECISIONS, 56'h3, 1, CODE_BUSY,
+                  "LOAD_DECISIONS of track 3, header alone, with a pass running");
+    sized_command(OP_ADAPT, 56'h702, 2, CODE_BUSY, "two-word ADAPT with a pass running");
+    sized_command(OP_ADAPT, 56'h700, 2, CODE_BUSY, "two-word ADAPT with an empty mask and a pass running");
+    sized_command(OP_COMBINE, 56'h2, 2, CODE_BUSY, "two-word COMBINE with a pass running");
+    sized_command(OP_READ_TAPS, 56'h5, 2, CODE_BUSY, "two-word READ_TAPS with a pass running");
+    sized_command(OP_CAPTURE, 56'h3, 2, CODE_BUSY, "two-word CAPTURE with a pass running");
+    check_status("STATUS with a pass running after the refusals");
+    expect_event(KIND_PASS_END, CODE_OK, "ADAPT met by refusals", pass_end);
+    expect_response(OP_ADAPT, CODE_OK, "ADAPT met by refusals", packet);
+    if (packet.number < pass_end.number) fail("ADAPT response before its pass-end event");
+    pass_on = 1'b0;
+    check_status("STATUS after the pass met by refusals");
+  endtask
+
+  // Power-up with rst_n alone and a CAPTURE offered as it rises, ch_rst_n held with and without a capture armed,
+  // then both resets with ch_rst_n held 300 cycles past rst_n. The reads captured are combined against the model.
+  task automatic run_channel_held();
+    packet_t packet;
+    packet_t capture_end;
+    longint unsigned pass_cycles;
+    longint unsigned output_cycles;
+    longint unsigned moved;
+    longint unsigned core_start;
+    longint unsigned channel_start;
+    longint unsigned released;
+
+    // POWER-UP WITH RST_N ALONE
+    // ch_rst_n is high from time zero, so the channel side starts from its power-up state and not from a reset.
+    #0.001;
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    watch_reset = 1'b1;
+    hold_minimum();
+    #(0.001 * random_below(1240));
+    watch_ports = 1'b1;
+    open_after_reset(header(OP_CAPTURE, 56'h0), "CAPTURE offered as rst_n rose at power-up");
+    expect_response(OP_CAPTURE, CODE_OK, "CAPTURE offered as rst_n rose at power-up", packet, 200);
+    mark_armed(0);
+    check_flags(packet.word, "CAPTURE offered as rst_n rose at power-up");
+    start_sector(0, -1, 20);
+    wait_sector_beat(400);
+    load_tracks(0);
+    finish_capture(0);
+    check_status("STATUS after the capture at power-up");
+
+    // CHANNEL RESET HELD, NO CAPTURE
+    #(0.001 * (1 + random_below(1330)));
+    channel_reset_on();
+    wait_cycles(40);
+    held_capture(0, "of a valid read with ch_rst_n held");
+
+    // CAPTURE AS THE CHANNEL RESET ENDS
+    // ch_rst_n rises 15 to 16 cycles after the CAPTURE header moves, so the capture must be armed and clean.
+    moved = header_cycle;
+    join_count[10] = 0;
+    fork
+      begin
+        command(OP_CAPTURE, 56'h1, CODE_OK, "CAPTURE with ch_rst_n rising 15 to 16 cycles after its header");
+        mark_armed(1);
+        join_count[10]++;
+      end
+      begin
+        begin
+          for (int i = 0; i < 100 && header_cycle == moved; i++) @(posedge clk);
+          if (header_cycle == moved) fail("CAPTURE with ch_rst_n held: header not taken in 100 clk cycles");
+          repeat (15) @(posedge clk);
+          #(clk_period * random_below(1000) / 1000.0);
+          ch_rst_n = 1'b1;
+        end
+        join_count[10]++;
+      end
+    join_none
+    wait (join_count[10] == 2);
+    start_sector(1, -1, 20);
+    finish_capture(1);
+    check_status("STATUS after a capture armed as ch_rst_n rose");
+
+    // CAPTURE CUT BY A HELD CHANNEL RESET
+    arm_capture(2);
+    wait_cycles(20);
+    #(0.001 * (1 + random_below(1330)));
+    channel_reset_on();
+    capture_on = 1'b0;
+    expect_event(KIND_CAPTURE_END, CODE_CHANNEL_RESET, "armed capture met by a held ch_rst_n", capture_end, 200);
+    check_capture_end(capture_end.word, 2, 0, "armed capture met by a held ch_rst_n");
+    check_cut_words(capture_end.word, "armed capture met by a held ch_rst_n");
+    wait_cycles(16);
+    held_capture(1, "with ch_rst_n held after it cut a capture");
+
+    // The next CAPTURE is offered in the first cycle after ch_rst_n rises.
+    #(0.001 * random_below(1330));
+    ch_rst_n = 1'b1;
+    arm_capture(2);
+    send_command(OP_ABORT);
+    capture_on = 1'b0;
+    expect_event(KIND_CAPTURE_END, CODE_ABORTED, "ABORT of a capture armed as ch_rst_n rose", capture_end);
+    check_capture_end(capture_end.word, 2, 0, "ABORT of a capture armed as ch_rst_n rose");
+    expect_response(OP_ABORT, CODE_OK, "ABORT of a capture armed as ch_rst_n rose", packet);
+    if (packet.number < capture_end.number) fail("ABORT response before its capture end");
+    check_status("STATUS after the held channel resets");
+
+    load_scenario("two_reads");
+    run_scenario(DET_HIGH, pass_cycles, output_cycles);
+
+    // BOTH RESETS, CH_RST_N HELD PAST RST_N
+    #(0.001 * (1 + random_below(1240)));
+    core_reset_on();
+    channel_reset_on();
+    core_start = cycle;
+    channel_start = ch_cycle;
+    wait (cycle >= core_start + RESET_CYCLES + 1 && ch_cycle >= channel_start + RESET_CYCLES + 1);
+    #(0.001 * random_below(1240));
+    released = cycle;
+    open_after_reset(header(OP_STATUS, '0), "STATUS offered as rst_n rose with ch_rst_n held");
+    expect_response(OP_STATUS, CODE_OK, "STATUS offered as rst_n rose with ch_rst_n held", packet, 100);
+    check_flags(packet.word, "STATUS offered as rst_n rose with ch_rst_n held");
+    held_capture(0, "after rst_n rose with ch_rst_n held");
+    wait (cycle >= released + 300);
+    #(0.001 * random_below(1330));
+    ch_rst_n = 1'b1;
+    wait_cycles(16);
+    load_scenario("one_read");
+    capture_with_tracks(scenario_mask, scenario_tracks, 20);
+    run_scenario(DET_HIGH, pass_cycles, output_cycles);
+  endtask
+
   // The packets answered with STATUS's kind after the power-on reset, behind a held m_axis, with a capture
   // armed and after a core reset. Every run sends them once more at its end.
   task automatic run_revision();
@@ -2110,7 +2387,8 @@ module petrel_mrc_tb;
 
     $display("RUN %s seed %0d: clk %0.4f ns, ch_clk %0.4f ns", test_name, seed, clk_period, ch_high + ch_low);
     load_channel();
-    power_on();
+    // channel_held powers up with rst_n alone
+    if (test_name != "channel_held") power_on();
     run_started = 1'b1;
     wait (run_finished);
     expect_quiet("at the end of the run");
@@ -2139,6 +2417,8 @@ module petrel_mrc_tb;
       "both_resets": run_number = 6;
       "low_rail": run_number = 7;
       "revision": run_number = 8;
+      "refusals": run_number = 9;
+      "channel_held": run_number = 10;
       default: fail({"unknown test ", test_name});
     endcase
   end
@@ -2195,6 +2475,18 @@ module petrel_mrc_tb;
   initial begin
     wait (run_number == 8);
     run_revision();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 9);
+    run_refusals();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 10);
+    run_channel_held();
     run_finished = 1'b1;
   end
 
