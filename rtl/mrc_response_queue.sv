@@ -51,15 +51,15 @@ module mrc_response_queue
 
   logic [63:0]      entry [ENTRIES];
   logic             entry_taps [ENTRIES];
-  logic [2:0]       count;
+  logic [ENTRIES-1:0] fill;             // entries in use, as a thermometer code
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic             room;
   logic             enqueue;
   logic             dequeue;
   logic             dequeue_ready;
-  logic [2:0]       count_kept;
-  logic [2:0]       count_drained;
+  logic [ENTRIES-1:0] fill_kept;
+  logic [ENTRIES-1:0] fill_drained;
   logic [63:0]      word_in;
   logic             taps_in;
 
@@ -75,7 +75,7 @@ module mrc_response_queue
   logic             out_free;
 
   // ARBITRATION
-  assign room = (count != 3'(ENTRIES));
+  assign room = !fill[ENTRIES-1];
   assign capture_accept = room && capture_valid;
   assign pass_accept = room && pass_valid && !capture_valid;
   assign parser_accept = room && parser_valid && !capture_valid && !pass_valid;
@@ -109,20 +109,20 @@ module mrc_response_queue
   end
 
   // QUEUE BEHIND THE OUTPUT REGISTER
-  // Both next counts are formed from the count alone, and m_axis_tready only selects between them,
-  // so no adder sits behind the port and the top's timing model keeps the port's arc.
-  assign dequeue_ready = !streaming && (count != 3'd0);
+  // The fill is a thermometer code shifted by enqueue, and m_axis_tready only selects between its two
+  // next values, so no adder sits behind the port and the top's timing model keeps the port's arc.
+  assign dequeue_ready = !streaming && fill[0];
   assign dequeue = dequeue_ready && out_free;
-  assign count_kept = count + {2'd0, enqueue};
-  assign count_drained = count + {2'd0, enqueue} - 3'd1;
+  assign fill_kept = enqueue ? {fill[ENTRIES-2:0], 1'b1} : fill;
+  assign fill_drained = enqueue ? fill : {1'b0, fill[ENTRIES-1:1]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= 3'd0;
+      fill <= '0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
     end else begin
-      count <= dequeue ? count_drained : count_kept;
+      fill <= dequeue ? fill_drained : fill_kept;
       if (enqueue) begin
         write_pointer <= (write_pointer == 2'(ENTRIES - 1)) ? 2'd0 : write_pointer + 2'd1;
       end
@@ -194,7 +194,7 @@ module mrc_response_queue
   end
 
   // OUTPUT REGISTER: the port's late ready only steers its load
-  assign next_valid = streaming || (count != 3'd0);
+  assign next_valid = streaming || fill[0];
   assign next_data = streaming ? tap_data : entry[read_pointer];
   assign next_last = streaming ? (tap_word == 4'(TAP_WORDS - 1)) : !entry_taps[read_pointer];
   assign out_free = !out_valid || out_ready;
