@@ -47,21 +47,30 @@ if {[llength $shared] > 0} {
 # ENDS THAT REPAIR LEAVES
 # Hold repair can leave a few ends short, the reset's among them. Each gets a
 # delay cell ahead of its pin, a round at a time, off the shared nets.
+# Removal checks at the reset synchronizers lost up to 10 ps from this
+# estimate to the routed layout, so they keep a margin of their own.
 set added 0
 for {set round 0} {$round < $hold(max_rounds)} {incr round} {
-  set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max [sta::time_ui_sta $hold(margin)]]
-  if {[llength $short] == 0} {
+  set short [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [sta::time_ui_sta $hold(margin)]] {
+    dict set short [get_full_name [$path pin]] [$path pin]
+  }
+  foreach path [find_timing_paths -path_delay min -path_group asynchronous -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [sta::time_ui_sta $hold(removal_margin)]] {
+    dict set short [get_full_name [$path pin]] [$path pin]
+  }
+  if {[dict size $short] == 0} {
     break
   }
-  foreach path $short {
-    insert_buffer -buffer_cell $hold(delay_cell) -load_pins [$path pin] -buffer_name hold_end -net_name hold_end
+  foreach pin [dict values $short] {
+    insert_buffer -buffer_cell $hold(delay_cell) -load_pins $pin -buffer_name hold_end -net_name hold_end
     incr added
   }
   detailed_placement -max_displacement $place(max_displacement)
   estimate_parasitics -placement
 }
-puts "PNR: $hold(stage): [llength $short] ends short after $added delay cells at single pins"
+puts "PNR: $hold(stage): [dict size $short] ends short after $added delay cells at single pins"
 
 # The later stages repair the functional mode alone, which may find these
 # cells needless and size them down, so they are kept as they are.

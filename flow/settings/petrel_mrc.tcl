@@ -118,6 +118,7 @@ set cts(hold_margin) 5                       ;# ps. Port inputs pay it three tim
 # HOLD IN SCAN SHIFT
 set hold(stage) hold_shift
 set hold(margin) 5                           ;# ps
+set hold(removal_margin) 15                  ;# ps, reset synchronizers' removal checks
 set hold(delay_cell) HB4xp67_ASAP7_75t_R
 set hold(max_rounds) 6
 set hold(scan_data_pins) 1                   ;# the scan flops' D pins are repaired here too
