@@ -120,7 +120,7 @@ check-release-fails:
 # checksums. Each step runs even if an earlier one failed, and the make fails if any did. The
 # 900 MHz grade and the derivative build the mainline's RTL too, but are released only from their
 # own commits (make release-900, make release-narrow).
-OWN_CHECKS := check-floorplan check-bank-gates check-port-cones mutants flat-timing flat-ir scan-shift-slice scan-shift-top reset-x check-cells check-spares \
+OWN_CHECKS := check-floorplan check-bank-gates check-port-cones mutants flat-timing flat-ir scan-shift-slice scan-shift-top reset-x fifo-start check-cells check-spares \
     correlation-slice correlation-top
 
 LAYOUT_SUMS := releases/release_3_0.md5

@@ -35,6 +35,8 @@ grade_800() {
   step floorplan_check_fails make check-floorplan-fails
   step cases make cases-check
   step revision_fault make bench-revision-fault
+  step fifo_start make fifo-start
+  step fifo_start_fails make fifo-start-fails
 }
 
 # MUTANTS AND REVISION FAULTS
@@ -76,7 +78,7 @@ passed=0
 failed=0
 failures=""
 for name in lock model bench bench_slice synth_slice place_slice equivalence_slice bank_gates_fails early_slice synth_top early_top \
-    floorplan_check floorplan_check_fails cases revision_fault \
+    floorplan_check floorplan_check_fails cases revision_fault fifo_start fifo_start_fails \
     mutants code_gate_fault define_fault \
     bench_900 place_slice_900 early_slice_900 early_top_900 \
     bench_narrow place_slice_narrow equivalence_slice_narrow early_slice_narrow floorplan_check_narrow \
