@@ -116,14 +116,14 @@ check-release-fails:
 
 # FULL SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the slice (whose pass the top's levels
-# check needs) and on the top, then the project's own checks and, for release 3.0, its layouts'
+# check needs) and on the top, then the project's own checks and, for release 3.1, its layouts'
 # checksums. Each step runs even if an earlier one failed, and the make fails if any did. The
 # 900 MHz grade and the derivative build the mainline's RTL too, but are released only from their
 # own commits (make release-900, make release-narrow).
 OWN_CHECKS := check-floorplan check-bank-gates check-port-cones mutants flat-timing flat-ir scan-shift-slice scan-shift-top reset-x fifo-start check-cells check-spares \
     correlation-slice correlation-top
 
-LAYOUT_SUMS := releases/release_3_0.md5
+LAYOUT_SUMS := releases/release_3_1.md5
 LAYOUT_LINES = grep -h -E '  build/(mrc_slice|petrel_mrc)/final/[a-z_]+\.(def|gds)$$' $(LAYOUT_SUMS)
 
 .PHONY: check-layouts check-layouts-fails
