@@ -166,6 +166,7 @@ The top's tree is described below (Clock tree at the top).
 Hold in scan shift (top).
 The shift SDC times paths that the functional one leaves out, such as a reset through the test-mode bypass.
 This stage repairs hold in shift at SS and FF to 5 ps, then puts an ``HB4xp67`` delay cell ahead of each end that is still short, for up to six rounds.
+The removal checks at the reset synchronizers count as short below 15 ps (``hold(removal_margin)``), because routing took up to 10 ps from them (runs/, release 3.1).
 The nets that the reset's path to ``det_valid`` shares with its paths to the registers are under dont_touch during the repair, so the delay cells go onto the registers' branches and not onto the functional path, which has 750 ps across the die (runs/, closure of the top).
 The cells it adds are kept under dont_touch, since the later functional repairs might size them down.
 Without this stage ``rst_n`` into the core reset synchronizer missed removal in shift by 67 ps (runs/, top to GDS).
@@ -226,6 +227,7 @@ Functional ECO
 
 A change of function without a new base is an ECO on the top's final database.
 Release 1.2 was built so (the detector range limit, commit 2544747), and release 2.0 took that change into the RTL, so the stage is not run for release 2.0.
+No later release needs it either, and neither this stage nor the metal-only one below is run by ``make signoff`` or CI; release 3.1 changes the RTL with a new layout of both levels.
 It stays as the flow's base-layer ECO stage: ``make functional-eco ECO_NETLIST=<netlist of the changed RTL>`` writes ``build/<grade>/petrel_mrc/functional_eco`` (``ECO_NAME`` renames it) with its GDS.
 
 The cones.
@@ -307,7 +309,8 @@ A stage that writes the same bytes again therefore stops the rebuild there, beca
 Releases
 --------
 
-``make signoff`` builds and signs off release 3.0 from the mainline: both levels from RTL to GDS, both sign-off runs, our own checks, and ``make check-layouts``, which holds the 3.0 layouts (the final DEF and GDS of both levels) to their checksums in ``releases/release_3_0.md5``.
+``make signoff`` builds and signs off release 3.1 from the mainline: both levels from RTL to GDS, both sign-off runs, our own checks, and ``make check-layouts``, which holds the 3.1 layouts (the final DEF and GDS of both levels) to their checksums in ``releases/release_3_1.md5``.
+Release 3.0 is rebuilt the same way by ``make signoff`` at its own commit, d8ebb78, against ``releases/release_3_0.md5``; its slice layout is also 3.1's.
 Earlier releases are rebuilt from their own commits, each in a folder of its own, by that commit's ``make signoff``, and each target ends with ``make check-release`` against the checksums in ``releases/``:
 
 ==========================  ==========================  ===========  ======================================
@@ -318,7 +321,7 @@ target                      releases                    commit       folder
 ``make release-narrow``     2.1-narrow                  9293f68      ``build/narrow/release_2_1_narrow``
 ==========================  ==========================  ===========  ======================================
 
-The mainline's 900 MHz and narrow configurations build the 3.0 RTL (revision 0x30), but no release is made from them.
+The mainline's 900 MHz and narrow configurations build the 3.1 RTL (revision 0x31), but no release is made from them.
 The hand-off views of the main product come from its own build (final stage), those of the 900 MHz grade from release 2.1's folder (metal ECO stage) and those of the derivative from its release folder (integration notes, Hand-off views).
 
 Speed grades
@@ -616,6 +619,10 @@ target                       what it checks                                   ba
 ``reset-x``                  from an all-unknown start, control outputs are   ``reset-x-fails``           signoff
                              known by the end of the minimum reset and data   (a flag kept through
                              is known while valid (RTL, slice netlist)        reset)
+``fifo-start``               the capture FIFO from three start states with    ``fifo-start-fails``        signoff, ci
+                             one side in WAITING and the other reset alone:   (a handshake that clears
+                             pointers zero when each side runs, a whole       only in CLEARED)
+                             capture in the banks (RTL, tests/reset)
 ``check-cells``              cell and SLVT counts at each level and for the   ``check-cells-fails``       signoff
                              block (SLVT at most 35%), slice utilization,     (all RVT made SLVT, a
                              channel widths                                   slice moved 0.5 um)
@@ -637,8 +644,8 @@ target                       what it checks                                   ba
                                                                               its gate, also on the
                                                                               global-placement
                                                                               database)
-``check-layouts``            the 3.0 layouts (final DEF and GDS of both       ``check-layouts-fails``     signoff,
-                             levels) against ``releases/release_3_0.md5``     (a digit of the top's DEF   800 MHz
+``check-layouts``            the 3.1 layouts (final DEF and GDS of both       ``check-layouts-fails``     signoff,
+                             levels) against ``releases/release_3_1.md5``     (a digit of the top's DEF   800 MHz
                                                                               checksum changed)
 ===========================  ===============================================  ==========================  ===========
 

@@ -8,35 +8,38 @@ The block sits between the read-channel front end (north) and the detector (sout
 Release
 -------
 
-Release 3.0 is the hand-off at 800 MHz, and release 2.1 stays the hand-off of the 900 MHz grade.
+Release 3.1 is the hand-off at 800 MHz, and release 2.1 stays the hand-off of the 900 MHz grade.
+
+Release 3.1 is release 3.0 with three RTL mends, laid out again, and a drop-in for it (design specification, Release 3.1).
+At the ports a refused command now gets its refusal code whatever its length, a LOAD_DECISIONS cut at its header leaves its track unmarked, ``s_axis`` opens after ``rst_n`` and commands are answered while ``ch_rst_n`` is held (a CAPTURE then waits 32 cycles and gets NOT_READY), ``rst_n`` alone from any power-up state leaves a clean capture path, and an OK STATUS reads the revision 0x31 (interface specification, Requests that meet, Resets and Releases).
+Its slice layout is release 3.0's, byte for byte.
 
 Release 3.0 is a new base, laid out again from the RTL, that does release 2.1's work on less power.
 It is a drop-in for release 2.1: the outline, pins, slice footprint, supplies, bumps, clocks, modes, port budgets, resets, scan chains, spare cells and decap are release 2.1's, and so is every target.
 At the ports it differs only in the STATUS revision field, which reads 0x30 in an OK STATUS (interface specification, Releases).
 Its power goals are at most 195 mW for the block and 23.0 mW for a slice at TT on the workload, where release 2.1 draws 316.7 and 38.2 mW, and the estimate is 182.2 mW (design specification, Release 3.0).
-The figures in these notes are those of releases 2.0 and 2.1 (below) unless marked otherwise; what release 3.0 changes for the SoC is listed under Release 3.0 for the SoC, from its release runs (runs/, release 3.0).
+The figures in these notes are those of releases 2.0 and 2.1 (below) unless marked otherwise; what releases 3.0 and 3.1 change for the SoC is listed under Releases 3.0 and 3.1 for the SoC, from their sign-off runs (runs/, releases 3.0 and 3.1).
 
-Release 3.0 for the SoC
-~~~~~~~~~~~~~~~~~~~~~~~
+Releases 3.0 and 3.1 for the SoC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================================  ================================  ================================
-item                                   release 2.1                       release 3.0
-=====================================  ================================  ================================
-outline, pins, bumps, supplies         911.088 x 157.140 um, 277 pins    the same, pins compared one by one
-power, TT, workload (estimate)         316.7 mW, 0.45 A a rail           165.8 mW, 0.24 A a rail
-slice power (estimate)                 38.2 mW                           19.33 mW
-IR drop, both levels (VDD / VSS)       0.87 / 0.75%                      0.55 / 0.48%
-IR drop, top share (VDD / VSS)         1.47 / 1.35%                      0.75 / 0.68%
-slice clock pin to registers, SS       188 ps                            196 ps
-bank clock pins after global route,    216 to 260 ps late                219 to 248 ps late
-SS
-flat skew, SS / FF                     61.1 / 39.4 ps                    39.8 / 29.7 ps
-top setup / hold slack                 +95.2 / +7.3 ps                   +20.2 / +6.5 ps
-STATUS revision                        0x21                              0x30
-=====================================  ================================  ================================
+======================================  ==============================  ==================================  ==========================
+item                                    release 2.1                     release 3.0                         release 3.1
+======================================  ==============================  ==================================  ==========================
+outline, pins, bumps, supplies          911.088 x 157.140 um, 277 pins  the same, pins compared one by one  the same
+power, TT, workload (estimate)          316.7 mW, 0.45 A a rail         165.8 mW, 0.24 A a rail             165.8 mW, 0.24 A a rail
+slice power (estimate)                  38.2 mW                         19.33 mW                            19.33 mW (3.0's slice)
+IR drop, both levels (VDD / VSS)        0.87 / 0.75%                    0.55 / 0.48%                        0.55 / 0.48%
+IR drop, top share (VDD / VSS)          1.47 / 1.35%                    0.75 / 0.68%                        0.75 / 0.68%
+slice clock pin to registers, SS        188 ps                          196 ps                              196 ps
+bank clock pins after global route, SS  216 to 260 ps late              219 to 248 ps late                  219 to 248 ps late
+flat skew, SS / FF                      61.1 / 39.4 ps                  39.8 / 29.7 ps                      40.4 / 30.6 ps
+top setup / hold slack                  +95.2 / +7.3 ps                 +20.2 / +6.5 ps                     +38.8 / +8.4 ps
+STATUS revision                         0x21                            0x30                                0x31
+======================================  ==============================  ==================================  ==========================
 
 The banks are clocked only in their access cycles, so the supply current now follows the workload: the slices draw most in the adaptation and final passes, and little while sectors are captured.
-The hand-off Liberty's power figures are release 3.0's.
+The hand-off Liberty's power figures are release 3.1's.
 
 Release 2.1 is release 2.0's layout changed in metal alone, on M1 to M4 and the vias between them (M5 and V4 too at 900 MHz, where one rerouted net had reached M5), so every cell, place, filler, decap cell, clock wire, pin and the outline are release 2.0's, and the slices are untouched.
 At the ports it differs from release 2.0 in the STATUS revision field: bits 15:8 read 0x21, and only in a STATUS response with code OK, so the BAD_OPCODE responses to opcodes 0x49, 0x89 and 0xC9 and the LENGTH response to a STATUS of two or more words now have zero there, as every other response and event does (interface specification, sections Response and event packets and Releases).
@@ -101,7 +104,7 @@ The bump feed points committed for sign-off model each bump as a 16 um pad fed a
 
 Release 2.0 draws 316.5 mW at TT on the workload (estimate, 316.7 mW in release 2.1), so about 0.45 A flows on each rail at 0.7 V.
 Of that, 305.6 mW is the eight slices at their own run's 38.2 mW (34.3 mW of it SRAM), and 10.9 mW the top's own cells.
-Release 3.0 draws 165.8 mW (estimate), about 0.24 A on each rail, and drops 0.55% on VDD and 0.48% on VSS over both levels (runs/, release 3.0).
+Release 3.1 draws 165.8 mW (estimate), about 0.24 A on each rail, and drops 0.55% on VDD and 0.48% on VSS over both levels (runs/, release 3.1).
 
 The static IR drop budget is 2.5% per rail from the bumps to any cell, split 0.6% inside a slice and 1.9% for the top's grid from the bumps to the slice pins and its own cells.
 
@@ -135,8 +138,8 @@ clk skew, every register and bank clock pin, flat    66.9 ps         -          
 ===================================================  ==============  ==========  ==============
 
 The mean arrivals are sign-off's figures from the top's closing run, the slice-pin range comes from the routed top of the same layout, and the skew from the flat timing check over both levels (runs/, closure of the top).
-In release 3.0 each bank is clocked through a gate of its own inside the slice, and the bank clock pins behind the gates stay in the flat skew.
-In release 3.0 the flat skew is 39.8 ps at SS and 29.7 ps at FF, and its latest pin is a bank clock pin (runs/, release 3.0).
+From release 3.0 each bank is clocked through a gate of its own inside the slice, and the bank clock pins behind the gates stay in the flat skew.
+In release 3.1 the flat skew is 40.4 ps at SS and 30.6 ps at FF, and its latest pin is a bank clock pin (runs/, release 3.1).
 The flat skew is measured midway between early and late arrival, over 30,938 clock pins.
 The flat check does not time TT.
 
@@ -217,7 +220,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/views/``, and ``make views-900`` into ``build/900/views/``.
-The 800 MHz grade hands off release 3.0, so ``make views`` reads the main product's own build (final stage).
+The 800 MHz grade hands off release 3.1, so ``make views`` reads the main product's own build (final stage).
 The 900 MHz grade hands off release 2.1, so ``make views-900`` reads release 2.1's layouts with the metal ECO's top, as ``make release-900`` rebuilds them from the release's commit in the release folder.
 The narrow derivative's views come from its release folder, as ``make release-narrow`` rebuilds release 2.1-narrow.
 The sessions read a copy of both levels' last databases and of the slice views, taken when the run starts.
@@ -354,8 +357,8 @@ Release 2.1's views, built from the metal ECO's layouts, read the same.
 At 800 MHz the rising setup arc of ``m_axis_tready`` reads 4.73 ps optimistic (-215.37 ps against -210.64 ps) and the falling one 3.16 ps, and every other arc at the three corners lies within 1.63 ps.
 The 900 MHz views pass, every arc within 2.23 ps.
 
-Release 3.0's response queue forms its next counts from the count alone, and ``m_axis_tready`` only selects between them, so no input port reaches an adder ahead of its first register, and the full adder's arc from carry to sum that the writer drops no longer lies on ``m_axis_tready``'s path.
-The 3.0 views pass the arc check at SS, TT and FF, every compared arc within 1.74 ps of the block (runs/, release 3.0).
+From release 3.1 the response queue keeps its fill as a thermometer code, and ``m_axis_tready`` only selects between two shifted values of it, so no input port reaches an adder ahead of its first register, and the full adder's arc from carry to sum that the writer drops lies on no input's path (``make check-port-cones``).
+The 3.1 views pass the arc check at SS, TT and FF, every compared arc within 1.88 ps of the block (runs/, release 3.1).
 
 Not compared are the clock pins' arcs (pulse width, period and clock tree path), the resets' setup and hold (their paths end at the max delay), and the slew and load dependence of the tables.
 
@@ -370,7 +373,7 @@ On the layout before the ECO stage, sign-off picked other registers at TT and FF
 -------------
 
 The 900 MHz grade is the same block at a faster core clock, built from the same RTL into the same outline, pin sides, layers and order, supply grid and bump feed points (the pins' positions along the edges are release 1.1's, which every later release of the grade keeps) (``make views-900`` writes its views to ``build/900/views``).
-It hands off release 2.1, and the 800 MHz column below is not release 3.0's.
+It hands off release 2.1, and the 800 MHz column below is not release 3.1's.
 Only these differ for the SoC:
 
 =====================================  ===================  ===================

@@ -359,7 +359,7 @@ Release 2.1.1 changes no layout.
 The mainline sources take release 2.1's function, and releases 2.0 and 2.1 are rebuilt from release 2.1's commit, each grade in a folder of its own, and held to their DEF and GDS checksums.
 The mainline's flow, settings and RTL can then change for the next base and the derivative without moving a released layout.
 
-The revision is the macro ``MRC_REVISION``, which each top design file sets under its defines (``8'h21`` in release 2.1.1, ``8'h30`` in every configuration from release 3.0), and ``mrc_revision`` has no default for it, so a design file without it stops the build.
+The revision is the macro ``MRC_REVISION``, which each top design file sets under its defines (``8'h21`` in release 2.1.1, ``8'h30`` in release 3.0, ``8'h31`` in every configuration from release 3.1), and ``mrc_revision`` has no default for it, so a design file without it stops the build.
 The bench compares the revision with its own ``EXPECTED_REVISION`` from the bench defines, never with the RTL's value.
 A later base or derivative sets its revision in its design file alone.
 
@@ -538,7 +538,7 @@ Their enable therefore covers every input of the window select: the read, held a
 The argument takes ``slice_id`` as constant, which the top ties.
 
 Response queue.
-The queue's count forms both next values from the count alone (the count plus the enqueue, and that less one), and ``m_axis_tready`` only selects between them.
+The queue keeps its fill as a thermometer code, whose two next values are shifts formed from the fill and the enqueue alone, and ``m_axis_tready`` only selects between them (from release 3.1).
 No input port then reaches an adder ahead of its first register.
 The router's timing-model writer drops arcs from one cell output to another, such as a full adder's carry to sum, and that arc was behind the ``m_axis_tready`` miss in the views' arc check (integration notes, Checks of the views).
 
@@ -549,8 +549,37 @@ The hops and the top's tree are therefore unchanged in release 3.0 (design revie
 
 Layout.
 The global-route stage's setup repair takes only the ends below its margin, and the slice's ECO stage gives setup slack above its own 17 ps margin back for power; the top sets no recovery margin, because there the router's recovery sized the whole level and cost 37.8 ps on ``det_valid`` at sign-off (flow notes, ECO).
-``make signoff`` builds and signs off release 3.0 from the mainline.
-The mainline's 900 MHz and narrow configurations build the same RTL with revision 0x30, but no release is made from them, and releases 2.0, 2.1 and 2.1-narrow are rebuilt from their own commits (flow notes, Releases).
+Release 3.0 is commit d8ebb78, from which its own ``make signoff`` rebuilds it (flow notes, Releases).
+
+Release 3.1: command and reset mends
+------------------------------------
+
+Release 3.1 is release 3.0 with three RTL mends, laid out again at both levels, and the revision 0x31.
+It is a drop-in for release 3.0: the outline, pins, slice footprint, supplies, bumps, clocks, modes, budgets, scan chains, spares, decap, targets and power goals are unchanged.
+
+=================================  ======================================================  ==============================================
+defect in release 3.0              cause                                                   mend
+=================================  ======================================================  ==============================================
+a refused command cut or           the parser checked the length on the header word        refusals are decided per opcode ahead of the
+lengthened at its header got       before the opcode's refusal, and only the loader's      length checks, and a LOAD_DECISIONS cut at its
+LENGTH, and a LOAD_DECISIONS cut   start cleared a track's mark                            header clears its track's mark
+at its header left its track
+marked
+a held ``ch_rst_n`` stopped the    the core side of the FIFO handshake waits for the       the core side flags that it waits for a
+command path: ``s_axis`` stayed    channel side, so the input buffer never opened and a    channel side in reset; the input buffer opens
+closed after ``rst_n``, and a      CAPTURE waited for the FIFO with no way out             on it, and a CAPTURE waits 31 cycles of it and
+CAPTURE blocked every later                                                                is then refused with NOT_READY
+command
+``rst_n`` alone from some          a side that is not reset itself went from WAITING to    each side holds its pointers at zero in
+power-up states lost or            RUN without passing CLEARED, keeping its power-up       WAITING as well as in CLEARED
+corrupted the next capture         pointers
+=================================  ======================================================  ==============================================
+
+The interface specification states the CAPTURE outcome under a held channel reset and when ``s_axis`` opens (Requests that meet, Resets).
+The response queue's fill became a thermometer code (Release 3.0, Response queue).
+The slice's RTL is unchanged, and its layout is release 3.0's byte for byte; the top is laid out again from its new netlist.
+``make signoff`` builds and signs off release 3.1 from the mainline.
+The mainline's 900 MHz and narrow configurations build the same RTL with revision 0x31, but no release is made from them, and releases 2.0, 2.1 and 2.1-narrow are rebuilt from their own commits (flow notes, Releases).
 
 Slice port budgets
 ------------------

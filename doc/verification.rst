@@ -459,7 +459,7 @@ Not checked
 - The single-step rule of the FIFO's Gray pointers is inside the design. The bench checks its effect: no word from before a reset reaches a bank after it.
 - The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its single channel resets. A capture is armed there only after its repeated channel reset and in the late-reset runs.
 - Gate-level runs are made by sign-off, not by us.
-- Mutant 12 of sign-off's mutant check of the top cannot be caught at the ports, and no test is given for it.
+- Mutant 13 of sign-off's mutant check of the top (mutant 12 before release 3.1 moved the draw's numbering) cannot be caught at the ports, and no test is given for it.
   It makes the east end take any broadcast with data bit 0 set as a final-pass start.
   The east end's final-pass flag only qualifies the done sent after the 8,960th beat, beats leave only in a final pass, and every pass start reloads the beat count, so the ports never differ.
   We looked for a port sequence only by reading the east end again, where the flag feeds nothing but that done, and ran no new sequence for it.
@@ -644,7 +644,7 @@ define                 set in                              read by
 ``EXPECTED_REVISION``  the ``defines`` of its bench entry  the bench alone
 =====================  ==================================  =========================================
 
-Every design file sets both to ``8'h30`` from release 3.0 (``8'h21`` in release 2.1.1): the top's at 800 MHz, at 900 MHz and for the narrow derivative, and the slice's three, whose bench builds the top's RTL around the slice.
+Every design file sets both to ``8'h31`` from release 3.1 (``8'h30`` in release 3.0, ``8'h21`` in release 2.1.1): the top's at 800 MHz, at 900 MHz and for the narrow derivative, and the slice's three, whose bench builds the top's RTL around the slice.
 A design file without ``MRC_REVISION`` stops every build of the RTL.
 Sign-off passes the design file's defines to each build it makes, and synthesis, the equivalence reference and the four-state runs of the bench and of the reset check take them from the same design file.
 Because the bench never reads ``MRC_REVISION``, a revision changed in the RTL or in its define alone fails against the bench's own define.
@@ -799,3 +799,47 @@ Weaknesses of the release 3.0 checks:
 - A bank or datapath gate held open behaves at the ports as the ungated design did, so an RTL fault that keeps a gate enabled passes every run. Only the slice's power figure shows it (runs/, release 3.0). We found this by reasoning and ran no such copy.
 - The read registers also load after a bank write, which no run needs: loading after reads alone gave the same logs, so a fault in the write term would pass.
 - The bench cannot see the read data that a bank now holds between accesses, because the slice uses a bank's word only in the cycle after its read. We found this by reading the window logic.
+
+Release 3.1
+-----------
+
+Release 3.1 mends three defects of the 3.0 RTL that its bench did not reach, and the interface specification now states the behaviour it asks for (Requests that meet, Resets).
+Each mend has a test that failed on the 3.0 RTL:
+
+=====================================  ===================================  ===================================================
+defect                                 test                                 on the 3.0 RTL
+=====================================  ===================================  ===================================================
+refusal code lost to LENGTH on a       ``refusals``                         LENGTH for LOAD_DECISIONS of track 3 cut at its
+packet cut or lengthened at its                                             header, and for every later two-word refusal;
+header, and a track left marked                                             tracks flags 111 where 011 is due
+after a LOAD_DECISIONS cut there
+held ``ch_rst_n`` stops the command    ``channel_held``                     the CAPTURE under a held ``ch_rst_n`` never
+path                                                                        answered; with both resets, ``s_axis_tready`` still
+                                                                            low 48 cycles after ``rst_n`` rose
+FIFO pointers kept by a side that is   ``make fifo-start`` (tests/reset,    pointers not zero when the side runs, no capture
+not reset itself                       start states 1 to 3)                 end (state 1), old words at the head of the read
+                                                                            (states 2 and 3)
+=====================================  ===================================  ===================================================
+
+The first failing lines of the bench on the 3.0 RTL were::
+
+   BENCH FAIL refusals: LOAD_DECISIONS of track 3, header alone: expected response 83 BAD_ARGUMENT, got 8303000000000000 (LENGTH)
+   BENCH FAIL channel_held: CAPTURE of a valid read with ch_rst_n held: no response after 150 cycles
+
+The later checks of both runs were seen to fail in private copies of the bench that went on after a failure or ran one section alone.
+
+On the 3.1 RTL all 11 bench runs pass under sign-off (48 to 50 s in all), and ``make fifo-start`` passes its three start states.
+``bench-revision-fault`` gives the bench 8'h32 against the RTL's 8'h31 and expects ``revision 31, expected 32``, and ``bench-code-gate-fault`` expects ``revision 31, expected 00``; in the CI run each failed all 11 runs with its message.
+``make fifo-start-fails`` runs the same three start states on a copy of the handshake that clears its pointers only in CLEARED, and each fails for its expected reason; CI runs both.
+The bench's own flag model now unmarks a track when a LOAD_DECISIONS header is taken and not refused, and the nine earlier runs kept their cycle counts.
+The response queue's fill is now a thermometer code, a change that the bench sees only through the queue's order and back-pressure, which every run checks.
+Three checks of ``channel_held`` also pass on the 3.0 RTL (a CAPTURE whose header moves 15 to 16 cycles before ``ch_rst_n`` rises is armed, a track-3 load with one data word gets BAD_ARGUMENT, an armed capture ends with CHANNEL_RESET under a held reset).
+The 31-cycle wait was planted at 37 and 8 cycles in private copies of the RTL, and the run failed on the 40-cycle bound and on the CAPTURE before the release; at 36 cycles it passed, because the refusal then comes exactly at the specification's bound.
+A copy whose input buffer stays closed while the channel side is held failed as well.
+
+Weaknesses of the release 3.1 checks:
+
+- The start-state defect cannot be reached from the ports in Verilator: the power-up of ``channel_held`` with ``rst_n`` alone passed on the 3.0 RTL from the zero start and from 40 random starts in a private probe. Only ``make fifo-start``, which deposits the state, and sign-off's gate-level runs from random starts reach it.
+- ``make fifo-start`` starts every register but the deposited ones unknown in start states 1 and 2, and at zero in start state 3, which never asserts ``rst_n``; a synchronizer that powers up at 0 is another start state and is not run.
+- Its checks that the deposited state held, that the side left alone never sees its reset, and its 40 us watchdog were seen to fail only in private copies of the bench, or not at all (the watchdog).
+- The bench's runs now take 48 to 50 s under sign-off, over the 40 s that its notes ask for, which makes the gate-level and mutant runs slower.

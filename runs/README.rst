@@ -41,6 +41,9 @@ narrow derivative, top                  sign-off         +126.0      0          
 3.0 top, recovery at the ECO            sign-off         -19.4       -19.4       -           0            0      16,058 syn  143,168
 3.0 slice, released                     sign-off         +52.8       0           +9.7        0            0      27,078 syn  13,843
 3.0 top, released                       sign-off         +20.2       0           +6.5        0            0      16,058 syn  143,168
+3.1 top, first                          sign-off slack   +15.2       0           +0.9        0            -      16,073 syn  143,168
+3.1 slice, released (3.0's layout)      sign-off         +52.8       0           +9.7        0            0      27,078 syn  13,843
+3.1 top, released                       sign-off         +38.8       0           +8.4        0            0      16,315 syn  143,168
 ======================================  ===============  ==========  ==========  ==========  ===========  =====  ==========  ===============
 
 Records:
@@ -62,3 +65,4 @@ Records:
 - 15_release_2_1_1.rst: releases 2.0 and 2.1 rebuilt from release 2.1's commit with their checksums, release 2.1's function and the revision define in the mainline, OpenSTA's timing models against the router's, runs side by side, and the global-route stage step by step
 - 16_narrow_derivative.rst: the narrow derivative's two levels: the slice's bank columns and gaps, the top's outline, east gap and pin plan, the lifted placement regions, the stage figures against release 2.0, the correlation's fourth attempt with the global-route stage's steps, the views and the thin IR share
 - 17_release_3_0.rst: release 3.0, the banks and the slice's datapath clocked only when they load: power by group before and after, the tree stage's bank gates, the ports that reached an adder, the global-route stage's setup repair on failing paths only, the router's power recovery, sign-off, own checks, correlation and views
+- 18_release_3_1.rst: release 3.1, three RTL mends (refusal codes, a held channel reset, FIFO pointers after one reset alone) and the top laid out again: the defects and their tests, the first layout's shift-mode removal and port-cone misses, sign-off, own checks, correlation and views

@@ -47,20 +47,20 @@ mrc_slice_narrow,wire_length_um,228984
 petrel_mrc,bench_output_cycles,8960
 petrel_mrc,bench_pass_cycles,1159
 petrel_mrc,bench_positions,4
-petrel_mrc,cell_area_um2,4515.54
+petrel_mrc,cell_area_um2,4506.87
 petrel_mrc,core_area_um2,142676
 petrel_mrc,die_area_um2,143168
-petrel_mrc,excepted_endpoints,481
+petrel_mrc,excepted_endpoints,486
 petrel_mrc,exceptions,13
-petrel_mrc,hold_slack_ns,0.006464
+petrel_mrc,hold_slack_ns,0.008398
 petrel_mrc,max_delays_ns,1.25
 petrel_mrc,pass_time_ratio,1.03482
 petrel_mrc,period_ns,1.25
-petrel_mrc,power_mw,165.798
-petrel_mrc,setup_slack_ns,0.020234
-petrel_mrc,synth_cells,16058
-petrel_mrc,timed_endpoints,21672
-petrel_mrc,wire_length_um,531011
+petrel_mrc,power_mw,165.816
+petrel_mrc,setup_slack_ns,0.038847
+petrel_mrc,synth_cells,16315
+petrel_mrc,timed_endpoints,21688
+petrel_mrc,wire_length_um,526539
 petrel_mrc_900,bench_output_cycles,8960
 petrel_mrc_900,bench_pass_cycles,1159
 petrel_mrc_900,bench_positions,4
