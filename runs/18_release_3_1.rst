@@ -5,6 +5,7 @@ Release 3.1 is release 3.0 with three RTL mends, laid out again at both levels, 
 A refused command keeps its refusal code whatever its length, a held channel reset no longer stops the command path, and a side of the capture FIFO that is not reset itself still resumes from zero pointers (design specification, Release 3.1).
 The slice's RTL did not change, and its layout rebuilt byte for byte equal to release 3.0's; the top was synthesized and laid out again.
 Both levels give SIGNOFF PASS and pass their release runs, and the project's own checks pass on the new layouts.
+Release 3.1 is commit 1e92587, which added this record.
 
 The figures come from the working build: the layout stages of both levels, the whole sign-off runs of ``mrc_slice`` and ``petrel_mrc`` from ``make signoff`` (the top's again with ``--record``), the project's own checks and ``make views``.
 Power, timing and IR figures rest on the SRAM's typical-only view and are estimates.
@@ -83,6 +84,8 @@ Own checks
 - cells: SLVT 6.8% of 273,948 standard cells (slice 6.5%, top 9.4%), slice utilization 53.1% (56.7% with spares and decap), all seven channels 12.000 um
 - spares: 150 a slice and 503 at the top, none used, farthest register 33.0 um in the slice and 35.2 um at the top (26.1 um on ``ch_clk``); 2,963 and 13,720 decap cells
 - floorplan, bank gates and port cones pass; ``make check-layouts`` holds the four layouts to ``releases/release_3_1.md5``
+- from a clean clone of commit 1e92587 with an empty build folder, ``make final-slice views-slice final-top check-layouts`` rebuilt all four layouts byte for byte in about ten minutes
+- CI from a clean clone of commit d3d695e, whose sources and scripts are 1e92587's, with an empty HOME (``.ci/run``): 33 of 33 steps passed, 1,311 s of checks beside a running sign-off run
 - views: the arc check passes at SS, TT and FF, every compared arc within 1.88 ps of the block (269 of 275 ports)
 
 Correlation:
