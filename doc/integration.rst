@@ -179,6 +179,7 @@ Resets
 
 ``rst_n`` (core) and ``ch_rst_n`` (channel) are active low and asserted asynchronously.
 Each must be held low for at least 32 cycles of ``clk`` and 32 cycles of ``ch_clk``, with both clocks running (interface specification, Resets).
+The SoC may stop ``ch_clk`` between captures, within the rule that the interface specification gives under Resets.
 ``s_axis_tready``, ``m_axis_tvalid`` and ``det_valid`` are low from the assertion of ``rst_n`` until at most 48 ``clk`` cycles after it rises.
 
 Each reset is released inside the block through its reset synchronizer, so the SoC need not align the release with either clock.

@@ -56,6 +56,7 @@ Detector output
 
 The combine pass sends the 35,840 combined samples of the sector in position order, four a beat, sample 4i+j in bits 8j+7:8j of beat i.
 ``det_ready`` low holds the stream for as long as it stays low, with no loss.
+The detector stream does not wait for earlier responses on ``m_axis`` once the parser has taken its COMBINE.
 With ``det_ready`` held high the 8,960 beats leave in at most 9,050 cycles from the first to the last.
 
 Every sample on ``det_data`` lies in -127 to 127 (0x81 to 0x7F), because the LDPC detector holds each sample's magnitude in seven bits.
@@ -121,7 +122,7 @@ code   name            meaning
 4      BAD_ARGUMENT    decision track 3
 5      NOT_READY       refused: empty read mask, a read in it not valid, a track not loaded, or a capture armed or active (ADAPT, COMBINE); the channel side in reset (CAPTURE)
 6      EARLY_MARK      capture end: a new sync mark before the last sample
-7      CHANNEL_RESET   capture end: ch_rst_n or rst_n seen during the capture
+7      CHANNEL_RESET   capture end: ch_rst_n seen during the capture
 8      ABORTED         capture end: ABORT
 =====  ==============  =====================================================================
 
@@ -139,6 +140,7 @@ CAPTURE arms capture of read r and clears that read's valid bit; the response is
 When the capture ends, a capture-end event follows, with code OK after the 3,584th word is in the banks, and the read becomes valid only then.
 A capture that ends with an error drops the words still in the FIFO, and its event gives the words that reached the banks.
 Samples of a partial word at an early mark are dropped.
+The samples of the marked beat ahead of the marked lane still belong to the read.
 
 ABORT ends an armed or active capture. The channel side drops the rest of the read, the FIFO is emptied, the capture-end event (code ABORTED) is sent, and then the ABORT response.
 With no capture armed, the response is sent at once.
@@ -172,10 +174,12 @@ READ_TAPS         BUSY                          OK                            OK
 STATUS            OK                            OK                            OK
 ================  ============================  ============================  =======================
 
+Where the table gives BUSY, the command gets BUSY whatever its fields, for example an ADAPT with an empty mask or a LOAD_DECISIONS of track 3 while a pass runs.
+
 While ``ch_rst_n`` holds the channel side in reset, a CAPTURE that would otherwise be armed waits 32 ``clk`` cycles for the reset to end, then gets NOT_READY and changes nothing.
 Every other command is answered as the table says.
 A CAPTURE whose header moves on ``s_axis`` while ``ch_rst_n`` is high, or at most 16 ``clk`` cycles before it rises, is armed once the FIFO handshake has ended and starts a clean capture.
-One whose header moves when ``ch_rst_n`` has been low for 16 ``clk`` cycles or more, with ``ch_rst_n`` low until its response, gets NOT_READY, at most 40 ``clk`` cycles after the header moves if the parser is free.
+One whose header moves when ``ch_rst_n`` has been low for 16 ``clk`` cycles or more, with ``ch_rst_n`` low until its response, gets NOT_READY.
 In the cycles between, either outcome can occur.
 
 Capture writes take the slices' write bus ahead of decision writes, and a decision load is slowed through ``s_axis_tready`` while a capture writes.
@@ -185,21 +189,58 @@ A packet whose tlast comes before its last word is cut there, or whose last word
 A one-word command with LENGTH is not carried out, and the words up to tlast are dropped.
 A LOAD_TAPS or LOAD_DECISIONS with LENGTH keeps the data words before the error and drops the word that carries the early tlast, or the last word that lacks it, and its track is not marked loaded.
 A command that is refused (BUSY, NOT_READY, BAD_ARGUMENT) drops its whole packet, whatever its length, and gets that code rather than LENGTH.
-BUSY comes before NOT_READY and BAD_ARGUMENT.
 A packet with an unknown opcode is dropped up to its tlast and gets BAD_OPCODE.
 
-Responses wait in a queue of four entries when ``m_axis_tready`` is low; the parser holds ``s_axis_tready`` low rather than lose one.
+The response queue holds four responses or events while ``m_axis_tready`` is low, and once it is full the parser holds ``s_axis_tready`` low rather than lose one.
+A READ_TAPS waits in the parser until the last tap word of the READ_TAPS before it is on ``m_axis``.
+
+Response times
+~~~~~~~~~~~~~~
+
+With ``m_axis_tready`` high and ``ch_clk`` at 750 MHz, every answer comes within the bound below, in ``clk`` cycles from the cycle in which the named word moves.
+The bounds hold for a command sent once every earlier response has left ``m_axis``, tap words included, or while only an ADAPT or COMBINE runs.
+Firmware can treat a longer wait as a fault.
+
+====================================  ========================================  ========
+answer                                counted from                              at most
+====================================  ========================================  ========
+SET_OFFSETS, STATUS                   its header                                8
+ABORT, no capture armed               its header                                8
+BAD_OPCODE, BUSY, BAD_ARGUMENT        the packet's last word                    8
+LENGTH to a one-word command          the packet's last word                    8
+NOT_READY to ADAPT or COMBINE         its header                                8
+CAPTURE, ``ch_rst_n`` high            its header                                8
+CAPTURE, ``ch_rst_n`` held            its header                                40
+CAPTURE, other cases                  its header                                48
+LOAD_TAPS                             its last word                             40
+LOAD_DECISIONS                        its last word                             32
+READ_TAPS                             its header                                72
+capture end after an ABORT            the ABORT header                          40
+ABORT response after a capture end    that capture-end event                    2
+capture end, OK or EARLY_MARK         the ``ch_clk`` edge that samples the
+                                      last sample or the mark                   36
+capture end, CHANNEL_RESET            the fall of ``ch_rst_n``                  32
+pass-end event                        the ADAPT header                          G + 44
+ADAPT response                        the pass-end event                        68
+first beat on ``det_data``            the COMBINE header, ``det_ready`` high    88
+COMBINE response                      the last beat on ``det_data``             16
+====================================  ========================================  ========
+
+For a CAPTURE, high means high from 16 cycles before the header until the response, and held means low over the same time, which gives NOT_READY.
+The ten tap words of a READ_TAPS follow its response in the next ten cycles.
+G is the number of groups in a pass, 1,120 at P = 4 (design specification, Sizes).
 
 Resets
 ------
 
 Each reset must be held low for at least 32 cycles of ``clk`` and 32 cycles of ``ch_clk``, with both clocks running.
 That covers the reset synchronizers, the nine hop stages and the capture FIFO's reset handshake.
+``ch_clk`` must also run for 48 ``clk`` cycles after each reset ends and from a CAPTURE until its capture-end event, and it may stop at other times.
 
 =========  ==================================================================================================
 reset      effect
 =========  ==================================================================================================
-rst_n      Clears the parser, response queue, offsets, taps, flags (valid reads, loaded tracks), the slices' control and the output gather. The channel side stops any capture and its FIFO side is cleared through the handshake. Bank contents are kept but no longer count as valid.
+rst_n      Clears the parser, response queue, offsets, taps, flags (valid reads, loaded tracks), the slices' control and the output gather. The channel side stops any capture, with no event, and its FIFO side is cleared through the handshake. Bank contents are kept but no longer count as valid.
 ch_rst_n   Clears capture on the channel side. The core side ends an armed or active capture with a CHANNEL_RESET event, and refuses a CAPTURE with NOT_READY while the reset is held (see Requests that meet). Everything else runs on.
 =========  ==================================================================================================
 

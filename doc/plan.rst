@@ -18,6 +18,8 @@ Sizes
 We build at P = 4, and the slice and model are written for 4 to 6.
 The first synthesis of the slice gave 27,052 cells at P = 4 and 30,675 at P = 5 against the planned 26,000, so P = 4 comes nearest the planned size (runs/, first synthesis).
 A pass then takes 1,120 groups.
+A pass takes G + 39 cycles from the ADAPT header to the pass-end event, so its ratio to 4,480 / P is 1.035 at P = 4 (the bench's workload run), 1.044 at P = 5 and 1.052 at P = 6, over the specification's 1.05.
+The figures at P = 5 and 6 come from simulating a copy of the RTL with ``POSITIONS`` changed.
 
 ============================  ==========================================
 item                          value

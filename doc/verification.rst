@@ -88,7 +88,6 @@ The bench expects nothing that the specification leaves open.
 Where it is open, the bench chooses inputs that give the same result either way:
 
 - Capture ends with EARLY_MARK or ABORTED, and a channel reset that meets an ABORT, are checked against an upper bound of words, because the specification does not say which of the words in flight reach the banks.
-- A core reset during a capture is expected to end it without an event, since the reset clears the response queue and the flags. The code table lists ``rst_n`` under CHANNEL_RESET, which we read as the channel side's view.
 
 Runs
 ----
@@ -459,6 +458,12 @@ Not checked
 - The single-step rule of the FIFO's Gray pointers is inside the design. The bench checks its effect: no word from before a reset reaches a bank after it.
 - The ``resets`` run offers channel beats, not a CAPTURE, in the first cycle after its single channel resets. A capture is armed there only after its repeated channel reset and in the late-reset runs.
 - Gate-level runs are made by sign-off, not by us.
+- The bench does not hold the answers to the response times of the interface specification, and waits up to 3,000 cycles for most of them.
+  The bounds were set with margin over a private bench on the 3.1 RTL, which is not kept in the project.
+  Over 96 seeds, with random ``ch_clk`` phases and the period within 0.05% of 1.333 ns, it read at most 4 cycles for STATUS, SET_OFFSETS, an ABORT with no capture armed, BAD_OPCODE and LENGTH, 5 for CAPTURE, 40 for a CAPTURE met by a falling or rising ``ch_rst_n`` (39 for NOT_READY), 31 for LOAD_TAPS and 23 for LOAD_DECISIONS during a capture, 67 for READ_TAPS, 29 to the capture end of an ABORT, 28 to a capture end with OK or EARLY_MARK, 24 to one with CHANNEL_RESET, G + 39 to the pass-end event, 63 from it to the ADAPT response, 81 to the first detector beat and 13 from the last beat to the COMBINE response.
+  The refusals were timed only in the eleven runs of the project's bench with a monitor added, at 4 to 5 cycles from the last word.
+  The same bench stopped ``ch_clk`` between captures and 48 cycles after both resets, and every command was answered as with the clock running and the next capture ended with OK.
+  Copies of the RTL with ``POSITIONS`` at 5 and 6 gave passes of 935 and 786 cycles (G + 39).
 - Mutant 13 of sign-off's mutant check of the top (mutant 12 before release 3.1 moved the draw's numbering) cannot be caught at the ports, and no test is given for it.
   It makes the east end take any broadcast with data bit 0 set as a final-pass start.
   The east end's final-pass flag only qualifies the done sent after the 8,960th beat, beats leave only in a final pass, and every pass start reloads the beat count, so the ports never differ.
