@@ -207,8 +207,8 @@ answer                                counted from                              
 SET_OFFSETS, STATUS                   its header                                8
 ABORT, no capture armed               its header                                8
 BAD_OPCODE, BUSY, BAD_ARGUMENT        the packet's last word                    8
+NOT_READY to ADAPT or COMBINE         the packet's last word                    8
 LENGTH to a one-word command          the packet's last word                    8
-NOT_READY to ADAPT or COMBINE         its header                                8
 CAPTURE, ``ch_rst_n`` high            its header                                8
 CAPTURE, ``ch_rst_n`` held            its header                                40
 CAPTURE, other cases                  its header                                48
