@@ -463,6 +463,7 @@ Not checked
   Over 96 seeds, with random ``ch_clk`` phases and the period within 0.05% of 1.333 ns, it read at most 4 cycles for STATUS, SET_OFFSETS, an ABORT with no capture armed, BAD_OPCODE and LENGTH, 5 for CAPTURE, 40 for a CAPTURE met by a falling or rising ``ch_rst_n`` (39 for NOT_READY), 31 for LOAD_TAPS and 23 for LOAD_DECISIONS during a capture, 67 for READ_TAPS, 29 to the capture end of an ABORT, 28 to a capture end with OK or EARLY_MARK, 24 to one with CHANNEL_RESET, G + 39 to the pass-end event, 63 from it to the ADAPT response, 81 to the first detector beat and 13 from the last beat to the COMBINE response.
   The refusals were timed only in the eleven runs of the project's bench with a monitor added, at 4 to 5 cycles from the last word.
   The same bench stopped ``ch_clk`` between captures and 48 cycles after both resets, and every command was answered as with the clock running and the next capture ended with OK.
+  With ``ch_clk`` stopped through a core reset, ``s_axis_tready`` stayed low until 14 cycles after the clock restarted.
   Copies of the RTL with ``POSITIONS`` at 5 and 6 gave passes of 935 and 786 cycles (G + 39).
 - Mutant 13 of sign-off's mutant check of the top (mutant 12 before release 3.1 moved the draw's numbering) cannot be caught at the ports, and no test is given for it.
   It makes the east end take any broadcast with data bit 0 set as a final-pass start.
