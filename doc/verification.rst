@@ -465,6 +465,9 @@ Not checked
   The same bench stopped ``ch_clk`` between captures and 48 cycles after both resets, and every command was answered as with the clock running and the next capture ended with OK.
   With ``ch_clk`` stopped through a core reset, ``s_axis_tready`` stayed low until 14 cycles after the clock restarted.
   Copies of the RTL with ``POSITIONS`` at 5 and 6 gave passes of 935 and 786 cycles (G + 39).
+- The bench sends no CAPTURE whose response meets a falling ``ch_rst_n`` (interface specification, Requests that meet).
+  A private bench on the 3.1 RTL, not kept in the project, ran 1,800 random cases of a CAPTURE sent alone or directly behind a LOAD_DECISIONS, with ``ch_rst_n`` falling 1 to 24 ``clk`` cycles after its header moved and held low for 35 to 74 cycles.
+  Of the 978 cases in which the fall came before the response, 553 got NOT_READY, 370 got OK while ``ch_rst_n`` was low and then a CHANNEL_RESET event, and 55 got OK after it had risen, each of these 55 capturing a sector that ended with OK and 3,584 words.
 - Mutant 13 of sign-off's mutant check of the top (mutant 12 before release 3.1 moved the draw's numbering) cannot be caught at the ports, and no test is given for it.
   It makes the east end take any broadcast with data bit 0 set as a final-pass start.
   The east end's final-pass flag only qualifies the done sent after the 8,960th beat, beats leave only in a final pass, and every pass start reloads the beat count, so the ports never differ.
