@@ -288,8 +288,5 @@ release  ``det_data``                                                bits 15:8
 3.1      as 2.0 (3.0 with the command and reset mends)               0x31 in a STATUS with code OK only
 =======  ==========================================================  ====================================
 
-Releases up to 3.0 answered a refused command cut or lengthened at its header with LENGTH, left a track marked after a LOAD_DECISIONS cut at its header, kept ``s_axis`` closed and a CAPTURE waiting for as long as ``ch_rst_n`` was held, and could lose a capture after ``rst_n`` alone from some power-up states.
-Release 3.1 behaves as this specification states.
-
 From 2.0 each revision bit is wired to one of a pair of tie cells, so a metal-only release can change the revision.
 The 900 MHz grade stays at release 2.1 and the narrow derivative at release 2.1-narrow, both with the revision 0x21.

@@ -559,25 +559,8 @@ Release 3.1: command and reset mends
 Release 3.1 is release 3.0 with three RTL mends, laid out again at both levels, and the revision 0x31.
 It is a drop-in for release 3.0: the outline, pins, slice footprint, supplies, bumps, clocks, modes, budgets, scan chains, spares, decap, targets and power goals are unchanged.
 
-=================================  ======================================================  ==============================================
-defect in release 3.0              cause                                                   mend
-=================================  ======================================================  ==============================================
-a refused command cut or           the parser checked the length on the header word        refusals are decided per opcode ahead of the
-lengthened at its header got       before the opcode's refusal, and only the loader's      length checks, and a LOAD_DECISIONS cut at its
-LENGTH, and a LOAD_DECISIONS cut   start cleared a track's mark                            header clears its track's mark
-at its header left its track
-marked
-a held ``ch_rst_n`` stopped the    the core side of the FIFO handshake waits for the       the core side flags that it waits for a
-command path: ``s_axis`` stayed    channel side, so the input buffer never opened and a    channel side in reset; the input buffer opens
-closed after ``rst_n``, and a      CAPTURE waited for the FIFO with no way out             on it, and a CAPTURE waits 31 cycles of it and
-CAPTURE blocked every later                                                                is then refused with NOT_READY
-command
-``rst_n`` alone from some          a side that is not reset itself went from WAITING to    each side holds its pointers at zero in
-power-up states lost or            RUN without passing CLEARED, keeping its power-up       WAITING as well as in CLEARED
-corrupted the next capture         pointers
-=================================  ======================================================  ==============================================
-
-The interface specification states the CAPTURE outcome under a held channel reset and when ``s_axis`` opens (Requests that meet, Resets).
+The mends concern the refusal codes of commands cut or lengthened at their header, a held channel reset, and the capture FIFO's pointers after ``rst_n`` alone.
+The interface specification states the mended behaviour (Commands, Requests that meet, Resets).
 The response queue's fill became a thermometer code (Release 3.0, Response queue).
 The slice's RTL is unchanged, and its layout is release 3.0's byte for byte; the top is laid out again from its new netlist.
 ``make signoff`` builds and signs off release 3.1 from the mainline.
