@@ -180,7 +180,7 @@ While ``ch_rst_n`` holds the channel side in reset, a CAPTURE that would otherwi
 Every other command is answered as the table says.
 A CAPTURE whose header moves on ``s_axis`` while ``ch_rst_n`` is high, or at most 16 ``clk`` cycles before it rises, is armed once the FIFO handshake has ended and starts a clean capture.
 Where ``ch_rst_n`` falls again before its response, the CAPTURE gets NOT_READY, or is armed and then ended with CHANNEL_RESET, or is armed after that reset and starts a clean capture.
-Its OK response comes while ``ch_rst_n`` is still low in the second case and after it has risen in the third.
+With ``m_axis_tready`` high, its OK response comes while ``ch_rst_n`` is still low in the second case and after it has risen in the third.
 One whose header moves when ``ch_rst_n`` has been low for 16 ``clk`` cycles or more, with ``ch_rst_n`` low until its response, gets NOT_READY.
 In the cycles between, either outcome can occur.
 
